@@ -1,0 +1,159 @@
+Dungarvan-NPRACH interface
+==========================
+
+This is what you see at the ports and registers of ``nprach_top`` and ``nprach_part``. The arithmetic behind the
+reports is in the specification (doc/specification.rst).
+
+Top ports
+---------
+
+==================  =====  ========  =======  ===============================================================
+port                dir    width     clock    function
+==================  =====  ========  =======  ===============================================================
+clk                 in     1                  core clock, 103 MHz
+rst_n               in     1         async    core reset, active low
+bus_clk             in     1                  beam bus clock, 156.25 MHz
+bus_rst_n           in     1         async    beam bus reset, active low
+reg_clk             in     1                  register port clock, 25 MHz
+reg_rst_n           in     1         async    register port reset, active low
+ing_valid           in     1         clk      ingress beat valid
+ing_ready           out    1         clk      ingress beat accepted (from a register)
+ing_data            in     64        clk      two subcarriers, even one in 31:0
+ing_first           in     1         clk      beat 0 of a symbol group
+ing_start           in     4         clk      with ing_first: bit K starts an occasion of hop set K
+rpt_valid           out    1         clk      report valid
+rpt_ready           in     1         clk      report accepted
+rpt_data            out    64        clk      report word
+csr_req             in     1         reg_clk  register request (four-phase)
+csr_ack             out    1         reg_clk  register acknowledge
+csr_write           in     1         reg_clk  1 for a write
+csr_addr            in     8         reg_clk  word address
+csr_wdata           in     32        reg_clk  write data
+csr_rdata           out    32        reg_clk  read data, valid while csr_ack is high
+beam_in             in     261       bus_clk  beam bus from the west
+beam_out            out    261       bus_clk  beam_in delayed by exactly four bus_clk cycles
+scan_en             in     1                  scan shift enable
+test_mode           in     1                  bypasses the reset synchronizers
+scan_in             in     21                 chain inputs: 4K to 4K+3 to u_partK, 16 and 17 clk, 18 and 19
+                                              bus_clk, 20 reg_clk
+scan_out            out    21                 chain outputs, numbered as scan_in
+==================  =====  ========  =======  ===============================================================
+
+Ingress transfers
+~~~~~~~~~~~~~~~~~
+
+A beat is transferred on a rising edge of ``clk`` with ``ing_valid`` and ``ing_ready`` both high. ``ing_data``,
+``ing_first`` and ``ing_start`` must be stable while ``ing_valid`` is high and ``ing_ready`` low. ``ing_ready``
+is low during the core reset and in the first cycle after it.
+
+When requests meet:
+
+* ``ing_start[K]`` for a hop set whose partition is still processing or reporting: the beat is held (``ing_ready``
+  low) until partition K is idle. All hop sets wait with it.
+* ``ing_start[K]`` during an occasion of hop set K: the occasion starts again at repetition 0, and what was
+  captured is discarded.
+* ``ing_start[K]`` for a disabled hop set: ignored.
+* The enable bit of hop set K cleared during its occasion: the occasion ends, nothing is reported, and the next
+  ``ing_start[K]`` after the bit is set again starts a new one.
+* ``ing_start`` without ``ing_first``: ignored.
+
+Report transfers
+~~~~~~~~~~~~~~~~
+
+A report is transferred on a rising edge of ``clk`` with ``rpt_valid`` and ``rpt_ready`` both high. ``rpt_valid``
+and ``rpt_data`` are held while ``rpt_ready`` is low. Reports of one hop set come in order (candidates 0 to 11,
+then the end-of-occasion report). Reports of different hop sets interleave, and their order is free: the merge
+serves the partitions round robin, one report each. The report format is in the specification.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``.
+
+1. The master sets ``csr_write``, ``csr_addr`` and ``csr_wdata``, then raises ``csr_req``. They must stay
+   stable while ``csr_req`` is high.
+2. The design performs the access and raises ``csr_ack``. For a read, ``csr_rdata`` is valid while ``csr_ack``
+   is high.
+3. The master lowers ``csr_req``, and the design then lowers ``csr_ack``.
+
+An access takes about eight ``reg_clk`` cycles. When requests meet:
+
+* Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
+  access is performed once after the core reset ends, so a write lands in the reset register file.
+* Core reset after ``csr_ack`` has risen: ``csr_ack`` is held low during the reset and rises again after it, as
+  long as ``csr_req`` is still high. The access is not repeated.
+* Register reset during an access: ``csr_ack`` falls, and the access may or may not have been performed. No
+  other register changes.
+* Register access during a core reset: it waits, as above.
+* Register write and the hardware on one register: a hardware update and a software write of the same field in
+  one cycle is not possible, since every writable field is written by software only.
+
+Beam bus
+~~~~~~~~
+
+``beam_out`` equals ``beam_in`` four ``bus_clk`` rising edges earlier. ``beam_out`` is zero during the bus reset
+and until four edges after it.
+
+Registers
+---------
+
+Addresses are word addresses on ``csr_addr``. Reading an unlisted address returns 0, and writing one does nothing.
+Fields not listed read as 0.
+
+=======  ==============  ======  ===========  ==================================================================
+address  name            access  reset        fields
+=======  ==============  ======  ===========  ==================================================================
+0x00     ID              RO      0x4E505201   design identity and version
+0x01     ENABLE          RW      0x0          3:0 hop set enable, bit K for hop set K
+0x02     CELL_ID         RW      0x0          8:0 cell identity (c_init). A write starts building the hopping
+                                              table.
+0x03     STATUS          RO      0x0          0 hopping table ready, 7:4 hop set K in an occasion (bit 4 + K),
+                                              11:8 partition K ready on smp_ (bit 8 + K)
+0x04     GAP             RW      0x0          5:0 symbol groups dropped after repetition 63 of a 128-repetition
+                                              occasion
+0x08+K   HOP_CFG(K)      RW      0x08500000   2:0 REPS (e, R = 2^e), 4 FORMAT (0 or 1), 31:16 THRESHOLD T
+0x0C+K   FLOOR(K)        RO      0x0          noise floor F last sent to partition K
+0x10+K   OCCASIONS(K)    RO      0x0          15:0 occasions of hop set K completed by ingress, modulo 65536
+=======  ==============  ======  ===========  ==================================================================
+
+Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is
+low meanwhile. Occasions that run while the table is being built use a partial table, so you should write
+``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
+word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition next to its pin, and the matching port of the top is
+registered in the top.
+
+================  =====  =====  ========================================================================
+port              dir    width  function
+================  =====  =====  ========================================================================
+clk               in     1      core clock
+rst_n             in     1      core reset, synchronized again inside the partition
+smp_valid         in     1      sample word valid
+smp_ready         out    1      high while the partition is idle or capturing
+smp_data          in     64     the beat, as on ing_data
+smp_first         in     1      beat 6K of a symbol group (the hop set's first beat)
+smp_start         in     1      first word of an occasion (with smp_first)
+hop_addr          out    7      repetition r whose hop h(r) is wanted
+hop_offset        in     4      h(hop_addr), at the pins two cycles after hop_addr
+nf_valid          in     1      one-cycle pulse: nf_floor holds the floor F of the current occasion
+nf_floor          in     32     noise floor F
+cfg_enable        in     1      hop set enable; low during capture aborts the occasion
+cfg_reps          in     3      e (R = 2^e), taken at smp_start
+cfg_format        in     1      NPRACH format (0 or 1), taken at smp_start
+cfg_threshold     in     16     threshold T, taken at smp_start
+det_valid         out    1      report valid
+det_ready         in     1      report accepted
+det_data          out    64     report word, bits 61:60 zero
+scan_en           in     1      scan shift enable
+test_mode         in     1      bypasses the reset synchronizer
+scan_in           in     4      chain inputs
+scan_out          out    4      chain outputs
+================  =====  =====  ========================================================================
+
+A word is transferred on ``smp_`` with ``smp_valid`` and ``smp_ready`` both high, and a report on ``det_`` with
+``det_valid`` and ``det_ready`` both high. ``nf_valid`` comes after the last word of the occasion and before the
+partition needs the floor. The partition keeps the last floor that it received since ``smp_start``.

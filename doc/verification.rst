@@ -1,0 +1,37 @@
+Verification
+============
+
+The design is checked against a bit-exact reference model (model/) through a self-checking top-level testbench
+(tb/). The model reads nothing from the RTL. It generates stimulus and expected reports from the specification's
+arithmetic into tests/cases/, and the testbench plays them into ``nprach_top`` and compares every report.
+
+Test cases
+----------
+
+Each case is a folder tests/cases/NAME/ with three files of hexadecimal lines, written by
+``python3 model/gen_cases.py``. The first line of each file is the number of entries that follow.
+
+==============  ========================================================================================
+file            entries
+==============  ========================================================================================
+regs.hex        register writes to make after reset, in order, as {address[7:0], data[31:0]} (10 digits).
+                After a write of CELL_ID (address 0x02), wait until STATUS[0] reads 1 before the next write.
+beats.hex       ingress beats in order, as {3'b0, ing_start[3:0], ing_first, ing_data[63:0]} (18 digits)
+reports.hex     expected reports, 16 digits each: those of hop set 0 in order, then hop sets 1, 2 and 3
+==============  ========================================================================================
+
+The beats of a case run without gaps in the model's view. The testbench may insert idle cycles and stalls
+anywhere, since the design's reports do not depend on timing. Reports of different hop sets may interleave on
+``rpt_`` in any order, so the testbench checks each hop set's stream in order, using bits 61:60.
+
+==============  ========================================================================================
+case            contents
+==============  ========================================================================================
+workload        four hop sets at 128 repetitions (formats 0 and 1, GAP = 2), one occasion each, with
+                preambles at several delays, Doppler shifts and SNRs, among them a weak preamble with 12.5 Hz
+                of Doppler across the 40 ms gap
+mixed           hop set 0 at 1 repetition (several occasions), hop set 1 at 8, hop set 2 at 128, hop set 3
+                disabled while the front end marks its starts
+doppler         one preamble with 22 us of delay and 30 Hz of residual Doppler at 128 repetitions
+full_set        seven quiet occasions at 1 repetition, then one with all 12 preambles present
+==============  ========================================================================================
