@@ -108,10 +108,10 @@ address  name            access  reset        fields
 0x02     CELL_ID         RW      0x0          8:0 cell identity (c_init). A write starts building the hopping
                                               table.
 0x03     STATUS          RO      0x0          0 hopping table ready, 7:4 hop set K in an occasion (bit 4 + K),
-                                              11:8 partition K ready on smp_ (bit 8 + K)
+                                              11:8 smp_ready of partition K (bit 8 + K)
 0x04     GAP             RW      0x0          5:0 symbol groups dropped after repetition 63 of a 128-repetition
                                               occasion
-0x08+K   HOP_CFG(K)      RW      0x08500000   2:0 REPS (e, R = 2^e), 4 FORMAT (0 or 1), 31:16 THRESHOLD T
+0x08+K   HOP_CFG(K)      RW      0x0DC00000   2:0 REPS (e, R = 2^e), 4 FORMAT (0 or 1), 31:16 THRESHOLD T
 0x0C+K   FLOOR(K)        RO      0x0          noise floor F last sent to partition K
 0x10+K   OCCASIONS(K)    RO      0x0          15:0 occasions of hop set K completed by ingress, modulo 65536
 =======  ==============  ======  ===========  ==================================================================

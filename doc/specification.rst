@@ -132,6 +132,9 @@ CORDIC (vectoring, 14 iterations, 20-bit x and y, 16-bit z that wraps):
 * A(i) = round(atan(2^-i) 32768 / pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
 * D = z.
 
+When X(q*) is zero, D = 0 and the CORDIC is not used. This is always the case for R = 1, where pass 1 has no
+products.
+
 Pass 2: derotation and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -190,7 +193,9 @@ storage position wins. The report gives its delay index bitrev4(dp) and frequenc
 The noise floor F (32 bits) comes from the top for the occasion. The candidate is detected when
 (P << S) > T x F, where T is the hop set's 16-bit threshold and S = 24 - e for e < 3 and S = 18 + e for e >= 3.
 S scales F to the expected noise power of one grid point, so T is that power ratio in units of 1/256. The reset
-value of T is 2128 (a ratio of 8.31, about 0.1% false reports per candidate for noise alone).
+value of T is 3520 (a ratio of 13.75). Because the peak is the largest of 512 points, this gives about 0.1%
+false reports per candidate for noise alone at every repetition count (a ratio of 8.31 would give 0.1% for a
+single point, and 3% to 15% per candidate).
 
 Noise floor
 ~~~~~~~~~~~
@@ -201,7 +206,7 @@ M = (((sum >> (e + 4)) x 21846) >> 16), where 21846 / 65536 stands for 1/3. The 
 last eight completed occasions of the hop set, and the floor F is the smallest of them, the new one included. A
 mean taken alone would include the preambles. With all 12 candidates present at power P and no noise, it reads P,
 and no candidate can pass a threshold for low false reports. The smallest of eight means follows the quiet
-occasions. The history is cleared by the core reset, and an aborted occasion adds nothing to it. The smallest
+occasions. The core reset empties the history, so the floor of the first occasion after it is that occasion's own mean, and an aborted occasion adds nothing to it. The smallest
 of eight means of 48R values reads low by about 20% at R = 1 and under 2% at R = 128, which the threshold's reset
 value allows for.
 
@@ -243,16 +248,21 @@ Cycle budget
 
 The budget counts from the last symbol group of an occasion to its last report, for R = 128 and two lanes.
 
-====================================================================  =========
-step                                                                  cycles
-====================================================================  =========
-pass 1 products (12 x 4 x 127 = 6,096, one a cycle, binned in G0, G1)  about 6,150
-Doppler: normalize, 12 transforms of 32 points, 12 CORDIC runs         about 1,550
-pass 2, each of 6 rounds: clear 256, fold 1,024, transform 9 x 512,    about 6,300
-peak 256, report
-pass 2 total                                                           about 37,800
-total                                                                  about 45,500
-====================================================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pass 1 products (12 x 4 x 127 = 6,096, one a cycle, binned in G0 and G1)
+     - about 6,150
+   * - Doppler: normalization, 12 transforms of 32 points, 12 CORDIC runs
+     - about 1,550
+   * - pass 2, each of 6 rounds: clear 256, fold 1,024, transform 9 x 512, peak 256, report
+     - about 6,300
+   * - pass 2 total
+     - about 37,800
+   * - total
+     - about 45,500
 
 The target is 80,000 cycles. With one lane, pass 1 binning halves in rate and the 12 rounds run one at a time,
 for about 90,000 cycles, so ``LANES`` is 2. The testbench's workload run measures the figure
@@ -359,12 +369,21 @@ for each lane and one for ``noise_est``, with the test enable tied to ``scan_en`
 Memories and timing-critical paths
 ----------------------------------
 
-==========  ======================================  ===================  ==============================
-memories    macro                                   slow clock to output  use
-==========  ======================================  ===================  ==============================
-S0 to S2    RM_IHPSG13_1P_1024x64_c2_bm_bist        7.27 ns of 9.708     capture, pass 1, pass 2
-G0, G1      RM_IHPSG13_1P_256x64_c2_bm_bist         5.15 ns              pass 1 bins, fold, transform
-==========  ======================================  ===================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - macro
+     - slow clock to output
+     - use
+   * - S0 to S2
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 7.27 ns of 9.708
+     - capture, pass 1, pass 2
+   * - G0, G1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5.15 ns
+     - pass 1 bins, fold, transform
 
 Every SRAM output goes straight into a register placed at its pins. Every SRAM input comes from a register,
 through hold cells only. ``A_DLY`` is tied high and the BIST inputs are tied inactive in the wrapper. The

@@ -1,0 +1,163 @@
+Dungarvan-NPRACH design review
+==============================
+
+The plan for Dungarvan-NPRACH was reviewed against the requirements and the plan alone, before any RTL or layout
+existed. Later work that changes the architecture is reviewed in the same way. Each row below gives the case that
+fails, its severity, the fix (or the reason for none) and the test or run that covers it. A covering run that does
+not exist yet is marked "planned".
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Ingress stalled the whole link whenever one partition was not capturing. With hop set 3 at 8 repetitions
+       and hop set 0 at 128, beats 18 to 23 stalled after group 32, and hop set 0 did not receive group 33. A
+       disabled hop set hung the link from reset.
+     - High
+     - Each hop set is framed separately. Beats of a disabled or idle hop set are accepted and dropped.
+     - Planned: bench run ``test=mixed`` (hop sets at 1, 8 and 128 repetitions, one hop set disabled).
+   * - 2
+     - Pass 1 multiplied y(r, g) by conj(y(r-1, g)) across a hop. Each product carried a delay phase of
+       2 pi x 3.75 kHz x tau x dn, where the subcarrier step dn lies between -11 and +11. At 22 us of delay the sum
+       of 508 products kept only 2% to 13% of its coherence, and the Doppler estimate was 45 to 67 Hz off, which is
+       outside the grid's range of +/-22 Hz.
+     - High
+     - The products are binned by subcarrier step in the idle grid SRAMs. A 32-point transform across the bins
+       removes the delay term, and the Doppler step is taken from the angle of the largest bin. This adds about
+       5,500 cycles.
+     - Planned: case ``doppler`` (22 us, 30 Hz) compared with a floating-point calculation
+       (model/float_check.py), and bench run ``test=doppler``.
+   * - 3
+     - With G0 and G1 side by side (1,569 um), 81 um of the 1,650 um partition width remained for north-south
+       wiring. This gives about 200 to 336 tracks for about 430 nets.
+     - High
+     - The SRAMs are placed in one column on the outer half (S0, G0, G1, S2), which leaves two channels, each
+       faced by two macros. S1 is placed at the north edge of the inner half, and the logic forms a single area.
+     - Planned: trial placement of ``nprach_part`` with its congestion map and layout picture.
+   * - 4
+     - A spine 150 um high has 714 west-east tracks on Metal3 and Metal5. The beam bus (261 nets) and the
+       partition port nets (about 310) need about 570 of them before any wiring of the top itself.
+     - High
+     - The spine height is derived from a track budget (about 270 um). Spine area that the logic does not use is
+       blocked for placement and kept as routing halo. The die is 3.44 x 2.31 mm.
+     - Planned: global route of ``nprach_top`` with zero overflow, and its congestion map.
+   * - 5
+     - About 189 pins on the south side (reports 66, register port about 75, scan 44, clocks and resets 4) meet
+       183 tracks in the 40 um channel mouth. The north side has the same problem.
+     - High
+     - North and south pins are placed near the centre on TopMetal1 over the partitions. The port registers sit
+       at the spine edge, 1.1 mm of wire is counted in the port budgets, and antenna diodes are added. The scan
+       pins move to the ends of the spine.
+     - Planned: pin-side script in CI, and the port budget slack in the sign-off run of ``nprach_top``.
+   * - 6
+     - Pass 1 at 2,100 cycles needed three complex multipliers (about 8,400 to 12,000 cells) to save about
+       4,000 cycles, against about 40,000 cycles of slack.
+     - High
+     - Pass 1 has one complex multiplier, and each lane has one. Processing an occasion of 128 repetitions then
+       takes about 45,500 cycles with two lanes and about 90,000 with one, and ``LANES`` is set to 2.
+     - Planned: cells by unit from the first synthesis, and the workload figure ``report_latency_cycles``.
+   * - 7
+     - A core reset alone during a register access. Only request and acknowledge crossed between the domains, and
+       the core could not tell a lost acknowledge from an acknowledged request. An access was then repeated, or the
+       port hung.
+     - High
+     - The core reset is synchronized into ``reg_clk``. While it is asserted, the request is withdrawn and
+       ``csr_ack`` is held low. An access that was not acknowledged is performed once after the reset, and an
+       acknowledged access is not repeated.
+     - Planned: bench runs with a core reset during a write and during a read, at several points of the
+       handshake.
+   * - 8
+     - A register reset 0.2 ns before the core's capture edge cleared the held address and data while the core
+       was writing them, and a register that was not addressed changed. A core reset did the same to read data
+       being sampled on ``reg_clk``.
+     - High
+     - The holding registers take no reset and load only while no request is in flight. Only the request and
+       acknowledge flags are reset.
+     - Planned: bench runs with register and core resets in mid-handshake, checking that no other register
+       changes.
+   * - 9
+     - The fold hazard was compared by grid point, but two points share one 64-bit word. Groups 0 and 1 reach the
+       same word two cycles apart, and a full-word write-back restored a stale half (256 of 512 accumulations
+       lost at 128 repetitions). Reads also collided with write-backs on the single port.
+     - Medium
+     - Reads are made on one cycle phase and write-backs on the other. Word addresses are compared in flight,
+       the pending word is forwarded to a read of the same word, and only the updated half is written through
+       ``A_BM``.
+     - Planned: bench workload run against the model. Back-to-back hits on one word occur in any occasion with
+       R >= 32, and the ``workload`` and ``doppler`` cases contain them.
+   * - 10
+     - A core reset while the front end held beat 7 left the beat counter shifted by 7 for good.
+     - Medium
+     - ``ing_first`` reloads the beat counter. After a core reset, ingress drops beats until the next
+       ``ing_first``.
+     - Planned: bench run with a core reset in mid-group, followed by a full occasion checked against the model.
+   * - 11
+     - The SRAM inputs need up to 1.05 ns of hold at the slow corner, against about 0.35 ns of clock to output.
+       About 700 delay cells per partition were missing from the budgets.
+     - Medium
+     - The registers around each macro are clocked about 0.8 ns after it. The hold cells that are still needed
+       are counted in the budgets.
+     - Planned: hold slack of the placed and routed partition at both corners, and its cell count. This run
+       needs the clock tree, which comes after placement.
+   * - 12
+     - In the mirrored placements, a 1,650 um partition with a 40 um channel put the Metal2 and Metal4 pins of
+       ``u_part1`` and ``u_part3`` 0.16 um off the 0.48 um tracks.
+     - Medium
+     - The partition width is a multiple of 0.48 um and its height a multiple of 3.78 um. The channel is
+       39.84 um wide.
+     - Planned: floorplan check script (partition size and placement grid).
+
+Second review
+-------------
+
+A second review of the plan found four more cases. The specification now settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The 40 ms gap after 64 repetitions of formats 0 and 1 was missing. At 128 repetitions with 12.5 Hz of
+       residual Doppler the gap adds half a cycle of phase, and repetitions 64 to 127 folded with the opposite
+       sign. The correct bin cancelled, and its neighbours reached only 0.64 of the amplitude.
+     - High
+     - The partition takes the format. Ingress drops the gap groups (register ``GAP``), pass 1 leaves out the
+       product between repetitions 63 and 64, and the derotator advances by the phase of the gap before
+       repetition 64. The stimulus contains the gap.
+     - Planned: bench run ``test=workload``, whose case holds a weak 12.5 Hz preamble across the gap.
+   * - 14
+     - The noise floor was the mean power of all samples of the hop set. A busy hop set with all 12 preambles
+       raised the floor to the preamble power and capped the ratio of each candidate at 4.
+     - High
+     - The floor is the smallest of the last eight occasion means.
+     - Planned: bench run ``test=full_set`` (seven quiet occasions at one repetition, then all 12 preambles).
+   * - 15
+     - An occasion cut short (enable cleared, or ``ing_start`` repeated) left ingress and its partition out of
+       step for good, because the partition saw only ``smp_first``.
+     - High
+     - ``smp_start`` marks the first word of an occasion and restarts capture at repetition 0, from idle or
+       during capture. The settings are latched at that word, and clearing the enable aborts the occasion in both
+       ingress and the partition.
+     - Planned: directed case in the stall or ``mixed`` run with the enable cleared during an occasion and a
+       repeated start. The bench does not contain it yet.
+   * - 16
+     - A stalled report link let the next occasion meet a busy partition, and two parts of the plan gave
+       conflicting rules for this case.
+     - Medium
+     - Beats outside an occasion are dropped. Only an ``ing_start`` beat of an enabled hop set is held until its
+       partition is ready.
+     - Planned: bench stall run with a report stall longer than one symbol group.

@@ -1,0 +1,144 @@
+Dungarvan-NPRACH integration notes
+==================================
+
+``nprach_top`` is delivered to the payload chip as a hardened block. It contains four copies of the partition
+``nprach_part`` (``u_part0`` to ``u_part3``), one for each hop set, and the top logic in a spine that runs from
+west to east between them. Each partition holds three RM_IHPSG13_1P_1024x64_c2_bm_bist and two
+RM_IHPSG13_1P_256x64_c2_bm_bist macros of IHP SG13G2. ``A_DLY`` is tied high and the BIST inputs are tied
+inactive inside the partition, and no memory test port reaches the top. The 261-signal beam bus of the
+neighbouring channelizer passes through the block from west to east on ``bus_clk``.
+
+Ports, registers and report formats are given in the interface description, and the arithmetic behind the reports
+in the specification.
+
+Views
+-----
+
+You receive the following views of ``nprach_top``. The same set is produced for ``nprach_part``, and you need it
+for hierarchical timing and for flat checks of the partitions.
+
+================  ======================================================================  ===================
+view              contents                                                                status
+================  ======================================================================  ===================
+GDS               full layout, with the partitions and the kit's SRAM macros placed       not yet produced
+LEF abstract      outline, pins with their layers, routing obstructions                   not yet produced
+Liberty           timing model, one file for each sign-off corner (slow, typical, fast)   not yet produced
+netlist           gate-level Verilog after routing                                        not yet produced
+SPEF              extracted parasitics, one file for each corner                          not yet produced
+SDC               clocks, port budgets and the ``func`` and ``shift`` modes               not yet produced
+================  ======================================================================  ===================
+
+The top is timed with the partitions represented by their Liberty views. Its slack therefore leaves out paths
+inside a partition, and flat timing needs the netlists and SPEF of both levels.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ==========  ===========  ==================================================================
+clock      frequency   period/ns   reset        domain
+=========  ==========  ==========  ===========  ==================================================================
+clk        103 MHz     9.708       rst_n        partitions, ingress, hop_gen, noise_est, report_merge, register
+                                                file
+bus_clk    156.25 MHz  6.4         bus_rst_n    beam_pipe
+reg_clk    25 MHz      40          reg_rst_n    register port front end
+=========  ==========  ==========  ===========  ==================================================================
+
+The three clocks are asynchronous to each other. Each reset is active low, is asserted asynchronously and is
+released through a two-stage synchronizer in its clock domain. The partitions synchronize ``rst_n`` once more.
+A clock must therefore be running when its reset is released.
+
+The resets are independent and can be released in any order. The recommended order is as follows.
+
+1. Release ``bus_rst_n`` when the beam bus is needed. ``beam_out`` is zero until data has passed four
+   ``bus_clk`` edges after the release.
+2. Release ``reg_rst_n`` and ``rst_n``, in either order. A register access made while the core is still in
+   reset waits and is performed once after the release.
+3. Program the registers as described below.
+4. Let the front end mark occasions with ``ing_start``. ``ing_ready`` is low during the core reset and in the
+   first cycle after it, and ingress drops beats until the next ``ing_first``.
+
+In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1, all clocks run with a 40 ns period, and the reset
+synchronizers are bypassed so that the reset ports reach the flip-flops. The 21 scan chains are listed below.
+
+===============  ==========================
+scan_in bits     chains
+===============  ==========================
+4K to 4K+3       partition ``u_partK``
+16, 17           top logic on ``clk``
+18, 19           top logic on ``bus_clk``
+20               top logic on ``reg_clk``
+===============  ==========================
+
+``scan_out`` is numbered as ``scan_in``. The clock gates have their test enable tied to ``scan_en``.
+
+Pins
+----
+
+=================================================================  ======  ============================================
+ports                                                              side    placement
+=================================================================  ======  ============================================
+ing_valid, ing_ready, ing_data, ing_first, ing_start               north   near the centre, on TopMetal1 over the
+                                                                           partitions
+rpt_valid, rpt_ready, rpt_data                                     south   near the centre, on TopMetal1 over the
+                                                                           partitions
+csr_req, csr_ack, csr_write, csr_addr, csr_wdata, csr_rdata        south   near the centre, on TopMetal1 over the
+                                                                           partitions
+clk, rst_n, reg_clk, reg_rst_n                                     south   near the centre, on TopMetal1 over the
+                                                                           partitions
+bus_clk, bus_rst_n                                                 west    spine end, beside beam_in
+beam_in                                                            west    spine end
+beam_out                                                           east    spine end
+scan_in, scan_en, test_mode                                        west    spine end
+scan_out                                                           east    spine end
+=================================================================  ======  ============================================
+
+The ingress, report and register port signals are registered at the edge of the spine. The wire from a north
+or south pin to its register is counted in the port budgets of the SDC, and the long pin wires carry antenna
+diodes. The ingress and report interfaces of the chip must meet the port budgets given in the SDC.
+
+Power
+-----
+
+The block is supplied through TopMetal2 stripes, which run from west to east and are fed at their west and east
+ends. The partitions route signals up to Metal5 and carry their grid on TopMetal1. The budget for IR drop is 3% of
+the supply for each rail. Of this, 2% is allowed inside a partition and 1% in the top.
+
+Register programming
+--------------------
+
+Program the registers after each core reset in the order below. Addresses are word addresses on ``csr_addr``.
+
+====  =======  ==========  =====================================================================================
+step  address  register    action
+====  =======  ==========  =====================================================================================
+1     0x00     ID          read, to confirm the design (0x4E505201)
+2     0x02     CELL_ID     write the cell identity to bits 8:0, with all hop sets disabled
+3     0x03     STATUS      read until bit 0 is 1 (hopping table ready, about 3,000 ``clk`` cycles)
+4     0x08+K   HOP_CFG(K)  write REPS (e, R = 2^e) to bits 2:0, FORMAT to bit 4 and THRESHOLD to bits 31:16
+5     0x04     GAP         write the number of symbol groups that the front end sends during the 40 ms gap
+6     0x01     ENABLE      set bit K for each hop set in use
+====  =======  ==========  =====================================================================================
+
+For example, HOP_CFG(K) = 0x08500007 selects 128 repetitions in format 0 with the reset threshold of 2128. A
+change of HOP_CFG takes effect at the next occasion of the hop set, because the partition takes its settings at
+the first word of an occasion.
+
+While the block runs, STATUS bits 7:4 show which hop sets are in an occasion and bits 11:8 which partitions are
+ready on ``smp_``. FLOOR(K) holds the noise floor last sent to partition K, and OCCASIONS(K) counts the occasions
+of hop set K.
+
+Known limits
+------------
+
+* A core reset clears the register file and the hopping table. The whole programming sequence must be repeated,
+  starting with the write of CELL_ID.
+* The GAP register must match the framing of the front end during the 40 ms gap. With a wrong value, repetitions
+  64 to 127 of a 128-repetition occasion are taken from the wrong symbol groups. One GAP value serves all four
+  hop sets.
+* A write of CELL_ID while a hop set is enabled lets its occasions use a partial hopping table.
+* A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
+  completed since the reset.
+* When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not
+  finished reporting holds the whole ingress link until that partition has reported.
+* A register reset during an access drops ``csr_ack``, and the access may or may not have been performed. The
+  master must repeat it.
