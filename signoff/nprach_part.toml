@@ -1,0 +1,28 @@
+# Dungarvan-NPRACH partition sign-off
+include = "signoff/nprach_part.limits.toml"
+design = "designs/nprach_part.json"
+
+[files]
+synth = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/1_2_yosys.v"
+odb = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.odb"
+gds = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nprach_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nprach_part.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan, and the chains are stitched between the scan ports in the flow"
