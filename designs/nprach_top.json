@@ -81,8 +81,11 @@
       "+test=doppler",
       "+test=full_set",
       "+test=stalls +seed=1",
+      "+test=stalls +case=workload +seed=4",
       "+test=reset_core +seed=2",
-      "+test=reset_reg +seed=3"
+      "+test=reset_core +case=full_set +seed=5",
+      "+test=reset_reg +seed=3",
+      "+test=mixed +case=levels"
     ]
   },
   "spec": "doc/specification.rst",

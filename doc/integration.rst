@@ -119,7 +119,7 @@ step  address  register    action
 6     0x01     ENABLE      set bit K for each hop set in use
 ====  =======  ==========  =====================================================================================
 
-For example, HOP_CFG(K) = 0x08500007 selects 128 repetitions in format 0 with the reset threshold of 2128. A
+For example, HOP_CFG(K) = 0x0DC00007 selects 128 repetitions in format 0 with the reset threshold of 3520. A
 change of HOP_CFG takes effect at the next occasion of the hop set, because the partition takes its settings at
 the first word of an occasion.
 

@@ -154,6 +154,12 @@ scan_in           in     4      chain inputs
 scan_out          out    4      chain outputs
 ================  =====  =====  ========================================================================
 
-A word is transferred on ``smp_`` with ``smp_valid`` and ``smp_ready`` both high, and a report on ``det_`` with
-``det_valid`` and ``det_ready`` both high. ``nf_valid`` comes after the last word of the occasion and before the
+A word is transferred on ``smp_`` in a cycle in which ``smp_valid`` and ``smp_ready`` are both high at the pins,
+and a report on ``det_`` in a cycle with ``det_valid`` and ``det_ready`` both high. Both ends register their
+pins, so the top sends a word only while it has seen ``smp_ready`` high. The partition keeps ``smp_ready`` high
+while it captures, except ahead of the last word of an occasion, where it drops ``smp_ready`` so that no word is
+in flight when capture ends. The top holds that last word and sends it again until it has been taken.
+``det_ready`` is the one partition input that is not registered first. It enables the report register
+directly, because a registered ready cannot hold a report while ready is low without sometimes sending it
+twice, and the top drives it from a register. ``nf_valid`` comes after the last word of the occasion and before the
 partition needs the floor. The partition keeps the last floor that it received since ``smp_start``.

@@ -28,6 +28,16 @@ top                     nprach_top     1                     none of its own
 Partition ``u_partK`` owns hop set K, which is subcarriers 12K to 12K+11. The parameter ``LANES`` sets the number
 of candidate lanes in a partition. It is 2, because the cycle budget below needs two lanes.
 
+The first synthesis (Yosys to the slow library, hierarchy kept) gave about 29,000 cells per partition and
+18,200 at the top, against planned figures of 16,000 and 13,000. The partition's excess is in the lanes: each
+has about 7,000 cells of its own datapath (the grid read, add and write-back with forwarding, the in-place
+butterflies, the peak search and the threshold test) and a multiplier pair of about 4,200 cells, since the kit
+has no full-adder cell. Pass 1 borrows the lanes' multipliers, which saves about 8,000 cells over a multiplier of
+its own. The top's excess is in the four read ports of the hopping table (about 2,500 cells of multiplexers),
+the four squarers of the noise-floor estimator at full beat rate (about 3,000) and the floor history. The
+corrected planned sizes are therefore 29,000 cells per partition and 18,500 at the top. Both stay under the
+ceilings of the specification's limits (32,000 and 26,000), and no function was added or cut to reach them.
+
 Data flow
 ---------
 
@@ -278,7 +288,8 @@ part_ctrl     occasion state machine (idle, capture, pass 1, Doppler, pass 2 rou
 store_write   writes the six beats of each symbol group into S0 to S2
 store_read    reads one (r, g) as two cycles of three words and broadcasts the 12 samples to pass 1 and the
               lanes
-diff_corr     pass 1: one complex multiplier, bins in the idle grid SRAMs, CORDIC
+diff_corr     pass 1 and Doppler sequencing, sample buffers, CORDIC (products, bins and the 32-point
+              transforms run in the lanes, whose multipliers are idle in pass 1)
 lane          pass 2 for one candidate at a time: derotator, fold by read, add and write-back, in-place
               transform, peak search, threshold test; one complex multiplier for derotation, twiddles and power
 det_out       reports

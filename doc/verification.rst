@@ -34,4 +34,7 @@ mixed           hop set 0 at 1 repetition (several occasions), hop set 1 at 8, h
                 disabled while the front end marks its starts
 doppler         one preamble with 22 us of delay and 30 Hz of residual Doppler at 128 repetitions
 full_set        seven quiet occasions at 1 repetition, then one with all 12 preambles present
+levels          hop set 0 at 8 repetitions in format 1 (three occasions), hop set 1 at 128 in format 0, hop set 2
+                at 64 (two occasions), hop set 3 at 4 (eight occasions), so that every partition meets other
+                repetition counts and formats than in the workload
 ==============  ========================================================================================

@@ -305,7 +305,36 @@ def full_set():
     return builder
 
 
-CASES = {"workload": workload, "mixed": mixed, "doppler": doppler, "full_set": full_set}
+def levels():
+    builder = CaseBuilder("levels", seed=5505, cell_id=412, gap=2, groups=520)
+    builder.configure(0, 3, 1, THRESHOLD_MEDIUM)
+    builder.configure(1, 7, 0, THRESHOLD_LONG)
+    builder.configure(2, 6, 1, THRESHOLD_LONG)
+    builder.configure(3, 2, 0, THRESHOLD_SHORT)
+
+    # Hop set 0: three occasions of eight repetitions in format 1
+    builder.occasion(0, 2, [Preamble(5, 3.0, 40e-6, 20.0, True, 0.7)])
+    builder.occasion(0, 40, [Preamble(11, -12.0, 0.0, 0.0, False, 1.9)])
+    builder.occasion(0, 80, [Preamble(2, 6.0, 90e-6, -30.0, True, 2.6)])
+
+    # Hop set 1: one long occasion in format 0
+    builder.occasion(1, 1, [
+        Preamble(3, -3.0, 20e-6, 12.0, True, 0.3),
+        Preamble(8, -23.0, 70e-6, -5.0, False, 1.4),
+    ])
+
+    # Hop set 2: two occasions of 64 repetitions in format 1
+    builder.occasion(2, 3, [Preamble(7, -2.0, 110e-6, -25.0, True, 3.1)])
+    builder.occasion(2, 260, [Preamble(0, -20.0, 0.0, 5.0, False, 0.2)])
+
+    # Hop set 3: occasions of four repetitions
+    for number in range(8):
+        builder.occasion(3, 4 + 20 * number, [Preamble(number + 2, 8.0, 10e-6 * number, 15.0 * number, True, 0.4 * number)]
+                         if number % 3 == 0 else ())
+    return builder
+
+
+CASES = {"workload": workload, "mixed": mixed, "doppler": doppler, "full_set": full_set, "levels": levels}
 
 
 def main():

@@ -22,6 +22,7 @@ module nprach_tb;
   localparam int TABLE_TIMEOUT = 20000;
   localparam int LONG_STALL = 30000;
   localparam int MAX_ERRORS = 20;
+  localparam int HANDSHAKE_POINTS = 28;
 
   // A start for a busy partition may be taken into the ingress registers before the link stops, and a few
   // reports may sit in the merge registers after the partition has gone idle. Neither depth is specified, so
@@ -35,7 +36,7 @@ module nprach_tb;
   // The bus reset synchronizer delays the refill, so data may first appear up to nine edges after the release.
   localparam int BEAM_REFILL_LIMIT = 9;
 
-  // Clocks
+  // Clock periods
   localparam real BUS_PERIOD_NS = 6.4;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real DRIVE_NS = 1.0;
@@ -50,7 +51,7 @@ module nprach_tb;
   localparam logic [7:0] ADDR_FLOOR = 8'h0C;
   localparam logic [7:0] ADDR_OCCASIONS = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h4E50_5201;
-  localparam logic [31:0] HOP_CFG_RESET = 32'h0850_0000;
+  localparam logic [31:0] HOP_CFG_RESET = 32'h0DC0_0000;
   localparam logic [7:0] RW_ADDRESSES [7] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h09, 8'h0A, 8'h0B};
   localparam logic [7:0] UNLISTED_ADDRESSES [6] = '{8'h05, 8'h06, 8'h07, 8'h14, 8'h7F, 8'hFF};
 
@@ -217,7 +218,7 @@ module nprach_tb;
     return 32'h0;
   endfunction
 
-  // STATUS, FLOOR and OCCASIONS follow the traffic, every other address has a value known to the bench.
+  // STATUS, FLOOR and OCCASIONS follow the traffic. Every other address reads a value that the bench knows.
   function automatic bit is_known(logic [7:0] addr);
     return addr != ADDR_STATUS && !(addr >= ADDR_FLOOR && addr < ADDR_OCCASIONS + 4);
   endfunction
@@ -254,7 +255,7 @@ module nprach_tb;
   logic [63:0] expected [4][$];
   int group_start [$];
 
-  // Occasion tracking, from the beats that ingress accepts
+  // Occasion tracking from accepted beats
 
   bit occasion_active [4];
   int occasion_group [4];
@@ -371,7 +372,7 @@ module nprach_tb;
       note($sformatf("hop set %0d: %0d of %0d reports in, %s", k, received[k], expected[k].size(), describe_report(word)));
   endfunction
 
-  // Clocks
+  // Clock generators
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -837,7 +838,6 @@ module nprach_tb;
   // Reset values and register map
 
   task automatic check_register_map();
-    logic [31:0] data;
     logic [7:0] addr;
     note("checking identity and reset values");
     for (int a = 0; a < 'h14; a++) begin
@@ -922,8 +922,8 @@ module nprach_tb;
 
   // Register port resets in mid-access
 
-  // Reset the register side at a point of an access, raise the next access at the release and repeat the
-  // interrupted one afterwards.
+  // Reset the register side at a point of an access, counted in half reg_clk cycles from the request, raise
+  // the next access at the release and repeat the interrupted one afterwards.
   task automatic register_reset_access(bit write, logic [7:0] target, logic [31:0] value, bit follow_write,
                                        logic [7:0] other, logic [31:0] other_value, int point);
     logic [31:0] old_value = expected_read(target);
@@ -932,7 +932,7 @@ module nprach_tb;
     logic [31:0] data;
     bit acked = 1'b0;
     bit hit = 1'b0;
-    real offset = point * REG_PERIOD_NS + random_real(STREAM_TEST, 2.0, 38.0);
+    real offset = point * REG_PERIOD_NS / 2.0 + random_real(STREAM_TEST, 1.0, 19.0);
 
     @(posedge reg_clk);
     #(DRIVE_NS);
@@ -1003,8 +1003,8 @@ module nprach_tb;
     check_rw_registers($sformatf("register reset at point %0d", point));
   endtask
 
-  // Reset the core at a point of an access. An access acknowledged before the reset must not be repeated, and
-  // one that was not must be performed once after it.
+  // Reset the core at a point of an access, counted as above. An access acknowledged before the reset must not
+  // be repeated, and one that was not must be performed once after it.
   task automatic core_reset_access(bit write, logic [7:0] target, logic [31:0] value, int point, int hold);
     logic [31:0] old_value = reg_expect[target];
     logic [31:0] first_data = '0;
@@ -1020,7 +1020,7 @@ module nprach_tb;
     int phase = 0;
     int held = 0;
     int waited = 0;
-    real offset = point * REG_PERIOD_NS + random_real(STREAM_TEST, 2.0, 38.0);
+    real offset = point * REG_PERIOD_NS / 2.0 + random_real(STREAM_TEST, 1.0, 19.0);
 
     @(posedge reg_clk);
     #(DRIVE_NS);
@@ -1207,11 +1207,12 @@ module nprach_tb;
       reg_check(ADDR_OCCASIONS + 8'(k), 32'h0, "OCCASIONS after the core reset");
     end
 
-    // Replay the case and reset the core during pass 2 of an occasion in its first half
+    // Replay the case and reset the core during pass 2 of its second occasion of a hop set, if there is one.
+    // The history of means then holds two entries, so a history that survived the reset changes the floors.
     note("replaying the case");
     program_case_registers();
     do target = random_range(STREAM_TEST, 0, 3); while (expected[target].size() == 0);
-    occasion = random_range(STREAM_TEST, 1, (expected[target].size() / REPORTS_PER_OCCASION + 1) / 2);
+    occasion = expected[target].size() > REPORTS_PER_OCCASION ? 2 : 1;
     start_play(1, beat_count);
     fork
       begin
@@ -1258,7 +1259,7 @@ module nprach_tb;
     note("register resets across the handshake");
     write_random_registers();
     for (int write = 1; write >= 0; write--) begin
-      for (point = 0; point < 18; point++) begin
+      for (point = 0; point < HANDSHAKE_POINTS; point++) begin
         target = random_rw_address(8'hFF);
         other = random_rw_address(target);
         register_reset_access(write[0], target, random_value(target, reg_expect[target], 32'hFFFF_FFFF),
@@ -1269,7 +1270,7 @@ module nprach_tb;
     // Sweep core resets across writes and reads
     note("core resets across the handshake");
     for (int write = 1; write >= 0; write--) begin
-      for (point = 0; point < 18; point++) begin
+      for (point = 0; point < HANDSHAKE_POINTS; point++) begin
         target = random_rw_address(8'hFF);
         if (reg_expect[target] == reset_value(target))
           reg_write(target, random_value(target, reset_value(target), reset_value(target)));
@@ -1307,7 +1308,7 @@ module nprach_tb;
           repeat (random_range(STREAM_TEST, 30, 90)) @(posedge reg_clk);
           if (traffic_done) break;
           choice = random_range(STREAM_TEST, 0, 3);
-          point = random_range(STREAM_TEST, 0, 14);
+          point = random_range(STREAM_TEST, 0, HANDSHAKE_POINTS - 1);
           target = random_rw_address(ADDR_CELL_ID);
           other = random_rw_address(8'hFF);
           case (choice)
@@ -1359,7 +1360,7 @@ module nprach_tb;
     if (stopping) return;
     note($sformatf("%0d beats, %0d reports, %0d register accesses, %0d beam words checked",
                    beats_accepted, reports_accepted, csr_accesses, beam_checks));
-    note($sformatf("resets: core %0d, register %0d, bus %0d; %0d errors",
+    note($sformatf("resets: core %0d, register %0d, bus %0d, errors %0d",
                    core_resets, register_resets, bus_resets, errors));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

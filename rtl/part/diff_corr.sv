@@ -168,7 +168,11 @@ module diff_corr #(
             rep         <= 7'd1;
             hop_address <= 7'd2;
             hop_wait    <= 3'd0;
-            state       <= (reps == 3'd0) ? DRAIN : REPETITION;
+            if (reps == 3'd0) begin
+              state <= DRAIN;
+            end else begin
+              state <= REPETITION;
+            end
           end
         end
 
@@ -176,7 +180,11 @@ module diff_corr #(
         REPETITION: begin
           group  <= 2'd0;
           parity <= 1'b0;
-          state  <= (reps == 3'd7 && rep == 7'd64) ? ADVANCE : FILL;
+          if (reps == 3'd7 && rep == 7'd64) begin
+            state <= ADVANCE;
+          end else begin
+            state <= FILL;
+          end
         end
 
         FILL: begin
@@ -193,7 +201,11 @@ module diff_corr #(
               if (parity) begin
                 group <= group + 2'd1;
               end
-              state <= (parity && group == 2'd3) ? ADVANCE : FILL;
+              if (parity && group == 2'd3) begin
+                state <= ADVANCE;
+              end else begin
+                state <= FILL;
+              end
             end
           end
         end
@@ -205,7 +217,11 @@ module diff_corr #(
             rep          <= rep + 7'd1;
             hop_address  <= rep + 7'd2;
             hop_wait     <= 3'd0;
-            state        <= last_rep ? DRAIN : REPETITION;
+            if (last_rep) begin
+              state <= DRAIN;
+            end else begin
+              state <= REPETITION;
+            end
           end
         end
 
@@ -326,8 +342,10 @@ module diff_corr #(
     end
 
     // store a zero step for a zero peak
-    if (cordic_done) begin
-      doppler_steps[16*cordic_candidate +: 16] <= cordic_zero ? 16'd0 : cordic_angle;
+    for (int c = 0; c < 12; c++) begin
+      if (cordic_done && cordic_candidate == 4'(c)) begin
+        doppler_steps[16*c +: 16] <= cordic_zero ? 16'd0 : cordic_angle;
+      end
     end
   end
 

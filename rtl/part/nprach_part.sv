@@ -1,5 +1,6 @@
 // NPRACH partition
 
+// LANES is 2, or 1 at about half the rate
 module nprach_part #(
   parameter int LANES = 2
 ) (

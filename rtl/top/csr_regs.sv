@@ -24,7 +24,7 @@ module csr_regs (
 );
 
   localparam logic [31:0] ID_VALUE        = 32'h4E50_5201;
-  localparam logic [15:0] THRESHOLD_RESET = 16'd2128;
+  localparam logic [15:0] THRESHOLD_RESET = 16'd3520;
 
   logic        request_seen;
   logic        access;

@@ -1,0 +1,182 @@
+Dungarvan-NPRACH top floorplan
+==============================
+
+The top ``nprach_top`` holds four copies of the hardened partition ``nprach_part`` in a 2 by 2 array. A spine
+runs from west to east between the north and the south pair. It carries the top's own logic, the four stages of
+the beam bus and all wiring between the partitions and the pins.
+
+Partition array
+---------------
+
+A partition has its pins on one edge, on the half nearer the die centre. The orientations below turn that edge
+to the spine in every corner, so the four pin rows meet around the die centre.
+
+==========  =======  ==========  ===========  =====================
+instance    hop set  corner      orientation  pins
+==========  =======  ==========  ===========  =====================
+u_part0     0        north-west  R0           south edge, east half
+u_part1     1        north-east  MY           south edge, west half
+u_part2     2        south-west  MX           north edge, east half
+u_part3     3        south-east  R180         north edge, west half
+==========  =======  ==========  ===========  =====================
+
+The partitions sit flush with the die corners. Between the west and the east pair there is a plain channel of
+39.84 um (83 sites) north and south of the spine. The partition width and the channel are whole numbers of
+0.48 um sites and the partition height and the spine are whole numbers of 3.78 um rows, so every partition
+origin lies on the placement grid and every Metal2 and Metal4 pin of a partition lands on a track of the top.
+
+Die and spine
+-------------
+
+The partition's size is read from its abstract and is never typed into the top flow, so the die follows any
+change in the partition floorplan. The figures below are for the current partition of 2332.80 x 1088.64 um.
+
+The die width is twice the partition width plus the channel, 4705.44 um. The spine height is the larger of what
+the west-to-east wiring and the top's logic need.
+
+Wiring
+   A cut 200 um west of the die centre crosses the 261 beam wires and the port nets of u_part0 and u_part2 whose
+   pins lie west of the cut, 182 for each partition. Metal3 and Metal5 run west to east at a pitch of 0.42 um,
+   which gives 4.76 tracks for every micron of spine height. Global routing holds back 30% of every layer, and a
+   third of the rest is left to the top's own logic, so 2.22 tracks per micron remain for the 625 through nets.
+   They need 281 um, which rounds up to 75 rows (283.50 um).
+
+Logic
+   After scan replacement, the top's cells cover about 536,000 um2. At 48% utilization over the 4705.44 um
+   spine they need 237 um of rows, or 63 rows. Two more rows are lost at the partition edges (see below), so the
+   logic needs 65 rows (245.70 um).
+
+The wiring sets the spine at 283.50 um, and the die is 4705.44 x 2460.78 um (11.58 mm2).
+
+The die is required to be a rectangle of 1.5 to 1. The derived die is 1.91 to 1, because each partition is 2.14 to
+1 on its own and the array of four is 2.16 to 1 before the spine is added. Only a taller spine could reach 1.5 to
+1 with this partition, and it would have to be 960 um high, 680 um more than the wiring needs. At the same area,
+a partition of about 2050 x 1240 um would give a die of 1.5 to 1 with the present spine.
+
+Rows, halos and fences
+----------------------
+
+Rows exist in the spine only. The channels get no rows, so they hold no cells and no rails. The spine rows next to
+the partition edges are left out as well, because their rails would reach 0.22 um into the partitions' Metal1
+obstruction.
+
+Of the 73 rows between those edge rows, the logic needs 63 at 48% utilization. The rest is removed as a halo of
+5 rows (18.90 um) along each partition edge, which keeps cells and rails clear of the partition pins and leaves
+that strip to routing. The flow computes the halo from the cell area at floorplan, so it follows changes in the
+RTL, and it warns when the spine is too small for the utilization target.
+
+The four register stages of ``beam_pipe`` get fences at 0, 1/3, 2/3 and 1 of the spine length. Each fence spans
+the rows between the halos and is as wide as the stage needs at 48% utilization (about 145 um). The fences hold the
+stages during global placement and are removed before legalization, because check_placement stops on a fence
+whose rows do not start at the bottom of the core. The stages are found by their register names. Synthesis names
+the last stage after ``beam_out``, which it drives, so the flow accepts either name.
+
+The top logic (ingress, hop_gen, noise_est, report_merge and csr) has no fence. It needs nearly all of the rows
+between the halos at 48% utilization, so a fence at the centre would cover the spine and leave the repair buffers
+no room outside it. Every pin of that logic is near the die centre, so global placement keeps ingress,
+report_merge and csr around the centre and spreads hop_gen and noise_est towards the ends.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+   * - ing_valid, ing_ready, ing_data, ing_first, ing_start
+     - north, centre
+     - Metal2 and Metal4 in the channel mouth, TopMetal1 beside it
+   * - csr_req, csr_ack, csr_write, csr_addr, csr_wdata, csr_rdata, rpt_valid, rpt_ready, rpt_data
+     - south, centre
+     - Metal2 and Metal4 in the channel mouth, TopMetal1 beside it
+   * - clk, reg_clk, rst_n, reg_rst_n
+     - south, centre
+     - TopMetal1 next to the channel
+   * - scan_in, scan_en, test_mode, bus_rst_n, beam_in, bus_clk
+     - west
+     - Metal3 and Metal5
+   * - scan_out, beam_out
+     - east
+     - Metal3 and Metal5
+
+The channel mouth takes 39 pins of each edge, 0.96 um apart on Metal2 and Metal4 in turn, which leaves half of
+the channel's vertical tracks for the wires behind them. The remaining north and south pins use TopMetal1 tracks
+over the partitions. Only every second TopMetal1 track is used, because the 2.28 um pitch is less than the
+1.64 um width plus the 1.64 um spacing, and every pin track misses the supply stripes of the partitions and of
+the spine by the layer spacing. Each such wire therefore runs straight on TopMetal1 for about 1.1 mm to the
+spine edge, where the port registers sit. The clocks and resets take the TopMetal1 tracks next to the channel.
+Each bus keeps its bit order from west to east.
+
+Every north and south input that reaches a gate gets an ``sg13g2_antennanp`` diode beside the gate nearest to the
+pin, because no driver diffusion joins these long nets inside the block. Outputs need none, since their
+driver's diffusion is connected from Metal1 upwards.
+
+At the spine ends the pins are 0.84 um apart on Metal3 and Metal5 in turn, centred on the spine, with ``bus_clk``
+among the beam bits.
+
+Power grid
+----------
+
+============  ==========================================  =================================================
+layer         shape                                       purpose
+============  ==========================================  =================================================
+TopMetal2     10 um stripes, 10 um apart, one VDD and     supply pins of the block, fed at the west and east
+              one VSS every 100 um, across the whole die  ends of every stripe
+TopMetal1     2.2 um stripes every 75.6 um, spine only    joins the rails to TopMetal2
+Metal1        0.44 um rails on the spine rows             standard cells
+============  ==========================================  =================================================
+
+The partitions carry their own grid up to TopMetal1, where its stripes are the partition's supply pins. The top
+joins every one of them to each TopMetal2 stripe that crosses it. Signals are routed on Metal1 to TopMetal1 and
+never on TopMetal2.
+
+A TopMetal2 stripe is 4705.44 um long and has 6.8 ohm from end to end (0.0145 ohm per square). With 25 stripes
+per net, fed at both ends and loaded evenly, the drop at the middle is 3.4 mV for every 0.1 A that the block
+draws. The top's share of the drop budget is 1% (12 mV), which allows 0.35 A.
+
+Building the top
+----------------
+
+The targets below are part of the project Makefile. Each one builds what it needs first.
+
+===================  ===================================================================================
+target               result
+===================  ===================================================================================
+``top-views``        abstract LEF and slow, typical and fast Liberty of the placed partition, in
+                     build/top_flow/
+``top-synth``        top netlist, with ``nprach_part`` as a black box
+``top-floorplan``    die, partition array, scan flip-flops, rows, halos, fences, power grid and pins
+``top-place``        global placement with the top's scan chains, setup repair and detailed placement
+``top-gpl-check``    checks of the global placement, in the func and the shift mode
+``top-timing``       placed timing report at the slow corner, 3_place_timing.rpt
+``top-picture``      picture of the placed top, build/nprach_top/placed.png
+===================  ===================================================================================
+
+The partition views are written from the partition's placed database, one session for each corner. The
+abstract obstructs Metal1 to Metal5 over the whole partition, and on TopMetal1 it has only the supply stripes, so
+the rest of TopMetal1 is free for the top. The Liberty views are written from the partition's func constraints
+without the driving cell, which the timing model would otherwise add to every arc.
+
+The top's own scan chains are stitched after global placement. Chains 16 and 17 take the flip-flops on ``clk``,
+18 and 19 those on ``bus_clk`` and 20 those on ``reg_clk``. The flip-flops of a clock are divided by height,
+and every chain runs from its scan_in pin at the west end to its scan_out pin at the east end, up and down
+columns 20 um wide. No chain ends on the first stage of a synchronizer.
+
+The stock flow repairs timing only after the clock tree. The top repairs setup once the nets are buffered,
+because the fanout trees that repair builds from single-drive buffers leave the core clock several nanoseconds
+short.
+
+The picture shows the partitions in outline, the pins in black and each unit's cells in one colour: beam_pipe
+red, ingress blue, hop_gen green, noise_est orange, report_merge purple, csr brown, the pin diodes pink and all
+other cells grey.
+
+``top-gpl-check`` runs in the func and the shift mode and fails on any of the following:
+
+* a constraint that names an object that does not exist,
+* an unconstrained endpoint (an endpoint that only set_max_delay bounds is accepted),
+* a partition that leaves the die, overlaps another, covers a row, lies off the placement grid, has the wrong
+  orientation, or has a pin away from the spine or off the tracks,
+* a supply pin on the wrong net or on none, a partition supply stripe without a via from TopMetal2, or a break
+  in the grid that check_power_grid finds.
