@@ -29,7 +29,7 @@ name = "shift"
 sdc = ["constraints/nprach_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after floorplan, and the chains are stitched between the scan ports in the flow"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched between the scan ports in the flow; in functional mode scan_en and with it every clock gate's test enable are low"

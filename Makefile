@@ -1,0 +1,58 @@
+# Dungarvan-NPRACH build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+
+.PHONY: platform part-synth part-floorplan part-place part-gpl-check part-picture
+
+# Technology
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: $(wildcard flow/tech/*)
+	flow/tech/build_platform.sh $(PLATFORM_DIR)
+
+# Partition flow
+PART_CONFIG := $(CURDIR)/flow/nprach_part/config.mk
+PART_WORK := $(BUILD)/nprach_part
+PART_RESULTS := $(PART_WORK)/results/ihp-sg13g2/nprach_part/base
+PART_REPORTS := $(PART_WORK)/reports/ihp-sg13g2/nprach_part/base
+PART_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK)
+PART_RTL := $(wildcard rtl/part/*.sv rtl/common/*.sv)
+
+part-synth: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-place: $(PART_RESULTS)/3_place.odb $(PART_REPORTS)/3_place_timing.rpt
+
+$(PART_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(PART_CONFIG) flow/nprach_part/synth_keep.tcl $(PART_RTL) \
+                             constraints/nprach_part.func.sdc
+	$(PART_FLOW) clean_synth
+	$(PART_FLOW) synth
+
+PART_FLOORPLAN_HOOKS := $(addprefix flow/nprach_part/,scan.tcl pins.tcl sram_roles.tcl macros.tcl port_registers.tcl rows.tcl pdn.tcl)
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN_HOOKS)
+	$(PART_FLOW) do-floorplan
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb
+	$(PART_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb flow/nprach_part/place_repair.tcl
+	$(PART_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(PART_REPORTS)/3_place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/nprach_part/timing_report.tcl
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# Check the global placement in both modes
+part-gpl-check: $(PART_RESULTS)/3_3_place_gp.odb
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_func \
+	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.func.sdc
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_shift \
+	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.shift.sdc
+
+part-picture: $(PART_WORK)/placed.png
+
+$(PART_WORK)/placed.png: $(PART_RESULTS)/3_place.odb flow/nprach_part/picture_shapes.tcl flow/nprach_part/picture.py
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/picture_shapes.tcl RUN_LOG_NAME_STEM=3_place_picture \
+	  PICTURE_SHAPES=$(PART_WORK)/placed_shapes.txt
+	klayout -zz -rd shapes=$(PART_WORK)/placed_shapes.txt -rd image=$@ -r flow/nprach_part/picture.py

@@ -1,0 +1,204 @@
+nprach_part floorplan
+=====================
+
+The partition is a hard block of 1,985.76 um by 1,088.64 um, used four times at the top as ``u_part0`` to
+``u_part3``. It is described here as ``u_part0`` in R0, with the spine along its south edge and the die centre to
+the east. The five SRAMs stand in a column on the outer (west) half and in the north-east corner. The logic fills
+the rest of the inner (east) half, and every signal pin sits on the south edge under the inner half, nearest the
+die centre.
+
+The figures below come from the run named ``base`` (build/nprach_part, flow variant ``base``) on the RTL with
+3,476 scan flip-flops.
+
+Outline
+-------
+
+The height is set by the SRAM column and the width by the cell area.
+
+=================================================================  ==========
+column item                                                        height, um
+=================================================================  ==========
+S0, G0, G1 and S2 (336.46 + 118.78 + 118.78 + 336.46)              910.48
+four halos of 7.56 at the pin edges                                30.24
+gap between G0 and G1 (two halos, rounded up to a row)             17.30
+channel A and channel B between their halos                        58.88 + 60.44
+S0 rounded down to a row                                           3.74
+core (286 rows of 3.78)                                            1,081.08
+die, with one row of margin at the top and the bottom              1,088.64
+=================================================================  ==========
+
+Utilization is the standard-cell area after scan replacement over the rows that remain once the SRAMs, their
+halos and any cut rows are taken out of the core. The starting utilization is 52%, and you get the width from it.
+
+=================================================================  ============
+width item                                                         value
+=================================================================  ============
+standard cells after scan replacement                              570,431 um2
+rows for them at 52%                                               1,096,983 um2
+SRAMs, halos and cut rows                                          1,038,673 um2
+core width, (1,096,983 + 1,038,673) / 1,081.08, on the 0.48 site   1,976.16 um
+die width, with ten sites of margin on each side                   1,985.76 um
+=================================================================  ============
+
+The first estimate was 1.70 mm by 1.02 mm for 16,000 cells. The synthesized partition has 39,040 cells, and
+the taller column comes from the channels that its port registers need. The floorplan step prints the
+utilization and the core width that 52% would need (messages FLW-0831 and FLW-0832). When the RTL moves the
+utilization away from 52%, you change ``DIE_AREA`` and ``CORE_AREA`` in the partition's flow configuration,
+keeping the width a multiple of 0.48 um and the height a multiple of 3.78 um.
+
+SRAM column and channels
+------------------------
+
+The macro hook finds the SRAMs by master name and gives each its role from the instance name (``u_storeK`` for
+storage, lane K for grid), so no instance list is kept in the flow.
+
+====  ==================================  ===========  ==========================  ==================
+role  instance                            orientation  pins face                   lower left, um
+====  ==================================  ===========  ==========================  ==================
+S0    u_store0/u_sram                     R0           down, into channel A        (4.80, 744.66)
+G0    g_lane[0].u_lane/u_grid/u_sram      MX           up, into channel A          (4.80, 551.88)
+G1    g_lane[1].u_lane/u_grid/u_sram      R0           down, into channel B        (4.80, 415.80)
+S2    u_store2/u_sram                     MX           up, into channel B          (4.80, 3.78)
+S1    u_store1/u_sram                     R0           down, into the logic area   (1,196.16, 744.66)
+====  ==================================  ===========  ==========================  ==================
+
+All SRAM signal pins lie on one edge on Metal2. The halo is 7.56 um (two rows) above and below each SRAM, which
+keeps the first row of cells clear of the pin escapes, and 4.80 um at its sides. The rows under the SRAMs and
+their halos are cut, so no cell can land there.
+
+Each channel holds the port registers of the two SRAMs that face it. Every SRAM pin that the RTL uses is
+registered in the SRAM's wrapper:
+
+=====================================  =========  ========
+registered pins                        S0 to S2   G0, G1
+=====================================  =========  ========
+strobes (A_MEN, A_WEN, A_REN)          3          3
+address                                10         8
+half mask (A_BM, 32 pins each)         0          2
+write data                             64         64
+read data                              64         64
+total                                  141        141
+=====================================  =========  ========
+
+A scan flip-flop (sg13g2_sdfrbpq_1) is 16.8 um wide, so the 141 registers of one SRAM take 2,369 um of row.
+Filled to 60% along the 784.48 um pin edge, they need 5.03 rows, which makes six rows (22.68 um) on each side of
+a channel. The three to four rows left in the middle take the clock buffers, the hold cells of the SRAM inputs
+and the tie cells of the unused BIST inputs. The 282 register nets of a channel leave it to the east on Metal3,
+and over the SRAMs on Metal5, which the SRAMs leave free.
+
+Port registers
+--------------
+
+The specification asks for every SRAM output to go straight into a register at its pins and for every input to
+come from one (section "Memories and timing-critical paths"). The flow places these 705 registers itself after
+the macros and fixes them. Each goes into one of the six rows beyond its SRAM's halo, under its pin, in the row
+where it moves least. A register that serves several pins (a grid half mask drives 32) goes to their mean, and
+the farthest one ends 190 um from a pin it drives. The placer then fits the other cells around them. Inclusive
+regions for the wrappers made global placement diverge (GPL-0307), which is why the registers are placed
+outright.
+
+Pins
+----
+
+All 211 signal pins are on the south edge over the inner half, from x = 1,035.84 um at a pitch of 4.32 um (nine
+tracks). They alternate between Metal2 and Metal4, the vertical layers, so that the top reaches them without a
+jog. Each pin is 0.20 um by 0.80 um and centred on the 0.48 um track grid. From west to east the order is
+``smp_``, ``hop_``, ``cfg_``, ``rst_n``, ``scan_en``, ``test_mode``, ``clk``, ``scan_in``, ``scan_out``,
+``nf_`` and ``det_``, so ``clk`` lands at x = 1,480.80 um, two pins from the middle of the row. Partition
+signals route on Metal2 to Metal5 only, and TopMetal1 carries the supplies alone.
+
+Power grid
+----------
+
+=========  ========  ===============================  ==============================================
+layer      width     pitch                            purpose
+=========  ========  ===============================  ==============================================
+Metal1     0.44 um   every row                        standard-cell rails
+Metal4     1.0 um    a pair every 75.6 um             joins the rails to Metal5, outside the SRAMs
+Metal5     2.0 um    a pair every 75.6 um             core stripes, each over a rail of its own net
+Metal5     2.0 um    a pair every 16.0 um             SRAM grid across the SRAM supply pins
+TopMetal1  2.2 um    a pair every 75.6 um             core stripes and the partition's supply pins
+=========  ========  ===============================  ==============================================
+
+The SRAM supplies (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The 16 um pitch puts at least two VDD
+stripes across each VDD! band, which is only 38.8 um long at the pin edge. The Metal4 stripes are needed
+because Metal5 runs parallel to the rails, and pdngen can't repair the rails under Metal5 stripes when they
+connect straight to TopMetal1 (PDN-0179). They take 2.6% of the Metal4 tracks, the core Metal5 stripes 5.3% of
+Metal5 and the TopMetal1 stripes 5.8% of TopMetal1. The top joins the TopMetal1 pins from TopMetal2, and the
+rest of TopMetal1 is left to the top's routing.
+
+Clocking
+--------
+
+The partition has one clock, ``clk``, with its pin near the middle of the pin row. Three ``sg13g2_slgcp_1``
+clock gates (pass 1 and the two lanes) take ``scan_en`` as their test enable. The Liberty fanout limit of 8
+also binds the clock tree, so the tree uses leaf clusters of 8 sinks and a root buffer every 100 um. Clocks are
+ideal up to placement.
+
+The specification clocks the port registers about 0.8 ns after their SRAM. At placement, with ideal clocks,
+the SRAM paths read as follows at the slow corner, except the last row, which is at the fast corner:
+
+==========================================================  ========
+path                                                        slack
+==========================================================  ========
+S0 to S2 read (7.66 ns clock to output, with derate)        +1.43 ns
+G0, G1 read                                                 +3.65 ns
+address into any SRAM (the Liberty setup is -0.46 ns)       +9.50 ns
+write data into any SRAM                                    +9.82 ns
+write data into any SRAM, hold (the Liberty hold, 0.43 ns)  -0.31 ns
+==========================================================  ========
+
+The 0.8 ns skew takes that hold to about +0.5 ns and gives the storage read 0.8 ns more. It costs the paths
+from the read registers into the logic the same 0.8 ns. You build it after the clock tree by delaying the
+leaf nets of the port registers with ``insert_buffer -load_pins``, because the tree builder ignores
+``set_clock_latency`` on pins.
+
+Stage margins
+-------------
+
+Sign-off asks for zero setup and hold slack on the extracted layout. Each stage must close to the worst
+slack below at its own estimate, so that the next one starts with room. Global-route parasitics read about
+0.6 ns worse than those after the tree on this kit, and extraction recovers that again, which sets the global
+route bar 0.6 ns under the tree's.
+
+=============================  ===================  =====================  ==========================
+stage                          database             setup, slow corner     hold, fast corner
+=============================  ===================  =====================  ==========================
+placement (ideal clocks)       3_place.odb          -0.49 ns               not judged
+clock tree and repair          4_cts.odb            +0.15 ns               +0.03 ns (hold margin)
+global route                   5_1_grt.odb          -0.45 ns               0
+detailed route, extracted      6_final.odb          0                      0
+=============================  ===================  =====================  ==========================
+
+Running the flow
+----------------
+
+You run every step from the project's root. The run-time platform is built from the installed flow platform and
+the kit, and every output lands under build/.
+
+================  ==========================================================================  ==========
+target            what it does                                                                run base
+================  ==========================================================================  ==========
+platform          copies the platform, takes the two SRAMs' views from the kit, and adds the  5 s
+                  project's tracks, routing adjustment, layer RC and cell restrictions
+part-synth        synthesizes the partition with the SRAMs and clock gates kept               1 min 24 s
+part-floorplan    outline, scan replacement, pins, SRAMs, port registers, rows, power grid    44 s
+part-place        timing-driven global placement, setup repair, detailed placement, and the   5 min 44 s
+                  slow-corner timing report (3_place_timing.rpt)
+part-gpl-check    the checks after global placement, in both modes                            47 s
+part-picture      a picture of the placed partition (placed.png)                              7 s
+================  ==========================================================================  ==========
+
+Each stage writes its database (2_floorplan.odb, 3_3_place_gp.odb, 3_place.odb and the steps between), and
+make restarts from the first stage whose inputs changed. A change in the platform, the flow configuration, the
+RTL or the functional constraints starts again from synthesis.
+
+The check after global placement fails the run on any of these: a constraint that matches nothing (every STA
+warning while the SDC is read counts), an unconstrained endpoint or an input without a delay, a supply net that
+check_power_grid rejects, an SRAM supply shape without a via, and a macro outside the die, off the
+manufacturing grid, overlapping another or rejected by check_placement. Two cases are allowed and counted:
+scan pins that nothing drives until the chains are stitched, and ``rst_n``, which only its ``set_max_delay``
+bounds.
+
+In run base the placed partition has 43,664 standard cells of 570,467 um2 on 52.0% of its rows. Setup at the
+slow corner closes with a worst slack of +0.327 ns and no negative slack, and both modes pass the checks.

@@ -1,0 +1,70 @@
+# nprach_top flow settings
+
+export PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/nprach_top
+
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+export DESIGN_NAME = nprach_top
+export DESIGN_NICKNAME = nprach_top
+
+# Pin the thread count, since other runs use the same machine
+export NUM_CORES = 8
+
+# Partition views
+# The four partitions are one hardened macro, read from the abstract and timing views of its placed database.
+PART_VIEWS = $(PROJECT_ROOT)/build/top_flow
+export ADDITIONAL_LEFS = $(PART_VIEWS)/nprach_part.lef
+export ADDITIONAL_LIBS = $(PART_VIEWS)/nprach_part_slow.lib
+
+# Synthesis
+# nprach_part is a black box whose ports come from its Liberty view among ADDITIONAL_LIBS. Its RTL stays out,
+# because the front end would elaborate the whole partition below it.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_top.func.sdc
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export REMOVE_ABC_BUFFERS = 1
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_VIEWS)/nprach_part_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_VIEWS)/nprach_part_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PART_VIEWS)/nprach_part_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+# The die holds the 2 by 2 array of partitions around the spine. The partition's size is read from its
+# abstract. The channel is a whole number of sites and the spine a whole number of rows. The core is the
+# whole die, since every macro must fit in it, and the rows outside the spine are removed later.
+PART_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/nprach_part.lef 2>/dev/null)
+export CHANNEL_WIDTH = 39.84
+export SPINE_HEIGHT = 283.50
+export DIE_AREA = $(shell echo $(PART_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $(CHANNEL_WIDTH), 2 * $$2 + $(SPINE_HEIGHT)}')
+export CORE_AREA = $(DIE_AREA)
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/spine.tcl
+export SPINE_UTILIZATION = 0.48
+
+# Power grid
+# TopMetal2 carries VDD and VSS and nothing else. Its stripes cross the die from west to east, join the
+# partitions' TopMetal1 supply pins and are fed at their west and east ends.
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Pins and routing layers
+# The pins are placed once the grid is built, since the TopMetal1 pins run between the supply stripes.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# Timing-driven global placement stays off, and setup is repaired once the nets are buffered instead.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/diodes.tcl

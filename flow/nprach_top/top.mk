@@ -1,0 +1,75 @@
+# nprach_top build
+
+.PHONY: top-views top-synth top-floorplan top-place top-gpl-check top-timing top-picture
+
+# Partition views from its placed database
+TOP_VIEWS := $(BUILD)/top_flow
+PART_PLACED := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_place.odb
+VIEW_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/nprach_part/config.mk \
+  WORK_HOME=$(BUILD)/top_flow/views_work RUN_SCRIPT=$(CURDIR)/flow/nprach_top/views.tcl \
+  PART_ODB=$(PART_PLACED) VIEW_SDC=$(TOP_VIEWS)/views.sdc
+TOP_VIEW_FILES := $(TOP_VIEWS)/nprach_part.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/nprach_part_$(corner).lib)
+
+top-views: $(TOP_VIEW_FILES)
+
+# Drop the driving cell, because the timing model would count it into every arc
+$(TOP_VIEWS)/views.sdc: constraints/nprach_part.func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/nprach_part.lef: $(PART_PLACED) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+	$(VIEW_FLOW) run CORNERS=slow VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_lef
+
+# Write each corner in a session of its own, since a session with several corners gives every view the slow
+# clock-to-output
+$(TOP_VIEWS)/nprach_part_%.lib: $(PART_PLACED) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+	$(VIEW_FLOW) run CORNERS=$* VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_$*
+
+# Top flow
+TOP_CONFIG := $(CURDIR)/flow/nprach_top/config.mk
+TOP_WORK := $(BUILD)/nprach_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/nprach_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/nprach_top/base
+TOP_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+TOP_RTL := $(wildcard rtl/top/*.sv rtl/common/*.sv)
+TOP_SDC := constraints/nprach_top.func.sdc constraints/nprach_top.shift.sdc
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(TOP_CONFIG) $(TOP_VIEW_FILES) $(TOP_RTL) $(TOP_SDC)
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb \
+  $(addprefix flow/nprach_top/,scan.tcl macros.tcl spine.tcl pdn.tcl pins.tcl)
+	$(TOP_FLOW) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/nprach_top/place.tcl flow/nprach_top/chains.tcl
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/nprach_top/repair.tcl flow/nprach_top/diodes.tcl
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Check the global placement in both modes, and fail once both have run
+top-gpl-check: $(TOP_RESULTS)/3_3_place_gp.odb flow/nprach_top/gpl_check.tcl
+	failed=""; \
+	for mode in func shift; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_$$mode \
+	    CHECK_SDC=$(CURDIR)/constraints/nprach_top.$$mode.sdc || failed="$$failed $$mode"; \
+	done; \
+	test -z "$$failed" || { echo "top-gpl-check failed in:$$failed"; exit 1; }
+
+# Report placed timing at the slow corner
+top-timing: $(TOP_REPORTS)/3_place_timing.rpt
+
+$(TOP_REPORTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/nprach_top/timing_report.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+top-picture: $(TOP_WORK)/placed.png
+
+$(TOP_WORK)/placed.png: $(TOP_RESULTS)/3_place.odb flow/nprach_top/picture.py
+	$(TOP_FLOW) 3_place.odb.def
+	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd platform=$(PLATFORM_DIR) -rd views=$(TOP_VIEWS) \
+	  -rd image=$@ -r flow/nprach_top/picture.py
