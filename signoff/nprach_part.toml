@@ -26,3 +26,21 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched between the scan ports in the flow; in functional mode scan_en and with it every clock gate's test enable are low"
+
+# Partition ports: half the core period on each side of the pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.854]
+output_ns = [0.0, 4.854]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan shift at 25 MHz: half the period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -33,3 +33,17 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched between the scan ports in the flow; in functional mode scan_en and with it every clock gate's test enable are low"
+
+# Scan ports in func mode: half of their own clock's period (bus_clk chains 3.2 ns, clk chains 4.854 ns)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# Every port in scan shift at 25 MHz: half the period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
