@@ -56,3 +56,6 @@ $(PART_WORK)/placed.png: $(PART_RESULTS)/3_place.odb flow/nprach_part/picture_sh
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/picture_shapes.tcl RUN_LOG_NAME_STEM=3_place_picture \
 	  PICTURE_SHAPES=$(PART_WORK)/placed_shapes.txt
 	klayout -zz -rd shapes=$(PART_WORK)/placed_shapes.txt -rd image=$@ -r flow/nprach_part/picture.py
+
+include flow/nprach_top/top.mk
+include mk/verify.mk

@@ -1,0 +1,63 @@
+# Verification and CI targets
+
+SIGNOFF := signoff
+SO := $(BUILD)/so
+TOP_PLACED := $(BUILD)/nprach_top/results/ihp-sg13g2/nprach_top/base/3_place.odb
+PART_GPL := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_3_place_gp.odb
+PART_FLOOR := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/2_floorplan.odb
+
+.PHONY: lock cases model-check bench bench-part bench-top mutants mutants-part mutants-top \
+  early early-part early-top floorplan-check ci
+
+lock:
+	$(SIGNOFF) lock
+
+# Regenerate the test cases and check the model against them
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/nprach_model.py tests/cases/*/
+	python3 model/float_check.py
+
+# Run the testbench at both levels
+bench: bench-top bench-part
+
+bench-top:
+	$(SIGNOFF) run signoff/nprach_top.toml --only lock,design,bench --out $(SO)/top_bench
+
+bench-part:
+	$(SIGNOFF) run signoff/nprach_part.toml --only lock,design,bench --out $(SO)/part_bench
+
+# Mutants at both levels
+mutants: mutants-top mutants-part
+
+mutants-top:
+	$(SIGNOFF) run signoff/nprach_top.toml --only mutants --out $(SO)/top_mutants
+
+mutants-part:
+	$(SIGNOFF) run signoff/nprach_part.toml --only mutants --out $(SO)/part_mutants
+
+# Constraints before routing, the partition on its global placement and the top on its placed database
+early: early-part early-top
+
+early-part: $(PART_GPL)
+	$(SIGNOFF) run signoff/nprach_part.toml --early $(PART_GPL) --out $(SO)/part_early
+
+early-top: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/nprach_top.toml --early $(TOP_PLACED) --out $(SO)/top_early
+
+# Hold the partition's global placement and flow settings to the floorplan and scan targets
+floorplan-check: $(PART_GPL)
+	LEVEL=nprach_part ODB=$(PART_GPL) FLOOR_ODB=$(PART_FLOOR) FLOW_CONFIG=flow/nprach_part/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Everything CI runs, the flow and the simulations side by side
+ci:
+	$(MAKE) lock model-check
+	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
+	  $(MAKE) bench mutants; sim=$$?; \
+	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
+	  test $$sim -eq 0 && test $$flow_status -eq 0
+	$(MAKE) top-place early-top
+	@echo "ci: 1 passed, 0 failed"

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record of its own. Slack is at the
+slow corner (setup) and the fast corner (hold), with 5% OCV and the specification's uncertainty, on estimated
+placement parasitics and ideal clocks unless the record says otherwise. Area is standard-cell area without the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - part-place-1
+     - nprach_part
+     - detailed placement, RTL of the first synthesis
+     - -1.782
+     - -41.0
+     - -0.312
+     - not routed
+     - not routed
+     - not kept
+     - part_place.rst
+   * - part-place-2
+     - nprach_part
+     - detailed placement, full RTL, placement not timing-driven
+     - -1.156
+     - -15.8
+     - -0.309
+     - not routed
+     - not routed
+     - not kept
+     - part_place.rst
+   * - part-place-3
+     - nprach_part
+     - detailed placement, timing-driven global placement
+     - +0.327
+     - 0.0
+     - -0.309
+     - not routed
+     - not routed
+     - 570,467
+     - part_place.rst
+   * - top-place-1
+     - nprach_top
+     - detailed placement with the four partitions
+     - -2.339
+     - -39.2
+     - +0.062
+     - not routed
+     - not routed
+     - see record
+     - top_place.rst
+   * - bench-1
+     - both
+     - RTL testbench, ten runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench.rst
+   * - mutants-1
+     - both
+     - mutants from the first passing testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
