@@ -24,7 +24,8 @@ Plan review
        disabled hop set hung the link from reset.
      - High
      - Each hop set is framed separately. Beats of a disabled or idle hop set are accepted and dropped.
-     - Planned: bench run ``test=mixed`` (hop sets at 1, 8 and 128 repetitions, one hop set disabled).
+     - Bench run ``test=mixed`` (hop sets at 1, 8 and 128 repetitions, one hop set disabled), passing at both
+       levels (runs/bench.rst).
    * - 2
      - Pass 1 multiplied y(r, g) by conj(y(r-1, g)) across a hop. Each product carried a delay phase of
        2 pi x 3.75 kHz x tau x dn, where the subcarrier step dn lies between -11 and +11. At 22 us of delay the sum
@@ -34,15 +35,16 @@ Plan review
      - The products are binned by subcarrier step in the idle grid SRAMs. A 32-point transform across the bins
        removes the delay term, and the Doppler step is taken from the angle of the largest bin. This adds about
        5,500 cycles.
-     - Planned: case ``doppler`` (22 us, 30 Hz) compared with a floating-point calculation
-       (model/float_check.py), and bench run ``test=doppler``.
+     - Case ``doppler`` (22 us, 30 Hz) compared with a floating-point calculation by model/float_check.py (D off
+       by 3 units of 65536 against a tolerance of 207), and bench run ``test=doppler``, passing.
    * - 3
      - With G0 and G1 side by side (1,569 um), 81 um of the 1,650 um partition width remained for north-south
        wiring. This gives about 200 to 336 tracks for about 430 nets.
      - High
      - The SRAMs are placed in one column on the outer half (S0, G0, G1, S2), which leaves two channels, each
        faced by two macros. S1 is placed at the north edge of the inner half, and the logic forms a single area.
-     - Planned: trial placement of ``nprach_part`` with its congestion map and layout picture.
+     - Trial placement of ``nprach_part`` (runs/part_place.rst) with its layout picture. Planned: the congestion
+       map of its first global route.
    * - 4
      - A spine 150 um high has 714 west-east tracks on Metal3 and Metal5. The beam bus (261 nets) and the
        partition port nets (about 310) need about 570 of them before any wiring of the top itself.
@@ -64,7 +66,8 @@ Plan review
      - High
      - Pass 1 has one complex multiplier, and each lane has one. Processing an occasion of 128 repetitions then
        takes about 45,500 cycles with two lanes and about 90,000 with one, and ``LANES`` is set to 2.
-     - Planned: cells by unit from the first synthesis, and the workload figure ``report_latency_cycles``.
+     - Cells by unit from the first synthesis (specification, "Levels and sizes": pass 1 now borrows the lanes'
+       multipliers), and the workload figure ``report_latency_cycles`` of 43,865 cycles (runs/bench.rst).
    * - 7
      - A core reset alone during a register access. Only request and acknowledge crossed between the domains, and
        the core could not tell a lost acknowledge from an acknowledged request. An access was then repeated, or the
@@ -73,8 +76,8 @@ Plan review
      - The core reset is synchronized into ``reg_clk``. While it is asserted, the request is withdrawn and
        ``csr_ack`` is held low. An access that was not acknowledged is performed once after the reset, and an
        acknowledged access is not repeated.
-     - Planned: bench runs with a core reset during a write and during a read, at several points of the
-       handshake.
+     - Bench run ``test=reset_reg`` (core and register resets during writes and reads at 28 points of the
+       handshake each) and the two ``test=reset_core`` runs, passing.
    * - 8
      - A register reset 0.2 ns before the core's capture edge cleared the held address and data while the core
        was writing them, and a register that was not addressed changed. A core reset did the same to read data
@@ -82,8 +85,7 @@ Plan review
      - High
      - The holding registers take no reset and load only while no request is in flight. Only the request and
        acknowledge flags are reset.
-     - Planned: bench runs with register and core resets in mid-handshake, checking that no other register
-       changes.
+     - Bench run ``test=reset_reg``, which reads back every read/write register after each reset, passing.
    * - 9
      - The fold hazard was compared by grid point, but two points share one 64-bit word. Groups 0 and 1 reach the
        same word two cycles apart, and a full-word write-back restored a stale half (256 of 512 accumulations
@@ -92,14 +94,15 @@ Plan review
      - Reads are made on one cycle phase and write-backs on the other. Word addresses are compared in flight,
        the pending word is forwarded to a read of the same word, and only the updated half is written through
        ``A_BM``.
-     - Planned: bench workload run against the model. Back-to-back hits on one word occur in any occasion with
-       R >= 32, and the ``workload`` and ``doppler`` cases contain them.
+     - Bench runs ``test=workload``, ``test=doppler`` and the levels case against the model, passing. Back-to-back
+       hits on one word occur in every occasion with R >= 32, and these cases contain them.
    * - 10
      - A core reset while the front end held beat 7 left the beat counter shifted by 7 for good.
      - Medium
      - ``ing_first`` reloads the beat counter. After a core reset, ingress drops beats until the next
        ``ing_first``.
-     - Planned: bench run with a core reset in mid-group, followed by a full occasion checked against the model.
+     - Bench run ``test=reset_core`` (core reset during a beat in mid symbol group, then the case replayed and
+       fully checked), passing.
    * - 11
      - The SRAM inputs need up to 1.05 ns of hold at the slow corner, against about 0.35 ns of clock to output.
        About 700 delay cells per partition were missing from the budgets.
@@ -114,7 +117,8 @@ Plan review
      - Medium
      - The partition width is a multiple of 0.48 um and its height a multiple of 3.78 um. The channel is
        39.84 um wide.
-     - Planned: floorplan check script (partition size and placement grid).
+     - Floorplan check script (``make floorplan-check``: partition outline on the 0.48 by 3.78 um grid), passing.
+       Planned: the placement grid of the mirrored copies at the top.
 
 Second review
 -------------
@@ -138,13 +142,14 @@ A second review of the plan found four more cases. The specification now settles
      - The partition takes the format. Ingress drops the gap groups (register ``GAP``), pass 1 leaves out the
        product between repetitions 63 and 64, and the derotator advances by the phase of the gap before
        repetition 64. The stimulus contains the gap.
-     - Planned: bench run ``test=workload``, whose case holds a weak 12.5 Hz preamble across the gap.
+     - Bench run ``test=workload``, whose case holds a weak 12.5 Hz preamble across the gap (detected), passing.
    * - 14
      - The noise floor was the mean power of all samples of the hop set. A busy hop set with all 12 preambles
        raised the floor to the preamble power and capped the ratio of each candidate at 4.
      - High
      - The floor is the smallest of the last eight occasion means.
-     - Planned: bench run ``test=full_set`` (seven quiet occasions at one repetition, then all 12 preambles).
+     - Bench run ``test=full_set`` (seven quiet occasions at one repetition, then all 12 preambles in every hop
+       set, all 48 detected), passing.
    * - 15
      - An occasion cut short (enable cleared, or ``ing_start`` repeated) left ingress and its partition out of
        step for good, because the partition saw only ``smp_first``.
@@ -152,12 +157,37 @@ A second review of the plan found four more cases. The specification now settles
      - ``smp_start`` marks the first word of an occasion and restarts capture at repetition 0, from idle or
        during capture. The settings are latched at that word, and clearing the enable aborts the occasion in both
        ingress and the partition.
-     - Planned: directed case in the stall or ``mixed`` run with the enable cleared during an occasion and a
-       repeated start. The bench does not contain it yet.
+     - Bench run ``test=stalls`` (occasions cut short by clearing ENABLE and by a repeated start) and the restarts
+       of the ``mixed`` case, passing.
    * - 16
      - A stalled report link let the next occasion meet a busy partition, and two parts of the plan gave
        conflicting rules for this case.
      - Medium
      - Beats outside an occasion are dropped. Only an ``ing_start`` beat of an enabled hop set is held until its
        partition is ready.
-     - Planned: bench stall run with a report stall longer than one symbol group.
+     - Bench run ``test=stalls`` with a report stall of 30,000 cycles, in which a start waited 55,693 cycles and
+       nothing was lost, passing.
+
+Changes after the plan
+----------------------
+
+The first synthesis moved work between units, and the change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - With a complex multiplier of its own, pass 1 cost two multiplier pairs of about 4,700 cells each, and the
+       partition counted 52,821 cells, over the 48,000 that the size check allows for the limits' 32,000.
+     - High
+     - Pass 1 forms its products in the lanes' multipliers, which are idle until pass 2, at the same rate of one
+       product a cycle over two lanes. The 32-point transforms and their peak search also run in the lanes, and
+       ``diff_corr`` keeps the sequencing and the CORDIC. Pass 1 and pass 2 never overlap in one partition, so
+       no arbitration is needed.
+     - Synthesis of part-place-2 (39,002 cells, runs/part_place.rst) and every bench run against the model.

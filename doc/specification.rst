@@ -28,15 +28,18 @@ top                     nprach_top     1                     none of its own
 Partition ``u_partK`` owns hop set K, which is subcarriers 12K to 12K+11. The parameter ``LANES`` sets the number
 of candidate lanes in a partition. It is 2, because the cycle budget below needs two lanes.
 
-The first synthesis (Yosys to the slow library, hierarchy kept) gave about 29,000 cells per partition and
-18,200 at the top, against planned figures of 16,000 and 13,000. The partition's excess is in the lanes: each
-has about 7,000 cells of its own datapath (the grid read, add and write-back with forwarding, the in-place
-butterflies, the peak search and the threshold test) and a multiplier pair of about 4,200 cells, since the kit
-has no full-adder cell. Pass 1 borrows the lanes' multipliers, which saves about 8,000 cells over a multiplier of
-its own. The top's excess is in the four read ports of the hopping table (about 2,500 cells of multiplexers),
-the four squarers of the noise-floor estimator at full beat rate (about 3,000) and the floor history. The
-corrected planned sizes are therefore 29,000 cells per partition and 18,500 at the top. Both stay under the
-ceilings of the specification's limits (32,000 and 26,000), and no function was added or cut to reach them.
+The first synthesis gave far more than the planned 16,000 cells per partition and 13,000 at the top. Yosys
+alone (slow library, hierarchy kept, no timing-driven mapping) counts about 29,000 per partition and 18,200 at
+the top. The flow's synthesis, which maps for the 103 MHz target, counts 39,040 per partition (run part-place-3
+in runs/). The partition's excess is in the lanes: each has about 7,000 cells of its own datapath (the grid read,
+add and write-back with forwarding, the in-place butterflies, the peak search and the threshold test) and a
+multiplier pair of about 4,200 cells, since the kit has no full-adder cell. Pass 1 borrows the lanes'
+multipliers, which saves about 8,000 cells over a multiplier of its own. The top's excess is in the four read
+ports of the hopping table (about 2,500 cells of multiplexers), the four squarers of the noise-floor estimator
+at full beat rate (about 3,000) and the floor history. The corrected planned sizes are therefore 39,000 cells
+per partition and 18,500 at the top. The partition is above the 32,000 that the specification's limits give as
+its ceiling, and within the 48,000 that the synthesis size check allows for it. No function was added or cut to
+reach these figures.
 
 Data flow
 ---------

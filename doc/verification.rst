@@ -38,3 +38,30 @@ levels          hop set 0 at 8 repetitions in format 1 (three occasions), hop se
                 at 64 (two occasions), hop set 3 at 4 (eight occasions), so that every partition meets other
                 repetition counts and formats than in the workload
 ==============  ========================================================================================
+
+Tests
+-----
+
+The testbench runs one test per simulation, and you choose it with ``+test=NAME``. ``+case=NAME`` replaces the
+test's default case, and ``+seed=N`` sets the random stalls, gaps and reset points. Every test first checks the
+register map and reset values. It then plays its case and compares every report, the framing of the occasions and
+the ``FLOOR`` and ``OCCASIONS`` registers.
+
+==================================  ============  ===========================================================
+test                                default case  what it adds
+==================================  ============  ===========================================================
+workload, mixed, doppler, full_set  same name     nothing, the case is played without stalls (workload also
+                                                  prints ``report_latency_cycles``)
+stalls                              full_set      occasions cut short by the enable bits and by repeated
+                                                  starts, then the whole case with ingress gaps, report
+                                                  stalls, one long report stall and a bus reset
+reset_core                          workload      a core reset in mid-beat with a register write pending,
+                                                  and one in pass 2 of a hop set's occasion, before the case
+                                                  is replayed
+reset_reg                           doppler       register and core resets at every point of the register
+                                                  handshake, then the case with register resets and a bus
+                                                  reset in its traffic
+settings                            workload      other values in ``HOP_CFG(K)`` from the first word of each
+                                                  hop set's first occasion to the end of that symbol group,
+                                                  which the occasion must not take
+==================================  ============  ===========================================================
