@@ -54,6 +54,7 @@ floorplan-check: $(PART_GPL)
 
 # Everything CI runs, the flow and the simulations side by side
 ci:
+	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
 	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
 	  $(MAKE) bench mutants; sim=$$?; \
