@@ -7,7 +7,7 @@ PART_GPL := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_3_place_g
 PART_FLOOR := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/2_floorplan.odb
 
 .PHONY: lock cases model-check bench bench-part bench-top mutants mutants-part mutants-top \
-  early early-part early-top floorplan-check ci
+  early early-part early-top floorplan-check floorplan-check-top ci
 
 lock:
 	$(SIGNOFF) lock
@@ -47,9 +47,13 @@ early-part: $(PART_GPL)
 early-top: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/nprach_top.toml --early $(TOP_PLACED) --out $(SO)/top_early
 
-# Hold the partition's global placement and flow settings to the floorplan and scan targets
-floorplan-check: $(PART_GPL)
-	LEVEL=nprach_part ODB=$(PART_GPL) FLOOR_ODB=$(PART_FLOOR) FLOW_CONFIG=flow/nprach_part/config.mk \
+# Hold the placed partition and the flow settings to the floorplan and scan targets
+floorplan-check: $(PART_PLACED)
+	LEVEL=nprach_part ODB=$(PART_PLACED) FLOOR_ODB=$(PART_FLOOR) FLOW_CONFIG=flow/nprach_part/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+floorplan-check-top: $(TOP_PLACED)
+	LEVEL=nprach_top ODB=$(TOP_PLACED) FLOOR_ODB=$(dir $(TOP_PLACED))2_floorplan.odb FLOW_CONFIG=flow/nprach_top/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Everything CI runs, the flow and the simulations side by side
@@ -60,5 +64,5 @@ ci:
 	  $(MAKE) bench mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
-	$(MAKE) top-place early-top
+	$(MAKE) top-place floorplan-check-top early-top
 	@echo "ci: 1 passed, 0 failed"

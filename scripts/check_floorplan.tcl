@@ -81,6 +81,10 @@ set block [ord::get_db_block]
 
 # Check the macros' keep-outs
 lassign [config_value MACRO_PLACE_HALO] halo_x halo_y
+if {$halo_x eq ""} {
+  set halo_x 0.0
+  set halo_y 0.0
+}
 set intruders 0
 set macros {}
 foreach inst [$block getInsts] {
@@ -187,6 +191,66 @@ if {$level eq "nprach_part"} {
   }
   check scan_flops [expr {[llength $plain] <= 2}] \
     "$scan scan flip-flops, [llength $plain] plain ones [lrange $plain 0 3] (the reset synchronizer's two may stay)"
+}
+
+if {$level eq "nprach_top"} {
+  # Check the die's aspect ratio
+  set ratio [expr {$die_width / $die_height}]
+  check aspect_ratio [expr {abs($ratio - 1.5) <= 0.03}] [format "%.2f by %.2f um, %.3f to 1" $die_width $die_height $ratio]
+
+  # Check the partitions' orientations and grid
+  set wanted {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
+  set boxes {}
+  foreach {name orientation} $wanted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      check "partition_$name" 0 "not found"
+      continue
+    }
+    set master [$inst getMaster]
+    set width [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    set box [$inst getBBox]
+    dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    check "partition_$name" [expr {[$inst getOrient] eq $orientation && [on_grid $width 0.48] && [on_grid $height 3.78]}] \
+      [format "%s, %.2f by %.2f um" [$inst getOrient] $width $height]
+  }
+
+  # Check the plain channels between west and east partitions
+  foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
+    if {[dict exists $boxes $west] && [dict exists $boxes $east]} {
+      set channel [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+      check "channel_${west}_${east}" [expr {$channel > 0 && $channel <= 40.0 && [on_grid $channel 0.48]}] \
+        [format "%.2f um" $channel]
+    }
+  }
+
+  # Check the pin sides by interface
+  set sides {ing_* north rpt_* south csr_* south clk south rst_n south reg_clk south reg_rst_n south
+    beam_in* west bus_clk west bus_rst_n west scan_in* west scan_en west test_mode west beam_out* east scan_out* east}
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set side ""
+    foreach {pattern wanted_side} $sides {
+      if {[string match $pattern $name]} {
+        set side $wanted_side
+        break
+      }
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set found [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" :
+        [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+      if {$found ne $side} {
+        lappend stray "$name $found"
+      }
+    }
+  }
+  check pin_sides [expr {[llength $stray] == 0}] "[llength $stray] pins off their side [lrange $stray 0 4]"
 }
 
 if {$failures} {
