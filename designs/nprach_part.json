@@ -67,7 +67,9 @@
       "+test=reset_core +seed=2",
       "+test=reset_core +case=full_set +seed=5",
       "+test=reset_reg +seed=3",
-      "+test=mixed +case=levels"
+      "+test=mixed +case=levels",
+      "+test=settings",
+      "+test=mixed +case=back_to_back"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,34 @@ per partition and 18,500 at the top. The partition is above the 32,000 that the 
 its ceiling, and within the 48,000 that the synthesis size check allows for it. No function was added or cut to
 reach these figures.
 
+Cells by unit in the flow's synthesis of the partition (run part-place-4 in runs/, before scan replacement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - lane 0 (own logic 9,607, multiplier pair 5,061, sine table 731, grid SRAM wrapper 148)
+     - 15,547
+   * - lane 1 (own logic 9,690, multiplier pair 5,061, sine table 686, grid SRAM wrapper 148)
+     - 15,585
+   * - diff_corr (CORDIC 1,344 included)
+     - 4,033
+   * - part_ctrl
+     - 1,071
+   * - det_out
+     - 701
+   * - store_read
+     - 578
+   * - store_write
+     - 439
+   * - storage SRAM wrappers (3 x 148)
+     - 444
+   * - port registers, reset synchronizer and clock gates
+     - 642
+   * - total
+     - 39,040
+
 Data flow
 ---------
 

@@ -37,6 +37,7 @@ full_set        seven quiet occasions at 1 repetition, then one with all 12 prea
 levels          hop set 0 at 8 repetitions in format 1 (three occasions), hop set 1 at 128 in format 0, hop set 2
                 at 64 (two occasions), hop set 3 at 4 (eight occasions), so that every partition meets other
                 repetition counts and formats than in the workload
+back_to_back    hop set 3 alone at 1 repetition, each occasion's start right after the last beat of the one before
 ==============  ========================================================================================
 
 Tests

@@ -334,7 +334,17 @@ def levels():
     return builder
 
 
-CASES = {"workload": workload, "mixed": mixed, "doppler": doppler, "full_set": full_set, "levels": levels}
+def back_to_back():
+    builder = CaseBuilder("back_to_back", seed=6606, cell_id=233, gap=2, groups=13)
+    builder.configure(3, 0, 1, THRESHOLD_SHORT)
+
+    # Hop set 3: occasions of one repetition back to back, each start right after the last beat of the one before
+    for number in range(3):
+        builder.occasion(3, 1 + 4 * number, [Preamble(3 + 4 * number, 12.0, 30e-6, 20.0, True, 0.8)])
+    return builder
+
+
+CASES = {"workload": workload, "mixed": mixed, "doppler": doppler, "full_set": full_set, "levels": levels, "back_to_back": back_to_back}
 
 
 def main():

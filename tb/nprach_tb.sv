@@ -1167,6 +1167,64 @@ module nprach_tb;
     finish_traffic();
   endtask
 
+  // Pick another format, threshold and repetition count
+  function automatic logic [31:0] altered_settings(logic [31:0] value);
+    return {~value[31:16], 11'h0, ~value[4], 1'b0, 3'(value[2:0] + 3'd3)};
+  endfunction
+
+  // Write other settings to HOP_CFG(K) while the first word of each hop set's first occasion waits at its
+  // partition, and write them back at the end of that symbol group. The occasions must keep the settings
+  // of their first words.
+  task automatic run_settings();
+    int alter_at [4];
+    int restore_at [4];
+    logic [31:0] saved [4];
+    int group;
+    int played = 0;
+    int next;
+
+    load_case(case_name);
+    program_case_registers();
+
+    // Find the first word of each hop set's first occasion
+    for (int k = 0; k < 4; k++) begin
+      alter_at[k] = 0;
+      restore_at[k] = 0;
+      for (group = 0; group < group_start.size(); group++)
+        if (beat_file[group_start[group]][65 + k] && reg_expect[ADDR_ENABLE][k]) break;
+      if (group < group_start.size()) begin
+        alter_at[k] = group_start[group] + 6 * k;
+        restore_at[k] = group + 1 < group_start.size() ? group_start[group + 1] - 1 : beat_count;
+      end
+    end
+
+    // Play up to each change in turn
+    while (played < beat_count) begin
+      next = beat_count;
+      for (int k = 0; k < 4; k++) begin
+        if (alter_at[k] > played && alter_at[k] < next) next = alter_at[k];
+        if (restore_at[k] > played && restore_at[k] < next) next = restore_at[k];
+      end
+      play_beats(played + 1, next);
+      played = next;
+
+      // Change or restore the settings while the link is idle
+      for (int k = 0; k < 4; k++) begin
+        if (alter_at[k] == played) begin
+          saved[k] = reg_expect[ADDR_HOP_CFG + k];
+          reg_write(ADDR_HOP_CFG + 8'(k), altered_settings(saved[k]));
+          note($sformatf("hop set %0d: HOP_CFG changed from 0x%08h to 0x%08h after the first word of its occasion",
+                         k, saved[k], reg_expect[ADDR_HOP_CFG + k]));
+        end
+        if (restore_at[k] == played && alter_at[k] != 0) begin
+          reg_write(ADDR_HOP_CFG + 8'(k), saved[k]);
+          note($sformatf("hop set %0d: HOP_CFG restored at the end of the symbol group", k));
+        end
+      end
+    end
+    finish_traffic();
+  endtask
+
   task automatic run_reset_core();
     int mid;
     int target;
@@ -1375,6 +1433,7 @@ module nprach_tb;
       "stalls": case_name = "full_set";
       "reset_core": case_name = "workload";
       "reset_reg": case_name = "doppler";
+      "settings": case_name = "workload";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1391,6 +1450,7 @@ module nprach_tb;
       "stalls": run_stalls();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
+      "settings": run_settings();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -123,9 +123,13 @@ module occasion_frame (
   end
 
   // wait for the partition busy
+  // Set the flag as the occasion's last beat is taken, since the pending last word shows only a cycle later
+  // and a start beat in that cycle would otherwise pass for an idle partition.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_busy <= 1'b0;
+    end else if (enable && beat_take && complete) begin
+      wait_busy <= 1'b1;
     end else if (!enable || !part_ready) begin
       wait_busy <= 1'b0;
     end else if (delivered) begin
