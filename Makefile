@@ -59,3 +59,26 @@ $(PART_WORK)/placed.png: $(PART_RESULTS)/3_place.odb flow/nprach_part/picture_sh
 
 include flow/nprach_top/top.mk
 include mk/verify.mk
+
+# Clock tree, routing and layout
+.PHONY: part-cts part-route part-final part-gds
+
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.odb
+part-gds: $(PART_RESULTS)/6_final.gds
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb flow/nprach_part/post_cts.tcl flow/nprach_part/sram_skew.tcl
+	$(PART_FLOW) do-cts
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/nprach_part/pre_global_route.tcl
+	$(PART_FLOW) do-5_1_grt
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(PART_FLOW) do-finish
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_FLOW) do-gds

@@ -191,3 +191,11 @@ The first synthesis moved work between units, and the change was reviewed in the
        ``diff_corr`` keeps the sequencing and the CORDIC. Pass 1 and pass 2 never overlap in one partition, so
        no arbitration is needed.
      - Synthesis of part-place-2 (39,002 cells, runs/part_place.rst) and every bench run against the model.
+   * - 18
+     - The first global route of the partition (runs/part_route.rst) overflowed by 2,736, 90% of it over the SRAMs.
+       A storage write-data bit feeds S0 in channel A and S2 in channel B, so its net crosses G0 and G1, over
+       which no layer runs north to south.
+     - High
+     - Planned: S0 and S2 face one channel and G0 and G1 the other, so that no storage net crosses a grid SRAM,
+       with room in the channels for about 1,000 hold and skew cells. Not built yet.
+     - Planned: global route of the partition with zero overflow, and its congestion map in runs/.

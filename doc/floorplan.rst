@@ -1,19 +1,38 @@
 nprach_part floorplan
 =====================
 
-The partition is a hard block of 1,985.76 um by 1,088.64 um, used four times at the top as ``u_part0`` to
+The partition is a hard block of 1,907.52 um by 1,134.00 um, used four times at the top as ``u_part0`` to
 ``u_part3``. It is described here as ``u_part0`` in R0, with the spine along its south edge and the die centre to
 the east. The five SRAMs stand in a column on the outer (west) half and in the north-east corner. The logic fills
 the rest of the inner (east) half, and every signal pin sits on the south edge under the inner half, nearest the
 die centre.
 
-The figures below come from the run named ``base`` (build/nprach_part, flow variant ``base``) on the RTL with
-3,476 scan flip-flops.
+The figures below come from run part-place-5 (runs/part_place.rst) on the RTL with 3,476 scan flip-flops.
 
 Outline
 -------
 
-The height is set by the SRAM column and the width by the cell area.
+Two conditions set the outline. The rows must hold the standard cells at the starting utilization of 52%, and
+the die that four partitions and the spine make must come out at 1.5 to 1. Utilization is the standard-cell
+area after scan replacement over the rows that remain once the SRAMs, their halos and any cut rows are taken out
+of the core.
+
+=================================================================  ============
+area item                                                          value
+=================================================================  ============
+standard cells after scan replacement                              570,431 um2
+rows for them at 52%                                               1,096,983 um2
+SRAMs, halos and cut rows                                          1,038,671 um2
+core area needed                                                   2,135,654 um2
+=================================================================  ============
+
+The die is twice the partition width plus the 39.84 um channel, by twice the partition height plus the 302.40 um
+spine (doc/floorplan_top.rst). For 1.5 to 1 the partition width W and height H must satisfy
+2W + 39.84 = 1.5 (2H + 302.40), so W = 1.5H + 206.88, with (W - 9.60)(H - 7.56) at least the core area above.
+That gives H = 1,134.00 um (300 rows of 3.78 um) and W = 1,907.52 um (3,974 sites of 0.48 um), with a core of
+1,897.92 um by 1,126.44 um at 51.9%.
+
+The SRAM column fills the core height as follows.
 
 =================================================================  ==========
 column item                                                        height, um
@@ -21,30 +40,17 @@ column item                                                        height, um
 S0, G0, G1 and S2 (336.46 + 118.78 + 118.78 + 336.46)              910.48
 four halos of 7.56 at the pin edges                                30.24
 gap between G0 and G1 (two halos, rounded up to a row)             17.30
-channel A and channel B between their halos                        58.88 + 60.44
+channel A and channel B between their halos                        81.56 + 83.12
 S0 rounded down to a row                                           3.74
-core (286 rows of 3.78)                                            1,081.08
-die, with one row of margin at the top and the bottom              1,088.64
+core (298 rows of 3.78)                                            1,126.44
+die, with one row of margin at the top and the bottom              1,134.00
 =================================================================  ==========
 
-Utilization is the standard-cell area after scan replacement over the rows that remain once the SRAMs, their
-halos and any cut rows are taken out of the core. The starting utilization is 52%, and you get the width from it.
-
-=================================================================  ============
-width item                                                         value
-=================================================================  ============
-standard cells after scan replacement                              570,431 um2
-rows for them at 52%                                               1,096,983 um2
-SRAMs, halos and cut rows                                          1,038,673 um2
-core width, (1,096,983 + 1,038,673) / 1,081.08, on the 0.48 site   1,976.16 um
-die width, with ten sites of margin on each side                   1,985.76 um
-=================================================================  ============
-
-The first estimate was 1.70 mm by 1.02 mm for 16,000 cells. The synthesized partition has 39,040 cells, and
-the taller column comes from the channels that its port registers need. The floorplan step prints the
-utilization and the core width that 52% would need (messages FLW-0831 and FLW-0832). When the RTL moves the
-utilization away from 52%, you change ``DIE_AREA`` and ``CORE_AREA`` in the partition's flow configuration,
-keeping the width a multiple of 0.48 um and the height a multiple of 3.78 um.
+The first estimate was 1.70 mm by 1.02 mm for 16,000 cells. The synthesized partition has 39,040 cells. The
+floorplan step prints the utilization and the core width that 52% would need (messages FLW-0831 and FLW-0832).
+When the RTL moves the utilization away from 52%, you solve the two conditions again and change ``DIE_AREA``
+and ``CORE_AREA`` in the partition's flow configuration, keeping the width a multiple of 0.48 um and the height
+a multiple of 3.78 um.
 
 SRAM column and channels
 ------------------------
@@ -55,11 +61,11 @@ storage, lane K for grid), so no instance list is kept in the flow.
 ====  ==================================  ===========  ==========================  ==================
 role  instance                            orientation  pins face                   lower left, um
 ====  ==================================  ===========  ==========================  ==================
-S0    u_store0/u_sram                     R0           down, into channel A        (4.80, 744.66)
-G0    g_lane[0].u_lane/u_grid/u_sram      MX           up, into channel A          (4.80, 551.88)
-G1    g_lane[1].u_lane/u_grid/u_sram      R0           down, into channel B        (4.80, 415.80)
+S0    u_store0/u_sram                     R0           down, into channel A        (4.80, 790.02)
+G0    g_lane[0].u_lane/u_grid/u_sram      MX           up, into channel A          (4.80, 574.56)
+G1    g_lane[1].u_lane/u_grid/u_sram      R0           down, into channel B        (4.80, 438.48)
 S2    u_store2/u_sram                     MX           up, into channel B          (4.80, 3.78)
-S1    u_store1/u_sram                     R0           down, into the logic area   (1,196.16, 744.66)
+S1    u_store1/u_sram                     R0           down, into the logic area   (1,117.92, 790.02)
 ====  ==================================  ===========  ==========================  ==================
 
 All SRAM signal pins lie on one edge on Metal2. The halo is 7.56 um (two rows) above and below each SRAM, which
@@ -100,11 +106,11 @@ outright.
 Pins
 ----
 
-All 211 signal pins are on the south edge over the inner half, from x = 1,035.84 um at a pitch of 4.32 um (nine
+All 211 signal pins are on the south edge over the inner half, from x = 976.80 um at a pitch of 4.32 um (nine
 tracks). They alternate between Metal2 and Metal4, the vertical layers, so that the top reaches them without a
 jog. Each pin is 0.20 um by 0.80 um and centred on the 0.48 um track grid. From west to east the order is
 ``smp_``, ``hop_``, ``cfg_``, ``rst_n``, ``scan_en``, ``test_mode``, ``clk``, ``scan_in``, ``scan_out``,
-``nf_`` and ``det_``, so ``clk`` lands at x = 1,480.80 um, two pins from the middle of the row. Partition
+``nf_`` and ``det_``, so ``clk`` lands at x = 1,421.76 um, two pins from the middle of the row. Partition
 signals route on Metal2 to Metal5 only, and TopMetal1 carries the supplies alone.
 
 Power grid
@@ -177,7 +183,7 @@ You run every step from the project's root. The run-time platform is built from 
 the kit, and every output lands under build/.
 
 ================  ==========================================================================  ==========
-target            what it does                                                                run base
+target            what it does                                                                time
 ================  ==========================================================================  ==========
 platform          copies the platform, takes the two SRAMs' views from the kit, and adds the  5 s
                   project's tracks, routing adjustment, layer RC and cell restrictions
@@ -200,5 +206,6 @@ manufacturing grid, overlapping another or rejected by check_placement. Two case
 scan pins that nothing drives until the chains are stitched, and ``rst_n``, which only its ``set_max_delay``
 bounds.
 
-In run base the placed partition has 43,664 standard cells of 570,467 um2 on 52.0% of its rows. Setup at the
-slow corner closes with a worst slack of +0.327 ns and no negative slack, and both modes pass the checks.
+In run part-place-5 the partition closes setup at the slow corner with a worst slack of +0.116 ns and no negative
+slack, and both modes pass the checks. The earlier outline of 1,985.76 um by 1,088.64 um (run part-place-3) gave
++0.327 ns, with 43,664 standard cells of 570,467 um2 on 52.0% of its rows.

@@ -29,29 +29,28 @@ Die and spine
 -------------
 
 The partition's size is read from its abstract and is never typed into the top flow, so the die follows any
-change in the partition floorplan. The figures below are for the current partition of 2332.80 x 1088.64 um.
+change in the partition floorplan. The figures below are for the partition of 1907.52 x 1134.00 um (run
+top-place-3 in runs/).
 
-The die width is twice the partition width plus the channel, 4705.44 um. The spine height is the larger of what
+The die width is twice the partition width plus the channel, 3854.88 um. The spine height is the larger of what
 the west-to-east wiring and the top's logic need.
 
 Wiring
    A cut 200 um west of the die centre crosses the 261 beam wires and the port nets of u_part0 and u_part2 whose
-   pins lie west of the cut, 182 for each partition. Metal3 and Metal5 run west to east at a pitch of 0.42 um,
-   which gives 4.76 tracks for every micron of spine height. Global routing holds back 30% of every layer, and a
-   third of the rest is left to the top's own logic, so 2.22 tracks per micron remain for the 625 through nets.
-   They need 281 um, which rounds up to 75 rows (283.50 um).
+   pins lie west of the cut. Metal3 and Metal5 run west to east at a pitch of 0.42 um, which gives 4.76 tracks
+   for every micron of spine height. Global routing holds back 30% of every layer, and a third of the rest is
+   left to the top's own logic, so 2.22 tracks per micron remain for the through nets. With the wider partition of
+   run top-place-1, 625 nets crossed the cut and needed 281 um (75 rows, 283.50 um). The count was not taken
+   again for the present partition, and the spine below is 19 um taller than that bound.
 
 Logic
-   After scan replacement, the top's cells cover about 536,000 um2. At 48% utilization over the 4705.44 um
-   spine they need 237 um of rows, or 63 rows. Two more rows are lost at the partition edges (see below), so the
-   logic needs 65 rows (245.70 um).
+   After scan replacement, the top's cells cover 542,419 um2. At 48% utilization over the 3854.88 um spine they
+   need 293.14 um of rows. Two more rows are lost at the partition edges (see below), so the spine is 80 rows
+   (302.40 um), and the floorplan keeps 78 rows with no halo.
 
-The wiring sets the spine at 283.50 um, and the die is 4705.44 x 2460.78 um (11.58 mm2).
-
-The die is required to be a rectangle of 1.5 to 1. The derived die is 1.91 to 1, because each partition is 2.14 to
-1 on its own and the array of four is 2.16 to 1 before the spine is added. Only a taller spine could reach 1.5 to
-1 with this partition, and it would have to be 960 um high, 680 um more than the wiring needs. At the same area,
-a partition of about 2050 x 1240 um would give a die of 1.5 to 1 with the present spine.
+The logic sets the spine at 302.40 um, and the die is 3854.88 x 2570.40 um (9.91 mm2), exactly 1.5 to 1. The
+partition's outline was chosen for this (doc/floorplan.rst, "Outline"). With the first partition of
+2332.80 x 1088.64 um the die was 1.91 to 1, and with 1985.76 x 1088.64 um it was 1.63 to 1.
 
 Rows, halos and fences
 ----------------------
@@ -132,9 +131,10 @@ The partitions carry their own grid up to TopMetal1, where its stripes are the p
 joins every one of them to each TopMetal2 stripe that crosses it. Signals are routed on Metal1 to TopMetal1 and
 never on TopMetal2.
 
-A TopMetal2 stripe is 4705.44 um long and has 6.8 ohm from end to end (0.0145 ohm per square). With 25 stripes
-per net, fed at both ends and loaded evenly, the drop at the middle is 3.4 mV for every 0.1 A that the block
-draws. The top's share of the drop budget is 1% (12 mV), which allows 0.35 A.
+A TopMetal2 stripe is 3854.88 um long and has 5.6 ohm from end to end (0.0145 ohm per square). With 25 stripes
+per net, fed at both ends and loaded evenly, the drop at the middle is 2.8 mV for every 0.1 A that the block
+draws. The top's share of the drop budget is 1% (12 mV), which allows 0.43 A. This is a hand estimate, and the
+static IR analysis has not run yet.
 
 Building the top
 ----------------

@@ -49,6 +49,36 @@ SRAMs.
      - not routed
      - 570,467
      - part_place.rst
+   * - part-place-4
+     - nprach_part
+     - detailed placement, outline 1899.36 x 1137.78 um for a 1.5 to 1 die
+     - +0.281
+     - 0.0
+     - -0.310
+     - not routed
+     - not routed
+     - about 570,000
+     - part_place.rst
+   * - part-place-5
+     - nprach_part
+     - detailed placement, outline 1907.52 x 1134.00 um, from a clean checkout
+     - +0.116
+     - 0.0
+     - -0.309
+     - not routed
+     - not routed
+     - about 570,000
+     - part_place.rst
+   * - part-route-1
+     - nprach_part
+     - clock tree, then global route with overflow (outline of part-place-3)
+     - -4.140 at global route
+     - -132.1
+     - +0.017 after the tree
+     - 2,736
+     - not routed
+     - 608,559
+     - part_route.rst
    * - top-place-1
      - nprach_top
      - detailed placement with the four partitions
@@ -58,6 +88,26 @@ SRAMs.
      - not routed
      - not routed
      - see record
+     - top_place.rst
+   * - top-place-2
+     - nprach_top
+     - detailed placement, noise_est magnitude pipelined
+     - +0.087
+     - 0.0
+     - +0.063
+     - not routed
+     - not routed
+     - see record
+     - top_place.rst
+   * - top-place-3
+     - nprach_top
+     - detailed placement, die 3854.88 x 2570.40 um, from a clean checkout
+     - +0.090
+     - 0.0
+     - +0.064
+     - not routed
+     - not routed
+     - 542,419 at floorplan
      - top_place.rst
    * - bench-1
      - both

@@ -14,7 +14,9 @@ was stored through a variable part-select (``doppler_steps[16*cordic_candidate +
 simulated differently once written back without technology mapping. With mapping it was right, so synthesis was
 never affected. The store is now a loop over constant part-selects, the same logic.
 
-Then, with the levels case added for one survivor (a repetition count that hop set 0 never ran):
+Then the levels case gave every partition other repetition counts and formats, the settings run rewrote
+``HOP_CFG`` during an occasion, and the back_to_back case ran occasions back to back. The last runs, one level at
+a time, with all twelve bench runs:
 
 .. list-table::
    :header-rows: 1
@@ -23,20 +25,28 @@ Then, with the levels case added for one survivor (a repetition count that hop s
      - all modules
      - control logic
    * - nprach_top
-     - 25 of 30 (83%), bar 85%
-     - passed, bar 70%
-   * - nprach_part
      - 24 of 30 (80%), bar 85%
      - passed, bar 70%
+   * - nprach_part
+     - 25 of 30 (83%), bar 85%
+     - passed, bar 70%
+
+The levels case caught a repetition count that hop set 0 had never run, and the settings run caught the format
+latch re-armed after the first word. A run under heavy load once counted an extra survivor whose equivalence
+proof timed out, so the figures move by one between runs.
 
 Survivors at the top are the register-access condition ``request_seen && !core_ack`` inverted (the access then
-happens one cycle later, with the same held data, and no test can see it), the noise estimator's clock enable
-stuck at 1 and a clock gate's test enable inverted (power only), the first stage of a partition's reset
-synchronizer left without reset (the partition leaves reset one cycle earlier, hidden behind the ingress rule
-that waits for the next ``ing_first``), and one bit of the zero operand that the lane gives its second
-multiplier in the gap step, whose product is zero either way.
+happens one cycle later and repeats while the request is held, with the same held data, which the interface
+cannot tell apart), a grid SRAM's write-enable register left without reset (it can write one word in the first
+cycle, and every round clears the grid first), the noise estimator's clock enable stuck at 1 and a clock gate's
+test enable inverted (power only), the first stage of a partition's reset synchronizer left without reset (the
+partition leaves reset one cycle earlier, while every input it sees still comes from registers in reset), and
+one bit of the zero operand that the lane gives its second multiplier in the gap step, whose product is zero
+either way.
 
-Survivors in the partition are the report hand-over flag between the two lanes in ``det_out``, the reset
-synchronizer's first stage, the format latch at ``smp_start`` re-armed for one cycle, a clock gate's test
-enable, bit 0 of lane 0's fold column, and the end-of-capture compare of ``smp_ready``. Both levels stand in
-signoff/pending with these figures, and the testbench is being extended for the killable ones.
+Survivors in the partition are the report hand-over flag between the two lanes in ``det_out`` (odd candidates'
+reports leave two cycles later, in the same order), the reset synchronizer's first stage, a clock gate's test
+enable, bit 0 of lane 0's fold column (the register's hold path reads the mutated output, so the bit flips in
+the one hold cycle between loading and use and flips back), and the end-of-capture compare of ``smp_ready``,
+which the top's own start hold makes redundant. None of these can be caught by a check that the specification
+supports, so both levels stand in signoff/pending with these figures.

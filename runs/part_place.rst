@@ -67,7 +67,17 @@ Detailed placement legalized the result, and the floorplan check (``make floorpl
 the placement density overflow of 0.19 is above the usual 0.10 and stays listed as a weakness until the first
 global route shows whether it costs routing resources.
 
-Utilization by the plan's definition is 52.0% of the free rows at the floorplan (standard cells with scan
+Runs 4 and 5 changed only the outline, so that the die comes out at 1.5 to 1 (doc/floorplan.rst, "Outline").
+Run 3's partition made the die 1.63 to 1 (runs/top_place.rst). Run 4 (1899.36 by 1137.78 um) was derived for a
+spine of 283.50 um, which then left the top's logic at 51.2% of its rows. Run 5 (1907.52 by 1134.00 um) goes with
+the taller spine of 302.40 um that the top's 48% needs. It ran from a clean checkout, as CI does::
+
+  [INFO FLW-0831] standard cells 570431 um2 on 1099222 um2 of rows: utilization 51.9%
+  [INFO FLW-0804] channel A 81.56 um, channel B 83.12 um of rows between halos
+  setup at slow: worst slack 0.116 ns, total negative slack 0.000 ns
+  hold at fast: worst slack -0.309 ns
+
+In run 3, utilization by the plan's definition is 52.0% of the free rows at the floorplan (standard cells with scan
 flip-flops over the core less the SRAMs, their halos and the cut rows).
 
 .. image:: nprach_part_placed.png

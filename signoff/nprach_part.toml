@@ -25,7 +25,7 @@ sdc = ["constraints/nprach_part.shift.sdc"]
 hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after floorplan and the chains are stitched between the scan ports in the flow; in functional mode scan_en and with it every clock gate's test enable are low"
+reason = "scan flops replace the plain ones after floorplan, and the scan ports are kept for the chains that the flow stitches after placement; in functional mode scan_en and with it every clock gate's test enable are low"
 
 # Partition ports: half the core period on each side of the pin
 [[timing.port]]

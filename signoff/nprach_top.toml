@@ -32,7 +32,7 @@ sdc = ["constraints/nprach_top.shift.sdc"]
 hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after floorplan and the chains are stitched between the scan ports in the flow; in functional mode scan_en and with it every clock gate's test enable are low"
+reason = "scan flops replace the plain ones after floorplan, and the scan ports are kept for the chains that the flow stitches after placement; in functional mode scan_en and with it every clock gate's test enable are low"
 
 # Scan ports in func mode: half of their own clock's period (bus_clk chains 3.2 ns, clk chains 4.854 ns)
 [[timing.port]]

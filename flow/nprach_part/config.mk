@@ -47,8 +47,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-export DIE_AREA = 0 0 1985.76 1088.64
-export CORE_AREA = 4.80 3.78 1980.96 1084.86
+export DIE_AREA = 0 0 1907.52 1134.00
+export CORE_AREA = 4.80 3.78 1902.72 1130.22
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/port_registers.tcl
 export MACRO_PLACE_HALO = 4.80 7.56
@@ -71,3 +71,16 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
+
+# Repair after the tree in POST_CTS_TCL, once the SRAM port registers are skewed and the port budgets
+# follow the built tree. The flow unsets SDC_FILE by then, so the constraints go under a name of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PART_SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_part.func.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# Fill
+# Decap cells break M1.b on this kit, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -42,7 +42,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # whole die, since every macro must fit in it, and the rows outside the spine are removed later.
 PART_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/nprach_part.lef 2>/dev/null)
 export CHANNEL_WIDTH = 39.84
-export SPINE_HEIGHT = 283.50
+export SPINE_HEIGHT = 302.40
 export DIE_AREA = $(shell echo $(PART_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $(CHANNEL_WIDTH), 2 * $$2 + $(SPINE_HEIGHT)}')
 export CORE_AREA = $(DIE_AREA)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl

@@ -7,28 +7,32 @@ its 12 candidate preambles, fold them onto a delay and frequency grid and report
 (`nprach_top`) holds ingress, the hopping-pattern generator, the noise-floor estimator, the report merge, the
 register port and a 261-bit beam bus that passes through on its own clock.
 
-![placed partition](runs/nprach_part_placed.png)
+![placed top](runs/nprach_top_placed.png)
 
-The placed partition: SRAM column S0, G0, G1, S2 on the west half, S1 in the north-east corner, pins on the
-south (spine) edge.
+The placed top (run top-place-3): four mirrored partitions of 1907.52 x 1134.00 um around the 302.40 um spine,
+with the beam bus stages at its ends and thirds and the top logic between them. Die 3854.88 x 2570.40 um.
 
-The design is **not signed off**. It is at the trial netlist: both levels are placed at full size, the
-testbench passes at both levels, and routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. It is at the trial netlist: both levels are placed at full size and meet setup
+at the slow corner, and the testbench passes at both levels. The clock trees, routing, GDS and the full sign-off
+run are still to come.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | partition placed with +0.327 ns setup slack at the slow corner | part-place-3, 590da97 |
-| placed slack at both levels | no worse than -0.49 ns | partition +0.327 ns; top -2.339 ns | part-place-3, top-place-1, 590da97 |
-| hold at the fast corner | met after routing | partition -0.309 ns at placement (clock tree not built) | part-place-3, 590da97 |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | bench-1, 05cd653 |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,040 cells after synthesis, 43,664 placed | part-place-3, 590da97 |
-| top size | 13,000 cells planned | 18,206 cells (Yosys to the slow library, partition as a black box) | top RTL synthesis, 6a8c5fb |
-| starting utilization, partition | 52% | 52.0% | part-place-3, 590da97 |
-| partition outline | on the 0.48 by 3.78 um grid | 1985.76 x 1088.64 um | part-place-3, 590da97 |
-| mutants | 85% of 30, 70% of 20 in control | top 83% and passed; partition 80% and passed | mutants-1, 05cd653 |
-| static IR drop, per-layer RC, stage margins | 3% per rail; RC within 5%; slack within 0.3 ns | not measured yet | |
+| core clock | 103 MHz (9.708 ns) | both levels placed at 9.708 ns | part-place-5, top-place-3, landing commit |
+| placed setup slack, slow corner, OCV 5%, uncertainty 3% | no worse than -0.49 ns | partition +0.116 ns, top +0.090 ns | part-place-5, top-place-3, landing commit |
+| hold at the fast corner | met after routing | partition -0.309 ns at placement (no clock tree yet), top +0.064 ns | part-place-5, top-place-3, landing commit |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | bench-1, c3e7853 |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-place-3, landing commit |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-place-5, landing commit |
+| plain channels | at most 40 um | 39.84 um | top-place-3, landing commit |
+| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-place-5, top-place-3, landing commit |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,040 cells after synthesis | part-place-5, landing commit |
+| top size | 13,000 cells planned | 18,206 cells (Yosys, partition as a black box) | top RTL synthesis, 6a8c5fb |
+| mutants | 85% of 30, 70% of 20 in control | top 80% and passed, partition 83% and passed | mutants-1, c3e7853 |
+| static IR drop 3% per rail (2% partition, 1% top) | | not measured | |
+| layer RC within 5% of OpenRCX, global-route slack within 0.3 ns of extracted | | not measured | |
 
 Figures come from the runs in runs/, each with a record.
 
@@ -38,10 +42,10 @@ Closed: specification and interface (doc/), the bit-exact reference model and it
 the testbench (ten runs, passing at both levels), constraints by mode, the technology set-up, and both levels'
 flows through placement with the floorplan check.
 
-Open, each in signoff/pending or runs/: mutants below the bar at both levels, the top's placed slack, hold at
-the SRAM inputs until the clock tree is built, the partition above its planned size, and everything from the
-clock tree onwards (routing, GDS, abstracts, Liberty views, the full sign-off run, flat timing, scan stitching,
-coverage and the two flow figures).
+Open, each in signoff/pending or runs/: mutants below the bar at both levels, hold at the SRAM inputs until the
+clock tree is built, the partition above its planned size, the partitions' scan chains (the top's check after
+global placement fails on their unconnected scan outputs), and everything from the clock tree onwards (routing,
+GDS, abstracts, Liberty views, the full sign-off run, flat timing, coverage and the two flow figures).
 
 ## Use
 
@@ -54,6 +58,6 @@ Yosys, Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit
 | `make bench` | the testbench at both levels |
 | `make cases` | regenerates tests/cases from the model |
 | `make part-place`, `make top-place` | each level through placement |
-| `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
+| `make floorplan-check`, `make floorplan-check-top` | hold each placed level to the floorplan and scan targets |
 
 Build output goes to build/, which you can make a link to a folder of your choice.
