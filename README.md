@@ -20,15 +20,15 @@ run are still to come.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels placed at 9.708 ns | part-place-5, top-place-3, landing commit |
-| placed setup slack, slow corner, OCV 5%, uncertainty 3% | no worse than -0.49 ns | partition +0.116 ns, top +0.090 ns | part-place-5, top-place-3, landing commit |
-| hold at the fast corner | met after routing | partition -0.309 ns at placement (no clock tree yet), top +0.064 ns | part-place-5, top-place-3, landing commit |
+| core clock | 103 MHz (9.708 ns) | both levels placed at 9.708 ns | part-place-5, top-place-3, 6549213 |
+| placed setup slack, slow corner, OCV 5%, uncertainty 3% | no worse than -0.49 ns | partition +0.116 ns, top +0.090 ns | part-place-5, top-place-3, 6549213 |
+| hold at the fast corner | met after routing | partition -0.309 ns at placement (no clock tree yet), top +0.064 ns | part-place-5, top-place-3, 6549213 |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | bench-1, c3e7853 |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-place-3, landing commit |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-place-5, landing commit |
-| plain channels | at most 40 um | 39.84 um | top-place-3, landing commit |
-| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-place-5, top-place-3, landing commit |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,040 cells after synthesis | part-place-5, landing commit |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-place-3, 6549213 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-place-5, 6549213 |
+| plain channels | at most 40 um | 39.84 um | top-place-3, 6549213 |
+| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-place-5, top-place-3, 6549213 |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,040 cells after synthesis | part-place-5, 6549213 |
 | top size | 13,000 cells planned | 18,206 cells (Yosys, partition as a black box) | top RTL synthesis, 6a8c5fb |
 | mutants | 85% of 30, 70% of 20 in control | top 80% and passed, partition 83% and passed | mutants-1, c3e7853 |
 | static IR drop 3% per rail (2% partition, 1% top) | | not measured | |
