@@ -25,7 +25,7 @@ Plan review
      - High
      - Each hop set is framed separately. Beats of a disabled or idle hop set are accepted and dropped.
      - Bench run ``test=mixed`` (hop sets at 1, 8 and 128 repetitions, one hop set disabled), passing at both
-       levels (runs/bench.rst).
+       levels (run record "Testbench on the RTL").
    * - 2
      - Pass 1 multiplied y(r, g) by conj(y(r-1, g)) across a hop. Each product carried a delay phase of
        2 pi x 3.75 kHz x tau x dn, where the subcarrier step dn lies between -11 and +11. At 22 us of delay the sum
@@ -43,7 +43,7 @@ Plan review
      - High
      - The SRAMs are placed in one column on the outer half (S0, G0, G1, S2), which leaves two channels, each
        faced by two macros. S1 is placed at the north edge of the inner half, and the logic forms a single area.
-     - Trial placement of ``nprach_part`` (runs/part_place.rst) with its layout picture. Planned: the congestion
+     - Trial placement of ``nprach_part`` (run record "Partition placement") with its layout picture. Planned: the congestion
        map of its first global route.
    * - 4
      - A spine 150 um high has 714 west-east tracks on Metal3 and Metal5. The beam bus (261 nets) and the
@@ -67,7 +67,7 @@ Plan review
      - Pass 1 has one complex multiplier, and each lane has one. Processing an occasion of 128 repetitions then
        takes about 45,500 cycles with two lanes and about 90,000 with one, and ``LANES`` is set to 2.
      - Cells by unit from the first synthesis (specification, "Levels and sizes": pass 1 now borrows the lanes'
-       multipliers), and the workload figure ``report_latency_cycles`` of 43,865 cycles (runs/bench.rst).
+       multipliers), and the workload figure ``report_latency_cycles`` of 43,865 cycles (run record "Testbench on the RTL").
    * - 7
      - A core reset alone during a register access. Only request and acknowledge crossed between the domains, and
        the core could not tell a lost acknowledge from an acknowledged request. An access was then repeated, or the
@@ -190,12 +190,12 @@ The first synthesis moved work between units, and the change was reviewed in the
        product a cycle over two lanes. The 32-point transforms and their peak search also run in the lanes, and
        ``diff_corr`` keeps the sequencing and the CORDIC. Pass 1 and pass 2 never overlap in one partition, so
        no arbitration is needed.
-     - Synthesis of part-place-2 (39,002 cells, runs/part_place.rst) and every bench run against the model.
+     - Synthesis of part-place-2 (39,002 cells, run record "Partition placement") and every bench run against the model.
    * - 18
-     - The first global route of the partition (runs/part_route.rst) overflowed by 2,736, 90% of it over the SRAMs.
+     - The first global route of the partition (run record "Partition clock tree and global route") overflowed by 2,736, 90% of it over the SRAMs.
        A storage write-data bit feeds S0 in channel A and S2 in channel B, so its net crosses G0 and G1, over
        which no layer runs north to south.
      - High
      - Planned: S0 and S2 face one channel and G0 and G1 the other, so that no storage net crosses a grid SRAM,
        with room in the channels for about 1,000 hold and skew cells. Not built yet.
-     - Planned: global route of the partition with zero overflow, and its congestion map in runs/.
+     - Planned: global route of the partition with zero overflow, and its congestion map among the run records.

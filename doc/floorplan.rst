@@ -7,7 +7,7 @@ the east. The five SRAMs stand in a column on the outer (west) half and in the n
 the rest of the inner (east) half, and every signal pin sits on the south edge under the inner half, nearest the
 die centre.
 
-The figures below come from run part-place-5 (runs/part_place.rst) on the RTL with 3,476 scan flip-flops.
+The figures below come from run part-place-5 (run record "Partition placement") on the RTL with 3,476 scan flip-flops.
 
 Outline
 -------
@@ -27,7 +27,7 @@ core area needed                                                   2,135,654 um2
 =================================================================  ============
 
 The die is twice the partition width plus the 39.84 um channel, by twice the partition height plus the 302.40 um
-spine (doc/floorplan_top.rst). For 1.5 to 1 the partition width W and height H must satisfy
+spine (top floorplan document, "Die and spine"). For 1.5 to 1 the partition width W and height H must satisfy
 2W + 39.84 = 1.5 (2H + 302.40), so W = 1.5H + 206.88, with (W - 9.60)(H - 7.56) at least the core area above.
 That gives H = 1,134.00 um (300 rows of 3.78 um) and W = 1,907.52 um (3,974 sites of 0.48 um), with a core of
 1,897.92 um by 1,126.44 um at 51.9%.

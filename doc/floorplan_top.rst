@@ -30,7 +30,7 @@ Die and spine
 
 The partition's size is read from its abstract and is never typed into the top flow, so the die follows any
 change in the partition floorplan. The figures below are for the partition of 1907.52 x 1134.00 um (run
-top-place-3 in runs/).
+top-place-3 in the run records).
 
 The die width is twice the partition width plus the channel, 3854.88 um. The spine height is the larger of what
 the west-to-east wiring and the top's logic need.
@@ -49,7 +49,7 @@ Logic
    (302.40 um), and the floorplan keeps 78 rows with no halo.
 
 The logic sets the spine at 302.40 um, and the die is 3854.88 x 2570.40 um (9.91 mm2), exactly 1.5 to 1. The
-partition's outline was chosen for this (doc/floorplan.rst, "Outline"). With the first partition of
+partition's outline was chosen for this (partition floorplan document, "Outline"). With the first partition of
 2332.80 x 1088.64 um the die was 1.91 to 1, and with 1985.76 x 1088.64 um it was 1.63 to 1.
 
 Rows, halos and fences

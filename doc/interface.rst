@@ -2,7 +2,7 @@ Dungarvan-NPRACH interface
 ==========================
 
 This is what you see at the ports and registers of ``nprach_top`` and ``nprach_part``. The arithmetic behind the
-reports is in the specification (doc/specification.rst).
+reports is in the specification.
 
 Top ports
 ---------

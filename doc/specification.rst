@@ -10,7 +10,7 @@ grid, and reports the peak of each candidate against a threshold. The top (``npr
 generates the hopping pattern, estimates the noise floor, merges the reports and holds the registers. A
 261-signal beam bus of the neighbouring channelizer passes through the top from west to east on its own clock.
 
-Ports and registers are listed in the interface description (doc/interface.rst). This document gives the data
+Ports and registers are listed in the interface document. This document gives the data
 flow, the arithmetic that the reference model and the RTL share bit for bit, the cycle budget, the memories, the
 clocking and resets, and the floorplan.
 
@@ -31,7 +31,7 @@ of candidate lanes in a partition. It is 2, because the cycle budget below needs
 The first synthesis gave far more than the planned 16,000 cells per partition and 13,000 at the top. Yosys
 alone (slow library, hierarchy kept, no timing-driven mapping) counts about 29,000 per partition and 18,200 at
 the top. The flow's synthesis, which maps for the 103 MHz target, counts 39,040 per partition (run part-place-3
-in runs/). The partition's excess is in the lanes: each has about 7,000 cells of its own datapath (the grid read,
+in the run records). The partition's excess is in the lanes: each has about 7,000 cells of its own datapath (the grid read,
 add and write-back with forwarding, the in-place butterflies, the peak search and the threshold test) and a
 multiplier pair of about 4,200 cells, since the kit has no full-adder cell. Pass 1 borrows the lanes'
 multipliers, which saves about 8,000 cells over a multiplier of its own. The top's excess is in the four read
@@ -41,7 +41,7 @@ per partition and 18,500 at the top. The partition is above the 32,000 that the 
 its ceiling, and within the 48,000 that the synthesis size check allows for it. No function was added or cut to
 reach these figures.
 
-Cells by unit in the flow's synthesis of the partition (run part-place-4 in runs/, before scan replacement):
+Cells by unit in the flow's synthesis of the partition (run part-place-4 in the run records, before scan replacement):
 
 .. list-table::
    :header-rows: 1

@@ -67,8 +67,8 @@ Detailed placement legalized the result, and the floorplan check (``make floorpl
 the placement density overflow of 0.19 is above the usual 0.10 and stays listed as a weakness until the first
 global route shows whether it costs routing resources.
 
-Runs 4 and 5 changed only the outline, so that the die comes out at 1.5 to 1 (doc/floorplan.rst, "Outline").
-Run 3's partition made the die 1.63 to 1 (runs/top_place.rst). Run 4 (1899.36 by 1137.78 um) was derived for a
+Runs 4 and 5 changed only the outline, so that the die comes out at 1.5 to 1 (partition floorplan document, "Outline").
+Run 3's partition made the die 1.63 to 1 (run record "Top placement"). Run 4 (1899.36 by 1137.78 um) was derived for a
 spine of 283.50 um, which then left the top's logic at 51.2% of its rows. Run 5 (1907.52 by 1134.00 um) goes with
 the taller spine of 302.40 um that the top's 48% needs. It ran from a clean checkout, as CI does::
 

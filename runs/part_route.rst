@@ -62,7 +62,7 @@ themselves are about 80% full of cells. The setup paths after global route are t
 The cause is the column order of the plan, which pairs each storage SRAM with a grid SRAM in one channel. The next
 floorplan should let S0 and S2 face one channel and G0 and G1 the other, so that no storage net crosses a grid
 SRAM, and leave room in the channels for about 1,000 hold and skew cells. That is a change of the plan, and it
-gets the review of doc/design_review.rst before it is built. The clock tree, its SRAM skew and the repair after
+gets the design review before it is built. The clock tree, its SRAM skew and the repair after
 it (flow/nprach_part/post_cts.tcl) stay as they are.
 
 A sign-off run on this state (all checks) passed lock, design, size, bench and coverage, left mutants open, and
