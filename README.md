@@ -13,8 +13,9 @@ The placed top (run top-place-3): four mirrored partitions of 1907.52 x 1134.00 
 with the beam bus stages at its ends and thirds and the top logic between them. Die 3854.88 x 2570.40 um.
 
 The design is **not signed off**. It is at the trial netlist: both levels are placed at full size and meet setup
-at the slow corner, and the testbench passes at both levels. The clock trees, routing, GDS and the full sign-off
-run are still to come.
+at the slow corner, and the testbench passes at both levels. The partition's clock tree is built, but its global
+route overflows over the SRAM column (run part-route-1), which calls for a new column order. Routing, GDS and the
+full sign-off run are still to come.
 
 ## Targets and results
 
@@ -22,7 +23,7 @@ run are still to come.
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) | both levels placed at 9.708 ns | part-place-5, top-place-3, 6549213 |
 | placed setup slack, slow corner, OCV 5%, uncertainty 3% | no worse than -0.49 ns | partition +0.116 ns, top +0.090 ns | part-place-5, top-place-3, 6549213 |
-| hold at the fast corner | met after routing | partition -0.309 ns at placement (no clock tree yet), top +0.064 ns | part-place-5, top-place-3, 6549213 |
+| hold at the fast corner | met after routing | partition +0.017 ns after its clock tree (earlier outline), top +0.064 ns at placement | part-route-1, top-place-3, 6549213 |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | bench-1, c3e7853 |
 | die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-place-3, 6549213 |
 | partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-place-5, 6549213 |
@@ -39,11 +40,11 @@ Figures come from the runs in runs/, each with a record.
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), the bit-exact reference model and its cases, the RTL of both levels,
-the testbench (ten runs, passing at both levels), constraints by mode, the technology set-up, and both levels'
+the testbench (twelve runs, passing at both levels), constraints by mode, the technology set-up, and both levels'
 flows through placement with the floorplan check.
 
-Open, each in signoff/pending or runs/: mutants below the bar at both levels, hold at the SRAM inputs until the
-clock tree is built, the partition above its planned size, the partitions' scan chains (the top's check after
+Open, each in signoff/pending or runs/: mutants below the bar at both levels, the partition's global route
+(overflow 2,736 over the SRAM column), the partition above its planned size, the partitions' scan chains (the top's check after
 global placement fails on their unconnected scan outputs), and everything from the clock tree onwards (routing,
 GDS, abstracts, Liberty views, the full sign-off run, flat timing, coverage and the two flow figures).
 
