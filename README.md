@@ -45,7 +45,7 @@ flows through placement with the floorplan check.
 
 Open, each in signoff/pending or runs/: mutants below the bar at both levels, the partition's global route
 (overflow 2,736 over the SRAM column), the partition above its planned size, the partitions' scan chains (the top's check after
-global placement fails on their unconnected scan outputs), and everything from the clock tree onwards (routing,
+global placement fails on their unconnected scan outputs), the top's clock tree, and everything after global route (detailed routing,
 GDS, abstracts, Liberty views, the full sign-off run, flat timing, coverage and the two flow figures).
 
 ## Use
