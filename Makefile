@@ -25,7 +25,7 @@ part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb $(PART_REPORTS)/3_place_timing.rpt
 
 $(PART_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(PART_CONFIG) flow/nprach_part/synth_keep.tcl $(PART_RTL) \
-                             constraints/nprach_part.func.sdc
+                             constraints/nprach_part.func.sdc constraints/nprach_part.flow.sdc
 	$(PART_FLOW) clean_synth
 	$(PART_FLOW) synth
 
@@ -34,7 +34,7 @@ PART_FLOORPLAN_HOOKS := $(addprefix flow/nprach_part/,scan.tcl pins.tcl sram_rol
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN_HOOKS)
 	$(PART_FLOW) do-floorplan
 
-$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb flow/nprach_part/chains.tcl
 	$(PART_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb flow/nprach_part/place_repair.tcl
@@ -46,7 +46,7 @@ $(PART_REPORTS)/3_place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/nprach_part
 # Check the global placement in both modes
 part-gpl-check: $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_func \
-	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.func.sdc
+	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.func.sdc constraints/nprach_part.flow.sdc
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_shift \
 	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.shift.sdc
 
@@ -59,6 +59,7 @@ $(PART_WORK)/placed.png: $(PART_RESULTS)/3_place.odb flow/nprach_part/picture_sh
 
 include flow/nprach_top/top.mk
 include mk/verify.mk
+include mk/fourstate.mk
 
 # Clock tree, routing and layout
 .PHONY: part-cts part-route part-final part-gds

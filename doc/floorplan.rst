@@ -37,10 +37,10 @@ The SRAM column fills the core height as follows.
 =================================================================  ==========
 column item                                                        height, um
 =================================================================  ==========
-S0, G0, G1 and S2 (336.46 + 118.78 + 118.78 + 336.46)              910.48
+S0, S2, G0 and G1 (336.46 + 336.46 + 118.78 + 118.78)              910.48
 four halos of 7.56 at the pin edges                                30.24
-gap between G0 and G1 (two halos, rounded up to a row)             17.30
-channel A and channel B between their halos                        81.56 + 83.12
+gap between S2 and G0 (two halos, rounded up to a row)             17.30
+channel A and channel B between their halos                        83.12 + 81.56
 S0 rounded down to a row                                           3.74
 core (298 rows of 3.78)                                            1,126.44
 die, with one row of margin at the top and the bottom              1,134.00
@@ -62,15 +62,20 @@ storage, lane K for grid), so no instance list is kept in the flow.
 role  instance                            orientation  pins face                   lower left, um
 ====  ==================================  ===========  ==========================  ==================
 S0    u_store0/u_sram                     R0           down, into channel A        (4.80, 790.02)
-G0    g_lane[0].u_lane/u_grid/u_sram      MX           up, into channel A          (4.80, 574.56)
-G1    g_lane[1].u_lane/u_grid/u_sram      R0           down, into channel B        (4.80, 438.48)
-S2    u_store2/u_sram                     MX           up, into channel B          (4.80, 3.78)
+S2    u_store2/u_sram                     MX           up, into channel A          (4.80, 355.32)
+G0    g_lane[0].u_lane/u_grid/u_sram      R0           down, into channel B        (4.80, 219.24)
+G1    g_lane[1].u_lane/u_grid/u_sram      MX           up, into channel B          (4.80, 3.78)
 S1    u_store1/u_sram                     R0           down, into the logic area   (1,117.92, 790.02)
 ====  ==================================  ===========  ==========================  ==================
 
 All SRAM signal pins lie on one edge on Metal2. The halo is 7.56 um (two rows) above and below each SRAM, which
 keeps the first row of cells clear of the pin escapes, and 4.80 um at its sides. The rows under the SRAMs and
 their halos are cut, so no cell can land there.
+
+The storage SRAMs S0 and S2 face channel A and the grid SRAMs G0 and G1 face channel B. A storage address
+or write-data net reaches both of its column SRAMs from channel A, and a grid net stays in channel B, so no
+net has to cross an SRAM, over which no layer runs north to south. An earlier order (S0, G0, G1, S2) made the
+storage nets cross both grid SRAMs, and its global route overflowed (design review finding 18).
 
 Each channel holds the port registers of the two SRAMs that face it. Every SRAM pin that the RTL uses is
 registered in the SRAM's wrapper:

@@ -64,5 +64,5 @@ ci:
 	  $(MAKE) bench mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
-	$(MAKE) top-place floorplan-check-top early-top
+	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place
 	@echo "ci: 1 passed, 0 failed"

@@ -139,7 +139,7 @@ if {$level eq "nprach_part"} {
   # Check the SRAM column and S1
   source [file dirname [info script]]/../flow/nprach_part/sram_roles.tcl
   set roles [sram_roles]
-  set wanted_sides {S0 south G0 north G1 south S2 north S1 south}
+  set wanted_sides {S0 south S2 north G0 south G1 north S1 south}
   foreach {role side} $wanted_sides {
     set inst [dict get $roles $role]
     set found [pin_side $inst]
@@ -149,14 +149,14 @@ if {$level eq "nprach_part"} {
       [format "origin %.3f %.3f um" [um [$box xMin]] [um [$box yMin]]]
   }
   set column {}
-  foreach role {S0 G0 G1 S2} {
+  foreach role {S0 S2 G0 G1} {
     set box [[dict get $roles $role] getBBox]
     lappend column [list $role [um [$box xMin]] [um [$box yMin]]]
   }
   set order [lmap entry [lsort -real -decreasing -index 2 $column] {lindex $entry 0}]
   set same_x [expr {[llength [lsort -unique -real [lmap entry $column {lindex $entry 1}]]] == 1}]
   set west_half [expr {[lindex $column 0 1] < $die_width / 2.0}]
-  check macro_column [expr {$order eq {S0 G0 G1 S2} && $same_x && $west_half}] \
+  check macro_column [expr {$order eq {S0 S2 G0 G1} && $same_x && $west_half}] \
     "north to south [join $order {, }], one x [expr {$same_x ? {yes} : {no}}], outer half [expr {$west_half ? {yes} : {no}}]"
   set s1_box [[dict get $roles S1] getBBox]
   check s1_place [expr {[um [$s1_box xMin]] >= $die_width / 2.0 && [um [$s1_box yMax]] >= $die_height - 10.0}] \

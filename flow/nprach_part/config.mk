@@ -9,13 +9,13 @@ export DESIGN_NAME = nprach_part
 export DESIGN_NICKNAME = nprach_part
 
 # Pin the thread count
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_part.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_part.flow.sdc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
@@ -62,6 +62,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # Place timing-driven, so that the lane logic is drawn towards the registers at the grid SRAM pins.
 export GPL_TIMING_DRIVEN = 1
+
+# Stitch the four scan chains by location once the cells are placed globally, ahead of repair
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/chains.tcl
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
@@ -70,16 +73,19 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # is buffered every 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.06
 
 # Repair after the tree in POST_CTS_TCL, once the SRAM port registers are skewed and the port budgets
 # follow the built tree. The flow unsets SDC_FILE by then, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export PART_SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_part.func.sdc
+export PART_SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_part.flow.sdc
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1
 
 # Fill
 # Decap cells break M1.b on this kit, so the rows get plain fill only.

@@ -33,29 +33,32 @@ proc macro_width {inst} {
 }
 
 # Place the outer column from both ends
-# S0 sits at the north edge with its pins down and S2 at the spine edge with its pins up.
+# The storage SRAMs S0 and S2 face channel A, and the grid SRAMs G0 and G1 face channel B. A storage
+# write-data or address net then reaches both of its column SRAMs from one channel, and no storage net has to
+# cross a grid SRAM, over which no layer runs north to south (design review finding 18). S0 sits at the north
+# edge with its pins down, and G1 at the spine edge with its pins up.
 set s0 [dict get $srams S0]
 set s2 [dict get $srams S2]
 set g0 [dict get $srams G0]
 set g1 [dict get $srams G1]
 set s0_y [snap_down [expr {$core_top - [macro_height $s0]}] $core_bottom $row_height]
-set s2_y $core_bottom
-set s2_top [expr {$s2_y + [macro_height $s2]}]
+set g1_y $core_bottom
+set g1_top [expr {$g1_y + [macro_height $g1]}]
 
 # Split the rest into two channels
-# G0 and G1 stand back to back, at least two halos apart, so that no row is left between them. Of the
-# two rows nearest the even split, G1 takes the one that leaves the channels closer in height.
-set pair_height [expr {[macro_height $g0] + [macro_height $g1] + 2 * $halo_y}]
-set even_split [expr {$s2_top + ($s0_y - $s2_top - $pair_height) / 2.0}]
+# S2 and G0 stand back to back, at least two halos apart, so that no row is left between them. Of the
+# two rows nearest the even split, G0 takes the one that leaves the channels closer in height.
+set pair_height [expr {[macro_height $s2] + [macro_height $g0] + 2 * $halo_y}]
+set even_split [expr {$g1_top + ($s0_y - $g1_top - $pair_height) / 2.0}]
 set best ""
-foreach g1_y [list [snap_down $even_split $core_bottom $row_height] [snap_up $even_split $core_bottom $row_height]] {
-  set g0_y [snap_up [expr {$g1_y + [macro_height $g1] + 2 * $halo_y}] $core_bottom $row_height]
-  set imbalance [expr {abs(($s0_y - $g0_y - [macro_height $g0]) - ($g1_y - $s2_top))}]
+foreach g0_y [list [snap_down $even_split $core_bottom $row_height] [snap_up $even_split $core_bottom $row_height]] {
+  set s2_y [snap_up [expr {$g0_y + [macro_height $g0] + 2 * $halo_y}] $core_bottom $row_height]
+  set imbalance [expr {abs(($s0_y - $s2_y - [macro_height $s2]) - ($g0_y - $g1_top))}]
   if {$best eq "" || $imbalance < [lindex $best 0]} {
-    set best [list $imbalance $g1_y $g0_y]
+    set best [list $imbalance $g0_y $s2_y]
   }
 }
-lassign $best - g1_y g0_y
+lassign $best - g0_y s2_y
 
 # Place S1 in the north-east corner with its pins down
 set s1 [dict get $srams S1]
@@ -64,9 +67,9 @@ set s1_x [snap_down [expr {$core_right - [macro_width $s1]}] $core_left $site_wi
 # Place and fix them
 set placements [list \
   $s0 $core_left $s0_y R0 \
-  $g0 $core_left $g0_y MX \
-  $g1 $core_left $g1_y R0 \
   $s2 $core_left $s2_y MX \
+  $g0 $core_left $g0_y R0 \
+  $g1 $core_left $g1_y MX \
   $s1 $s1_x $s0_y R0]
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -74,10 +77,10 @@ foreach {inst x y orientation} $placements {
 }
 
 # Report the column
-set channel_a [expr {$s0_y - $g0_y - [macro_height $g0] - 2 * $halo_y}]
-set channel_b [expr {$g1_y - $s2_top - 2 * $halo_y}]
+set channel_a [expr {$s0_y - $s2_y - [macro_height $s2] - 2 * $halo_y}]
+set channel_b [expr {$g0_y - $g1_top - 2 * $halo_y}]
 utl::info FLW 804 [format "channel A %.2f um, channel B %.2f um of rows between halos" $channel_a $channel_b]
-foreach role {S0 G0 G1 S2 S1} {
+foreach role {S0 S2 G0 G1 S1} {
   set inst [dict get $srams $role]
   set box [$inst getBBox]
   utl::info FLW 805 [format "%s %-40s %s (%.2f %.2f) (%.2f %.2f)" $role [$inst getName] [$inst getOrient] \

@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(PART_VIEWS)/nprach_part_slow.lib
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_top.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_top.flow.sdc
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9708
@@ -68,3 +68,23 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/diodes.tcl
+
+# Clock tree and repair
+# The Liberty fanout limit of 8 binds the clock trees too. The tree builder reads each partition's clock
+# latency from the clock-tree-path arcs of its timing view and balances the top's registers to it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.06
+
+# Repair after the tree in POST_CTS_TCL, so that the port budgets follow the built tree. The flow unsets
+# SDC_FILE by then, so the constraints go under a name of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/nprach_top.flow.sdc
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Fill
+# Decap cells break M1.b on this kit, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,27 +2,34 @@
 
 .PHONY: top-views top-synth top-floorplan top-place top-gpl-check top-timing top-picture
 
-# Partition views from its placed database
+# Partition views
+# The top reads the partition's abstract and timing views from the partition's database of stage
+# PART_VIEW_STAGE: 6_final for the hand-off, with the extracted parasitics, and 3_place where only the top's
+# placement is wanted, as in CI.
+PART_VIEW_STAGE ?= 6_final
 TOP_VIEWS := $(BUILD)/top_flow
 PART_PLACED := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_place.odb
+PART_VIEW_ODB := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/$(PART_VIEW_STAGE).odb
 VIEW_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/nprach_part/config.mk \
   WORK_HOME=$(BUILD)/top_flow/views_work RUN_SCRIPT=$(CURDIR)/flow/nprach_top/views.tcl \
-  PART_ODB=$(PART_PLACED) VIEW_SDC=$(TOP_VIEWS)/views.sdc
+  PART_ODB=$(PART_VIEW_ODB) VIEW_SDC=$(TOP_VIEWS)/views.sdc
 TOP_VIEW_FILES := $(TOP_VIEWS)/nprach_part.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/nprach_part_$(corner).lib)
 
 top-views: $(TOP_VIEW_FILES)
 
-# Drop the driving cell, because the timing model would count it into every arc
+# Drop the driving cell, because the timing model would count it into every arc, and free scan_en, so that
+# the views carry the scan ports' arcs for the top's shift mode
 $(TOP_VIEWS)/views.sdc: constraints/nprach_part.func.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
+	echo 'unset_case_analysis [get_ports scan_en]' >> $@
 
-$(TOP_VIEWS)/nprach_part.lef: $(PART_PLACED) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+$(TOP_VIEWS)/nprach_part.lef: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
 	$(VIEW_FLOW) run CORNERS=slow VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_lef
 
 # Write each corner in a session of its own, since a session with several corners gives every view the slow
 # clock-to-output
-$(TOP_VIEWS)/nprach_part_%.lib: $(PART_PLACED) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+$(TOP_VIEWS)/nprach_part_%.lib: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
 	$(VIEW_FLOW) run CORNERS=$* VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_$*
 
 # Top flow

@@ -3,9 +3,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(PART_ODB)
+
+# Propagate the clock once the tree is built
+set stage [file rootname [file tail $::env(PART_ODB)]]
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 log_cmd read_sdc $::env(VIEW_SDC)
+
+# Read the extracted parasitics of the final database, or estimate them
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $::env(PART_ODB)].spef
+if {[file exists $spef]} {
+  log_cmd read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+utl::info FLW 834 "views from $stage, clock tree [expr {$::clock_tree_built ? {built} : {ideal}}], parasitics [expr {[file exists $spef] ? {extracted} : {estimated}}]"
 
 set view $::env(VIEW_FILE)
 file mkdir [file dirname $view]
@@ -21,8 +33,7 @@ if {[file extension $view] eq ".lib"} {
 }
 
 # Write the abstract
-# The partition still routes on Metal1 to Metal5 after placement, so those layers are obstructed over the
-# whole outline. TopMetal1 keeps only the supply stripes, which are pins, and the rest is free for the top.
+# The partition routes on Metal1 to Metal5, so those layers are obstructed over the whole outline. TopMetal1 keeps only the supply stripes, which are pins, and the rest is free for the top.
 set raw [file rootname $view].raw.lef
 log_cmd write_abstract_lef -bloat_occupied_layers $raw
 set stream [open $raw]
