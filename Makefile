@@ -60,6 +60,8 @@ $(PART_WORK)/placed.png: $(PART_RESULTS)/3_place.odb flow/nprach_part/picture_sh
 include flow/nprach_top/top.mk
 include mk/verify.mk
 include mk/fourstate.mk
+include mk/ir.mk
+include mk/figures.mk
 
 # Clock tree, routing and layout
 .PHONY: part-cts part-route part-final part-gds

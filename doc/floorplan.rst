@@ -176,7 +176,7 @@ route bar 0.6 ns under the tree's.
 stage                          database             setup, slow corner     hold, fast corner
 =============================  ===================  =====================  ==========================
 placement (ideal clocks)       3_place.odb          -0.49 ns               not judged
-clock tree and repair          4_cts.odb            +0.15 ns               +0.03 ns (hold margin)
+clock tree and repair          4_cts.odb            +0.15 ns               +0.06 ns (hold margin)
 global route                   5_1_grt.odb          -0.45 ns               0
 detailed route, extracted      6_final.odb          0                      0
 =============================  ===================  =====================  ==========================

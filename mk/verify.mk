@@ -6,7 +6,7 @@ TOP_PLACED := $(BUILD)/nprach_top/results/ihp-sg13g2/nprach_top/base/3_place.odb
 PART_GPL := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_3_place_gp.odb
 PART_FLOOR := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/2_floorplan.odb
 
-.PHONY: lock cases model-check bench bench-part bench-top mutants mutants-part mutants-top \
+.PHONY: lock cases model-check bench bench-part bench-top mutants mutants-part mutants-top coverage coverage-top coverage-part \
   early early-part early-top floorplan-check floorplan-check-top ci
 
 lock:
@@ -28,6 +28,15 @@ bench-top:
 
 bench-part:
 	$(SIGNOFF) run signoff/nprach_part.toml --only lock,design,bench --out $(SO)/part_bench
+
+# Line and branch coverage of the benches at both levels
+coverage: coverage-top coverage-part
+
+coverage-top:
+	$(SIGNOFF) run signoff/nprach_top.toml --only coverage --out $(SO)/top_cov
+
+coverage-part:
+	$(SIGNOFF) run signoff/nprach_part.toml --only coverage --out $(SO)/part_cov
 
 # Mutants at both levels
 mutants: mutants-top mutants-part
@@ -61,7 +70,7 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
 	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	  $(MAKE) bench mutants; sim=$$?; \
+	  $(MAKE) bench coverage fourstate mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
 	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place

@@ -8,9 +8,9 @@ set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 
-# Find the flip-flop on each SRAM pin
-# An input pin is driven by its register and an output pin loads one. Tie cells and buffers are left
-# to the placer.
+# Find the flip-flop or tie cell on each SRAM pin
+# An input pin is driven by its register or its tie cell, and an output pin loads one. Buffers are left to
+# the placer.
 proc pin_registers {sram} {
   set found {}
   foreach iterm [$sram getITerms] {
@@ -22,7 +22,8 @@ proc pin_registers {sram} {
     set input [$iterm isInputSignal]
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst eq $sram || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {$inst eq $sram || !([string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master])} {
         continue
       }
       if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
@@ -88,4 +89,32 @@ dict for {role sram} [sram_roles] {
   }
   utl::info FLW 852 [format "%s: %d registers in %d rows from y = %.2f um" $role [llength $registers] $row_count \
     [expr {$first / double($dbu)}]]
+}
+
+# Keep the rest of the logic out of the channels
+# Soft blockages over each channel between two facing SRAMs stop global placement from filling it with
+# logic whose nets then crowd the channel's east mouth or cross the SRAMs. Detailed placement ignores them,
+# so the clock buffers and hold cells of the port registers still go into the free middle rows.
+set column {}
+dict for {role sram} [sram_roles] {
+  if {$role ne "S1"} {
+    lappend column [$sram getBBox]
+  }
+}
+set column [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
+set halo_x [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+for {set index 1} {$index < [llength $column]} {incr index} {
+  set lower [lindex $column [expr {$index - 1}]]
+  set upper [lindex $column $index]
+  set bottom [expr {[$lower yMax] + $halo}]
+  set top [expr {[$upper yMin] - $halo}]
+  if {$top - $bottom < 5 * $row_height} {
+    continue
+  }
+  set right [expr {max([$lower xMax], [$upper xMax]) + $halo_x}]
+  set blockage [odb::dbBlockage_create $block [$core xMin] $bottom $right $top]
+  $blockage setSoft
+  utl::info FLW 853 [format "soft blockage over the channel (%.2f %.2f) (%.2f %.2f)" \
+    [expr {[$core xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] \
+    [expr {$top / double($dbu)}]]
 }

@@ -16,6 +16,7 @@ export NUM_CORES = 8
 PART_VIEWS = $(PROJECT_ROOT)/build/top_flow
 export ADDITIONAL_LEFS = $(PART_VIEWS)/nprach_part.lef
 export ADDITIONAL_LIBS = $(PART_VIEWS)/nprach_part_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds
 
 # Synthesis
 # nprach_part is a black box whose ports come from its Liberty view among ADDITIONAL_LIBS. Its RTL stays out,

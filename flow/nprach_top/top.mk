@@ -80,3 +80,27 @@ $(TOP_WORK)/placed.png: $(TOP_RESULTS)/3_place.odb flow/nprach_top/picture.py
 	$(TOP_FLOW) 3_place.odb.def
 	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd platform=$(PLATFORM_DIR) -rd views=$(TOP_VIEWS) \
 	  -rd image=$@ -r flow/nprach_top/picture.py
+
+# Clock tree, routing and layout
+.PHONY: top-cts top-route top-final top-gds
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/nprach_top/post_cts.tcl
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+# Merge the partition's layout into the top's
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
+	$(TOP_FLOW) do-gds

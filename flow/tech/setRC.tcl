@@ -1,22 +1,27 @@
 # Layer parasitics for estimation
 
-# Set per-layer RC from the platform's correlation
-# Metal1 capacitance is scaled from Metal2 by the technology LEF's ratio (0.74). The platform sets it to
-# 1e-10 because its fit came out negative, which makes every Metal1 jog look free.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.25E-04
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+# Set per-layer RC
+# Resistance follows OpenRCX with the kit's extraction rules: 0.44 ohm/um on Metal2 to Metal5 at the
+# 0.21 um minimum width, Metal1 from the technology LEF's 0.135 ohm/sq at 0.16 um, and 20 ohm a via as the
+# LEF gives. The platform's correlation had 2.5 to 5.7 times that wire resistance and a tenth of the via
+# resistance, which made every long net look several times slower after global route. Capacitance stays
+# the platform's until it is fitted on this block's routed nets. Metal1 capacitance is scaled from Metal2 by
+# the technology LEF's ratio (0.74), because the platform's fit came out negative and set it to 1e-10.
+set_layer_rc -layer Metal1 -resistance 8.44E-04 -capacitance 1.25E-04
+set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 8.57431E-05
 
 # Set vias
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+set_layer_rc -via Via1 -resistance 2.0E-2
+set_layer_rc -via Via2 -resistance 2.0E-2
+set_layer_rc -via Via3 -resistance 2.0E-2
+set_layer_rc -via Via4 -resistance 2.0E-2
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
 
 # Set placement estimates
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+# A placed net has no layers yet, so its resistance is the lower metals' plus a share for its vias.
+set_wire_rc -signal -resistance 6.0E-04 -capacitance 1.73072E-04
+set_wire_rc -clock -resistance 6.0E-04 -capacitance 1.44812E-04
