@@ -62,6 +62,9 @@ include mk/verify.mk
 include mk/fourstate.mk
 include mk/ir.mk
 include mk/figures.mk
+include mk/scan.mk
+include mk/flat.mk
+include mk/signoff.mk
 
 # Clock tree, routing and layout
 .PHONY: part-cts part-route part-final part-gds

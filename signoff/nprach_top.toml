@@ -47,3 +47,39 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Supply feed
+# The chip grid joins the top's TopMetal2 stripes at their west and east ends only, 5 um inside the die edge.
+# VDD stripes lie at y = 40 + 100k um and VSS stripes at y = 20 + 100k um (k = 0 to 25), as the power grid
+# script builds them.
+[power]
+sources.VDD = [
+  ["TopMetal2", 5.0, 40.0], ["TopMetal2", 3849.88, 40.0], ["TopMetal2", 5.0, 140.0], ["TopMetal2", 3849.88, 140.0],
+  ["TopMetal2", 5.0, 240.0], ["TopMetal2", 3849.88, 240.0], ["TopMetal2", 5.0, 340.0], ["TopMetal2", 3849.88, 340.0],
+  ["TopMetal2", 5.0, 440.0], ["TopMetal2", 3849.88, 440.0], ["TopMetal2", 5.0, 540.0], ["TopMetal2", 3849.88, 540.0],
+  ["TopMetal2", 5.0, 640.0], ["TopMetal2", 3849.88, 640.0], ["TopMetal2", 5.0, 740.0], ["TopMetal2", 3849.88, 740.0],
+  ["TopMetal2", 5.0, 840.0], ["TopMetal2", 3849.88, 840.0], ["TopMetal2", 5.0, 940.0], ["TopMetal2", 3849.88, 940.0],
+  ["TopMetal2", 5.0, 1040.0], ["TopMetal2", 3849.88, 1040.0], ["TopMetal2", 5.0, 1140.0], ["TopMetal2", 3849.88, 1140.0],
+  ["TopMetal2", 5.0, 1240.0], ["TopMetal2", 3849.88, 1240.0], ["TopMetal2", 5.0, 1340.0], ["TopMetal2", 3849.88, 1340.0],
+  ["TopMetal2", 5.0, 1440.0], ["TopMetal2", 3849.88, 1440.0], ["TopMetal2", 5.0, 1540.0], ["TopMetal2", 3849.88, 1540.0],
+  ["TopMetal2", 5.0, 1640.0], ["TopMetal2", 3849.88, 1640.0], ["TopMetal2", 5.0, 1740.0], ["TopMetal2", 3849.88, 1740.0],
+  ["TopMetal2", 5.0, 1840.0], ["TopMetal2", 3849.88, 1840.0], ["TopMetal2", 5.0, 1940.0], ["TopMetal2", 3849.88, 1940.0],
+  ["TopMetal2", 5.0, 2040.0], ["TopMetal2", 3849.88, 2040.0], ["TopMetal2", 5.0, 2140.0], ["TopMetal2", 3849.88, 2140.0],
+  ["TopMetal2", 5.0, 2240.0], ["TopMetal2", 3849.88, 2240.0], ["TopMetal2", 5.0, 2340.0], ["TopMetal2", 3849.88, 2340.0],
+  ["TopMetal2", 5.0, 2440.0], ["TopMetal2", 3849.88, 2440.0], ["TopMetal2", 5.0, 2540.0], ["TopMetal2", 3849.88, 2540.0],
+]
+sources.VSS = [
+  ["TopMetal2", 5.0, 20.0], ["TopMetal2", 3849.88, 20.0], ["TopMetal2", 5.0, 120.0], ["TopMetal2", 3849.88, 120.0],
+  ["TopMetal2", 5.0, 220.0], ["TopMetal2", 3849.88, 220.0], ["TopMetal2", 5.0, 320.0], ["TopMetal2", 3849.88, 320.0],
+  ["TopMetal2", 5.0, 420.0], ["TopMetal2", 3849.88, 420.0], ["TopMetal2", 5.0, 520.0], ["TopMetal2", 3849.88, 520.0],
+  ["TopMetal2", 5.0, 620.0], ["TopMetal2", 3849.88, 620.0], ["TopMetal2", 5.0, 720.0], ["TopMetal2", 3849.88, 720.0],
+  ["TopMetal2", 5.0, 820.0], ["TopMetal2", 3849.88, 820.0], ["TopMetal2", 5.0, 920.0], ["TopMetal2", 3849.88, 920.0],
+  ["TopMetal2", 5.0, 1020.0], ["TopMetal2", 3849.88, 1020.0], ["TopMetal2", 5.0, 1120.0], ["TopMetal2", 3849.88, 1120.0],
+  ["TopMetal2", 5.0, 1220.0], ["TopMetal2", 3849.88, 1220.0], ["TopMetal2", 5.0, 1320.0], ["TopMetal2", 3849.88, 1320.0],
+  ["TopMetal2", 5.0, 1420.0], ["TopMetal2", 3849.88, 1420.0], ["TopMetal2", 5.0, 1520.0], ["TopMetal2", 3849.88, 1520.0],
+  ["TopMetal2", 5.0, 1620.0], ["TopMetal2", 3849.88, 1620.0], ["TopMetal2", 5.0, 1720.0], ["TopMetal2", 3849.88, 1720.0],
+  ["TopMetal2", 5.0, 1820.0], ["TopMetal2", 3849.88, 1820.0], ["TopMetal2", 5.0, 1920.0], ["TopMetal2", 3849.88, 1920.0],
+  ["TopMetal2", 5.0, 2020.0], ["TopMetal2", 3849.88, 2020.0], ["TopMetal2", 5.0, 2120.0], ["TopMetal2", 3849.88, 2120.0],
+  ["TopMetal2", 5.0, 2220.0], ["TopMetal2", 3849.88, 2220.0], ["TopMetal2", 5.0, 2320.0], ["TopMetal2", 3849.88, 2320.0],
+  ["TopMetal2", 5.0, 2420.0], ["TopMetal2", 3849.88, 2420.0], ["TopMetal2", 5.0, 2520.0], ["TopMetal2", 3849.88, 2520.0],
+]

@@ -65,9 +65,10 @@ dict for {role sram} [sram_roles] {
       lappend pins [sta_pin $iterm]
     }
     set location [list [expr {$x / [llength $iterms] / double($dbu)}] [expr {$y / [llength $iterms] / double($dbu)}]]
+    # Keep net names apart from instance names, since a SPEF reader takes node 'name:1' of such a net for a pin
     set name sram_skew_${role}_$index
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
-      -buffer_name $name -net_name $name]
+      -buffer_name $name -net_name ${name}_net]
     lappend groups [list $role $target $location $pins [get_pins -of_objects $buffer -filter "direction == input"]]
     incr index
   }
@@ -96,7 +97,7 @@ for {set round 1} {$round <= 6} {incr round} {
       set cell sg13g2_dlygate4sd1_1
     }
     insert_buffer -buffer_cell $cell -load_pins $chain_input -location $location \
-      -buffer_name sram_skew_delay -net_name sram_skew_delay
+      -buffer_name sram_skew_delay -net_name sram_skew_net
     incr added
   }
   puts "sram skew round $round: $added delay cells added, worst deviation [format %.3f $worst] ns"

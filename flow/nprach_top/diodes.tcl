@@ -16,6 +16,12 @@ foreach bterm [$block getBTerms] {
   if {[$box yMin] > 0 && [$box yMax] < $die_height} {
     continue
   }
+
+  # Leave the clock ports to the antenna repair after global route
+  # A diode on a clock net stops the tree builder, which walks every cell on the net to its output.
+  if {[$bterm getName] in {clk reg_clk bus_clk}} {
+    continue
+  }
   lassign [$bterm getFirstPinLocation] - pin_x pin_y
   set nearest ""
   foreach iterm [[$bterm getNet] getITerms] {

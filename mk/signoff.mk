@@ -1,0 +1,60 @@
+# Sign-off and hand-off
+
+.PHONY: signoff signoff-part signoff-top own-checks-part own-checks-top handoff
+
+PART_GDS := $(PART_RESULTS)/6_final.gds
+TOP_GDS := $(TOP_RESULTS)/6_final.gds
+HANDOFF := $(BUILD)/handoff
+
+# Run every check at both levels, then the project's own scripts
+# Every part runs even when an earlier one fails, and the target fails at the end if any did. A verdict of
+# SIGNOFF OPEN exits 0, because each of its failures stands in signoff/pending.
+signoff:
+	failed=""; \
+	$(MAKE) signoff-part || failed="$$failed signoff-part"; \
+	$(MAKE) own-checks-part || failed="$$failed own-checks-part"; \
+	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) own-checks-top || failed="$$failed own-checks-top"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	test -z "$$failed" || { echo "signoff: failed in:$$failed"; exit 1; }
+
+signoff-part: $(PART_GDS)
+	$(SIGNOFF) run signoff/nprach_part.toml
+
+signoff-top: $(TOP_GDS) $(TOP_VIEW_FILES)
+	$(SIGNOFF) run signoff/nprach_top.toml
+
+# Project scripts for what the sign-off tool does not measure
+own-checks-part: $(PART_GDS)
+	failed=""; \
+	for target in floorplan-check scan-shift-part ir-split-part flow-figures; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "own-checks-part: failed in:$$failed"; exit 1; }
+
+own-checks-top: $(TOP_GDS)
+	failed=""; \
+	for target in floorplan-check-top fourstate scan-shift-top ir-split flat-timing; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "own-checks-top: failed in:$$failed"; exit 1; }
+
+# Collect the hand-off views of both levels
+# GDS, abstract, Liberty for each corner, netlist, extracted parasitics and the constraints of each mode.
+handoff: $(PART_GDS) $(TOP_GDS) $(TOP_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/nprach_part $(HANDOFF)/nprach_top
+	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(HANDOFF)/nprach_part/
+	cp $(TOP_VIEW_FILES) constraints/nprach_part.func.sdc constraints/nprach_part.shift.sdc $(HANDOFF)/nprach_part/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/nprach_top/
+	cp constraints/nprach_top.func.sdc constraints/nprach_top.shift.sdc $(HANDOFF)/nprach_top/
+	grep -v '^ *set_driving_cell' constraints/nprach_top.func.sdc > $(HANDOFF)/nprach_top/views.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  CORNERS=slow VIEW_FILE=$(HANDOFF)/nprach_top/nprach_top.lef
+	for corner in slow typ fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNERS=$$corner VIEW_FILE=$(HANDOFF)/nprach_top/nprach_top_$$corner.lib VIEW_SDC=$(HANDOFF)/nprach_top/views.sdc \
+	    || exit 1; \
+	done
+	rm $(HANDOFF)/nprach_top/views.sdc
+	ls -l $(HANDOFF)/nprach_part $(HANDOFF)/nprach_top

@@ -1,0 +1,213 @@
+Flat timing
+===========
+
+``make flat-timing`` times ``nprach_top`` with its four partitions as one design. OpenSTA reads the top netlist
+and the partition netlist, links ``nprach_top`` so that ``u_part0`` to ``u_part3`` are copies of the
+``nprach_part`` module, reads the top's parasitics and the partition's once for each copy (``read_spef -path``),
+and then the top's constraints with ``clock_tree_built`` set, so clocks are propagated. Each mode runs at each
+corner in a session of its own, because OpenSTA mixes generated-clock latencies and Liberty figures between
+corners in one session. Reports and logs go to build/flat_timing/, and the target prints one line per session
+and ends with ``flat-timing: PASS`` only when setup and hold are met in all four.
+
+Running it
+----------
+
+The defaults point at the final databases and at the sign-off tool's extracted parasitics. You override any of
+them on the command line, and the netlists are written from the databases unless you give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``TOP_ODB``, ``PART_ODB``
+     - each level's 6_final.odb
+     - databases from which the netlists (and estimated parasitics) are written
+   * - ``TOP_NETLIST``, ``PART_NETLIST``
+     - empty
+     - netlists to read instead of writing them from the databases
+   * - ``TOP_SPEF_slow``, ``TOP_SPEF_fast``, ``PART_SPEF_slow``, ``PART_SPEF_fast``
+     - build/signoff/LEVEL/parasitics/CORNER.spef
+     - extracted parasitics for each level and corner
+   * - ``FLAT_PARASITICS``
+     - ``spef``
+     - ``estimate`` writes placement estimates from the databases (the platform's setRC.tcl) and uses them at
+       both corners
+   * - ``FLAT_CONSTRAINTS``
+     - constraints
+     - folder of nprach_top.func.sdc and nprach_top.shift.sdc
+   * - ``FLAT_CLOCK_TREE``
+     - 1
+     - value of ``clock_tree_built``, 0 for ideal clocks
+   * - ``FLAT_PARTIAL_MAX``
+     - 0
+     - partially annotated drivers allowed
+   * - ``FLAT_TIMEOUT``, ``FLAT_JOBS``, ``FLAT_THREADS``
+     - 1800, 2, 2
+     - seconds per session, sessions at once, threads per session
+
+A session stops with an error, and the target fails, when an input file is missing or empty, the link leaves
+a module unresolved, a copy does not resolve to the partition module, a SPEF does not parse, a driver with loads
+has no parasitics, more drivers than ``FLAT_PARTIAL_MAX`` are partially annotated, an object in the constraints
+matches nothing, or the session runs out of time. Drivers that reach no load (the clock tree's dummy loads and
+unused ports) are left out of the annotation count. Negative slack is reported with its figures, and the target
+fails on it.
+
+Each report (build/flat_timing/MODE_CORNER.rpt) lists the setup and hold worst slack, total negative slack and
+failing endpoints, the five worst paths of each kind that pass a partition pin, and the worst path between two
+registers of the same partition, followed by each of these paths in full. The check_setup output has a file of
+its own.
+
+Run flat-1 on the placed databases
+----------------------------------
+
+No final database exists yet, so the first run took the top's placed database and the partition's clock tree
+database of the earlier floorplan, with placement estimates for parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - database
+     - parasitics
+   * - nprach_top
+     - build/nprach_top/results/ihp-sg13g2/nprach_top/base/3_place.odb (placed, no clock tree)
+     - placement estimate
+   * - nprach_part
+     - build/snap_old/4_cts.odb (clock tree, no scan chains)
+     - placement estimate, read once for each copy
+
+::
+
+  make flat-timing FLAT_PARASITICS=estimate FLAT_PARTIAL_MAX=1064 \
+    TOP_ODB=build/nprach_top/results/ihp-sg13g2/nprach_top/base/3_place.odb PART_ODB=build/snap_old/4_cts.odb
+
+The link resolves every copy to the partition module, and every loaded driver is annotated::
+
+  flat-timing func_slow: linked 214575 instances
+  flat-timing func_slow: u_part0 resolves to module nprach_part with 45727 instances
+  flat-timing func_slow: parasitics read, 8512 nodes naming no pin were dropped
+  flat-timing func_slow: every loaded driver is annotated, 1064 partially
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WS / TNS (ns), failing
+     - hold WS / TNS (ns), failing
+     - worst across a boundary, setup / hold (ns)
+     - worst inside, setup / hold (ns)
+     - time
+   * - func, slow
+     - -46.790 / -20990.1, 3780
+     - -49.278 / -64946.6, 10370
+     - -40.783 / -6.610
+     - -0.418 / -2.089
+     - 187 s
+   * - shift, slow
+     - -17.407 / -4214.8, 329
+     - -49.278 / -22633.1, 8565
+     - -11.400 / -6.610
+     - +28.966 / -2.089
+     - 171 s
+   * - func, fast
+     - -19.390 / -6141.99, 733
+     - -26.870 / -43814.7, 12524
+     - -17.315 / -4.475
+     - +5.171 / -1.419
+     - 206 s
+   * - shift, fast
+     - +9.986 / 0, 0
+     - -26.870 / -17824.3, 10102
+     - +12.061 / -4.475
+     - +34.555 / -1.419
+     - 195 s
+
+The run ends in ``flat-timing: FAIL``, and the figures say nothing about the design, because the placed top has
+no clock tree. With propagated clocks the unbuffered ``clk`` net reaches the port at 10 to 16 ns and a clock
+gate's output 24 to 44 ns later, so every path between the top and a partition carries tens of nanoseconds of
+skew::
+
+  15.80   15.80 ^ clk (in)
+  44.09   59.88 ^ u_noise_est/u_clock_gate/u_cell/GCLK (sg13g2_slgcp_1)
+
+The four sessions took 382 s, two at a time with two threads each (21 minutes of processor time), at
+214,575 instances. The same inputs with ideal clocks (``FLAT_CLOCK_TREE=0``) took 184 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WS (ns)
+     - hold WS (ns), failing
+     - worst across a boundary, setup / hold (ns)
+   * - func, slow
+     - +0.126
+     - -0.560, 1024
+     - +4.482 / +0.607
+   * - shift, slow
+     - +10.447
+     - -0.560, 1024
+     - +33.865 / +0.607
+   * - func, fast
+     - +2.571
+     - -0.232, 1024
+     - +7.378 / +0.222
+   * - shift, fast
+     - +15.434
+     - -0.232, 1024
+     - +36.762 / +0.222
+
+The 1,024 hold failures with ideal clocks are the SRAM inputs (256 a copy, for example
+``g_lane[1].u_lane/u_grid/u_sram/A_BM[48]``), whose registers rely on the tree's 0.8 ns skew, so only the
+propagated run judges them.
+
+Findings
+~~~~~~~~
+
+The partition's SRAM skew chains name each delay net after its driving instance (``u_store2/sram_skew_delay16118``
+is both). SPEF writes a net's inner nodes as ``NET:N``, and OpenSTA reads ``u_store2/sram_skew_delay16118:1`` as
+a pin of that instance, finds none and drops the node::
+
+  Warning 1652: nprach_part.estimate.spef line 861241, pin u_store2/sram_skew_delay16118:1 not found.
+
+That leaves 266 drivers per copy partially annotated. This run allowed them with ``FLAT_PARTIAL_MAX=1064``. The
+default of 0 fails on them, and so will the final run unless the chains get net names of their own. The
+partition's own timing from a SPEF with these names loses the same nodes.
+
+Every object in both constraint files resolves in the flat design. The one difference from the top alone is the
+reference of the port budgets: flat, the mean arrival of ``clk`` counts every partition register, so the budgets
+of ``clk`` count from a partition register (``u_part3/u_store1/write_data_q[13]`` at the slow corner,
+``u_part3/g_lane[1].u_lane/u_grid/write_data_q[0]`` at the fast one) instead of a register of the top. The
+budgets of ``bus_clk`` and ``reg_clk`` count from the same top registers as before. The partition's own reset
+exception is not read flat, and the top's exception from ``rst_n`` covers the same path, since the port feeds the
+partitions' synchronizers directly.
+
+check_setup lists 27,808 unconstrained endpoints in both modes, the SCD and SCE pins of the partition snapshot's
+scan flip-flops (3,476 a copy), whose chains are not stitched yet, and the three reset ports without an input
+delay, which the ``set_max_delay`` bounds cover.
+
+Failure checks
+~~~~~~~~~~~~~~
+
+Each bad input stops its sessions and the target::
+
+  func   slow  error: read_spef failed: Error: 1670 .../nprach_part.truncated.spef line 435051, syntax error
+  func   slow  error: drivers without parasitics by level: u_part0 23633 u_part1 23633 u_part2 23633 u_part3 23633
+  func   fast  error: timed out after 120 s
+  func   fast  error: missing or empty input: 'build/flat_timing/bad/no_such.spef'
+  func   slow  error: link of nprach_top failed: Warning 199: ... module nprach_part not found for instance u_part0.
+  func   slow  error: 2 objects in build/flat_timing/bad/constraints/nprach_top.func.sdc resolve to nothing flat
+
+They are a partition SPEF cut in the middle of a net, one cut after a net's end (half of the nets), a
+120 s limit, a missing SPEF, the top netlist given as the partition's, and a misspelled ``ing_first``.
+
+Not checked
+~~~~~~~~~~~
+
+* The final databases and extracted parasitics. The estimate is the same at both corners, and the top has no
+  clock tree, so the figures above are not a timing result.
+* Flat against the partition alone. Hold inside a partition is expected a few picoseconds worse flat.
+* Slew, capacitance, fanout and pulse width, which the report leaves out.
+* Scan shift through the partitions, since the snapshot has no chains.
