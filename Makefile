@@ -88,3 +88,10 @@ $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_FLOW) do-gds
+
+# Reduce the flow's routing view of each level to the picture kept in runs/
+.PHONY: routed-pictures
+routed-pictures: $(PART_RESULTS)/6_final.gds
+	convert $(PART_REPORTS)/final_routing.webp.png -resize 700x -colors 32 PNG8:runs/nprach_part_routed.png
+	test ! -f $(TOP_REPORTS)/final_routing.webp.png || \
+	  convert $(TOP_REPORTS)/final_routing.webp.png -resize 700x -colors 32 PNG8:runs/nprach_top_routed.png

@@ -196,6 +196,8 @@ The first synthesis moved work between units, and the change was reviewed in the
        A storage write-data bit feeds S0 in channel A and S2 in channel B, so its net crosses G0 and G1, over
        which no layer runs north to south.
      - High
-     - Planned: S0 and S2 face one channel and G0 and G1 the other, so that no storage net crosses a grid SRAM,
-       with room in the channels for about 1,000 hold and skew cells. Not built yet.
-     - Planned: global route of the partition with zero overflow, and its congestion map among the run records.
+     - S0 and S2 face channel A and G0 and G1 channel B, so that no storage net crosses a grid SRAM. The
+       first global route of that column still overflowed by 769, 90% of it lane nets escaping channel B over
+       G0, because global placement had put logic into both channels. Soft blockages over the channels now keep
+       the logic out, and the SRAM tie cells are placed with the port registers.
+     - Global route of run part-route-2 with zero overflow (run record "Partition clock tree and routing").

@@ -108,6 +108,14 @@ the spine by the layer spacing. Each such wire therefore runs straight on TopMet
 spine edge, where the port registers sit. The clocks and resets take the TopMetal1 tracks next to the channel.
 Each bus keeps its bit order from west to east.
 
+The partition abstract obstructs Metal1 to Metal5 over the whole outline. Global routing, however, takes a
+macro obstructed up to Metal5 as blocking TopMetal1 too, which left TopMetal1 only in the spine and overflowed
+the first global route of the top by about 12,000, all on the north and south pin wires. The top flow therefore
+reads a run-time copy of the abstract whose obstruction stops at Metal4, and its floorplan obstructs Metal5 over
+each partition instead. Global routing also keeps all of TopMetal1 for these wires, without the platform's 30%
+reserve, because up to three of them share a 7.2 um routing tile. The clock ports get no pin diode, because
+a diode on a clock net stops the tree builder, and the antenna repair after global routing covers them.
+
 Every north and south input that reaches a gate gets an ``sg13g2_antennanp`` diode beside the gate nearest to the
 pin, because no driver diffusion joins these long nets inside the block. Outputs need none, since their
 driver's diffusion is connected from Metal1 upwards.

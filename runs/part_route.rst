@@ -1,70 +1,79 @@
-Partition clock tree and global route
-=====================================
+Partition clock tree and routing
+================================
 
-The first pass beyond placement took the partition of run part-place-3 (1985.76 by 1088.64 um) through the
-clock tree and into global routing, with eight threads. It stopped at global route, because the overflow never
-reached zero, so there is no detailed route, no GDS and no layout for the sign-off checks yet.
+Run part-route-2 took the partition from the new SRAM column to GDS with eight threads: S0 and S2 face
+channel A, G0 and G1 face channel B, soft blockages keep global placement out of both channels, the four scan
+chains are stitched after global placement, and the technology set-up takes its wire resistance from OpenRCX.
+Global route finished with no overflow, and detailed routing with no violation.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - setup WNS / TNS (ns)
-     - hold WNS / TNS (ns)
+     - hold WNS (ns)
      - time
-   * - placement
-     - +0.327 / 0
-     - -0.309
-     - 
+   * - placement, ideal clocks (3_place.odb)
+     - +0.218 / 0
+     - -0.291
+     - 5 min 25 s
    * - clock tree and repair (4_cts.odb)
-     - +0.046 / 0
-     - +0.017 / 0 (slow corner +0.030)
-     - 3 min 53 s
-   * - global route, before its repair (scratch session)
-     - -4.140 / -132.1
-     - -0.484 / -26.05
-     - about 10 min
+     - +0.12 / 0
+     - +0.05
+     - 2 min 32 s
+   * - global route and its repair (5_1_grt.odb)
+     - -0.516 / -2.9 (stopped at the stage margin of -0.45)
+     - +0.060
+     - 4 min 47 s
+   * - detailed route (5_route.odb)
+     - see the sign-off record
+     - 
+     - 52 min 28 s
+   * - final report, fill and GDS
+     - 
+     - 
+     - 2 min 12 s
 
-The clock tree clocks the registers around each SRAM 0.65 to 0.85 ns after the macro, on 18 to 24 leaf nets per
-SRAM (flow/nprach_part/sram_skew.tcl), and hold at the fast corner closes after the tree. The tree has 773 clock
-buffers, the skew added 100 buf_2 and 281 delay cells, and hold repair 623 buffers: 45,722 instances and
-608,559 um2 of standard cells. Setup after the tree is +0.046 ns, under the stage margin of +0.15 ns, because
-legalizing the repair's buffers lost about 0.1 ns.
+The clock tree clocks every SRAM's port registers 0.66 to 0.85 ns after the macro (the SRAM clock arrives at
+2.66 to 2.73 ns for G0 and G1 and at 3.54 ns for S0 to S2). Global placement diverged once near the end and went
+back to the snapshot of iteration 1,390 (overflow 0.19), as in earlier runs. The global route's repair left two
+endpoints under -0.45 ns, both in lane 1's fold (``held_word``, ``pending_half``), read on global-route
+parasitics.
 
-Global route overflowed in every attempt:
+Global route
+------------
 
-.. list-table::
-   :header-rows: 1
+The first global route of the new column (old wire resistance, logic free to enter the channels) still
+overflowed by 769. Nearly all of it was capacity-0 edges over G0: lane 0 nets left channel B northwards over
+the SRAM, because global placement had put 2,231 lane cells into channel B and 403 into channel A, and the mouth
+of channel B was full. With the soft blockages and the tie cells placed beside the port registers, the channels
+hold only the port registers, their tie cells, and the clock and hold cells that legalization puts there.
 
-   * - attempt
-     - settings
-     - total overflow
-   * - 1
-     - the platform's 30% track reserve, the tree's double spacing on clock nets
-     - 8,743 to 13,141, not converging, stopped after 12 minutes
-   * - 3
-     - reserve 0.15, 0.05, 0.15, 0.05 on Metal2 to Metal5, clock spacing removed, 15 iterations
-     - 1,745
-   * - 4
-     - as 3, with 129 buffers where nets leave each channel, 30 iterations
-     - 3,691
-   * - 5
-     - as 3, 30 iterations
-     - 2,736 (Metal2 1,051, Metal3 596, Metal4 973, Metal5 116)
+============================  =========  ========  ========  ========  ========
+global route                  total      Metal2    Metal3    Metal4    Metal5
+============================  =========  ========  ========  ========  ========
+part-route-1 (old column)     2,736      1,051     596       973       116
+new column, first try         769        107       127       492       43
+part-route-2                  0          0         0         0         0
+============================  =========  ========  ========  ========  ========
 
-About 90% of the overflow lies over the SRAMs, where no layer runs north to south: the SRAMs block Metal1 to
-Metal4, and Metal5 runs west to east. The worst of it is straight over G0 and G1. A write-data bit of the storage
-SRAMs feeds S0, whose pins face channel A, and S2, whose pins face channel B, so its net must cross the two grid
-SRAMs between the channels. The rest cuts the corners of S0 and S2 near the column's east edge, and the channels
-themselves are about 80% full of cells. The setup paths after global route are the same nets: lane 0's
-``pending_half`` and G0's ``write_data_q``.
+Usage at the end of global route was 40.5% on Metal2, 45.7% on Metal3, 3.5% on Metal4 and 11.1% on Metal5, for
+3,022,171 um of wire.
 
-The cause is the column order of the plan, which pairs each storage SRAM with a grid SRAM in one channel. The next
-floorplan should let S0 and S2 face one channel and G0 and G1 the other, so that no storage net crosses a grid
-SRAM, and leave room in the channels for about 1,000 hold and skew cells. That is a change of the plan, and it
-gets the design review before it is built. The clock tree, its SRAM skew and the repair after
-it (flow/nprach_part/post_cts.tcl) stay as they are.
+Detailed route
+--------------
 
-A sign-off run on this state (all checks) passed lock, design, size, bench and coverage, left mutants open, and
-failed every layout, timing and deck check for want of 6_final.odb. The early run on 4_cts.odb passes sdc,
-constrained and exceptions, with 6,952 scan pins undriven: the scan chains are not stitched yet.
+=========  ===========
+iteration  violations
+=========  ===========
+0          26,954
+1          16,531
+2          15,776
+3          611
+4          0
+=========  ===========
+
+The antenna repair then added diodes and routed them in four more iterations, from 3,436 violations to none.
+
+The layout picture is runs/nprach_part_routed.png (the flow's routing view, reduced): the SRAM column on the west
+half with S1 in the north-east corner, and the port-register wires leaving both channels east on Metal5.

@@ -12,9 +12,10 @@ export DESIGN_NICKNAME = nprach_top
 export NUM_CORES = 8
 
 # Partition views
-# The four partitions are one hardened macro, read from the abstract and timing views of its placed database.
+# The four partitions are one hardened macro, read from its abstract and timing views. The flow reads a copy
+# of the abstract whose obstruction stops at Metal4, and the floorplan obstructs Metal5 over each partition.
 PART_VIEWS = $(PROJECT_ROOT)/build/top_flow
-export ADDITIONAL_LEFS = $(PART_VIEWS)/nprach_part.lef
+export ADDITIONAL_LEFS = $(PART_VIEWS)/nprach_part_flow.lef
 export ADDITIONAL_LIBS = $(PART_VIEWS)/nprach_part_slow.lib
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds
 
@@ -89,3 +90,6 @@ export SKIP_REPORT_METRICS = 1
 # Fill
 # Decap cells break M1.b on this kit, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl

@@ -50,3 +50,14 @@ foreach inst $partitions {
 }
 utl::info FLW 844 [format "die %.2f x %.2f um (%.3f to 1), channel %.2f um, spine %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $channel $spine]
+
+# Obstruct Metal5 over each partition
+# The flow reads a copy of the partition abstract whose obstruction stops at Metal4, and Metal5 is obstructed
+# here instead. With Metal5 in the macro's own obstruction, global routing also takes TopMetal1 over the
+# partitions away, where the north and south pin wires must run.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+utl::info FLW 845 "Metal5 obstructed over [llength $partitions] partitions"

@@ -59,8 +59,11 @@ foreach inst [$block getInsts] {
 
 # Find the free TopMetal1 tracks
 # A pin wire runs the whole partition height on TopMetal1, so its track must miss every supply stripe of
-# the partitions and the spine by the layer spacing. Only every other track is used, because the 2.28 um
-# pitch is below the 1.64 um width plus the 1.64 um spacing.
+# the partitions and the spine by the layer spacing. Pins stand at least four tracks (9.12 um) apart, so that
+# no 7.2 um global-routing tile holds two of these wires. Global routing counts about two TopMetal1 tracks in
+# such a tile, because the 2.28 um pitch is below the 1.64 um width plus the 1.64 um spacing, and with
+# pins on every second track it pushed the extra wires sideways over the partitions, where no layer runs
+# west to east.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set width [expr {[$top_metal getWidth] / double($dbu)}]
 set spacing [expr {[$top_metal getSpacing] / double($dbu)}]
@@ -91,10 +94,11 @@ foreach net [$block getNets] {
   }
 }
 set grid [$block findTrackGrid $top_metal]
+set pin_pitch 9.12
 set free {}
 set last -1e9
 foreach x [lmap track [$grid getGridX] {expr {$track / double($dbu)}}] {
-  if {$x - $last < 2 * $width || $x < $width || $x > $die_width - $width} {
+  if {$x - $last < $pin_pitch - 1e-6 || $x < $width || $x > $die_width - $width} {
     continue
   }
   set clear 1

@@ -13,7 +13,7 @@ PART_VIEW_ODB := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/$(PART
 VIEW_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/nprach_part/config.mk \
   WORK_HOME=$(BUILD)/top_flow/views_work RUN_SCRIPT=$(CURDIR)/flow/nprach_top/views.tcl \
   PART_ODB=$(PART_VIEW_ODB) VIEW_SDC=$(TOP_VIEWS)/views.sdc
-TOP_VIEW_FILES := $(TOP_VIEWS)/nprach_part.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/nprach_part_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/nprach_part.lef $(TOP_VIEWS)/nprach_part_flow.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/nprach_part_$(corner).lib)
 
 top-views: $(TOP_VIEW_FILES)
 
@@ -26,6 +26,12 @@ $(TOP_VIEWS)/views.sdc: constraints/nprach_part.func.sdc
 
 $(TOP_VIEWS)/nprach_part.lef: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
 	$(VIEW_FLOW) run CORNERS=slow VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_lef
+
+# Move the abstract's Metal5 obstruction to the top's floorplan for the flow
+# Global routing treats a macro obstructed up to Metal5 as blocking TopMetal1 too.
+$(TOP_VIEWS)/nprach_part_flow.lef: $(TOP_VIEWS)/nprach_part.lef
+	awk '/^    LAYER Metal5 ;$$/ {skip = 1; next} skip && /^     RECT/ {skip = 0; next} {skip = 0; print}' $< > $@
+	grep -q 'LAYER Metal4' $@ && ! grep -q 'LAYER Metal5' $@
 
 # Write each corner in a session of its own, since a session with several corners gives every view the slow
 # clock-to-output
@@ -92,7 +98,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/nprach_top/post_cts.tcl
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/nprach_top/pre_global_route.tcl
 	$(TOP_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
