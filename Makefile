@@ -34,7 +34,7 @@ PART_FLOORPLAN_HOOKS := $(addprefix flow/nprach_part/,scan.tcl pins.tcl sram_rol
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN_HOOKS)
 	$(PART_FLOW) do-floorplan
 
-$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb flow/nprach_part/chains.tcl
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb flow/nprach_part/chains.tcl flow/nprach_part/post_global_place.tcl
 	$(PART_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb flow/nprach_part/place_repair.tcl

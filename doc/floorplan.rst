@@ -146,7 +146,7 @@ clock gates (pass 1 and the two lanes) take ``scan_en`` as their test enable. Th
 also binds the clock tree, so the tree uses leaf clusters of 8 sinks and a root buffer every 100 um. Clocks are
 ideal up to placement.
 
-The specification clocks the port registers about 0.8 ns after their SRAM. At placement, with ideal clocks,
+The specification clocks the registers that drive an SRAM's inputs about 0.8 ns after their SRAM. At placement, with ideal clocks,
 the SRAM paths read as follows at the slow corner, except the last row, which is at the fast corner:
 
 ==========================================================  ========
@@ -159,10 +159,11 @@ write data into any SRAM                                    +9.82 ns
 write data into any SRAM, hold (the Liberty hold, 0.43 ns)  -0.31 ns
 ==========================================================  ========
 
-The 0.8 ns skew takes that hold to about +0.5 ns and gives the storage read 0.8 ns more. It costs the paths
-from the read registers into the logic the same 0.8 ns. You build it after the clock tree by delaying the
-leaf nets of the port registers with ``insert_buffer -load_pins``, because the tree builder ignores
-``set_clock_latency`` on pins.
+The 0.8 ns skew takes that hold to about +0.5 ns. The read registers are left out of it. In run part-route-2
+they had the lag too, which gave the storage read 0.8 ns more but took the same 0.8 ns from the paths out of the
+read registers, and sign-off found lane 1's fold 0.81 ns short on exactly those paths. You build the skew after
+the clock tree by delaying the leaf nets of the input registers with ``insert_buffer -load_pins``, because the
+tree builder ignores ``set_clock_latency`` on pins.
 
 Stage margins
 -------------

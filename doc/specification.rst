@@ -429,5 +429,7 @@ Memories and timing-critical paths
 
 Every SRAM output goes straight into a register placed at its pins. Every SRAM input comes from a register,
 through hold cells only. ``A_DLY`` is tied high and the BIST inputs are tied inactive in the wrapper. The
-registers around each macro are clocked about 0.8 ns after it, which gives the SRAM inputs their hold time at the
-slow corner and the 7.27 ns read about 0.8 ns more. Multipliers take two pipeline stages and adders one.
+registers that drive an SRAM's inputs are clocked about 0.8 ns after it, which gives the SRAM inputs their hold
+time at the slow corner. The read registers stay on the plain tree, because the lag would come off every path
+from the read data into the logic, and the 7.27 ns read still has about 1.4 ns to spare without it. Multipliers
+take two pipeline stages and adders one.

@@ -63,8 +63,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Place timing-driven, so that the lane logic is drawn towards the registers at the grid SRAM pins.
 export GPL_TIMING_DRIVEN = 1
 
-# Stitch the four scan chains by location once the cells are placed globally, ahead of repair
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/chains.tcl
+# Stitch the four scan chains by location once the cells are placed globally, ahead of repair, and release the
+# SRAM port registers for repair
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# Repair slew and capacitance with room for sign-off's maximum RC, which is 12% over the extracted nominal
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
@@ -73,7 +78,10 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # is buffered every 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.06
+export HOLD_SLACK_MARGIN = 0.1
+
+# Keep buffers in every repair, because buffer removal took the port buffers of two scan inputs
+export SKIP_BUFFER_REMOVAL = 1
 
 # Repair after the tree in POST_CTS_TCL, once the SRAM port registers are skewed and the port budgets
 # follow the built tree. The flow unsets SDC_FILE by then, so the constraints go under a name of their own.

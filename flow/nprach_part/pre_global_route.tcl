@@ -20,7 +20,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets taken off their non-default rule: $cleared"
 
-# Stop setup repair at the stage margin
-# Global-route parasitics read about 0.6 ns worse than those after the tree, and extraction recovers
-# them, so repair here stops at -0.45 ns instead of chasing slack that is not real.
-set ::env(SETUP_SLACK_MARGIN) -0.45
+# Repair setup to zero
+# With the wire resistance taken from extraction, global-route parasitics read close to sign-off's, which came
+# out 0.3 ns worse than global route in run part-route-2.
+set ::env(SETUP_SLACK_MARGIN) 0.0

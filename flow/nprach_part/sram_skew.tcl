@@ -2,18 +2,24 @@
 
 source $::env(FLOW_SCRIPTS)/sram_roles.tcl
 
-# Find the registers in the wrapper around an SRAM
-# These are its input registers and the read register, which share the wrapper's hierarchy with it.
+# Find the registers that drive an SRAM's inputs
+# Only these need the lag, for the SRAM's input hold. The read registers stay on the plain tree, because a
+# lag there would come off every path from the read data into the logic.
 proc wrapper_registers {sram} {
-  set prefix "[file dirname [$sram getName]]/"
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[string first $prefix [$inst getName]] == 0 && [$master isSequential] && ![$master isBlock]} {
-      lappend found $inst
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $sram && [$other isOutputSignal] && [[$inst getMaster] isSequential]} {
+        dict set found $inst 1
+      }
     }
   }
-  return $found
+  return [dict keys $found]
 }
 
 proc clock_iterm {inst} {

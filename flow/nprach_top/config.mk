@@ -93,3 +93,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+# Global routing leaves about 70 overflows on 15 pin wires, each a sideways step over a partition next to its pin
+# or the channel, where only TopMetal1 runs. Detailed routing takes those wires straight down their own free
+# TopMetal1 track, so global routing goes on with the overflow, and detailed routing and sign-off judge it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold
 # Setup is repaired to the stage margin of +0.15 ns, so that global routing starts with room.
-repair_timing -setup_margin 0.15 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup_margin 0.15 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 # Legalize the repair buffers
 detailed_placement
