@@ -433,3 +433,24 @@ registers that drive an SRAM's inputs are clocked about 0.8 ns after it, which g
 time at the slow corner. The read registers stay on the plain tree, because the lag would come off every path
 from the read data into the logic, and the 7.27 ns read still has about 1.4 ns to spare without it. Multipliers
 take two pipeline stages and adders one.
+
+RTL freeze
+----------
+
+The RTL is frozen. The first full pass through both flows, with sign-off at both levels, called for no RTL change,
+and line and branch coverage stands at 99% and 98% at both levels (sign-off check ``coverage``). From here on an
+RTL change needs a reason from a report, a review finding or a failing test, and ``make ci`` runs the coverage
+check at both levels.
+
+The outlines that the starting utilizations give are:
+
+=================  ===========================  ==============  ===================================
+level              outline (width x height)     area            utilization at floorplan
+=================  ===========================  ==============  ===================================
+``nprach_part``    1,907.52 um x 1,134.00 um    2.163 mm2       51.9% of the rows (target 52%)
+``nprach_top``     3,854.88 um x 2,570.40 um    9.909 mm2       47.7% of the spine rows (target 48%)
+=================  ===========================  ==============  ===================================
+
+The utilization is the standard-cell area after scan replacement over the rows left once the SRAMs, their halos
+and the cut rows are taken out (partition), or over the spine rows less the routing halos (top), as the floorplan
+documents derive it.

@@ -27,6 +27,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the scan ports are kept for the chains that the flow stitches after placement; in functional mode scan_en and with it every clock gate's test enable are low"
 
+# Report bits 61:60
+[[allow]]
+what = "constant_output"
+names = ["det_data[60]", "det_data[61]"]
+reason = "the partition leaves report bits 61:60 zero, and report_merge at the top writes the hop set number into them (specification, Reports)"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the partition's own two-flop reset synchronizer, which is bypassed only in shift mode"
+
 # Partition ports: half the core period on each side of the pin
 [[timing.port]]
 name = "*"

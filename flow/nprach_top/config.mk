@@ -97,3 +97,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # or the channel, where only TopMetal1 runs. Detailed routing takes those wires straight down their own free
 # TopMetal1 track, so global routing goes on with the overflow, and detailed routing and sign-off judge it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
+# The stock global-route step reroutes after its repairs without that allowance and stops on the same
+# overflow, so the top runs a global-route script of its own (flow/nprach_top/global_route.tcl).

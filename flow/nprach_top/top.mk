@@ -98,8 +98,8 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/nprach_top/post_cts.tcl
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/nprach_top/pre_global_route.tcl
-	$(TOP_FLOW) do-5_1_grt
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/nprach_top/pre_global_route.tcl flow/nprach_top/global_route.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
