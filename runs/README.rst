@@ -79,6 +79,38 @@ SRAMs.
      - not routed
      - 608,559
      - part_route.rst
+   * - part-route-2
+     - nprach_part
+     - GDS, new SRAM column (S0 and S2 to channel A), soft channel blockages, scan chains, extracted wire
+       resistance; full sign-off run
+     - -0.807 at sign-off
+     - -28.8
+     - -0.006 at sign-off
+     - 0
+     - 0 (router), deck clean
+     - 620,060
+     - part_route.rst, signoff.rst
+   * - part-route-3
+     - nprach_part
+     - GDS, read registers off the SRAM skew, port registers released for repair, then a timing ECO on the
+       routed database
+     - see signoff.rst
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - see signoff.rst
+     - part_route.rst, signoff.rst
+   * - top-route-1
+     - nprach_top
+     - global route with TopMetal1 open over the partitions, detailed route, GDS
+     - see top_route.rst
+     - 
+     - 
+     - 69 left to detailed routing
+     - see top_route.rst
+     - 
+     - top_route.rst, signoff.rst
    * - top-place-1
      - nprach_top
      - detailed placement with the four partitions
@@ -129,3 +161,13 @@ SRAMs.
      - 
      - 
      - mutants.rst
+   * - fourstate-1, scan-shift-1, flat-1, ir-split-1, figures-1
+     - both
+     - the project's own scripts (four-state reset simulation, scan shift, flat timing, IR split, flow figures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fourstate.rst, scan_shift.rst, flat_timing.rst, ir_split.rst, flow_figures.rst
