@@ -168,19 +168,24 @@ tree builder ignores ``set_clock_latency`` on pins.
 Stage margins
 -------------
 
-Sign-off asks for zero setup and hold slack on the extracted layout. Each stage must close to the worst
-slack below at its own estimate, so that the next one starts with room. Global-route parasitics read about
-0.6 ns worse than those after the tree on this kit, and extraction recovers that again, which sets the global
-route bar 0.6 ns under the tree's.
+Sign-off asks for zero setup and hold slack on the extracted layout at its maximum RC, which is the nominal
+extraction with 12% more capacitance. Each stage must close to the worst slack below at its own estimate, so that
+the next one starts with room.
 
 =============================  ===================  =====================  ==========================
 stage                          database             setup, slow corner     hold, fast corner
 =============================  ===================  =====================  ==========================
 placement (ideal clocks)       3_place.odb          -0.49 ns               not judged
-clock tree and repair          4_cts.odb            +0.15 ns               +0.06 ns (hold margin)
-global route                   5_1_grt.odb          -0.45 ns               0
-detailed route, extracted      6_final.odb          0                      0
+clock tree and repair          4_cts.odb            +0.15 ns               +0.10 ns (hold margin)
+global route                   5_1_grt.odb          0                      0
+detailed route, nominal RC     6_final.odb          +0.45 ns               0
+sign-off, maximum RC           6_final.odb          0                      0
 =============================  ===================  =====================  ==========================
+
+Run part-route-2 measured what each stage loses at the next (``make stage-slack``, run record "Flow figures"):
+the tree 0.09 ns against placement, global routing 0.64 ns against the tree's placement estimate, extraction
+0.16 ns back against global routing, and sign-off's maximum RC 0.45 ns against the nominal extraction. With the
+set-up's capacitance fitted to OpenRCX, the global-route and extracted figures are expected to move closer.
 
 Running the flow
 ----------------

@@ -13,8 +13,8 @@ PART_LIBS ?= $(IR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(IR_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(IR_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 TOP_LIBS ?= $(IR_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/top_flow/nprach_part_slow.lib
-PART_SDC ?= constraints/nprach_part.func.sdc
-TOP_SDC ?= constraints/nprach_top.func.sdc
+IR_PART_SDC ?= constraints/nprach_part.func.sdc
+IR_TOP_SDC ?= constraints/nprach_top.func.sdc
 
 # Budget and load
 # The 3% per rail splits into 2% in a partition and 1% at the top. A TopMetal2 stripe of each net crosses
@@ -27,8 +27,8 @@ IR_THREADS ?= 2
 
 IR_RUN = IR_OUT=$(IR_OUT) IR_SUPPLY=$(IR_SUPPLY) IR_ACTIVITY=$(IR_ACTIVITY) IR_FEED_PITCH=$(IR_FEED_PITCH) \
   IR_THREADS=$(IR_THREADS) IR_PART_LIMIT_PCT=$(IR_PART_LIMIT_PCT) IR_TOP_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
-  PART_ODB=$(PART_ODB) PART_SDC=$(PART_SDC) PART_LIBS="$(PART_LIBS)" \
-  TOP_ODB=$(TOP_ODB) TOP_SDC=$(TOP_SDC) TOP_LIBS="$(TOP_LIBS)" \
+  PART_ODB=$(PART_ODB) PART_SDC=$(IR_PART_SDC) PART_LIBS="$(PART_LIBS)" \
+  TOP_ODB=$(TOP_ODB) TOP_SDC=$(IR_TOP_SDC) TOP_LIBS="$(TOP_LIBS)" \
   IR_VSRC_VDD=$(IR_VSRC_VDD) IR_VSRC_VSS=$(IR_VSRC_VSS) \
   scripts/ir_split.sh
 

@@ -208,3 +208,43 @@ Not checked yet are the partition itself and the run time of the wire walk and t
 3_place.odb and 4_cts.odb, which gave +0.33 ns and +0.05 ns, as in the run records "Partition placement" and
 "Partition clock tree and global route". The set-up's ratios at the partition's density are still to be
 measured.
+
+Partition, run part-route-2
+---------------------------
+
+``make flow-figures`` ran on the databases of run part-route-2 in 3 min 0 s. The fit covers 45,368 routed signal
+nets, 2,227 mm of wire and 298,988 vias, and explains 97.3% of the extracted capacitance and all of the
+resistance.
+
+=======  ========  =================  ================  ==========================
+layer    wire, mm  R set-up / RCX     C set-up / RCX    C within 5%
+=======  ========  =================  ================  ==========================
+Metal2   659.1     0.998              1.177             no
+Metal3   1,091.6   0.998              0.950             yes
+Metal4   179.9     1.019              1.284             no
+Metal5   296.7     1.001              0.445             no
+=======  ========  =================  ================  ==========================
+
+The resistance, which the technology set-up took from OpenRCX for this run, is within 2% on every layer. The
+capacitance is not: Metal5 carries the long port-register wires out of the channels, and the set-up gives it less
+than half of what OpenRCX extracts (0.086 against 0.193 fF/um), while Metal2 and Metal4 are set 18% and 28% too
+high. The next set-up takes the fitted values (0.144, 0.192, 0.130 and 0.193 fF/um on Metal2 to Metal5).
+
+At the 500 worst endpoints the slack after global route differs from the extracted slack by 1.03 ns at worst,
+0.25 ns on average and 0.65 ns at the 95th percentile, with 153 endpoints beyond 0.3 ns. Both signs occur: the
+lane multipliers' product registers read up to 0.86 ns worse after global route than extracted.
+
+Worst setup slack at the slow corner by stage (``make stage-slack``, each stage on its own parasitics):
+
+=================  ==================  ===========  ===========
+stage              parasitics          WNS (ns)     TNS (ns)
+=================  ==================  ===========  ===========
+3_place            placement estimate  +0.210       0
+4_cts              placement estimate  +0.122       0
+5_1_grt            global route        -0.518       -14.28
+5_route            extracted (RCX)     -0.355       -4.16
+6_final            extracted (RCX)     -0.355       -4.16
+=================  ==================  ===========  ===========
+
+Global routing loses 0.64 ns against the tree's estimate, and extraction gives 0.16 ns of it back. Sign-off, with
+its maximum RC (capacitance times 1.12), read -0.81 ns on the same layout.

@@ -93,9 +93,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-# Global routing leaves about 70 overflows on 15 pin wires, each a sideways step over a partition next to its pin
-# or the channel, where only TopMetal1 runs. Detailed routing takes those wires straight down their own free
-# TopMetal1 track, so global routing goes on with the overflow, and detailed routing and sign-off judge it.
+# Global routing leaves 69 overflows on 15 pin wires, each a sideways step over a partition next to its pin or
+# the channel, where only TopMetal1 runs. It goes on with the overflow, so that detailed routing can be tried.
+# In run top-route-1 detailed routing did not clear them either: 65 shorts and spacing errors were left on those
+# wires after 13 iterations, and the run was stopped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The stock global-route step reroutes after its repairs without that allowance and stops on the same
 # overflow, so the top runs a global-route script of its own (flow/nprach_top/global_route.tcl).

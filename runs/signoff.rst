@@ -1,0 +1,50 @@
+Sign-off runs
+=============
+
+Every check of ``signoff run`` ran on the partition's GDS twice: on run part-route-2, and on run part-route-3
+after the timing ECO (flow/eco.tcl). The second run was started with ``--record``, which writes
+runs/signoff.csv. Each failure stands in signoff/pending with its figure.
+
+Partition
+---------
+
+=============  ==========================================  ==============================================
+check          part-route-2                                part-route-3 with the ECO
+=============  ==========================================  ==============================================
+lock, design   pass                                        pass
+size           pass (39,035 cells)                         pass
+structure      fail: det_data[61:60] constant, not listed  pass (listed under [[allow]])
+crossings      fail: reset synchronizer not listed         pass (listed under [[crossing]])
+bench          pass (15 runs)                              pass
+coverage       pass (98.9% lines, 98.5% branches)          pass
+equiv, rtl     pass                                        pass
+gatesim        pass                                        see below
+placement      pass                                        pass
+macros, grid   pass                                        pass
+antenna        pass                                        fail: 5 nets over the ratio of 200 (up to 309)
+routing        pass                                        see below
+parasitics     pass                                        pass
+corners        pass                                        pass
+slack          fail: setup -0.807 ns (93 endpoints),       fail: setup -0.213 ns (6 endpoints), hold
+               hold -0.006 ns (2 endpoints)                -0.123 ns (1 endpoint)
+electrical     fail: slew on 7 pins, capacitance on 5,     fail: capacitance on 2 pins (313.5 fF against
+               scan_in[1] and scan_in[2] unbuffered        300 fF)
+clocks         fail: port skew 0.539 ns (bar 0.5)          see below
+sdc,           pass                                        pass
+constrained,
+exceptions
+power          pass (32.4 mW)                              see below
+ir             pass (0.213%)                               see below
+drc            pass                                        see below
+lvs            pass                                        see below
+mutants        open: 25 of 30 (83%, bar 85%)               see below
+record         error: no runs/signoff.csv                  recorded by this run
+=============  ==========================================  ==============================================
+
+Run part-route-2 missed setup by 0.81 ns on the paths out of G1's read registers into lane 1's fold. Those
+registers carried the 0.8 ns SRAM skew, and each was a one-drive flip-flop fixed at the SRAM pin that drove
+238 fF into the logic area. Run part-route-3 keeps the read registers off the skew and lets repair size and
+buffer the port registers, which took the miss to 0.35 ns on 14 endpoints and cleared the port skew. The ECO
+then took it to 0.21 ns on 6 endpoints. It also brought the one hold miss (a storage write-data net that it
+rebuffered) and the five antenna misses on nets that it rerouted, since it runs no antenna repair. A second ECO
+round, with antenna repair after its detailed route, is the next step.

@@ -1,0 +1,76 @@
+Top clock tree and routing
+==========================
+
+Run top-route-1 took the top from placement through its clock trees and global route with the partition views of
+run part-route-2, and stopped in detailed routing. There is no top GDS yet, so the top has had no sign-off run on
+a layout. Its own checks ran on the global-route database instead (see the end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - time
+   * - clock trees and repair (4_cts.odb)
+     - -0.05 / -0.22
+     - +0.06
+     - 1 min 27 s
+   * - global route (5_1_grt.odb), no repair
+     - -0.46 / -13.68
+     - -0.29
+     - 5 min 41 s of routing
+   * - detailed route, stopped after 13 iterations
+     - 
+     - 
+     - 86 min
+
+The tree builder balanced ``clk`` to the partitions' clock latency from their timing views (clock-tree-path arcs
+of 4.1 ns at the slow corner), through ``clk_regs`` (2,537 sinks, depth 14 to 15) and the ``noise_est`` gated
+clock (1,824 sinks). ``bus_clk`` (1,046 sinks) and ``reg_clk`` (75 sinks) have trees of their own. The views give
+the latency of the partition's deepest registers, not of its port registers, so the top's registers are clocked
+about 1 ns later than the partitions' report registers: the worst hold path at global route runs from
+``u_part2/det_data`` into ``report_merge`` (-0.29 ns). The views should give the port registers' mean arrival.
+
+Global route
+------------
+
+================================================================  =============
+attempt                                                           overflow
+================================================================  =============
+partition abstract obstructed to Metal5, platform reserve          about 12,000
+abstract copy obstructed to Metal4, Metal5 obstructed in the       1,335
+floorplan, TopMetal1 without reserve
+pins four TopMetal1 tracks apart                                   not finished
+spine Metal3 and Metal5 reserve 5%                                 369
+spine Metal3 and Metal5 reserve 0, Metal1 20%, 60 iterations       69
+================================================================  =============
+
+Global routing takes a macro obstructed up to Metal5 as blocking TopMetal1 as well, which left TopMetal1 only in
+the spine, where every north and south pin wire must cross the partitions. The flow now reads a copy of the
+abstract obstructed to Metal4, and the floorplan obstructs Metal5 over each partition. The remaining overflow
+came from the spine: near its centre, the beam bus, the partitions' port nets and the top's own wiring fill the
+horizontal layers, and global routing stepped pin wires sideways over the partitions instead. The last 69 sit on
+15 pin wires (``rpt_data``, ``ing_data``, ``csr_wdata``, ``csr_rdata``, ``ing_start``). The stock global-route
+step reroutes after each repair without allowing overflow, so the top runs flow/nprach_top/global_route.tcl,
+which routes once and skips the repair at this stage.
+
+Detailed route
+--------------
+
+=========  ===========
+iteration  violations
+=========  ===========
+0          32,492
+3          1,468
+6          310
+9          151
+12         65
+13         65
+=========  ===========
+
+The 65 left are shorts and spacing errors on those pin wires: with each other, with the Metal5 obstruction over
+the partitions and with the partitions' supply stripes, where the guides run. The run was stopped after 13
+iterations because it no longer converged. The next run needs the pin wires out of the crowded middle of the
+spine, either by moving the port registers under their pins or by taking the wires down to the spine on
+TopMetal1 at the pin's own x, and a timing ECO after detailed routing.
