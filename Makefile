@@ -46,7 +46,7 @@ $(PART_REPORTS)/3_place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/nprach_part
 # Check the global placement in both modes
 part-gpl-check: $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_func \
-	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.func.sdc constraints/nprach_part.flow.sdc
+	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.func.sdc
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/gpl_check.tcl RUN_LOG_NAME_STEM=3_3_gpl_check_shift \
 	  CHECK_SDC=$(CURDIR)/constraints/nprach_part.shift.sdc
 
