@@ -107,10 +107,11 @@ Plan review
      - The SRAM inputs need up to 1.05 ns of hold at the slow corner, against about 0.35 ns of clock to output.
        About 700 delay cells per partition were missing from the budgets.
      - Medium
-     - The registers around each macro are clocked about 0.8 ns after it. The hold cells that are still needed
-       are counted in the budgets.
-     - Planned: hold slack of the placed and routed partition at both corners, and its cell count. This run
-       needs the clock tree, which comes after placement.
+     - The registers that drive each macro's inputs are clocked about 0.8 ns after it; its read registers are
+       not, since run part-route-2 showed the lag cost the read paths 0.81 ns. The hold cells that are still
+       needed are counted in the budgets.
+     - Sign-off of run part-route-3 after its ECO (run record "Sign-off runs"): every SRAM input meets hold at
+       all three corners. One storage write-data path misses by 0.12 ns, on a net that the ECO rebuffered.
    * - 12
      - In the mirrored placements, a 1,650 um partition with a 40 um channel put the Metal2 and Metal4 pins of
        ``u_part1`` and ``u_part3`` 0.16 um off the 0.48 um tracks.

@@ -66,3 +66,21 @@ settings                            workload      other values in ``HOP_CFG(K)``
                                                   hop set's first occasion to the end of that symbol group,
                                                   which the occasion must not take
 ==================================  ============  ===========================================================
+
+Checks beyond the testbench
+---------------------------
+
+Besides the sign-off tool's own checks (coverage, mutants, gate-level simulation, equivalence), the project
+runs the following scripts. Each was seen to fail once on a bad input, as its run record shows.
+
+======================  ==================================================================  =====================
+command                 what it checks                                                      run record
+======================  ==================================================================  =====================
+``make fourstate``      no control output of the top is unknown after reset, in Icarus      runs/fourstate.rst
+``make scan-shift-*``   every scan chain shifts its traced length in shift mode, on the     runs/scan_shift.rst
+                        netlists written from the flow's databases
+``make flat-timing``    both levels timed flat in ``func`` and ``shift`` at the slow and    runs/flat_timing.rst
+                        fast corners, each partition copy with its own parasitics
+``make ir-split``       the static drop of each level against its share of the 3% limit     runs/ir_split.rst
+``make flow-figures``   layer RC against OpenRCX, global-route against extracted slack       runs/flow_figures.rst
+======================  ==================================================================  =====================

@@ -211,3 +211,24 @@ Not checked
 * Flat against the partition alone. Hold inside a partition is expected a few picoseconds worse flat.
 * Slew, capacitance, fanout and pulse width, which the report leaves out.
 * Scan shift through the partitions, since the snapshot has no chains.
+
+Run flat-2: routed partition, globally routed top
+-------------------------------------------------
+
+``make flat-timing TOP_ODB=.../5_1_grt.odb FLAT_PARASITICS=estimate`` read the top of run top-route-1 after its
+clock trees and global route, and the partition of run part-route-3 after its ECO, in 323 s. Both levels were
+timed on estimated parasitics, because the top has no extracted layout yet.
+
+======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
+mode    corner  setup WS  setup TNS  fail   hold WS    hold TNS   fail    across hold  inside hold
+======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
+func    slow    +0.151    0          0      -0.671     -69.23     148     +0.201       -0.023
+shift   slow    +13.469   0          0      -2.828     -364.10    281     +0.201       -0.023
+func    fast    +2.422    0          0      -0.292     -27.88     148     +0.037       -0.070
+shift   fast    +16.625   0          0      -1.274     -162.14    281     +0.037       -0.070
+======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
+
+Setup is met flat in every mode and corner. The hold misses lie in the top's own logic, which had no repair after
+global routing, and not on paths across the partition boundary (+0.201 ns and +0.037 ns). Inside a partition
+flat hold reads -0.023 ns at the slow corner and -0.070 ns at the fast one on estimated parasitics. The run ends
+in ``flat-timing: FAIL``. It is to be repeated on the final parasitics of both levels.

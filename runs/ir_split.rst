@@ -105,3 +105,25 @@ Not checked
 * On the earlier partition after the clock tree, psm summed 37.1 mW where report_power gave 47.1 mW. On the
   placed databases above the two agree (40.2 mW and 40.5 mW, 213 mW at the top). The cause was not found.
 * Current density and electromigration.
+
+Run ir-split-2: routed partition, top after its clock trees
+-----------------------------------------------------------
+
+``make ir-split-part`` read the partition of run part-route-3 after its ECO (94 s), and ``make ir-split-top
+TOP_ODB=.../5_1_grt.odb`` the top of run top-route-1 after its clock trees and global route (126 s), with the
+activity of 0.2 as before.
+
+=====  ====  ================  =======  =======  ======  ======
+level  net   load              drop mV  percent  limit   result
+=====  ====  ================  =======  =======  ======  ======
+part   VDD   any grid node     2.41     0.223    2.0 %   pass
+part   VSS   any grid node     2.33     0.216    2.0 %   pass
+top    VDD   any grid node     6.22     0.576    1.0 %   pass
+top    VDD   partition pins    3.41     0.316    1.0 %   pass
+top    VSS   any grid node     6.54     0.606    1.0 %   pass
+top    VSS   partition pins    3.39     0.314    1.0 %   pass
+=====  ====  ================  =======  =======  ======  ======
+
+With the clock trees built, the noise_est clock gate no longer draws its current at one spot, and the top's VSS
+drop fell from 1.54% to 0.61%. The partition figure agrees with the sign-off tool's own ``ir`` check on run
+part-route-2 (0.213%), which feeds the partition over its pins.
