@@ -164,3 +164,21 @@ Not checked
 * Capture, the reset paths and the SRAMs' behaviour in shift mode are not checked. Only ``SCD`` to ``Q`` and
   the buffers, delay cells and inverters between them are traced.
 * Fill, decap and other cells without signal pins are left out of the netlists.
+
+Run scan-shift-2: routed partition, globally routed top
+-------------------------------------------------------
+
+``make scan-shift-part`` shifted through the four chains of the partition of run part-route-3 after its ECO
+(44 s), and ``make scan-shift-top TOP_ODB=.../5_1_grt.odb`` through the 21 chains of the top of run top-route-1
+after its clock trees and global route, with that partition netlist in each ``u_partK``.
+
+=====================  ======================================  =========
+netlist                chains                                  result
+=====================  ======================================  =========
+partition, 6_final     4 of 869                                PASS
+top, 5_1_grt           16 of 869 through the partitions,       PASS
+                       2,181 and 2,180 (clk), 523 and 523
+                       (bus_clk), 75 (reg_clk)
+=====================  ======================================  =========
+
+The top is not routed yet, so its final netlist is still to be shifted.
