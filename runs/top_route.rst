@@ -74,3 +74,12 @@ the partitions and with the partitions' supply stripes, where the guides run. Th
 iterations because it no longer converged. The next run needs the pin wires out of the crowded middle of the
 spine, either by moving the port registers under their pins or by taking the wires down to the spine on
 TopMetal1 at the pin's own x, and a timing ECO after detailed routing.
+
+Checks on the global-route database
+-----------------------------------
+
+``signoff run signoff/nprach_top.toml --early .../5_1_grt.odb`` passed lock, sdc (22 items), constrained
+(19) and exceptions (3), with 29,279 timed endpoints. On the same database the project's scripts gave: the
+top's 21 scan chains shift their traced lengths (runs/scan_shift.rst), the top's static drop is 0.61% against
+its 1% share (runs/ir_split.rst), and flat timing meets setup in both modes with hold misses in the top's own
+logic (runs/flat_timing.rst).
