@@ -93,24 +93,25 @@ SRAMs.
    * - part-route-3
      - nprach_part
      - GDS, read registers off the SRAM skew, port registers released for repair, then a timing ECO on the
-       routed database
-     - see signoff.rst
-     - 
-     - 
+       routed database; full sign-off run, recorded
+     - -0.213 at sign-off
+     - -0.38
+     - -0.123 at sign-off
      - 0
-     - 0 (router)
+     - 9,416 min-area markers after the ECO
      - see signoff.rst
      - part_route.rst, signoff.rst
    * - top-route-1
      - nprach_top
-     - global route with TopMetal1 open over the partitions, detailed route, GDS
-     - see top_route.rst
-     - 
-     - 
-     - 69 left to detailed routing
-     - see top_route.rst
-     - 
-     - top_route.rst, signoff.rst
+     - clock trees and global route with TopMetal1 open over the partitions; detailed route stopped after
+       13 iterations
+     - -0.46 at global route
+     - -13.68
+     - -0.29 at global route
+     - 69
+     - 65 left when stopped
+     - not kept
+     - top_route.rst
    * - top-place-1
      - nprach_top
      - detailed placement with the four partitions
