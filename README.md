@@ -15,8 +15,10 @@ Metal5. Outline 1907.52 x 1134.00 um. The top places four mirrored copies around
 3854.88 x 2570.40 um (runs/nprach_top_placed.png).
 
 The design is **not signed off**. The RTL is frozen. The partition is routed to GDS and has had a full sign-off
-run, which passes DRC, LVS, the bench, coverage, equivalence and IR drop, and still misses setup by 0.21 ns on 6
-endpoints, hold by 0.12 ns on one, the antenna rule on 5 nets and the capacitance limit on 2 pins. The top is
+run, which passes LVS, the bench, coverage, equivalence, gate-level simulation and IR drop, and still
+misses setup by 0.21 ns on 6 endpoints, hold by 0.12 ns on one, the antenna rule on 5 nets, the capacitance
+limit on 2 pins, and the minimum-area rules on the wire ends that its timing ECO disturbed (9,416 router markers, 39,008 in
+the kit's DRC deck, which passed on the layout of run part-route-2). The top is
 clock-tree built and globally routed (run top-route-1), but its detailed routing was stopped after 13 iterations with 65 shorts and spacing errors left on north and south pin wires, so it has no GDS and no sign-off run on a layout yet. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
@@ -34,11 +36,11 @@ clock-tree built and globally routed (run top-route-1), but its detailed routing
 | partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,035 cells after synthesis (size check passes at 1.5 times) | part-route-3, 63ce017 |
 | coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.3% and 98.8% | sign-off coverage, 63ce017 |
 | mutants | 85% of 30, 70% of 20 in control | partition 83% (25 of 30), top 80% | sign-off mutants, 63ce017 |
-| static IR drop 3% per rail (2% partition, 1% top) | | partition 0.22% (make ir-split-part); top see runs/ir_split.rst (global-route database) | ir-split-1, 63ce017 |
-| DRC and LVS | clean | partition clean; top not routed | part-route-3, top-route-1, 63ce017 |
+| static IR drop 3% per rail (2% partition, 1% top) | | partition 0.22% (final), top 0.61% (after its clock trees); the sign-off tool's own check gave the partition 0.213% | ir-split-2, 63ce017 |
+| DRC and LVS | clean | partition LVS clean, DRC 39,016 markers after the ECO (clean on part-route-2); top not routed | part-route-3, top-route-1, 63ce017 |
 | layer RC within 5% of OpenRCX | | R within 2% on Metal2 to Metal5; C off by +17.7% on Metal2, +28.4% on Metal4 and -55.5% on Metal5, Metal3 within (-5.0%) | figures-1 on part-route-2, 5fbc3cf |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 1.03 ns, 153 endpoints beyond 0.3 ns | figures-1 on part-route-2, 5fbc3cf |
-| scan shift through every chain | | partition 4 chains of 869 pass; top see runs/scan_shift.rst | scan-shift-1, 63ce017 |
+| scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains, 19,386 flip-flops, pass (global-route netlist) | scan-shift-2, 63ce017 |
 
 Figures come from the runs in runs/, each with a record. runs/signoff.csv holds the partition's recorded sign-off
 figures.
@@ -74,5 +76,8 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow-figures` | layer RC against OpenRCX and global-route slack against extracted slack on the partition |
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
+
+`make ci` took 22 minutes from a clean checkout with an empty HOME in a trial run at commit 068b854. `make
+signoff` and `make handoff` need the top's GDS, which no run has produced yet, so neither has run to its end.
 
 Build output goes to build/, which you can make a link to a folder of your choice.
