@@ -89,7 +89,7 @@ $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco.tcl
 	$(PART_FLOW) do-finish
 	signoff run signoff/nprach_part.toml --only parasitics --out $(BUILD)/so/part_eco
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
-	  ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
+	  ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
 	  ECO_SPEF_SLOW=$(BUILD)/so/part_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(BUILD)/so/part_eco/parasitics/fast_1p32V_m40C.spef
 

@@ -6,6 +6,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the nets that the ECO changes with the capacitance fitted to OpenRCX
+# The technology set-up gives Metal5 less than half the extracted capacitance and Metal2 and Metal4 about a
+# fifth too much (runs/flow_figures.rst, run part-route-2). With those values the ECO of run part-route-3
+# closed setup to +0.10 ns by its own estimate and sign-off then read -0.21 ns, and its hold buffers read
+# +0.05 ns and -0.12 ns. The fitted values serve only here, since the flow's stages are tuned to the set-up.
+set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.44E-04
+set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.92E-04
+set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.30E-04
+set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 1.93E-04
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -52,8 +62,13 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_buffer_net
   utl::info FLW 953 "buffer added behind [$bterm getName]"
 }
+# Pins are not swapped, since a swapped pin leaves its net's extracted parasitics on the wrong pin. The design
+# rules are repaired again after hold, because the hold buffers of run part-route-3 drove up to 313 fF
+# against sign-off's 300 fF, and hold once more after that.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 
 # Legalize what changed
@@ -90,18 +105,31 @@ foreach inst $changed {
 utl::info FLW 952 "wires cleared on $cleared nets"
 
 # Route the changed nets
+# Rerouted nets can break the antenna rule again (run part-route-3 left 5 nets over it), so antennas are
+# repaired and the nets routed again in the same session, up to three times, as the flow's routing step does.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Report and write the repaired design
-# The report is on the flow's nominal extraction; sign-off times the result at its own corners.
+# Write the repaired design
+# The database and the DEF, from which the GDS is written, come out ahead of extraction, since OpenRCX drops
+# the router's minimum-area patches from the database: the ECO of run part-route-3 wrote its database after
+# extracting and lost all 68,926 of them, which sign-off's routing and drc checks then found.
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+write_verilog $::env(RESULTS_DIR)/6_final.v
+write_def $::env(RESULTS_DIR)/6_final.def
+
+# Report on the flow's nominal extraction
+# Sign-off times the result at its own corners.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-write_spef $::env(RESULTS_DIR)/6_final.spef
-write_verilog $::env(RESULTS_DIR)/6_final.v
-write_def $::env(RESULTS_DIR)/6_final.def

@@ -93,18 +93,27 @@ foreach net [$block getNets] {
     }
   }
 }
+#
+# Global routing also counts a tile column as full when a stripe reaches into it: in run top-route-2 every pin
+# wire that stepped sideways stood in a 7.2 um tile (the tile of the flow's global routing, counted from the
+# die's origin) that a stripe or its spacing reached into, and no other did. So each pin's whole tile
+# column stays clear of the stripes by the layer spacing too.
 set grid [$block findTrackGrid $top_metal]
 set pin_pitch 9.12
+set tile 7.2
 set free {}
 set last -1e9
 foreach x [lmap track [$grid getGridX] {expr {$track / double($dbu)}}] {
   if {$x - $last < $pin_pitch - 1e-6 || $x < $width || $x > $die_width - $width} {
     continue
   }
+  set tile_left [expr {floor($x / $tile) * $tile}]
+  set tile_right [expr {$tile_left + $tile}]
   set clear 1
   foreach stripe $stripes {
     lassign $stripe left right
-    if {$x + $width / 2 + $spacing > $left && $x - $width / 2 - $spacing < $right} {
+    if {($x + $width / 2 + $spacing > $left && $x - $width / 2 - $spacing < $right)
+        || ($tile_right > $left - $spacing && $tile_left < $right + $spacing)} {
       set clear 0
       break
     }

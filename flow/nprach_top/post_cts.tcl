@@ -1,5 +1,12 @@
 # Repair after the clock tree
 
+# Release the pin buffers that placement held under their pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Time the ports from the built tree
 # The port budgets count from the mean clock arrival, which the tree has just set.
 set ::clock_tree_built 1
