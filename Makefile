@@ -83,15 +83,22 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/nprach_part/pre_glob
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Finish, then repair the last timing and electrical misses on the routed database
-# The ECO times each corner on the parasitics that sign-off extracts for it.
+# Finish, then repair the last timing and electrical misses on the routed database, in two rounds
+# Each round times each corner on the parasitics that sign-off extracts for it. A net that a round splits keeps
+# its old extracted parasitics in that round, so the round misjudges it: in run part-eco-2 a write-data
+# register whose far loads went behind a hold buffer read as met and missed hold by 0.13 ns at sign-off, and
+# a new hold buffer drove 310 fF. The second round reads them extracted.
+ECO_PART = $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+  ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
+
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco.tcl
 	$(PART_FLOW) do-finish
-	signoff run signoff/nprach_part.toml --only parasitics --out $(BUILD)/so/part_eco
-	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
-	  ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
-	  ECO_SPEF_SLOW=$(BUILD)/so/part_eco/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(BUILD)/so/part_eco/parasitics/fast_1p32V_m40C.spef
+	for round in 1 2; do \
+	  signoff run signoff/nprach_part.toml --only parasitics --out $(BUILD)/so/part_eco_$$round && \
+	  $(ECO_PART) RUN_LOG_NAME_STEM=6_2_eco_$$round \
+	    ECO_SPEF_SLOW=$(BUILD)/so/part_eco_$$round/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(BUILD)/so/part_eco_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
+	done
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_FLOW) do-gds

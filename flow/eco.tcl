@@ -62,13 +62,11 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_buffer_net
   utl::info FLW 953 "buffer added behind [$bterm getName]"
 }
-# Pins are not swapped, since a swapped pin leaves its net's extracted parasitics on the wrong pin. The design
-# rules are repaired again after hold, because the hold buffers of run part-route-3 drove up to 313 fF
-# against sign-off's 300 fF, and hold once more after that.
+
+# Repair
+# Pins are not swapped, since a swapped pin leaves its net's extracted parasitics on the wrong pin.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
-repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 
 # Legalize what changed

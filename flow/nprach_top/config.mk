@@ -93,10 +93,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-# Global routing leaves 69 overflows on 15 pin wires, each a sideways step over a partition next to its pin or
-# the channel, where only TopMetal1 runs. It goes on with the overflow, so that detailed routing can be tried.
-# In run top-route-1 detailed routing did not clear them either: 65 shorts and spacing errors were left on those
-# wires after 13 iterations, and the run was stopped.
+# Global routing left 69 overflows on 15 pin wires in run top-route-1, each a sideways step over a partition
+# where only TopMetal1 runs, and none once the pins' tile columns were kept clear of the stripes (run
+# top-route-3). It still goes on with any overflow, so that detailed routing can be tried.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The stock global-route step reroutes after its repairs without that allowance and stops on the same
 # overflow, so the top runs a global-route script of its own (flow/nprach_top/global_route.tcl).
+# Antennas are repaired on the global routes there, and not again after detailed routing (see that script).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
