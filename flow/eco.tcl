@@ -108,8 +108,14 @@ utl::info FLW 952 "wires cleared on $cleared nets"
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_args
+# A repair whose incremental global route stops on congestion (GRT-0232, as at the top in run top-route-3) is
+# logged, and the nets are routed as they stand, so that the routed database is kept and sign-off judges it.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  if {[catch {repair_antennas} message]} {
+    utl::warn FLW 955 "antenna repair stopped in round $round: $message"
+    detailed_route {*}$route_args
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
