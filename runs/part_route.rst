@@ -77,3 +77,44 @@ The antenna repair then added diodes and routed them in four more iterations, fr
 
 The layout picture is runs/nprach_part_routed.png (the flow's routing view, reduced): the SRAM column on the west
 half with S1 in the north-east corner, and the port-register wires leaving both channels east on Metal5.
+
+Timing ECO
+----------
+
+flow/eco.tcl repairs the routed database of run part-route-3 on the parasitics that sign-off extracts at the slow
+and fast corners: it buffers the unbuffered input ports, repairs design rules, setup and hold, legalizes only
+the cells it changed, clears their nets' wires and routes them again, then repairs antennas in the same routing
+session. ``make part-final`` runs it twice, each round on fresh sign-off parasitics.
+
+===============  =========================================  =======  =======  =================================
+run              what changed                               cells    nets     ECO's own view at its end
+                                                            changed  cleared  (setup / hold, nominal RC)
+===============  =========================================  =======  =======  =================================
+part-route-3     first ECO (commit 63ce017)      38       62       +0.10 / +0.05
+ECO
+part-eco-2       round 1 of commit c055c3e: database        95       157      +0.15 / +0.08
+                 written before extraction, antenna
+                 repair after routing, fitted layer
+                 capacitance, no pin swaps
+part-eco-3       round 2 (commit c6dab1f), on part-eco-2's  3        0        +0.12 / +0.08
+                 sign-off parasitics
+===============  =========================================  =======  =======  =================================
+
+The first ECO lost every minimum-area patch of the router (68,926 of them): OpenRCX's extraction, which the ECO
+ran before writing its database, drops the patches from the database (a scratch session on 6_1_fill.odb read
+68,926 patches before extract_parasitics and none after it), while detailed routing itself keeps them. The ECO now
+writes its database and DEF first and extracts after.
+
+The first ECO also misjudged its changes. It closed setup to +0.10 ns by its own timing and sign-off read -0.213
+ns, and a hold buffer it inserted read +0.05 ns and -0.12 ns. By reasoning on the reports, two causes stand out:
+the nets that it changed were estimated with the set-up's layer capacitance, which gives Metal5 less than half of
+what OpenRCX extracts (runs/flow_figures.rst), and a net that it splits keeps the extracted parasitics of the whole
+old net. The ECO now estimates with the fitted capacitance and swaps no pins. In part-eco-2, setup, antenna and
+routing then passed at sign-off, and one write-data register into u_store1 (``write_data_q[50]``) missed hold by
+0.13 ns: its far loads had gone behind a hold buffer, and the round had read the shortened net with the old net's
+parasitics. Round 2 (part-eco-3) read it extracted and added one hold buffer. A hold buffer of part-eco-2,
+``hold17333`` (a delay cell driving the three ``write_data_q[38]`` registers 1.1 mm apart), drives 310 fF against
+sign-off's 300 fF; design-rule repair in round 2 saw it and changed nothing, and it is listed in signoff/pending.
+
+Round 2's second design-rule repair after hold stopped on RSZ-0074 (a net whose incremental global route it could
+not read); it had changed nothing in round 1, so it was taken out and the round run again.
