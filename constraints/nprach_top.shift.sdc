@@ -60,3 +60,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[20] csr_ack csr_rdata
 # flip-flops, and the tester holds it still during shift.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n bus_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n bus_rst_n reg_rst_n}]
+
+# Register port crossing
+# reg_clk and clk stay asynchronous in shift mode too, and no scan chain runs between them. Bound the
+# request, the held address and data, and the core reset into reg_clk to one shift period and drop their
+# hold checks, as in the functional mode: two-stage synchronizers take the handshake.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

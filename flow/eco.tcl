@@ -51,6 +51,9 @@ foreach bterm [$block getBTerms] {
       lappend loads $iterm
     }
   }
+  if {![llength $loads]} {
+    continue
+  }
   set first [[[[lindex $loads 0] getInst] getMaster] getName]
   if {[llength $loads] == 1 && ([string match sg13g2_buf_* $first] || [string match sg13g2_dlygate* $first])} {
     continue

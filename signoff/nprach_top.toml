@@ -16,7 +16,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "nprach_part"
-lef = "build/top_flow/nprach_part.lef"
+# The copy of the abstract that the top's layout was made with: its Metal5 obstruction stands in the top's
+# floorplan instead, over each partition (flow/nprach_top/macros.tcl).
+lef = "build/top_flow/nprach_part_flow.lef"
 gds = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds"
 lib = { slow = "build/top_flow/nprach_part_slow.lib", fast = "build/top_flow/nprach_part_fast.lib", typical = "build/top_flow/nprach_part_typ.lib" }
 
@@ -33,6 +35,56 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the scan ports are kept for the chains that the flow stitches after placement; in functional mode scan_en and with it every clock gate's test enable are low"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]"]
+reason = "no register has a field in write-data bits 15:9 (CELL_ID ends at bit 8 and HOP_CFG's threshold starts at bit 16, interface specification, Register port), so synthesis keeps no register for them"
+
+# Clock-domain crossings
+# The raw resets reach only their synchronisers; the partitions synchronise rst_n themselves.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchroniser (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_rst_reg.stage1", "u_rst_reg.stage2"]
+modes = ["func"]
+reason = "reg_rst_n is asserted asynchronously and released through the register-port reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["bus_rst_n"]
+to = ["u_rst_bus.stage1", "u_rst_bus.stage2"]
+modes = ["func"]
+reason = "bus_rst_n is asserted asynchronously and released through the beam-bus reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own reset synchroniser (u_reset_sync), a reset crossing listed and checked at the partition's own sign-off"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_front.request", "u_csr.u_regs.core_ack", "u_rst_core.stage2"]
+reason = "register-port handshake (interface specification, Register port): request into clk, core_ack back into reg_clk, and the released core reset into reg_clk, so that the port answers only once the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_front.hold_addr", "u_csr.u_front.hold_write", "u_csr.u_front.hold_wdata"]
+reason = "csr_front loads them when it raises request and holds them until the acknowledge; csr_regs reads them only once request has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_regs.core_rdata"]
+reason = "csr_regs holds the read data from its acknowledge until the next request; csr_front loads it on finish, which follows from core_ack's synchroniser"
 
 # Scan ports in func mode: half of their own clock's period (bus_clk chains 3.2 ns, clk chains 4.854 ns)
 [[timing.port]]
