@@ -1,9 +1,10 @@
 Sign-off runs
 =============
 
-Every check of ``signoff run`` ran on the partition's GDS twice: on run part-route-2, and on run part-route-3
-after the timing ECO (flow/eco.tcl). The second run was started with ``--record``, and the sign-off tool
-wrote runs/signoff.csv from it. Each failure stands in signoff/pending with its figure.
+Every check of ``signoff run`` ran on the partition's GDS three times: on run part-route-2, on run part-route-3
+after its first timing ECO, and on run part-eco-3, the second round of the ECO of commit c6dab1f (see
+runs/part_route.rst). The last was started with ``--record`` and wrote the partition's rows of
+runs/signoff.csv. The top's runs follow at the end. Each failure stands in signoff/pending with its figure.
 
 Partition
 ---------
@@ -55,3 +56,32 @@ on its own (``signoff run ... --only routing`` on a configuration pointed at tha
 incremental detailed route dropped the min-area patches of wires that it did not otherwise touch. The kit's DRC
 deck sees the same damage (32,878 M2.d, 5,010 M3.d and 1,120 M4.d markers), where run part-route-2 was clean. A second ECO
 round, with antenna repair after its detailed route, is the next step.
+
+Run part-eco-3
+~~~~~~~~~~~~~~
+
+``signoff run signoff/nprach_part.toml -j 6 --record`` on run part-eco-3 took 58 min 27 s. Its verdict was
+FAIL, and every failure but one was a pending row that the run no longer needed:
+
+=============  ======================================================================================
+check          part-eco-3
+=============  ======================================================================================
+slack          every item passes: setup +0.154 ns, hold +0.041 ns over both modes and three corners;
+               fails only on the stale pending row
+antenna        passes; fails only on the stale pending row
+routing        passes; fails only on the stale pending row
+drc            the deck finds nothing (3 of 4 items); fails only on the stale pending row
+electrical     open: hold17333/X drives 310.4 fF against 300 fF in both modes at the slow corner
+mutants        open: 25 of 30 (83%, bar 85%), unchanged
+the rest       pass: lock, design, size, structure, crossings, bench, coverage, equiv, rtl, gatesim,
+               placement, macros, grid, parasitics, corners, clocks, sdc, constrained, exceptions,
+               power (32.4 mW), ir, lvs
+=============  ======================================================================================
+
+The rows for slack, antenna, routing and drc were taken out of signoff/pending after the run. A run of
+``--only routing,antenna,slack`` with the new pending list then gave the result below.
+
+
+``signoff run signoff/nprach_part.toml -j 4 --only routing,antenna,slack`` (4 min 35 s): routing 6 of 6,
+antenna 1 of 1 and slack 39 of 39 items pass. So the partition's open items are the one capacitance miss and the
+mutants.

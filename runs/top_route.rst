@@ -1,6 +1,75 @@
 Top clock tree and routing
 ==========================
 
+Runs top-route-2 to top-route-4 took the top from placement to GDS with the views of the partition's final
+database (run part-eco-3); run top-route-1, which stopped in detailed routing, follows at the end.
+
+Changes since top-route-1
+-------------------------
+
+* The partition views' clock-tree-path arcs carry the mean clock arrival of the partition's 196 port registers
+  (slow 3.23 ns, typical 2.05 ns, fast 1.42 ns). write_timing_model gave them the earliest and the latest
+  register (2.21 and 4.06 ns at the slow corner), the latest being an SRAM input register that the partition's
+  tree clocks late on purpose, and the top's tree balanced its registers to that.
+* Each north and south TopMetal1 pin's buffer stands under its pin at the spine's edge (diodes.tcl), so that the
+  pin's wire runs straight down its track (top-route-2: global-route overflow 69 to 60, all still sideways
+  steps over the partitions).
+* A pin's 7.2 um global-routing tile column stays clear of every TopMetal1 stripe by the layer spacing
+  (pins.tcl). In top-route-2, every pin wire that stepped sideways stood in a tile that a stripe reached into,
+  and no other did (13 of 23 such pins stepped). The south pins now run from x = 1294 to 2603 um and the north
+  pins from 1730 to 2140 um. Global-route overflow: 0.
+* Antennas are repaired on the global routes (147 diodes, 339 violations to 0 at a ratio margin of 20), and
+  not after detailed routing. In top-route-3 the routing step's own repair added 1,002 diodes after a clean
+  detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
+  writing its database, after 49 minutes.
+
+Run top-route-4
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - time
+   * - clock trees and repair (4_cts.odb)
+     - +0.16 / 0
+     - +0.06
+     - under 1 min
+   * - global route and antenna repair (5_1_grt.odb), no timing repair
+     - -0.48 / -11.6
+     - -0.02
+     - 10 s of routing
+   * - detailed route (5_route.odb)
+     - 
+     - 
+     - 47 min 23 s
+   * - final report and GDS merge
+     - 
+     - 
+     - 2 min 37 s
+   * - sign-off before the ECO (slow corner, extracted)
+     - -2.08 / -328.7 on 610 endpoints
+     - -0.16 on 19 endpoints
+     - 
+
+Global route ended with no overflow. Detailed routing went from 31,831 violations after the first pass to 12,519,
+12,129, 466, 11 and none in five more iterations, with eight threads. check_antennas then found 195 nets over
+the ratio, where the routed wires differ from the global routes that the repair read (its margin was 20%). The
+merged GDS, with the four partitions of run part-eco-3, is 116 MB. The layout picture is
+runs/nprach_top_routed.png: the four partitions (pale), their TopMetal1 supply stripes, the pin wires crossing
+them to the spine on TopMetal1 near the channel, and the spine.
+
+The worst setup paths run through chains of single-drive fanout buffers in ``u_noise_est`` and the reset tree of
+the beam pipe, and 281 pins break the 300 fF capacitance limit, up to 451 fF on ``csr_rdata[24]``'s register.
+Placement and the tree's repair estimated those wires with the set-up's layer capacitance, which gives the
+spine's long Metal5 wires less than half of what OpenRCX extracts (runs/flow_figures.rst). The timing ECO
+(run top-eco-1) repairs them on sign-off's parasitics.
+
+Run top-route-1
+---------------
+
 Run top-route-1 took the top from placement through its clock trees and global route with the partition views of
 run part-route-2, and stopped in detailed routing. There is no top GDS yet, so the top has had no sign-off run on
 a layout. Its own checks ran on the global-route database instead (see the end).
@@ -33,7 +102,7 @@ about 1 ns later than the partitions' report registers: the worst hold path at g
 ``u_part2/det_data`` into ``report_merge`` (-0.29 ns). The views should give the port registers' mean arrival.
 
 Global route
-------------
+~~~~~~~~~~~~
 
 ================================================================  =============
 attempt                                                           overflow
@@ -56,7 +125,7 @@ step reroutes after each repair without allowing overflow, so the top runs flow/
 which routes once and skips the repair at this stage.
 
 Detailed route
---------------
+~~~~~~~~~~~~~~
 
 =========  ===========
 iteration  violations
@@ -76,7 +145,7 @@ spine, either by moving the port registers under their pins or by taking the wir
 TopMetal1 at the pin's own x, and a timing ECO after detailed routing.
 
 Checks on the global-route database
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/nprach_top.toml --early .../5_1_grt.odb`` passed lock, sdc (22 items), constrained
 (19) and exceptions (3), with 29,279 timed endpoints. On the same database the project's scripts gave: the
