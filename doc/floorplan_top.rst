@@ -104,9 +104,14 @@ The channel mouth takes 39 pins of each edge, 0.96 um apart on Metal2 and Metal4
 the channel's vertical tracks for the wires behind them. The remaining north and south pins use TopMetal1 tracks
 over the partitions. Only every second TopMetal1 track is used, because the 2.28 um pitch is less than the
 1.64 um width plus the 1.64 um spacing, and every pin track misses the supply stripes of the partitions and of
-the spine by the layer spacing. Each such wire therefore runs straight on TopMetal1 for about 1.1 mm to the
-spine edge, where the port registers sit. The clocks and resets take the TopMetal1 tracks next to the channel.
-Each bus keeps its bit order from west to east.
+the spine by the layer spacing. Pins stand at least 9.12 um apart, and the 7.2 um global-routing tile column
+of each pin is clear of every TopMetal1 stripe by the layer spacing too: global routing counts a tile that a
+stripe reaches into as full, and stepped those pin wires sideways over the partitions, where no layer runs west
+to east (run top-route-2, runs/top_route.rst). Each pin's buffer stands in the spine's first row of cells under its
+pin, so each such wire runs straight down its own track for about 1.1 mm to the spine edge, with the port
+registers behind the buffers. The clocks and resets take the free TopMetal1 tracks next to the channel. Each bus
+keeps its bit order from west to east. The south pins span x = 1294 to 2603 um and the north pins x = 1730 to
+2140 um on TopMetal1 (run top-route-4).
 
 The partition abstract obstructs Metal1 to Metal5 over the whole outline. Global routing, however, takes a
 macro obstructed up to Metal5 as blocking TopMetal1 too, which left TopMetal1 only in the spine and overflowed
@@ -114,7 +119,7 @@ the first global route of the top by about 12,000, all on the north and south pi
 reads a run-time copy of the abstract whose obstruction stops at Metal4, and its floorplan obstructs Metal5 over
 each partition instead. Global routing also keeps all of TopMetal1 for these wires, without the platform's 30%
 reserve, because up to three of them share a 7.2 um routing tile. The clock ports get no pin diode, because
-a diode on a clock net stops the tree builder, and the antenna repair after global routing covers them.
+a diode on a clock net stops the tree builder, and the antenna repair on the global routes covers them.
 
 Every north and south input that reaches a gate gets an ``sg13g2_antennanp`` diode beside the gate nearest to the
 pin, because no driver diffusion joins these long nets inside the block. Outputs need none, since their

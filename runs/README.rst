@@ -101,6 +101,78 @@ SRAMs.
      - 9,416 min-area markers after the ECO
      - see signoff.rst
      - part_route.rst, signoff.rst
+   * - part-eco-2
+     - nprach_part
+     - first round of the ECO of commit c055c3e on part-route-3's routed database (95 cells, antenna repair,
+       database written before extraction); sign-off stopped before drc
+     - setup met at sign-off
+     - 0
+     - -0.134 at sign-off (1 endpoint)
+     - 0
+     - router clean, antenna clean
+     - not kept
+     - part_route.rst
+   * - part-eco-3
+     - nprach_part
+     - second ECO round (3 cells) on part-eco-2's sign-off parasitics; full sign-off run, recorded
+     - +0.154 at sign-off
+     - 0
+     - +0.041 at sign-off
+     - 0
+     - router clean, deck clean
+     - see signoff.csv
+     - part_route.rst, signoff.rst
+   * - top-route-2
+     - nprach_top
+     - port-register latency in the views, pin buffers under their pins; global route only
+     - -0.48 at global route
+     - -11.8
+     - -0.02 at global route
+     - 60
+     - not routed
+     - not kept
+     - top_route.rst
+   * - top-route-3
+     - nprach_top
+     - pins clear of stripe tiles; detailed route clean, then lost when the step's antenna repair stopped on
+       congestion
+     - 
+     - 
+     - 
+     - 0
+     - 0 before the repair
+     - not kept
+     - top_route.rst
+   * - top-route-4
+     - nprach_top
+     - antennas repaired on the global routes; detailed route, GDS, full sign-off run, recorded
+     - -2.078 at sign-off
+     - -328.7
+     - -0.160 at sign-off (slow corner)
+     - 0
+     - router clean; deck see signoff.rst
+     - see signoff.csv
+     - top_route.rst, signoff.rst
+   * - top-eco-1
+     - nprach_top
+     - timing ECO on top-route-4 with sign-off's parasitics; detailed route stopped at 9,431 violations
+     - -0.094 by the ECO's own timing
+     - 
+     - +0.080 by the ECO's own timing
+     - 
+     - not converged
+     - not kept
+     - top_route.rst
+   * - flat-3
+     - both
+     - flat timing of top-route-4 and part-eco-3 on their sign-off parasitics
+     - -2.078
+     - -328.7
+     - -0.075
+     - 
+     - 
+     - 
+     - flat_timing.rst
    * - top-route-1
      - nprach_top
      - clock trees and global route with TopMetal1 open over the partitions; detailed route stopped after

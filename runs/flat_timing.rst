@@ -232,3 +232,28 @@ Setup is met flat in every mode and corner. The hold misses lie in the top's own
 global routing, and not on paths across the partition boundary (+0.201 ns and +0.037 ns). Inside a partition
 flat hold reads -0.023 ns at the slow corner and -0.070 ns at the fast one on estimated parasitics. The run ends
 in ``flat-timing: FAIL``. It is to be repeated on the final parasitics of both levels.
+
+Run flat-3: final databases and extracted parasitics of both levels
+-------------------------------------------------------------------
+
+``make flat-timing`` read the top of run top-route-4 and the partition of run part-eco-3, each with the
+parasitics that its own sign-off run extracted (build/signoff/NAME/parasitics), in 333 s, on a loaded machine.
+Every loaded driver was annotated, with no partial nets.
+
+======  ======  ========  =========  ====  ========  ========  ====  ==========  ==========  =========  =========
+mode    corner  setup WS  setup TNS  fail  hold WS   hold TNS  fail  across set  across hld  in setup   in hold
+======  ======  ========  =========  ====  ========  ========  ====  ==========  ==========  =========  =========
+func    slow    -2.078    -328.73    620   -0.032    -0.092    6     -0.012      +0.074      +0.154     +0.270
+shift   slow    +12.048   0          0     -0.032    -0.092    6     +14.226     +0.074      +29.537    +0.270
+func    fast    +2.450    0          0     -0.075    -0.670    27    +2.853      +0.001      +5.780     +0.075
+shift   fast    +16.462   0          0     -0.075    -0.670    27    +17.091     +0.001      +35.164    +0.075
+======  ======  ========  =========  ====  ========  ========  ====  ==========  ==========  =========  =========
+
+The setup miss is the top's own (``u_noise_est``, as at the top's sign-off, -2.078 ns). Paths across the
+partition boundary miss setup by 12 ps flat at the slow corner and meet hold (+0.074 ns at the slow corner,
++0.001 ns at the fast one). The top's sign-off, on the partition's Liberty views, read the same paths (from
+``det_data`` into ``report_merge``) as missing hold by 0.16 ns at the slow corner, so the views and the flat
+netlist disagree by about 0.23 ns there. Inside a partition, flat timing
+meets setup (+0.154 ns, equal to the partition's own sign-off) and hold (+0.075 ns at the fast corner, against
++0.041 ns at the partition's sign-off). The hold misses lie in the top's own logic. The run ends in
+``flat-timing: FAIL``.

@@ -85,3 +85,50 @@ The rows for slack, antenna, routing and drc were taken out of signoff/pending a
 ``signoff run signoff/nprach_part.toml -j 4 --only routing,antenna,slack`` (4 min 35 s): routing 6 of 6,
 antenna 1 of 1 and slack 39 of 39 items pass. So the partition's open items are the one capacitance miss and the
 mutants.
+
+Top
+---
+
+``signoff run signoff/nprach_top.toml -j 8 --record`` ran every check on the GDS of run top-route-4 (the routed
+top with the four partitions of run part-eco-3 merged in, no timing ECO), the top's first sign-off run on a
+layout. Three of its failures were in the configuration and the constraints, not in the layout; they were mended
+after the run, and a second run of those checks alone (``--only structure,crossings,macros,slack,sdc,exceptions,
+constrained``, 4 min 4 s) on the same layout shows the result in the last column; sdc, constrained and
+exceptions pass there with the new shift-mode exceptions.
+
+=============  ==========================================================  ===============================
+check          top-route-4                                                 after the configuration fixes
+=============  ==========================================================  ===============================
+structure      fail: csr_wdata[15:9] unread, not listed                    pass (listed under [[allow]])
+crossings      fail: no [[crossing]] entries (1,332 crossings)             pass (9 of 9 items)
+macros         fail: the LEF compared was not the copy the layout was      pass (7 of 7 items)
+               made with (its Metal5 obstruction is in the floorplan)
+slack          fail: setup -2.078 ns (610 endpoints), recovery -0.453 ns   shift-mode hold now as func;
+               (36), hold -0.160 ns at slow (19); shift hold -2.112 ns     setup, recovery and hold as
+               across reg_clk and clk, which had no exception in shift     before
+electrical     fail: slew on 72 pins (3.50 ns against 2.51), capacitance
+               on 281 pins (up to 451 fF)
+antenna        fail: 195 nets (ratio up to 383.6 against 200)
+clocks         fail: clock slew 304.7 ps against 150 ps at typical on 12
+               pins (reg_clk leaf of the csr_rdata registers)
+gatesim        fail: 4 of 24 items; every start from random values fails
+               (hop set 1 never ready, or the watchdog), starts from all
+               ones pass
+mutants        open: 24 of 30 (80%, bar 85%), unchanged
+routing        pass (router clean)
+the rest       pass: lock, design, size, bench (17 runs), equiv, rtl,
+               placement, grid, parasitics, corners, coverage, sdc,
+               constrained, exceptions, power, ir
+=============  ==========================================================  ===============================
+
+The setup, slew and capacitance misses sit on the spine's long wires: placement and the tree's repair read them
+with the set-up's layer capacitance, which gives Metal5 less than half of OpenRCX's value. The timing ECO on
+sign-off's parasitics took setup to -0.09 ns by its own timing, but its detailed route did not converge and was
+stopped (run top-eco-1, runs/top_route.rst). The hold misses at the slow corner run from the partitions'
+``det_data`` into ``report_merge``; flat timing reads the same paths as met (+0.074 ns, runs/flat_timing.rst).
+
+The gate-level failure is new at this level, since the top had only early runs before. The RTL bench fails the
+same way when Verilator starts it from random values (``+verilator+rand+reset+2``: wrong reports in hop sets 2
+and 3 of the workload test with seeds 1 to 3; ``+verilator+rand+reset+1``, all ones, passes), while the
+partition's own gate-level runs from random starts pass. So some state in the RTL is read before it is set, and
+the partition's netlist does not show it; it has not been traced yet.

@@ -67,6 +67,24 @@ Placement and the tree's repair estimated those wires with the set-up's layer ca
 spine's long Metal5 wires less than half of what OpenRCX extracts (runs/flow_figures.rst). The timing ECO
 (run top-eco-1) repairs them on sign-off's parasitics.
 
+Run top-eco-1 (stopped)
+-----------------------
+
+flow/eco.tcl ran on the routed top of run top-route-4 with the parasitics of its sign-off run, in a scratch
+work folder, with eight threads. At its start it read setup -2.08 ns (TNS -338.6 ns) and hold -0.16 ns, as
+sign-off did. Design-rule repair found 181 slew, 2 fanout and 438 capacitance violations (at its 15% margin) and
+inserted 370 buffers and resized 149 cells; setup repair resized 267 cells and ended at -0.094 ns on 4 endpoints;
+hold repair inserted 112 buffers. That is 862 cells added or resized and 1,447 nets cleared for routing again.
+
+Its detailed route of those nets did not converge: 31,566 violations after the first pass, then 14,632,
+14,985, 9,829, 9,629, 9,522 and 9,431. It was stopped after seven iterations, 53 minutes into the route, on a machine
+loaded by two sign-off runs, and nothing was written. The full detailed route of the same top had gone from
+12,129 to 466 at its fourth iteration, so the incremental route is held by something the full route is not:
+the ECO's new cells were legalized around locked neighbours into a spine that is already dense, and the
+violations were not read before the run was stopped. The top's layout is therefore that of top-route-4. The
+next try destroys every signal wire and routes again from the guides, as the partition's first full route did,
+or repairs the long Metal5 wires before routing with the fitted layer capacitance.
+
 Run top-route-1
 ---------------
 

@@ -104,17 +104,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/nprach_top/pre_global_
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Finish, then repair timing and design rules on the routed database with sign-off's parasitics
-# One round, as in run top-eco-1: the routed top missed setup by 2.08 ns and the capacitance limit on 281 pins
-# at sign-off, since the set-up's layer capacitance, which repair reads before routing, gives the spine's long
-# Metal5 wires less than half of what OpenRCX extracts.
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/eco.tcl
+# Finish
+# The top has no timing ECO yet. flow/eco.tcl on the routed top (run top-eco-1, sign-off's parasitics) took
+# setup from -2.08 to -0.09 ns by its own timing with 862 cells added or resized, but its detailed route of
+# the 1,447 changed nets stood at 9,431 violations after seven iterations and was stopped.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish
-	signoff run signoff/nprach_top.toml --only parasitics --out $(BUILD)/so/top_eco
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
-	  ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
-	  ECO_SPEF_SLOW=$(BUILD)/so/top_eco/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(BUILD)/so/top_eco/parasitics/fast_1p32V_m40C.spef
 
 # Merge the partition's layout into the top's
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds

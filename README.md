@@ -9,51 +9,60 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed partition](runs/nprach_part_routed.png)
 
-The routed partition (run part-route-3): the SRAM column on the west half, S0 and S2 facing channel A and G0
+The routed partition (run part-eco-3): the SRAM column on the west half, S0 and S2 facing channel A and G0
 and G1 facing channel B, S1 in the north-east corner, and the port-register wires leaving both channels east on
-Metal5. Outline 1907.52 x 1134.00 um. The top places four mirrored copies around a 302.40 um spine in a die of
-3854.88 x 2570.40 um (runs/nprach_top_placed.png).
+Metal5. Outline 1907.52 x 1134.00 um.
 
-The design is **not signed off**. The RTL is frozen. The partition is routed to GDS and has had a full sign-off
-run, which passes LVS, the bench, coverage, equivalence, gate-level simulation and IR drop, and still
-misses setup by 0.21 ns on 6 endpoints, hold by 0.12 ns on one, the antenna rule on 5 nets, the capacitance
-limit on 2 pins, and the minimum-area rules on the wire ends that its timing ECO disturbed (9,416 router markers, 39,008 in
-the kit's DRC deck, which passed on the layout of run part-route-2). The top is
-clock-tree built and globally routed (run top-route-1), but its detailed routing was stopped after 13 iterations with 65 shorts and spacing errors left on north and south pin wires, so it has no GDS and no sign-off run on a layout yet. Every miss stands in signoff/pending with its figure.
+![routed top](runs/nprach_top_routed.png)
+
+The routed top (run top-route-4): four mirrored copies of the partition around a 302.40 um spine in a die of
+3854.88 x 2570.40 um, with the north and south pin wires crossing the partitions on TopMetal1 near the channel.
+
+The design is **not signed off**. The RTL is frozen. Both levels are routed to GDS at full size and have had a
+full sign-off run. The partition (run part-eco-3, after two timing ECO rounds) passes every check but two: one
+hold buffer drives 310 fF against the 300 fF limit, and the benches catch 83% of the mutants against 85%. The top
+(run top-route-4) passes routing, equivalence, the bench, coverage, IR drop and power, and
+misses setup by 2.08 ns, the slew and capacitance limits on its long spine wires, the antenna rule on 195 nets,
+clock slew on 12 pins, and gate-level simulation from random starts; its timing ECO did not converge in detailed
+routing. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built at 9.708 ns | part-route-3, top-route-1, 63ce017 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition -0.213 ns (6 endpoints); top -0.46 ns at global route (estimate) | part-route-3 with the ECO, top-route-1, 63ce017 |
-| hold at sign-off, every corner | no negative slack | partition -0.123 ns (1 endpoint); top -0.29 ns at global route (estimate) | part-route-3 with the ECO, top-route-1, 63ce017 |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, 63ce017 |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-route-1, 63ce017 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-route-3, 63ce017 |
-| plain channels | at most 40 um | 39.84 um | top-route-1, 63ce017 |
-| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-route-3, top-route-1, 63ce017 |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,035 cells after synthesis (size check passes at 1.5 times) | part-route-3, 63ce017 |
+| core clock | 103 MHz (9.708 ns) | both levels built at 9.708 ns | part-eco-3, top-route-4, c6dab1f |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.154 ns; top -2.078 ns (610 endpoints) | part-eco-3, top-route-4, c6dab1f |
+| hold at sign-off, every corner | no negative slack | partition +0.041 ns; top -0.160 ns at the slow corner (19 endpoints) | part-eco-3, top-route-4, c6dab1f |
+| flat timing across the hierarchy | no negative slack | setup -2.078 ns (top's own), -0.012 ns across the boundary; hold -0.075 ns (top's own) | flat-3, 21583bc |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, c6dab1f |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-route-4, c6dab1f |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um | part-eco-3, c6dab1f |
+| plain channels | at most 40 um | 39.84 um | top-route-4, c6dab1f |
+| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-route-3, top-route-4, c6dab1f |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,035 cells after synthesis (size check passes at 1.5 times) | part-eco-3, c6dab1f |
 | coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.3% and 98.8% | sign-off coverage, 63ce017 |
-| mutants | 85% of 30, 70% of 20 in control | partition 83% (25 of 30), top 80% | sign-off mutants, 63ce017 |
-| static IR drop 3% per rail (2% partition, 1% top) | | partition 0.22% (final), top 0.61% (after its clock trees); the sign-off tool's own check gave the partition 0.213% | ir-split-2, 63ce017 |
-| DRC and LVS | clean | partition LVS clean, DRC 39,016 markers after the ECO (clean on part-route-2); top not routed | part-route-3, top-route-1, 63ce017 |
+| mutants | 85% of 30, 70% of 20 in control | partition 83% (25 of 30), top 80% | sign-off mutants, c6dab1f |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels on the final layouts; the project's split script gave 0.22% and 0.61% before | part-eco-3, top-route-4, c6dab1f; ir-split-2 |
+| DRC and LVS | clean | partition DRC and LVS clean; top: see runs/signoff.rst | part-eco-3, top-route-4, c6dab1f |
 | layer RC within 5% of OpenRCX | | R within 2% on Metal2 to Metal5; C off by +17.7% on Metal2, +28.4% on Metal4 and -55.5% on Metal5, Metal3 within (-5.0%) | figures-1 on part-route-2, 5fbc3cf |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 1.03 ns, 153 endpoints beyond 0.3 ns | figures-1 on part-route-2, 5fbc3cf |
-| scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains, 19,386 flip-flops, pass (global-route netlist) | scan-shift-2, 63ce017 |
+| scan shift through every chain | | partition 4 chains of 869 pass (final netlist); top: see runs/scan_shift.rst | scan-shift-3, 21583bc |
 
-Figures come from the runs in runs/, each with a record. runs/signoff.csv holds the partition's recorded sign-off
+Figures come from the runs in runs/, each with a record. runs/signoff.csv holds both levels' recorded sign-off
 figures.
 
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), the bit-exact reference model and its cases, the RTL of both levels
 (frozen), the testbench (twelve runs at both levels), the four-state reset simulation, constraints by mode, the
-technology set-up, the partition from RTL to GDS with its scan chains, ECO and hand-off views, and the project's
-own scripts (floorplan, scan shift, flat timing, IR split and the two flow figures).
+technology set-up, the partition from RTL to GDS with its scan chains, two ECO rounds and hand-off views, the
+top from RTL to GDS, and the project's own scripts (floorplan, scan shift, flat timing, IR split and the two
+flow figures).
 
-Open, each in signoff/pending or runs/: the partition's last timing, antenna and capacitance misses (a second ECO
-round with antenna repair), the top's detailed routing, GDS, timing ECO and sign-off, the flat timing on final parasitics, and the partition views' clock latency (they give the deepest registers' latency, not the port registers'), the layer capacitance calibration, mutants below the bar at both levels, and
+Open, each in signoff/pending or runs/: the top's timing, slew, capacitance and antenna misses (a timing ECO
+whose detailed route converges, or repair before routing with the fitted layer capacitance), the top's
+gate-level failure from random starts (some RTL state is read before it is set), the partition's one
+capacitance miss, the layer capacitance calibration of the set-up, mutants below the bar at both levels, and
 the partition above its planned size.
 
 ## Use
@@ -77,7 +86,9 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 22 minutes from a clean checkout with an empty HOME in a trial run at commit 068b854. `make
-signoff` and `make handoff` need the top's GDS, which no run has produced yet, so neither has run to its end.
+`make ci` took 32 minutes from a clean checkout with an empty HOME in a trial run at commit 50b8ccc, on a
+machine busy with two sign-off runs (22 minutes at 068b854 on a quiet one). `make signoff` and `make handoff`
+have not run from a clean checkout to their end: both levels were built stage by stage with the same flow
+settings (runs/part_route.rst, runs/top_route.rst).
 
 Build output goes to build/, which you can make a link to a folder of your choice.
