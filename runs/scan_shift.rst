@@ -182,3 +182,12 @@ top, 5_1_grt           16 of 869 through the partitions,       PASS
 =====================  ======================================  =========
 
 The top is not routed yet, so its final netlist is still to be shifted.
+
+Run scan-shift-3: final databases of both levels
+------------------------------------------------
+
+``make scan-shift-part`` shifted through the four chains of the partition of run part-eco-3 (869 flip-flops
+each, 3,476 in all) in 40 s, and ``make scan-shift-top`` through the 21 chains of the top of run top-route-4
+with the partition's final netlist in every copy (19,386 flip-flops: 16 partition chains of 869, two ``clk``
+chains of 2,181 and 2,180, two ``bus_clk`` chains of 523 and one ``reg_clk`` chain of 75) in 983 s, on a loaded
+machine. Every chain shifted its traced length, and both ended in ``scan-shift: PASS``.

@@ -46,7 +46,7 @@ routing. Every miss stands in signoff/pending with its figure.
 | DRC and LVS | clean | partition DRC and LVS clean; top: see runs/signoff.rst | part-eco-3, top-route-4, c6dab1f |
 | layer RC within 5% of OpenRCX | | R within 2% on Metal2 to Metal5; C off by +17.7% on Metal2, +28.4% on Metal4 and -55.5% on Metal5, Metal3 within (-5.0%) | figures-1 on part-route-2, 5fbc3cf |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 1.03 ns, 153 endpoints beyond 0.3 ns | figures-1 on part-route-2, 5fbc3cf |
-| scan shift through every chain | | partition 4 chains of 869 pass (final netlist); top: see runs/scan_shift.rst | scan-shift-3, 21583bc |
+| scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains, 19,386 flip-flops, pass (final netlists) | scan-shift-3, 21583bc |
 
 Figures come from the runs in runs/, each with a record. runs/signoff.csv holds both levels' recorded sign-off
 figures.
