@@ -110,8 +110,9 @@ Plan review
      - The registers that drive each macro's inputs are clocked about 0.8 ns after it; its read registers are
        not, since run part-route-2 showed the lag cost the read paths 0.81 ns. The hold cells that are still
        needed are counted in the budgets.
-     - Sign-off of run part-route-3 after its ECO (run record "Sign-off runs"): every SRAM input meets hold at
-       all three corners. One storage write-data path misses by 0.12 ns, on a net that the ECO rebuffered.
+     - Sign-off of run part-eco-3 (run record "Sign-off runs"): every SRAM input meets hold at all three
+       corners, and hold is met everywhere in the partition (+0.041 ns). The first ECO round had left one
+       storage write-data path 0.13 ns short; the second round mended it.
    * - 12
      - In the mirrored placements, a 1,650 um partition with a 40 um channel put the Metal2 and Metal4 pins of
        ``u_part1`` and ``u_part3`` 0.16 um off the 0.48 um tracks.
