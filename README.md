@@ -86,8 +86,8 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 32 minutes from a clean checkout with an empty HOME in a trial run at commit 50b8ccc, on a
-machine busy with two sign-off runs (22 minutes at 068b854 on a quiet one). `make signoff` and `make handoff`
+`make ci` took 25 minutes from a clean checkout with an empty HOME in a trial run at commit ff87246, on a
+machine busy with the top's sign-off run (22 minutes at 068b854 on a quiet one). `make signoff` and `make handoff`
 have not run from a clean checkout to their end: both levels were built stage by stage with the same flow
 settings (runs/part_route.rst, runs/top_route.rst).
 
