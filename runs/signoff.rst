@@ -91,7 +91,8 @@ Top
 
 ``signoff run signoff/nprach_top.toml -j 8 --record`` ran every check on the GDS of run top-route-4 (the routed
 top with the four partitions of run part-eco-3 merged in, no timing ECO), the top's first sign-off run on a
-layout. Three of its failures were in the configuration and the constraints, not in the layout; they were mended
+layout. It was started at 01:36 and had not ended when the session closed: drc, lvs and levels were still
+open, and nothing was written to runs/signoff.csv for the top. Three of its failures were in the configuration and the constraints, not in the layout; they were mended
 after the run, and a second run of those checks alone (``--only structure,crossings,macros,slack,sdc,exceptions,
 constrained``, 4 min 4 s) on the same layout shows the result in the last column; sdc, constrained and
 exceptions pass there with the new shift-mode exceptions.
@@ -116,6 +117,12 @@ gatesim        fail: 4 of 24 items; every start from random values fails
                ones pass
 mutants        open: 24 of 30 (80%, bar 85%), unchanged
 routing        pass (router clean)
+drc, lvs       not finished when the session ended: the kit's front-end
+               deck runs flat on the merged 9.9 mm2 layout; reading its
+               polygons took 65 minutes and its rules ran at about 15
+               times the partition's pace; the other DRC decks and the
+               LVS extraction had ended, with no verdict printed yet
+levels         not reported before the run was stopped
 the rest       pass: lock, design, size, bench (17 runs), equiv, rtl,
                placement, grid, parasitics, corners, coverage, sdc,
                constrained, exceptions, power, ir
