@@ -13,3 +13,17 @@ nprach_part,setup_slack_ns,0.153574
 nprach_part,synth_cells,39035
 nprach_part,timed_endpoints,15569
 nprach_part,wire_length_um,2.37375e+06
+nprach_top,bench_report_latency_cycles,43865
+nprach_top,cell_area_um2,619926
+nprach_top,core_area_um2,9.90858e+06
+nprach_top,die_area_um2,9.90858e+06
+nprach_top,excepted_endpoints,5918
+nprach_top,exceptions,16
+nprach_top,hold_slack_ns,-2.11174
+nprach_top,max_delays_ns,56.108
+nprach_top,period_ns,9.708
+nprach_top,power_mw,182.944
+nprach_top,setup_slack_ns,-2.07833
+nprach_top,synth_cells,27068
+nprach_top,timed_endpoints,29279
+nprach_top,wire_length_um,3.86583e+06

@@ -91,8 +91,9 @@ Top
 
 ``signoff run signoff/nprach_top.toml -j 8 --record`` ran every check on the GDS of run top-route-4 (the routed
 top with the four partitions of run part-eco-3 merged in, no timing ECO), the top's first sign-off run on a
-layout. It was started at 01:36 and had not ended when the session closed: drc, lvs and levels were still
-open, and nothing was written to runs/signoff.csv for the top. Three of its failures were in the configuration and the constraints, not in the layout; they were mended
+layout. It took 2 h 51 min, most of it in the kit's front-end DRC deck, which runs flat on the merged 9.9 mm2
+layout (65 minutes to read its polygons, its rules at about 15 times the partition's pace). Its verdict was
+SIGNOFF FAIL, and it wrote the top's rows of runs/signoff.csv. Three of its failures were in the configuration and the constraints, not in the layout; they were mended
 after the run, and a second run of those checks alone (``--only structure,crossings,macros,slack,sdc,exceptions,
 constrained``, 4 min 4 s) on the same layout shows the result in the last column; sdc, constrained and
 exceptions pass there with the new shift-mode exceptions.
@@ -117,12 +118,18 @@ gatesim        fail: 4 of 24 items; every start from random values fails
                ones pass
 mutants        open: 24 of 30 (80%, bar 85%), unchanged
 routing        pass (router clean)
-drc, lvs       not finished when the session ended: the kit's front-end
-               deck runs flat on the merged 9.9 mm2 layout; reading its
-               polygons took 65 minutes and its rules ran at about 15
-               times the partition's pace; the other DRC decks and the
-               LVS extraction had ended, with no verdict printed yet
-levels         not reported before the run was stopped
+lvs            error on one item only: the partition's own run is not
+               PASS, so nothing shows the macro clean inside; the top
+               compared 182,205 instances, 35,045 nets and 786 ports,
+               with no open, short or port fault
+drc            error: one of the deck runs (extra4) was killed by the
+               kernel's out-of-memory killer at about 02:43, at 19.5 GB,
+               while the machine also ran the top's ECO and a CI trial;
+               the GDS matches the database (2 of 3 items), and there is
+               no DRC verdict on the top
+levels         fail: the partition's run says FAIL (its stale pending
+               rows)
+goals          pass
 the rest       pass: lock, design, size, bench (17 runs), equiv, rtl,
                placement, grid, parasitics, corners, coverage, sdc,
                constrained, exceptions, power, ir

@@ -18,11 +18,11 @@ Metal5. Outline 1907.52 x 1134.00 um.
 The routed top (run top-route-4): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um, with the north and south pin wires crossing the partitions on TopMetal1 near the channel.
 
-The design is **not signed off**. The RTL is frozen. Both levels are routed to GDS at full size. The partition
-has had a full sign-off run; the top's run ended every check but drc, lvs and levels, whose flat front-end DRC
-deck on the merged 9.9 mm2 layout was still running when the session closed. The partition (run part-eco-3, after two timing ECO rounds) passes every check but two: one
+The design is **not signed off**. The RTL is frozen. Both levels are routed to GDS at full size and have had a
+full sign-off run. The top's DRC has no verdict yet: one of its deck runs was killed for want of memory while
+other runs shared the machine. The partition (run part-eco-3, after two timing ECO rounds) passes every check but two: one
 hold buffer drives 310 fF against the 300 fF limit, and the benches catch 83% of the mutants against 85%. The top
-(run top-route-4) passes routing, equivalence, the bench, coverage, IR drop and power, and
+(run top-route-4) passes routing, its own LVS comparison, equivalence, the bench, coverage, IR drop and power, and
 misses setup by 2.08 ns, the slew and capacitance limits on its long spine wires, the antenna rule on 195 nets,
 clock slew on 12 pins, and gate-level simulation from random starts; its timing ECO did not converge in detailed
 routing. Every miss stands in signoff/pending with its figure.
@@ -44,7 +44,7 @@ routing. Every miss stands in signoff/pending with its figure.
 | coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.3% and 98.8% | sign-off coverage, 63ce017 |
 | mutants | 85% of 30, 70% of 20 in control | partition 83% (25 of 30), top 80% | sign-off mutants, c6dab1f |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels on the final layouts; the project's split script gave 0.22% and 0.61% before | part-eco-3, top-route-4, c6dab1f; ir-split-2 |
-| DRC and LVS | clean | partition DRC and LVS clean; top's run not finished (runs/signoff.rst) | part-eco-3, top-route-4, c6dab1f |
+| DRC and LVS | clean | partition DRC and LVS clean; top LVS clean at its own level, DRC without a verdict (a deck run killed for memory) | part-eco-3, top-route-4, c6dab1f |
 | layer RC within 5% of OpenRCX | | R within 2% on Metal2 to Metal5; C off by +17.7% on Metal2, +28.4% on Metal4 and -55.5% on Metal5, Metal3 within (-5.0%) | figures-1 on part-route-2, 5fbc3cf |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 1.03 ns, 153 endpoints beyond 0.3 ns | figures-1 on part-route-2, 5fbc3cf |
 | scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains, 19,386 flip-flops, pass (final netlists) | scan-shift-3, 21583bc |
