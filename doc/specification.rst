@@ -406,7 +406,9 @@ request while the core still shows the acknowledge of the old one.
 Modes. In ``func`` the clocks run at their periods. In ``shift``, ``scan_en`` and ``test_mode`` are 1, every
 clock runs at 40 ns, and the reset synchronizers are bypassed so that the reset ports reach the flip-flops.
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, one for pass 1 (``diff_corr``), one
-for each lane and one for ``noise_est``, with the test enable tied to ``scan_en``.
+for each lane and one for ``noise_est``, with the test enable tied to ``scan_en``. Every gate is open while its
+core reset is asserted, so that the gated registers see clock edges during the reset. A simulator that starts
+with the reset already low sees no falling edge on it, and only those clock edges then clear the registers.
 
 Memories and timing-critical paths
 ----------------------------------
@@ -441,6 +443,20 @@ The RTL is frozen. The first full pass through both flows, with sign-off at both
 and line and branch coverage stands at 99% and 98% at both levels (sign-off check ``coverage``). From here on an
 RTL change needs a reason from a report, a review finding or a failing test, and ``make ci`` runs the coverage
 check at both levels.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``part_ctrl``: the pass-1 and lane clock gates are open while the partition's core reset is asserted,
+       as the gate of ``noise_est`` already was
+     - failing test: the top's gate-level runs from random starts (sign-off check ``gatesim``, run
+       top-route-4) and the RTL bench from random starts (``make random-start``) gave wrong reports whenever a
+       partition's reset synchronizer started low, because the registers behind the closed gates kept their
+       random values in simulation
 
 The outlines that the starting utilizations give are:
 

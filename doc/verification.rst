@@ -77,6 +77,8 @@ runs the following scripts. Each was seen to fail once on a bad input, as its ru
 command                 what it checks                                                      run record
 ======================  ==================================================================  =====================
 ``make fourstate``      no control output of the top is unknown after reset, in Icarus      runs/fourstate.rst
+``make random-start``   the RTL bench's workload test from six random starts in Verilator   runs/random_start.rst
+                        (registers, memories and the bench's uninitialised variables)
 ``make scan-shift-*``   every scan chain shifts its traced length in shift mode, on the     runs/scan_shift.rst
                         netlists written from the flow's databases
 ``make flat-timing``    both levels timed flat in ``func`` and ``shift`` at the slow and    runs/flat_timing.rst

@@ -71,6 +71,9 @@ foreach bterm [$block getBTerms] {
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
+# Hold buffers are sized for delay, not load: in run part-eco-3 a delay cell that the last round added drove
+# three registers 1.1 mm apart (310 fF against 300 fF). Repair the design rules once more behind them.
+repair_design -slew_margin 15 -cap_margin 15
 
 # Legalize what changed
 set changed {}

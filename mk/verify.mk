@@ -7,7 +7,7 @@ PART_GPL := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/3_3_place_g
 PART_FLOOR := $(BUILD)/nprach_part/results/ihp-sg13g2/nprach_part/base/2_floorplan.odb
 
 .PHONY: lock cases model-check bench bench-part bench-top mutants mutants-part mutants-top coverage coverage-top coverage-part \
-  early early-part early-top floorplan-check floorplan-check-top ci
+  early early-part early-top floorplan-check floorplan-check-top random-start ci
 
 lock:
 	$(SIGNOFF) lock
@@ -37,6 +37,10 @@ coverage-top:
 
 coverage-part:
 	$(SIGNOFF) run signoff/nprach_part.toml --only coverage --out $(SO)/part_cov
+
+# The top's RTL bench from random starts (registers, memories and bench variables), one Verilator seed a run
+random-start:
+	scripts/random_start.sh
 
 # Mutants at both levels
 mutants: mutants-top mutants-part
@@ -70,7 +74,7 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
 	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	  $(MAKE) bench coverage fourstate mutants; sim=$$?; \
+	  $(MAKE) bench coverage fourstate random-start mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
 	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place

@@ -135,3 +135,10 @@ sources.VSS = [
   ["TopMetal2", 5.0, 2220.0], ["TopMetal2", 3849.88, 2220.0], ["TopMetal2", 5.0, 2320.0], ["TopMetal2", 3849.88, 2320.0],
   ["TopMetal2", 5.0, 2420.0], ["TopMetal2", 3849.88, 2420.0], ["TopMetal2", 5.0, 2520.0], ["TopMetal2", 3849.88, 2520.0],
 ]
+
+# The kit's extra rules are left out at the top, as signoff's --release leaves them out above 10,000 cells.
+# Run flat on the merged 9.9 mm2 layout, their decks took up to 24.5 GB each beside the 18 GB front-end deck,
+# and one was killed for memory on the 47 GB machine in run top-route-4's sign-off. The partition's own runs
+# include them.
+[decks]
+extra_rules = false

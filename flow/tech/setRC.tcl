@@ -4,14 +4,17 @@
 # Resistance follows OpenRCX with the kit's extraction rules: 0.44 ohm/um on Metal2 to Metal5 at the
 # 0.21 um minimum width, Metal1 from the technology LEF's 0.135 ohm/sq at 0.16 um, and 20 ohm a via as the
 # LEF gives. The platform's correlation had 2.5 to 5.7 times that wire resistance and a tenth of the via
-# resistance, which made every long net look several times slower after global route. Capacitance stays
-# the platform's until it is fitted on this block's routed nets. Metal1 capacitance is scaled from Metal2 by
-# the technology LEF's ratio (0.74), because the platform's fit came out negative and set it to 1e-10.
-set_layer_rc -layer Metal1 -resistance 8.44E-04 -capacitance 1.25E-04
-set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 8.57431E-05
+# resistance, which made every long net look several times slower after global route. Capacitance on Metal2
+# to Metal5 is the least-squares fit of OpenRCX's extraction of the routed partition (run part-route-2,
+# 45,368 signal nets, runs/flow_figures.rst): the platform's values were 18% and 28% high on Metal2 and Metal4
+# and 55% low on Metal5 (0.086 against 0.193 fF/um), where the long wires run. Metal1 capacitance is scaled
+# from Metal2 by the technology LEF's ratio (0.74), because the platform's fit came out negative and set it to
+# 1e-10.
+set_layer_rc -layer Metal1 -resistance 8.44E-04 -capacitance 1.07E-04
+set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.44E-04
+set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.92E-04
+set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.30E-04
+set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 1.93E-04
 
 # Set vias
 set_layer_rc -via Via1 -resistance 2.0E-2

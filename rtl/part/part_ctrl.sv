@@ -193,8 +193,10 @@ module part_ctrl #(
     end
   end
 
-  assign lane_clock_enable  = (state != IDLE) && (state != CAPTURE) && (state != REPORT);
-  assign pass1_clock_enable = (state == BIN) || (state == DOPPLER);
+  // Run the gated clocks during the core reset too, as noise_est does. A simulator that sees the reset start
+  // low finds no falling edge, and only clock edges then clear the gated registers.
+  assign lane_clock_enable  = !rst_n || ((state != IDLE) && (state != CAPTURE) && (state != REPORT));
+  assign pass1_clock_enable = !rst_n || (state == BIN) || (state == DOPPLER);
   assign pass1_hop          = (state == BIN);
 
   // Compare P with (T x F) >> S, which is exact because P << S has no bits below S.

@@ -74,12 +74,13 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model, testbench, coverage, four-state simulation and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
+| `make ci` | the test command: lock, model, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` on each and the project's own scripts, and collects the hand-off views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in build/handoff/ |
 | `make part-gds`, `make top-gds` | each level to GDS (the partition's includes the timing ECO) |
 | `make bench`, `make coverage` | the testbench and its line and branch coverage at both levels |
 | `make fourstate` | the four-state reset simulation of the top in Icarus |
+| `make random-start` | the top's RTL bench from six random starts in Verilator |
 | `make scan-shift-part`, `make scan-shift-top` | a shift through every scan chain of the final netlists |
 | `make flat-timing` | both levels timed flat, each partition copy with its own parasitics |
 | `make ir-split` | the static drop of each level against its share of the limit |
