@@ -248,3 +248,42 @@ stage              parasitics          WNS (ns)     TNS (ns)
 
 Global routing loses 0.64 ns against the tree's estimate, and extraction gives 0.16 ns of it back. Sign-off, with
 its maximum RC (capacitance times 1.12), read -0.81 ns on the same layout.
+
+Top, run top-route-4
+--------------------
+
+The layer-RC and global-route-slack figures were taken on the routed top of run top-route-4 as well, with the
+set-up's capacitance already refitted on the partition (commit bc25dc4), the slow standard cells and the
+partition's slow view, and constraints/nprach_top.func.sdc::
+
+  make layer-rc grt-slack RESULTS=$PWD/build/nprach_top/results/ihp-sg13g2/nprach_top/base \
+    FIGURES_WORK=$PWD/build/flow_figures/nprach_top FIGURES_SDC=$PWD/constraints/nprach_top.func.sdc \
+    FIGURES_LIBS="$PWD/build/platform/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PWD/build/top_flow/nprach_part_slow.lib"
+
+The fit covers 33,706 routed signal nets, 3,658 mm of wire and 256,670 vias, and explains 96.6% of the extracted
+capacitance and 99.9% of the resistance.
+
+==========  ========  =================  ================  ==========================
+layer       wire, mm  R set-up / RCX     C set-up / RCX    C within 5%
+==========  ========  =================  ================  ==========================
+Metal2      648.4     1.041              1.117             no
+Metal3      1,497.3   0.998              0.949             no (5.1%)
+Metal4      210.0     1.163              1.185             no
+Metal5      1,093.7   1.002              1.040             yes
+TopMetal1   148.2     no value           no value          no: 0.0082 ohm/um and
+                                                           0.1006 fF/um extracted
+==========  ========  =================  ================  ==========================
+
+The partition's fit holds on the top's Metal5 and nearly on Metal3, which carry most of the spine's wire. The
+set-up has no TopMetal1 values, and the top's north and south pin wires run on that layer over the partitions;
+the top's repairs now set it from this fit (flow/nprach_top/corner_rc.tcl).
+
+At the 500 worst endpoints the global-route slack (on the set-up's nominal values) is 0.47 ns better than the
+extracted slack on average, 0.77 ns at the 95th percentile and 0.89 ns at worst, with 390 endpoints beyond
+0.3 ns: all in the same direction, led by the floor-history enables of ``noise_est``. On the worst path the
+capacitance of each net is 15 to 35% above its global-route estimate, and sign-off's slow corner adds its
+factor of 1.12 on top (-1.29 ns extracted, -2.08 ns at sign-off). Timed again on the same global routes with
+the slow corner's wire capacitance times 1.29 and the fast corner's times 0.88 (corner_rc.tcl), the worst
+endpoint reads -2.08 ns, as at sign-off, and hold -0.13 ns at worst (sign-off: -0.16 ns at the slow corner).
+The top's repairs after the clock tree and on the global routes now use those values. The figures stay as
+misses in signoff/pending under the keys layer_rc and grt_slack, since they are taken on the partition.

@@ -68,6 +68,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
+# Design-rule repair keeps 20% off the slew and capacitance limits: the spine's long wires read 40 to 50%
+# over the capacitance limit at sign-off in run top-route-4, against none in the flow.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/diodes.tcl
 

@@ -6,16 +6,45 @@
 # and detailed routing takes those wires straight down their own TopMetal1 tracks.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Repair on the global routes
+# In run top-route-4 the top was repaired only on placement estimates, and sign-off then read setup -2.08 ns,
+# recovery -0.45 ns, hold -0.16 ns and 281 pins over the capacitance limit, on the spine's long wires: beam
+# bus stages 1.3 mm apart, the floor-history enables of noise_est, the bus reset into the beam pipe. The
+# global routes give those wires their layers, and the set-up's layer capacitance is now OpenRCX's fit,
+# scaled to sign-off's corners (corner_rc.tcl): with it, the global routes of run top-route-4 read -2.08 ns
+# on the worst endpoint, as sign-off did. Each repair is routed again incrementally, with the same allowance
+# for overflow as the first route.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "before repair on the global routes:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup_margin 0.2 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_connect
 
 # Repair antennas on the global routes
 # Left to the routing step, the repair after detailed routing added 1,002 diodes to the spine, and its
 # incremental global route then stopped on congestion (GRT-0232) and lost the detailed routes (run
 # top-route-3). Here the diodes are placed while the routes are still global, with a margin on the ratio, and
-# the routing step repairs no antennas (SKIP_ANTENNA_REPAIR_POST_DRT); the timing ECO repairs what is left.
-repair_antennas -iterations 5 -ratio_margin 20
+# the routing step repairs no antennas (SKIP_ANTENNA_REPAIR_POST_DRT). At a margin of 20%, 195 nets were still
+# over the ratio after detailed routing in run top-route-4 (up to 383.6 against 200, long Metal3 wires in the
+# spine), so the margin is now 40%.
+repair_antennas -iterations 5 -ratio_margin 40
+global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
