@@ -94,6 +94,7 @@ ECO_PART = $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco.tcl
 	$(PART_FLOW) do-finish
 	for round in 1 2; do \
+	  rm -rf $(BUILD)/so/part_eco_$$round && \
 	  signoff run signoff/nprach_part.toml --only parasitics --out $(BUILD)/so/part_eco_$$round && \
 	  $(ECO_PART) RUN_LOG_NAME_STEM=6_2_eco_$$round \
 	    ECO_SPEF_SLOW=$(BUILD)/so/part_eco_$$round/parasitics/slow_1p08V_125C.spef \

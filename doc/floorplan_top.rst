@@ -181,6 +181,20 @@ The stock flow repairs timing only after the clock tree. The top repairs setup o
 because the fanout trees that repair builds from single-drive buffers leave the core clock several nanoseconds
 short.
 
+Repair reads the wire capacitance that sign-off will read. The set-up's layer values are OpenRCX's nominal fit,
+while sign-off times the slow corner with maximum RC (capacitance times 1.12) and the fast corner with minimum
+RC (times 0.88), and on the top's spine the detailed routes carry 15 to 35% more capacitance than the global
+routes on the worst nets. The top's repair after the clock tree and on the global routes therefore scales the
+slow corner's wire capacitance by 1.29 and the fast corner's by 0.88 (flow/nprach_top/corner_rc.tcl), and sets
+TopMetal1, which the set-up leaves out, from OpenRCX's fit on the routed top. On run top-route-4's global routes
+these values read -2.08 ns at the worst endpoint, as sign-off did, where the nominal values read -0.42 ns
+(runs/flow_figures.rst). The global-route step then repairs design rules with 20% margins and setup to a
+margin of 0.2 ns, routes the changes incrementally, and repairs antennas with a 40% margin on the ratio.
+
+A register that stands more than 600 um from the clock buffer that drives it gets a buffer of its own at the
+global-route step (flow/nprach_top/clock_far.tcl). The reg_clk tree has 75 registers spread along the spine,
+and in run top-route-4 one of its nets ran 1.6 mm to a single register and broke the clock slew limit.
+
 The picture shows the partitions in outline, the pins in black and each unit's cells in one colour: beam_pipe
 red, ingress blue, hop_gen green, noise_est orange, report_merge purple, csr brown, the pin diodes pink and all
 other cells grey.

@@ -1,6 +1,6 @@
 # Sign-off and hand-off
 
-.PHONY: signoff signoff-part signoff-top own-checks-part own-checks-top handoff
+.PHONY: signoff signoff-part signoff-top own-checks-part own-checks-top handoff drc-kit-macros
 
 PART_GDS := $(PART_RESULTS)/6_final.gds
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
@@ -24,6 +24,12 @@ signoff-part: $(PART_GDS)
 signoff-top: $(TOP_GDS) $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/nprach_top.toml
 
+# The top's Metal1-pin grid markers against the kit's SRAM outlines, from the top's sign-off DRC run
+# (signoff/pending, nprach_top:drc)
+TOP_DRC_DIR ?= $(BUILD)/signoff/nprach_top/drc
+drc-kit-macros:
+	$(PYTHON_EXE) scripts/drc_kit_macros.py $(TOP_DRC_DIR)/back.lyrdb $(TOP_DRC_DIR)/checked.gds metal1_pin_Offgrid
+
 # Project scripts for what the sign-off tool does not measure
 own-checks-part: $(PART_GDS)
 	failed=""; \
@@ -34,7 +40,7 @@ own-checks-part: $(PART_GDS)
 
 own-checks-top: $(TOP_GDS)
 	failed=""; \
-	for target in floorplan-check-top fourstate scan-shift-top ir-split flat-timing; do \
+	for target in floorplan-check-top fourstate scan-shift-top ir-split flat-timing drc-kit-macros; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "own-checks-top: failed in:$$failed"; exit 1; }

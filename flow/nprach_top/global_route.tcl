@@ -20,6 +20,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 # on the worst endpoint, as sign-off did. Each repair is routed again incrementally, with the same allowance
 # for overflow as the first route.
 set_propagated_clock [all_clocks]
+global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/clock_far.tcl
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_far.rpt
 estimate_parasitics -global_routing
 puts "before repair on the global routes:"
 report_worst_slack -max
