@@ -27,6 +27,7 @@ signoff-top: $(TOP_GDS) $(TOP_VIEW_FILES)
 # The top's Metal1-pin grid markers against the kit's SRAM outlines, from the top's sign-off DRC run
 # (signoff/pending, nprach_top:drc)
 TOP_DRC_DIR ?= $(BUILD)/signoff/nprach_top/drc
+PYTHON_EXE ?= python3
 drc-kit-macros:
 	$(PYTHON_EXE) scripts/drc_kit_macros.py $(TOP_DRC_DIR)/back.lyrdb $(TOP_DRC_DIR)/checked.gds metal1_pin_Offgrid
 
