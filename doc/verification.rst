@@ -85,4 +85,5 @@ command                 what it checks                                          
                         fast corners, each partition copy with its own parasitics
 ``make ir-split``       the static drop of each level against its share of the 3% limit     runs/ir_split.rst
 ``make flow-figures``   layer RC against OpenRCX, global-route against extracted slack       runs/flow_figures.rst
+``make drc-kit-macros`` every Metal1-pin grid marker of the top's DRC lies inside a kit SRAM  runs/signoff.rst
 ======================  ==================================================================  =====================

@@ -173,6 +173,48 @@ SRAMs.
      - 
      - 
      - flat_timing.rst
+   * - part-route-4
+     - nprach_part
+     - RTL with the clock gates open during reset, refitted layer capacitance, two ECO rounds, GDS; full
+       sign-off run, not recorded
+     - pass at sign-off
+     - 0
+     - -0.158 at sign-off (one endpoint)
+     - 0
+     - router clean; deck see signoff.rst
+     - not recorded
+     - part_route.rst, signoff.rst
+   * - top-route-5
+     - nprach_top
+     - from top-route-4's tree: far clock registers buffered, repair on the global routes with sign-off's
+       corner capacitance; detailed route stopped at 52 violations (twice)
+     - +0.17 at global route (corner capacitance)
+     - 0
+     - +0.05 at global route
+     - 0
+     - not converged
+     - not kept
+     - top_route.rst
+   * - top-drc-1
+     - nprach_top
+     - DRC of top-route-4 alone, without the extra rules
+     - 
+     - 
+     - 
+     - 
+     - metal1_pin_Offgrid only, 20,480 markers, all inside the kit's SRAMs
+     - 
+     - signoff.rst
+   * - random-start-1, figures-2
+     - both
+     - RTL bench from random starts before and after the fix; flow figures of part-route-4 and top-route-4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - random_start.rst, flow_figures.rst
    * - top-route-1
      - nprach_top
      - clock trees and global route with TopMetal1 open over the partitions; detailed route stopped after

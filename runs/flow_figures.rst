@@ -287,3 +287,39 @@ the slow corner's wire capacitance times 1.29 and the fast corner's times 0.88 (
 endpoint reads -2.08 ns, as at sign-off, and hold -0.13 ns at worst (sign-off: -0.16 ns at the slow corner).
 The top's repairs after the clock tree and on the global routes now use those values. The figures stay as
 misses in signoff/pending under the keys layer_rc and grt_slack, since they are taken on the partition.
+
+Partition, run part-route-4
+---------------------------
+
+``make flow-figures`` ran on the databases of run part-route-4, the first routed with the refitted capacitance
+(commit bc25dc4). The fit covers 45,846 routed signal nets, 2,232 mm of wire and 302,102 vias, and explains
+97.4% of the extracted capacitance and all of the resistance.
+
+=======  ========  =================  ================  ==========================
+layer    wire, mm  R set-up / RCX     C set-up / RCX    within 5%
+=======  ========  =================  ================  ==========================
+Metal2   666.3     0.999              0.978             yes
+Metal3   1,070.3   0.998              1.003             yes
+Metal4   179.1     1.020              1.008             yes
+Metal5   316.4     1.000              0.994             yes
+=======  ========  =================  ================  ==========================
+
+Every layer is within 2.2% in resistance and capacitance (FIGURE layer_rc_worst_percent 2.2), so the layer-RC
+target is met and its row left signoff/pending.
+
+The slack after global routing still misses its target, now in the pessimistic direction: at the 500 worst
+endpoints the global route reads 0.25 ns worse than extraction on average, 0.80 ns at the 95th percentile and
+0.95 ns at worst, with 230 endpoints beyond 0.3 ns, led by the lane multipliers' result registers (0.04 ns after
+global route, 1.00 ns extracted). The stages, each on its own parasitics at the slow corner with nominal RC:
+
+=================  ==================  ===========  ===========
+stage              parasitics          WNS (ns)     TNS (ns)
+=================  ==================  ===========  ===========
+3_place            placement estimate  +0.011       0
+4_cts              placement estimate  +0.121       0
+5_1_grt            global route        -0.075       -0.19
+5_route            extracted (RCX)     +0.116       0
+6_final            extracted (RCX)     +0.384       0
+=================  ==================  ===========  ===========
+
+6_final includes the two ECO rounds, which repaired on sign-off's maximum-RC parasitics.

@@ -50,3 +50,7 @@ enable, bit 0 of lane 0's fold column (the register's hold path reads the mutate
 the one hold cycle between loading and use and flips back), and the end-of-capture compare of ``smp_ready``,
 which the top's own start hold makes redundant. None of these can be caught by a check that the specification
 supports, so both levels stand in signoff/pending with these figures.
+
+Run part-route-4's sign-off, with the RTL change of ``part_ctrl``, drew a set that differs by one: 24 of 30 over
+all modules (80%; 3 more proved equivalent), and the control bar passes. The new survivor is a lane magnitude bit
+inverted in the condition of the second shift width (rtl/part/lane.sv:482); it was not analysed in this session.

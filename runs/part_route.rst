@@ -116,5 +116,39 @@ parasitics. Round 2 (part-eco-3) read it extracted and added one hold buffer. A 
 ``hold17333`` (a delay cell driving the three ``write_data_q[38]`` registers 1.1 mm apart), drives 310 fF against
 sign-off's 300 fF; design-rule repair in round 2 saw it and changed nothing, and it is listed in signoff/pending.
 
-Round 2's second design-rule repair after hold stopped on RSZ-0074 (a net whose incremental global route it could
-not read); it had changed nothing in round 1, so it was taken out and the round run again.
+In run part-eco-3, a second design-rule repair after hold stopped round 2 on RSZ-0074 (a net whose incremental
+global route it could not read); it had changed nothing in round 1, so it was taken out and the round run again.
+It is back in flow/eco.tcl since commit bc25dc4 for the hold buffers' loads, and ran without that error in both
+rounds of run part-route-4, where it again changed nothing (see below).
+
+Run part-route-4
+----------------
+
+Run part-route-4 took the partition from synthesis to GDS with ``make part-gds`` (commit bc25dc4, eight threads,
+on a machine shared with the top's DRC run and its routing trials). It has two changes: the RTL of ``part_ctrl``
+opens the pass-1 and lane clock gates during the core reset (specification, section "RTL freeze";
+runs/random_start.rst), and the technology set-up's layer capacitance is OpenRCX's fit on part-route-2
+(runs/flow_figures.rst). The second ECO round's sign-off folder held files from an earlier session, sign-off
+refused it, and the round was run by hand with the same command; the Makefile now clears the folder first.
+
+========================================  ==========================  ============  ===============
+stage                                     setup WNS / TNS (ns)        hold (ns)     time
+========================================  ==========================  ============  ===============
+placement (3_place), nominal estimate     +0.011 / 0                               about 6 min
+clock tree and repair (4_cts)             +0.121 / 0                               about 1 min
+global route and its repair (5_1_grt)     -0.075 / -0.19                           4 min
+detailed route, antenna repair (5_route)  +0.116 / 0 (extracted)                   62 min
+ECO round 1, at its start (sign-off       -0.34 / -3.08               +0.01        23 min
+parasitics), at its end (own view)        +0.11 / 0                   +0.08
+ECO round 2, at its start, at its end     +0.03 / 0, +0.16 / 0        +0.01, +0.08 10 min
+sign-off (slow corner, max RC)            pass at every corner        -0.158
+========================================  ==========================  ============  ===============
+
+Detailed routing reached no violation at its fourth iteration. Round 1 added or resized 102 cells (21 buffers
+for 50 design-rule nets, 41 upsized cells for setup, 36 hold buffers) and routed 163 nets again; round 2 changed
+12 cells and 15 nets. The design-rule repair after hold saw 37 capacitance violations at its 15% margin in round
+1 and changed none of them. The sign-off run (runs/signoff.rst) passes setup, gate-level simulation from random
+starts, LVS, antenna and routing, and misses hold by 0.158 ns on one write-data register into u_store1
+(``write_data[16]`` to ``write_data_q[16]``) and the capacitance limit on four write-data registers (up to
+315.8 fF): the same long write-data wires from ``u_store_write`` to the SRAM input registers as in part-eco-3.
+A third ECO round on fresh parasitics was not run in this session.

@@ -86,6 +86,37 @@ The rows for slack, antenna, routing and drc were taken out of signoff/pending a
 antenna 1 of 1 and slack 39 of 39 items pass. So the partition's open items are the one capacitance miss and the
 mutants.
 
+Run part-route-4
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nprach_part.toml`` on run part-route-4 (the RTL with the clock gates open during reset, the
+refitted layer capacitance, two ECO rounds; runs/part_route.rst), without ``--record``, so the partition's rows
+of runs/signoff.csv are still those of part-eco-3. It was started with the pending list of part-eco-3.
+
+=============  ======================================================================================
+check          part-route-4
+=============  ======================================================================================
+slack          fail: setup passes at every corner; hold -0.158 ns at slow, -0.145 ns typical and
+               -0.135 ns fast on one endpoint (``u_store_write/write_data[16]`` into
+               ``u_store1/write_data_q[16]``), in both modes
+electrical     open: capacitance over 300 fF on 4 pins at the slow corner, up to 315.8 fF on
+               ``u_store_write/write_data[42]``
+mutants        open: 24 of 30 (80%, bar 85%; 3 more proved equivalent), control mutants pass
+gatesim        pass: 24 of 24, from random starts too
+drc            pass: the deck finds nothing (59 min)
+record         fail: hold slack and the excepted endpoints moved from part-eco-3's recorded figures (the
+               run was not started with ``--record``); see below
+the rest       pass: lock, design, size, structure, placement, antenna, grid, bench, crossings, equiv,
+               macros, parasitics, corners, coverage, constrained, clocks, exceptions, sdc, routing,
+               power, ir, lvs, rtl
+=============  ======================================================================================
+
+The hold miss and the capacitance misses sit on the write-data wires from ``u_store_write`` to the SRAM input
+registers, as in part-eco-3. signoff/pending now has a slack row for the hold miss and the new figures in its
+electrical and mutants rows. The verdict was SIGNOFF FAIL (25 passed; failed: slack, record; open: mutants,
+electrical). Power 32.5 mW, setup slack +0.156 ns, 38,997 cells after synthesis. The partition's rows of
+runs/signoff.csv were renewed afterwards by ``--only slack,constrained,exceptions,sdc,record --record``.
+
 Top
 ---
 
@@ -146,3 +177,23 @@ same way when Verilator starts it from random values (``+verilator+rand+reset+2`
 and 3 of the workload test with seeds 1 to 3; ``+verilator+rand+reset+1``, all ones, passes), while the
 partition's own gate-level runs from random starts pass. So some state in the RTL is read before it is set, and
 the partition's netlist does not show it; it has not been traced yet.
+
+The cause was traced afterwards (runs/random_start.rst): registers behind the partition's closed clock gates kept
+their random values when the partition's reset started low. With the RTL fix in ``part_ctrl``,
+``signoff run signoff/nprach_top.toml --only gatesim`` on the same top netlists of run top-route-4 passed all 24
+items, from random starts too (2 min 38 s); the partition inside runs from its RTL there. The row
+nprach_top:gatesim left signoff/pending.
+
+DRC of run top-route-4
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nprach_top.toml --only drc`` ran again on run top-route-4's GDS, alone on the machine at
+first, with the kit's extra rules left out (``decks.extra_rules = false``, as a release leaves them out above
+10,000 cells): a first try with them reached 45.7 GB of the machine's 47 GB with the extra decks alone and was
+stopped. It took 9,125 s (2 h 32 min). The front-end and well decks found nothing. The back-end deck found one rule,
+``metal1_pin_Offgrid``, with 20,480 markers, and they all lie inside the 20 SRAM instances (``make
+drc-kit-macros``, scripts/drc_kit_macros.py, which also counts 2,048 Metal1 pin vertices off the 5 nm grid in
+the kit's own layout of each SRAM, in its RM_IHPSG13_1P_BLDRV cells). Sign-off takes the kit's SRAMs as black
+boxes at the partition, where its DRC passes, but reads their full layout inside the partition's GDS at the top.
+The row nprach_top:drc stands in signoff/pending with a reason that starts with 'tool:'. The script was seen to
+fail on a copy of the marker file with one marker moved into the spine (x = 1,900.001, y = 1,300.02 um).

@@ -23,6 +23,38 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Run top-route-5 (stopped in detailed routing)
+---------------------------------------------
+
+Run top-route-5 restarted from top-route-4's clock-tree database (4_cts.odb, with that run's partition views) in
+a scratch work folder, to try the new global-route step before the partition's run part-route-4 ended (commits
+f81ba58 and f0ac3d2). Its clock tree and placement are top-route-4's, so corner_rc.tcl in post_cts.tcl has not
+acted on it yet.
+
+========================================================  ==========================  ============
+step on the global routes (slow corner C x 1.29, fast      setup WNS / TNS (ns)        hold (ns)
+x 0.88)
+========================================================  ==========================  ============
+before repair (three reg_clk registers buffered)           -2.09 / -635.1              -0.13
+design-rule repair: 280 resized, 700 buffers on 691 nets
+setup repair: 208 resized, 68 buffers, 57 pin swaps         +0.17 / 0
+hold repair: 42 buffers; antennas: 142 diodes               +0.17 / 0                   +0.05
+========================================================  ==========================  ============
+
+The incremental global routes after each repair ended with no overflow. Before these settings were written, the
+same step with nominal capacitance read -0.42 ns before repair on the same routes and repaired 138 endpoints.
+
+Detailed routing did not finish. With eight threads it went from 34,119 violations after the first pass to
+14,041, 13,156, 106 and 52 by the sixth iteration, and then one thread worked for an hour in the seventh (the
+router's "guides tiles" iteration) at 30% without a report; it was stopped. Run again with ten threads from the
+same global routes, it followed the same counts to 52 and was stopped there too, since the router gives the
+same result at any thread count here. The top's layout and sign-off therefore stay those of run top-route-4.
+The router's report after the sixth iteration (5_route_drc.rpt-5.rpt) holds the 52: 44 shorts and 8 spacing
+violations, all on Metal2 to Metal5 within x = 2,100 to 2,200 um and y = 1,350 to 1,450 um, at the spine's north
+edge east of the channel. They are between nets of ``u_noise_est/u_history3``, a leaf of the ``noise_clk`` tree and
+the partitions' ``det_data`` port nets, so the repairs packed that spot. The next run would keep the repair
+buffers out of it (a placement blockage or padding there) before routing again.
+
 Run top-route-4
 ---------------
 

@@ -11,29 +11,38 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 The routed partition (run part-eco-3): the SRAM column on the west half, S0 and S2 facing channel A and G0
 and G1 facing channel B, S1 in the north-east corner, and the port-register wires leaving both channels east on
-Metal5. Outline 1907.52 x 1134.00 um.
+Metal5. Outline 1907.52 x 1134.00 um. The partition of run part-route-4 has the same floorplan; its picture was
+not taken.
 
 ![routed top](runs/nprach_top_routed.png)
 
 The routed top (run top-route-4): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um, with the north and south pin wires crossing the partitions on TopMetal1 near the channel.
 
-The design is **not signed off**. The RTL is frozen. Both levels are routed to GDS at full size and have had a
-full sign-off run. The top's DRC has no verdict yet: one of its deck runs was killed for want of memory while
-other runs shared the machine. The partition (run part-eco-3, after two timing ECO rounds) passes every check but two: one
-hold buffer drives 310 fF against the 300 fF limit, and the benches catch 83% of the mutants against 85%. The top
-(run top-route-4) passes routing, its own LVS comparison, equivalence, the bench, coverage, IR drop and power, and
-misses setup by 2.08 ns, the slew and capacitance limits on its long spine wires, the antenna rule on 195 nets,
-clock slew on 12 pins, and gate-level simulation from random starts; its timing ECO did not converge in detailed
-routing. Every miss stands in signoff/pending with its figure.
+The design is **not signed off**. Both levels are routed to GDS at full size and every check of the sign-off
+tool has a verdict at both levels.
+
+The partition (run part-route-4: one RTL change after the freeze, the clock gates open during reset, and the
+refitted layer capacitance) passes setup at every corner, gate-level simulation from random starts, DRC,
+LVS, antenna and routing; it misses hold by 0.158 ns on one write-data register, the capacitance limit on four
+write-data registers (up to 315.8 fF against 300 fF), and the mutant bar (80% against 85%).
+
+The top's layout is still that of run top-route-4 (before the RTL change, merged with the partitions of run
+part-eco-3). Its DRC finds only Metal1 pins off the 5 nm grid inside the kit's SRAM layouts, which sign-off reads
+at the top but not at the partition (a 'tool:' row in signoff/pending). Its gate-level runs now pass from random
+starts with the fixed partition RTL. It misses setup by 2.08 ns, the slew and capacitance limits on its long
+spine wires, the antenna rule on 195 nets and clock slew on 12 pins. The top's new global-route step, which
+repairs on the capacitance that sign-off reads, closed setup and hold on the global routes (+0.17 ns, +0.05 ns,
+run top-route-5), but its detailed route stopped twice at 52 violations in one spot of the spine. Every miss
+stands in signoff/pending with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) | both levels built at 9.708 ns | part-eco-3, top-route-4, c6dab1f |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.154 ns; top -2.078 ns (610 endpoints) | part-eco-3, top-route-4, c6dab1f |
-| hold at sign-off, every corner | no negative slack | partition +0.041 ns; top -0.160 ns at the slow corner (19 endpoints) | part-eco-3, top-route-4, c6dab1f |
+| setup at sign-off, slow corner, max RC | no negative slack | partition passes at every corner; top -2.078 ns (610 endpoints) | part-route-4, bc25dc4; top-route-4, c6dab1f |
+| hold at sign-off, every corner | no negative slack | partition -0.158 ns on one endpoint; top -0.160 ns at the slow corner (19 endpoints) | part-route-4, bc25dc4; top-route-4, c6dab1f |
 | flat timing across the hierarchy | no negative slack | setup -2.078 ns (top's own), -0.012 ns across the boundary; hold -0.075 ns (top's own) | flat-3, 21583bc |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, c6dab1f |
 | die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-route-4, c6dab1f |
@@ -42,11 +51,11 @@ routing. Every miss stands in signoff/pending with its figure.
 | starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-route-3, top-route-4, c6dab1f |
 | partition size | 16,000 cells planned, limits' ceiling 32,000 | 39,035 cells after synthesis (size check passes at 1.5 times) | part-eco-3, c6dab1f |
 | coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.3% and 98.8% | sign-off coverage, 63ce017 |
-| mutants | 85% of 30, 70% of 20 in control | partition 83% (25 of 30), top 80% | sign-off mutants, c6dab1f |
+| mutants | 85% of 30, 70% of 20 in control | partition 80% (24 of 30), top 80% | part-route-4 sign-off, bc25dc4; c6dab1f |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels on the final layouts; the project's split script gave 0.22% and 0.61% before | part-eco-3, top-route-4, c6dab1f; ir-split-2 |
-| DRC and LVS | clean | partition DRC and LVS clean; top LVS clean at its own level, DRC without a verdict (a deck run killed for memory) | part-eco-3, top-route-4, c6dab1f |
-| layer RC within 5% of OpenRCX | | R within 2% on Metal2 to Metal5; C off by +17.7% on Metal2, +28.4% on Metal4 and -55.5% on Metal5, Metal3 within (-5.0%) | figures-1 on part-route-2, 5fbc3cf |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 1.03 ns, 153 endpoints beyond 0.3 ns | figures-1 on part-route-2, 5fbc3cf |
+| DRC and LVS | clean | partition DRC and LVS clean; top LVS clean at its own level, DRC only metal1_pin_Offgrid inside the kit's SRAMs (20,480 markers) | part-route-4, bc25dc4; top-drc-1 on top-route-4, f0ac3d2 |
+| layer RC within 5% of OpenRCX | | R and C within 2.2% on Metal2 to Metal5 | figures-2 on part-route-4, bc25dc4 |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 0.95 ns, 230 endpoints beyond 0.3 ns | figures-2 on part-route-4, bc25dc4 |
 | scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains, 19,386 flip-flops, pass (final netlists) | scan-shift-3, 21583bc |
 
 Figures come from the runs in runs/, each with a record. runs/signoff.csv holds both levels' recorded sign-off
@@ -60,11 +69,12 @@ technology set-up, the partition from RTL to GDS with its scan chains, two ECO r
 top from RTL to GDS, and the project's own scripts (floorplan, scan shift, flat timing, IR split and the two
 flow figures).
 
-Open, each in signoff/pending or runs/: the top's timing, slew, capacitance and antenna misses (a timing ECO
-whose detailed route converges, or repair before routing with the fitted layer capacitance), the top's
-gate-level failure from random starts (some RTL state is read before it is set), the partition's one
-capacitance miss, the layer capacitance calibration of the set-up, mutants below the bar at both levels, and
-the partition above its planned size.
+Open, each in signoff/pending or runs/: the top's timing, slew, capacitance, antenna and clock-slew misses on
+the layout of top-route-4 (its next layout needs a detailed route that converges after the repair on the global
+routes, runs/top_route.rst), the top's DRC markers inside the kit's SRAMs ('tool:' row), the partition's hold and
+capacitance misses on its write-data wires, the slack after global routing against extraction, mutants below the
+bar at both levels, and the partition above its planned size. The top's levels and LVS items wait on a
+partition run without a failure.
 
 ## Use
 
@@ -85,11 +95,12 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flat-timing` | both levels timed flat, each partition copy with its own parasitics |
 | `make ir-split` | the static drop of each level against its share of the limit |
 | `make flow-figures` | layer RC against OpenRCX and global-route slack against extracted slack on the partition |
+| `make drc-kit-macros` | the top's Metal1-pin grid markers from its sign-off DRC, each checked to lie inside a kit SRAM |
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 25 minutes from a clean checkout with an empty HOME in a trial run at commit ff87246, on a
-machine busy with the top's sign-off run (22 minutes at 068b854 on a quiet one). `make signoff` and `make handoff`
+`make ci` took 26 minutes from a clean checkout with an empty HOME in a trial run at commit 6fdeff0, on a
+machine busy with the partition's sign-off run (25 minutes at ff87246, 22 minutes at 068b854 on a quiet one). `make signoff` and `make handoff`
 have not run from a clean checkout to their end: both levels were built stage by stage with the same flow
 settings (runs/part_route.rst, runs/top_route.rst).
 
