@@ -6,10 +6,25 @@ PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 
 .PHONY: platform part-synth part-floorplan part-place part-gpl-check part-picture
 
+# Stage stamps
+# Each stage's committed inputs are hashed into build/stamps/STAGE.hash, which is rewritten only when the hash
+# changes. The stages depend on the stamps and on the stage before, so a stage is redone when its inputs'
+# content changes, not their dates: a new checkout of the same files leaves a restored build/ where it was.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D); \
+	for f in $(STAMP_$*); do test -f "$$f" || { echo "stamp $*: input $$f is missing" >&2; exit 1; }; done; \
+	test -n "$(STAMP_$*)" || { echo "stamp $*: no inputs listed" >&2; exit 1; }; \
+	h=$$(for f in $(STAMP_$*); do echo "$$f"; cat "$$f"; done | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$h" ]; then :; else echo "$$h" > $@; echo "stamp $*: inputs changed"; fi
+
 # Technology
 platform: $(PLATFORM_DIR)/config.mk
 
-$(PLATFORM_DIR)/config.mk: $(wildcard flow/tech/*)
+STAMP_platform := $(sort $(wildcard flow/tech/*))
+$(PLATFORM_DIR)/config.mk: $(STAMPS)/platform.hash
 	flow/tech/build_platform.sh $(PLATFORM_DIR)
 
 # Partition flow
@@ -24,23 +39,28 @@ part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb $(PART_REPORTS)/3_place_timing.rpt
 
-$(PART_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(PART_CONFIG) flow/nprach_part/synth_keep.tcl $(PART_RTL) \
-                             constraints/nprach_part.func.sdc constraints/nprach_part.flow.sdc
+STAMP_part_synth := flow/nprach_part/config.mk flow/nprach_part/synth_keep.tcl $(sort $(PART_RTL)) \
+  constraints/nprach_part.func.sdc constraints/nprach_part.flow.sdc
+$(PART_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(STAMPS)/part_synth.hash
 	$(PART_FLOW) clean_synth
 	$(PART_FLOW) synth
 
 PART_FLOORPLAN_HOOKS := $(addprefix flow/nprach_part/,scan.tcl pins.tcl sram_roles.tcl macros.tcl port_registers.tcl rows.tcl pdn.tcl)
 
-$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_FLOORPLAN_HOOKS)
+STAMP_part_floorplan := $(PART_FLOORPLAN_HOOKS)
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(STAMPS)/part_floorplan.hash
 	$(PART_FLOW) do-floorplan
 
-$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb flow/nprach_part/chains.tcl flow/nprach_part/post_global_place.tcl
+STAMP_part_gp := flow/nprach_part/chains.tcl flow/nprach_part/post_global_place.tcl
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb $(STAMPS)/part_gp.hash
 	$(PART_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb flow/nprach_part/place_repair.tcl
+STAMP_part_place := flow/nprach_part/place_repair.tcl
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb $(STAMPS)/part_place.hash
 	$(PART_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PART_REPORTS)/3_place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/nprach_part/timing_report.tcl
+STAMP_part_timing := flow/nprach_part/timing_report.tcl
+$(PART_REPORTS)/3_place_timing.rpt: $(PART_RESULTS)/3_place.odb $(STAMPS)/part_timing.hash
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_part/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
 
 # Check the global placement in both modes
@@ -74,10 +94,12 @@ part-route: $(PART_RESULTS)/5_route.odb
 part-final: $(PART_RESULTS)/6_final.odb
 part-gds: $(PART_RESULTS)/6_final.gds
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb flow/nprach_part/post_cts.tcl flow/nprach_part/sram_skew.tcl
+STAMP_part_cts := flow/nprach_part/post_cts.tcl flow/nprach_part/sram_skew.tcl
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(STAMPS)/part_cts.hash
 	$(PART_FLOW) do-cts
 
-$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/nprach_part/pre_global_route.tcl
+STAMP_part_grt := flow/nprach_part/pre_global_route.tcl
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(STAMPS)/part_grt.hash
 	$(PART_FLOW) do-5_1_grt
 
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
@@ -91,7 +113,8 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 ECO_PART = $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/eco.tcl
+STAMP_part_final := flow/eco.tcl
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(STAMPS)/part_final.hash
 	$(PART_FLOW) do-finish
 	for round in 1 2; do \
 	  rm -rf $(BUILD)/so/part_eco_$$round && \

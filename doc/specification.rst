@@ -457,6 +457,15 @@ Changes after the freeze:
        top-route-4) and the RTL bench from random starts (``make random-start``) gave wrong reports whenever a
        partition's reset synchronizer started low, because the registers behind the closed gates kept their
        random values in simulation
+   * - ``store_write``: one write-data register for each storage SRAM (S0, S1, S2), loaded only with a word
+       that goes to that SRAM, in place of one register loaded on every cycle; ``store_read`` passes each to its
+       own SRAM
+     - sign-off report: in run part-route-4 the single register drove about 1.1 mm of wire to the input
+       registers of all three SRAMs, missed the capacitance limit on four bits (up to 315.8 fF) and hold by
+       0.158 ns, and the ECO's repair could not split it. The words written are unchanged: ``make
+       formal-write-data`` proves by induction that whenever an SRAM is written its register holds what the
+       single register held (and fails on a copy that loads the wrong SRAM's register); the bench passes at
+       both levels
 
 The outlines that the starting utilizations give are:
 

@@ -74,8 +74,19 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
 	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	  $(MAKE) bench coverage fourstate random-start mutants; sim=$$?; \
+	  $(MAKE) bench coverage fourstate random-start formal-write-data mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
 	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place
 	@echo "ci: 1 passed, 0 failed"
+
+# Formal proof of the per-SRAM write-data registers (tb/formal/write_data_props.sv)
+# STORE_WRITE names the RTL under proof; a mutated copy shows that the proof can fail.
+STORE_WRITE ?= rtl/part/store_write.sv
+.PHONY: formal-write-data
+formal-write-data:
+	rm -rf $(BUILD)/formal/write_data && mkdir -p $(BUILD)/formal/write_data
+	cp tb/formal/write_data.sby tb/formal/write_data_props.sv $(BUILD)/formal/write_data/
+	cp $(STORE_WRITE) $(BUILD)/formal/write_data/store_write.sv
+	cd $(BUILD)/formal/write_data && timeout 600 sby -f write_data.sby > sby.log 2>&1; status=$$?; \
+	  tail -3 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log

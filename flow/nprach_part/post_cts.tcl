@@ -10,8 +10,9 @@ source $::env(PART_SDC_FILE)
 estimate_parasitics -placement
 
 # Repair setup and hold
-# Setup is repaired to the stage margin of +0.15 ns, so that global routing starts with room.
-repair_timing -setup_margin 0.15 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+# Setup is repaired to the stage margin of +0.30 ns, so that global routing starts with room
+# (doc/floorplan.rst, stage margins).
+repair_timing -setup_margin 0.30 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 # Legalize the repair buffers
 detailed_placement

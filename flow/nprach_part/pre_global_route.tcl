@@ -20,7 +20,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets taken off their non-default rule: $cleared"
 
-# Repair setup to zero
-# With the wire resistance taken from extraction, global-route parasitics read close to sign-off's, which came
-# out 0.3 ns worse than global route in run part-route-2.
-set ::env(SETUP_SLACK_MARGIN) 0.0
+# Repair setup to the stage margin of +0.10 ns
+# Detailed routing and extraction gained 0.16 ns on global routing in run part-route-4, and the set-up's slow
+# corner now reads the kit's maximum RC as sign-off does (doc/floorplan.rst, stage margins).
+set ::env(SETUP_SLACK_MARGIN) 0.10

@@ -6,7 +6,6 @@
 # and detailed routing takes those wires straight down their own TopMetal1 tracks.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
-source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -15,9 +14,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 # In run top-route-4 the top was repaired only on placement estimates, and sign-off then read setup -2.08 ns,
 # recovery -0.45 ns, hold -0.16 ns and 281 pins over the capacitance limit, on the spine's long wires: beam
 # bus stages 1.3 mm apart, the floor-history enables of noise_est, the bus reset into the beam pipe. The
-# global routes give those wires their layers, and the set-up's layer capacitance is now OpenRCX's fit,
-# scaled to sign-off's corners (corner_rc.tcl): with it, the global routes of run top-route-4 read -2.08 ns
-# on the worst endpoint, as sign-off did. Each repair is routed again incrementally, with the same allowance
+# global routes give those wires their layers, and the set-up gives each layer its resistance and
+# capacitance at the slow and fast corners from the kit's corner extraction rules (flow/tech/corner_rc.py).
+# Each repair is routed again incrementally, with the same allowance
 # for overflow as the first route.
 set_propagated_clock [all_clocks]
 global_route -start_incremental

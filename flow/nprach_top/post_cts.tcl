@@ -11,7 +11,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The port budgets count from the mean clock arrival, which the tree has just set.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
-source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 estimate_parasitics -placement
 
 # Repair setup and hold

@@ -19,12 +19,14 @@ top-views: $(TOP_VIEW_FILES)
 
 # Drop the driving cell, because the timing model would count it into every arc, and free scan_en, so that
 # the views carry the scan ports' arcs for the top's shift mode
-$(TOP_VIEWS)/views.sdc: constraints/nprach_part.func.sdc
+$(TOP_VIEWS)/views.sdc: $(STAMPS)/views_sdc.hash
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 	echo 'unset_case_analysis [get_ports scan_en]' >> $@
 
-$(TOP_VIEWS)/nprach_part.lef: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+STAMP_views_sdc := constraints/nprach_part.func.sdc
+STAMP_views := flow/nprach_top/views.tcl
+$(TOP_VIEWS)/nprach_part.lef: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc $(STAMPS)/views.hash
 	$(VIEW_FLOW) run CORNERS=slow VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_lef
 
 # Move the abstract's Metal5 obstruction to the top's floorplan for the flow
@@ -35,7 +37,7 @@ $(TOP_VIEWS)/nprach_part_flow.lef: $(TOP_VIEWS)/nprach_part.lef
 
 # Write each corner in a session of its own, since a session with several corners gives every view the slow
 # clock-to-output
-$(TOP_VIEWS)/nprach_part_%.lib: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc flow/nprach_top/views.tcl
+$(TOP_VIEWS)/nprach_part_%.lib: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc $(STAMPS)/views.hash
 	$(VIEW_FLOW) run CORNERS=$* VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_$*
 
 # Top flow
@@ -51,18 +53,21 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(TOP_CONFIG) $(TOP_VIEW_FILES) $(TOP_RTL) $(TOP_SDC)
+STAMP_top_synth := flow/nprach_top/config.mk $(sort $(TOP_RTL)) $(TOP_SDC)
+$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(TOP_VIEW_FILES) $(STAMPS)/top_synth.hash
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb \
-  $(addprefix flow/nprach_top/,scan.tcl macros.tcl spine.tcl pdn.tcl pins.tcl)
+STAMP_top_floorplan := $(addprefix flow/nprach_top/,scan.tcl macros.tcl spine.tcl pdn.tcl pins.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top_floorplan.hash
 	$(TOP_FLOW) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/nprach_top/place.tcl flow/nprach_top/chains.tcl
+STAMP_top_gp := flow/nprach_top/place.tcl flow/nprach_top/chains.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top_gp.hash
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/nprach_top/repair.tcl flow/nprach_top/diodes.tcl
+STAMP_top_place := flow/nprach_top/repair.tcl flow/nprach_top/diodes.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(STAMPS)/top_place.hash
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Check the global placement in both modes, and fail once both have run
@@ -95,10 +100,12 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/nprach_top/post_cts.tcl
+STAMP_top_cts := flow/nprach_top/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_cts.hash
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/nprach_top/pre_global_route.tcl flow/nprach_top/global_route.tcl
+STAMP_top_grt := flow/nprach_top/pre_global_route.tcl flow/nprach_top/global_route.tcl flow/nprach_top/clock_far.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.hash
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

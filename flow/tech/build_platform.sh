@@ -31,12 +31,16 @@ done
 # Replace tracks, global-route adjustment and layer RC
 cp "$here/make_tracks.tcl" "$here/fastroute.tcl" "$here/setRC.tcl" "$target/"
 
+# Write the slow and fast corners' layer RC from the kit's extraction rules
+python3 "$here/corner_rc.py" "$target/setRC.tcl" "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx" \
+  "$target/layer_rc_corners.tcl"
+
 # Append the project's cell restrictions
 cp "$here/project.mk" "$target/project.mk"
 printf '\ninclude $(PLATFORM_DIR)/project.mk\n' >> "$target/config.mk"
 
 # Check the result
-for file in lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+for file in layer_rc_corners.tcl lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             lib/sg13g2_stdcell_fast_1p32V_m40C.lib lib/sg13g2_stdcell_typ_1p20V_25C.lib gds/sg13g2_stdcell.gds; do
   test -s "$target/$file" || { echo "platform: $file is missing" >&2; exit 1; }
 done

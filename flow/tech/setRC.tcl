@@ -15,6 +15,9 @@ set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.44E-04
 set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.92E-04
 set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.30E-04
 set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 1.93E-04
+# TopMetal1 carries the top's north and south pin wires over the partitions. Its values are OpenRCX's fit with
+# the kit's rules on the routed top (run top-route-4, 148 mm of TopMetal1 wire, runs/flow_figures.rst).
+set_layer_rc -layer TopMetal1 -resistance 8.20E-06 -capacitance 1.006E-04
 
 # Set vias
 set_layer_rc -via Via1 -resistance 2.0E-2
@@ -28,3 +31,8 @@ set_layer_rc -via TopVia2 -resistance 2.2E-3
 # A placed net has no layers yet, so its resistance is the lower metals' plus a share for its vias.
 set_wire_rc -signal -resistance 6.0E-04 -capacitance 1.73072E-04
 set_wire_rc -clock -resistance 6.0E-04 -capacitance 1.44812E-04
+
+# Set the slow and fast corners
+# layer_rc_corners.tcl is generated beside this file at platform build time by flow/tech/corner_rc.py, from
+# these nominal values and the kit's maximum and minimum extraction rules.
+source [file join [file dirname [info script]] layer_rc_corners.tcl]
