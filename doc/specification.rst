@@ -457,15 +457,20 @@ Changes after the freeze:
        top-route-4) and the RTL bench from random starts (``make random-start``) gave wrong reports whenever a
        partition's reset synchronizer started low, because the registers behind the closed gates kept their
        random values in simulation
-   * - ``store_write``: one write-data register for each storage SRAM (S0, S1, S2), loaded only with a word
-       that goes to that SRAM, in place of one register loaded on every cycle; ``store_read`` passes each to its
-       own SRAM
-     - sign-off report: in run part-route-4 the single register drove about 1.1 mm of wire to the input
-       registers of all three SRAMs, missed the capacitance limit on four bits (up to 315.8 fF) and hold by
-       0.158 ns, and the ECO's repair could not split it. The words written are unchanged: ``make
-       formal-write-data`` proves by induction that whenever an SRAM is written its register holds what the
-       single register held (and fails on a copy that loads the wrong SRAM's register); the bench passes at
-       both levels
+   * - ``floor_history``: the seven entries sit behind a clock gate of their own (enabled by rotate or insert,
+       and during the core reset), in place of an enable on each of the 224 registers
+     - sign-off report: at the top (run top-route-4) the four histories' rotate and insert enables missed setup
+       by up to 2.08 ns, buffered to 224 registers each across the spine. The entries are unchanged: ``make
+       formal-floor-history`` checks the gated history against the earlier RTL for every input sequence of 10
+       clock cycles from reset (bounded; induction did not close), and fails on a copy whose gate leaves out
+       insert; the bench passes at both levels
+   * - ``beam_pipe``: stages 2 to 4 leave the bus reset one ``bus_clk`` cycle after the stage before, each from
+       a release register named after its stage (so the floorplan's stage fence holds it); the bus reset still
+       clears all four stages at once
+     - sign-off report: at the top (run top-route-4) the one released reset into all 1,044 stage registers
+       across the 3.85 mm spine missed recovery by 0.45 ns on 36 endpoints. ``beam_out`` is unchanged on every
+       cycle: ``make formal-beam-pipe`` proves the pipe equal to the earlier RTL by induction, for every input
+       and reset sequence (and fails on a copy that releases stage 2 a cycle late); the four stages stay
 
 The outlines that the starting utilizations give are:
 

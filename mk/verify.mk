@@ -74,19 +74,40 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
 	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	  $(MAKE) bench coverage fourstate random-start formal-write-data mutants; sim=$$?; \
+	  $(MAKE) bench coverage fourstate random-start formal-floor-history formal-beam-pipe mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
 	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place
 	@echo "ci: 1 passed, 0 failed"
 
-# Formal proof of the per-SRAM write-data registers (tb/formal/write_data_props.sv)
-# STORE_WRITE names the RTL under proof; a mutated copy shows that the proof can fail.
-STORE_WRITE ?= rtl/part/store_write.sv
-.PHONY: formal-write-data
-formal-write-data:
-	rm -rf $(BUILD)/formal/write_data && mkdir -p $(BUILD)/formal/write_data
-	cp tb/formal/write_data.sby tb/formal/write_data_props.sv $(BUILD)/formal/write_data/
-	cp $(STORE_WRITE) $(BUILD)/formal/write_data/store_write.sv
-	cd $(BUILD)/formal/write_data && timeout 600 sby -f write_data.sby > sby.log 2>&1; status=$$?; \
+# Bounded equivalence of the gated floor history with the history it replaced (tb/formal/floor_history.sby)
+# FLOOR_HISTORY names the RTL under check; a mutated copy shows that the check can fail.
+FLOOR_HISTORY ?= rtl/top/floor_history.sv
+FLOOR_HISTORY_OLD_COMMIT := 34988ec
+.PHONY: formal-floor-history
+formal-floor-history:
+	rm -rf $(BUILD)/formal/floor_history && mkdir -p $(BUILD)/formal/floor_history
+	cp tb/formal/floor_history.sby tb/formal/floor_history_env.sv tb/models/sg13g2_slgcp_1.sv rtl/common/clock_gate.sv \
+	  $(BUILD)/formal/floor_history/
+	cp $(FLOOR_HISTORY) $(BUILD)/formal/floor_history/floor_history.sv
+	git show $(FLOOR_HISTORY_OLD_COMMIT):rtl/top/floor_history.sv | \
+	  sed -e 's/^module floor_history /module floor_history_old /' \
+	      -e 's/^  input  logic        rst_n,/&\n  input  logic        scan_en,/' > $(BUILD)/formal/floor_history/floor_history_old.sv
+	grep -q 'module floor_history_old' $(BUILD)/formal/floor_history/floor_history_old.sv
+	cd $(BUILD)/formal/floor_history && timeout 900 sby -f floor_history.sby > sby.log 2>&1; status=$$?; \
+	  tail -3 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log
+
+# Equivalence of the beam pipe with its staged reset release and the pipe it replaced (tb/formal/beam_pipe.sby)
+# BEAM_PIPE names the RTL under proof; a mutated copy shows that the proof can fail.
+BEAM_PIPE ?= rtl/top/beam_pipe.sv
+BEAM_PIPE_OLD_COMMIT := 34988ec
+.PHONY: formal-beam-pipe
+formal-beam-pipe:
+	rm -rf $(BUILD)/formal/beam_pipe && mkdir -p $(BUILD)/formal/beam_pipe
+	cp tb/formal/beam_pipe.sby tb/formal/beam_pipe_env.sv $(BUILD)/formal/beam_pipe/
+	cp $(BEAM_PIPE) $(BUILD)/formal/beam_pipe/beam_pipe.sv
+	git show $(BEAM_PIPE_OLD_COMMIT):rtl/top/beam_pipe.sv | sed 's/^module beam_pipe /module beam_pipe_old /' \
+	  > $(BUILD)/formal/beam_pipe/beam_pipe_old.sv
+	grep -q 'module beam_pipe_old' $(BUILD)/formal/beam_pipe/beam_pipe_old.sv
+	cd $(BUILD)/formal/beam_pipe && timeout 600 sby -f beam_pipe.sby > sby.log 2>&1; status=$$?; \
 	  tail -3 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log

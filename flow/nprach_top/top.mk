@@ -21,7 +21,7 @@ top-views: $(TOP_VIEW_FILES)
 # the views carry the scan ports' arcs for the top's shift mode
 $(TOP_VIEWS)/views.sdc: $(STAMPS)/views_sdc.hash
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(STAMP_views_sdc) > $@
 	echo 'unset_case_analysis [get_ports scan_en]' >> $@
 
 STAMP_views_sdc := constraints/nprach_part.func.sdc

@@ -86,7 +86,7 @@ module nprach_part #(
   logic [15:0] threshold;
   logic [2:0]  write_enable;
   logic [9:0]  write_address;
-  logic [191:0] write_data;
+  logic [63:0] write_data;
 
   store_write u_store_write (
     .clk           (clk),

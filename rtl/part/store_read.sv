@@ -8,7 +8,7 @@ module store_read (
 
   input  logic [2:0]   write_enable,
   input  logic [9:0]   write_address,
-  input  logic [191:0] write_data,
+  input  logic [63:0]  write_data,
 
   input  logic         pass1_read,
   input  logic [2:0]   pass1_mask,
@@ -133,7 +133,7 @@ module store_read (
       store_enable[j]              = write_enable[j] | (pass1_read & pass1_mask[j]) | read_valid;
       store_write[j]               = write_enable[j];
       store_address[j*10 +: 10]    = write_enable[j] ? write_address : (pass1_read ? pass1_address : read_address);
-      store_write_data[j*64 +: 64] = write_data[j*64 +: 64];
+      store_write_data[j*64 +: 64] = write_data;
     end
   end
 

@@ -21,7 +21,7 @@ module store_write (
   output logic [15:0] threshold,
   output logic [2:0]  write_enable,
   output logic [9:0]  write_address,
-  output logic [191:0] write_data
+  output logic [63:0] write_data
 );
 
   typedef enum logic [1:0] {
@@ -120,17 +120,7 @@ module store_write (
       threshold <= cfg_threshold;
     end
     write_address <= {group_next, beat_next[0]};
-  end
-
-  // one write-data register for each storage SRAM, loaded only with a word that goes to that SRAM
-  // A single register drove about 1.1 mm of wire to the input registers of all three SRAMs and missed the
-  // capacitance limit and hold at sign-off (run part-route-4); each copy now lies beside its own SRAM.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (store_word && beat_next[2:1] == 2'(j)) begin
-        write_data[j*64 +: 64] <= smp_data;
-      end
-    end
+    write_data    <= smp_data;
   end
 
   assign started   = accepted & smp_start;

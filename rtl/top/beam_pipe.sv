@@ -8,23 +8,63 @@ module beam_pipe (
 );
 
   // Keep these names. The floorplan places the stages at 0, 1/3, 2/3 and 1
-  // of the spine.
+  // of the spine, with every register whose name starts with the stage's.
   logic [260:0] stage1;
   logic [260:0] stage2;
   logic [260:0] stage3;
   logic [260:0] stage4;
 
+  // Release the reset stage by stage
+  // One released reset into all 1,044 registers across the spine missed recovery by 0.45 ns at the top's
+  // sign-off (run top-route-4). Each later stage now leaves reset one bus_clk cycle after the stage before,
+  // from a register beside it, while the reset still clears every stage at once. A stage released late has
+  // only zeros at its input during that cycle, since the stage before it has just left reset, so beam_out
+  // is the same on every cycle as with one release.
+  logic stage2_release;
+  logic stage3_release;
+  logic stage4_release;
+
+  always_ff @(posedge bus_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      stage2_release <= 1'b0;
+      stage3_release <= 1'b0;
+      stage4_release <= 1'b0;
+    end else begin
+      stage2_release <= 1'b1;
+      stage3_release <= stage2_release;
+      stage4_release <= stage3_release;
+    end
+  end
+
   // shift the beam bus
   always_ff @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       stage1 <= '0;
-      stage2 <= '0;
-      stage3 <= '0;
-      stage4 <= '0;
     end else begin
       stage1 <= beam_in;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge stage2_release) begin
+    if (!stage2_release) begin
+      stage2 <= '0;
+    end else begin
       stage2 <= stage1;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge stage3_release) begin
+    if (!stage3_release) begin
+      stage3 <= '0;
+    end else begin
       stage3 <= stage2;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge stage4_release) begin
+    if (!stage4_release) begin
+      stage4 <= '0;
+    end else begin
       stage4 <= stage3;
     end
   end

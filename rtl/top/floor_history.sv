@@ -3,6 +3,7 @@
 module floor_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rotate,
   input  logic        insert,
   input  logic [31:0] mean,
@@ -19,9 +20,23 @@ module floor_history (
   logic [31:0] entry5;
   logic [31:0] entry6;
 
+  // Clock the entries only when they move
+  // The entries sit behind a clock gate of their own, so that the rotate and insert enables reach one gate
+  // instead of the 224 registers' enable inputs. Those enables missed setup by up to 2.08 ns at the top's
+  // sign-off (run top-route-4), buffered across the spine. The gate also runs during the core reset, as the
+  // other gates do, so that a simulator that sees the reset start low still clears the entries.
+  logic history_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rotate || insert || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
   // Seven rotations show every entry at oldest and restore the order. An
   // insert drops the oldest.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry0 <= '1;
       entry1 <= '1;
@@ -30,7 +45,7 @@ module floor_history (
       entry4 <= '1;
       entry5 <= '1;
       entry6 <= '1;
-    end else if (rotate || insert) begin
+    end else begin
       entry0 <= insert ? mean : entry6;
       entry1 <= entry0;
       entry2 <= entry1;

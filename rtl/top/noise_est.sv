@@ -401,39 +401,43 @@ module noise_est (
   assign insert[3] = last_step && hop == 2'd3;
 
   floor_history u_history0 (
-    .clk    (noise_clk),
-    .rst_n  (rst_n),
-    .rotate (rotate[0]),
-    .insert (insert[0]),
-    .mean   (mean),
-    .oldest (oldest[31:0])
+    .clk     (noise_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .rotate  (rotate[0]),
+    .insert  (insert[0]),
+    .mean    (mean),
+    .oldest  (oldest[31:0])
   );
 
   floor_history u_history1 (
-    .clk    (noise_clk),
-    .rst_n  (rst_n),
-    .rotate (rotate[1]),
-    .insert (insert[1]),
-    .mean   (mean),
-    .oldest (oldest[63:32])
+    .clk     (noise_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .rotate  (rotate[1]),
+    .insert  (insert[1]),
+    .mean    (mean),
+    .oldest  (oldest[63:32])
   );
 
   floor_history u_history2 (
-    .clk    (noise_clk),
-    .rst_n  (rst_n),
-    .rotate (rotate[2]),
-    .insert (insert[2]),
-    .mean   (mean),
-    .oldest (oldest[95:64])
+    .clk     (noise_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .rotate  (rotate[2]),
+    .insert  (insert[2]),
+    .mean    (mean),
+    .oldest  (oldest[95:64])
   );
 
   floor_history u_history3 (
-    .clk    (noise_clk),
-    .rst_n  (rst_n),
-    .rotate (rotate[3]),
-    .insert (insert[3]),
-    .mean   (mean),
-    .oldest (oldest[127:96])
+    .clk     (noise_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .rotate  (rotate[3]),
+    .insert  (insert[3]),
+    .mean    (mean),
+    .oldest  (oldest[127:96])
   );
 
   // send the floor
