@@ -10,10 +10,12 @@ PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 # Each stage's committed inputs are hashed into build/stamps/STAGE.hash, which is rewritten only when the hash
 # changes. The stages depend on the stamps and on the stage before, so a stage is redone when its inputs'
 # content changes, not their dates: a new checkout of the same files leaves a restored build/ where it was.
+# To see what a target would rebuild without rehashing, run make -n TARGET STAMP_CHECK= after a real make.
 STAMPS := $(BUILD)/stamps
+STAMP_CHECK ?= FORCE
 .PHONY: FORCE
 FORCE:
-$(STAMPS)/%.hash: FORCE
+$(STAMPS)/%.hash: $(STAMP_CHECK)
 	@mkdir -p $(@D); \
 	for f in $(STAMP_$*); do test -f "$$f" || { echo "stamp $*: input $$f is missing" >&2; exit 1; }; done; \
 	test -n "$(STAMP_$*)" || { echo "stamp $*: no inputs listed" >&2; exit 1; }; \

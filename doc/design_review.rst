@@ -43,15 +43,20 @@ Plan review
      - High
      - The SRAMs are placed in one column on the outer half (S0, G0, G1, S2), which leaves two channels, each
        faced by two macros. S1 is placed at the north edge of the inner half, and the logic forms a single area.
-     - Trial placement of ``nprach_part`` (run record "Partition placement") with its layout picture. Planned: the congestion
-       map of its first global route.
+     - Trial placement of ``nprach_part`` (run record "Partition placement") with its layout picture, and the
+       congestion report of its first global route (run part-route-1, overflow 2,736, nearly all over the SRAM
+       column), which led to the re-planned column of finding 18; the global routes of runs part-route-2 and
+       later end with no overflow (run record "Partition clock tree and routing").
    * - 4
      - A spine 150 um high has 714 west-east tracks on Metal3 and Metal5. The beam bus (261 nets) and the
        partition port nets (about 310) need about 570 of them before any wiring of the top itself.
      - High
      - The spine height is derived from a track budget (about 270 um). Spine area that the logic does not use is
        blocked for placement and kept as routing halo. The die is 3.44 x 2.31 mm.
-     - Planned: global route of ``nprach_top`` with zero overflow, and its congestion map.
+     - Global route of ``nprach_top`` with zero overflow in runs top-route-2 to top-route-4 after the pin
+       columns were kept clear of the TopMetal1 stripes (run record "Top clock tree and routing"). The
+       congestion map itself is not kept in runs/; the routed top's picture (runs/nprach_top_routed.png) shows
+       the spine's wiring.
    * - 5
      - About 189 pins on the south side (reports 66, register port about 75, scan 44, clocks and resets 4) meet
        183 tracks in the 40 um channel mouth. The north side has the same problem.
@@ -59,7 +64,9 @@ Plan review
      - North and south pins are placed near the centre on TopMetal1 over the partitions. The port registers sit
        at the spine edge, 1.1 mm of wire is counted in the port budgets, and antenna diodes are added. The scan
        pins move to the ends of the spine.
-     - Planned: pin-side script in CI, and the port budget slack in the sign-off run of ``nprach_top``.
+     - Pin sides: ``make floorplan-check-top`` (in ``make ci``) checks every port's side, passing. Port budget
+       slack: still open. The sign-off of run top-route-4 missed setup on the top's own logic (noise_est,
+       -2.08 ns), so the port paths have not yet been seen passing on a signed-off layout.
    * - 6
      - Pass 1 at 2,100 cycles needed three complex multipliers (about 8,400 to 12,000 cells) to save about
        4,000 cycles, against about 40,000 cycles of slack.
@@ -120,7 +127,9 @@ Plan review
      - The partition width is a multiple of 0.48 um and its height a multiple of 3.78 um. The channel is
        39.84 um wide.
      - Floorplan check script (``make floorplan-check``: partition outline on the 0.48 by 3.78 um grid), passing.
-       Planned: the placement grid of the mirrored copies at the top.
+       The mirrored copies' pins on the top's tracks: ``make floorplan-check-top`` checks every Metal2 to
+       Metal5 pin of each copy against the top's track grid (211 pins a copy on the top's floorplan, passing; a
+       copy moved by 0.16 um fails with all 211 off their tracks, runs/checks.rst).
 
 Second review
 -------------

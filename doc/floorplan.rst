@@ -168,24 +168,36 @@ tree builder ignores ``set_clock_latency`` on pins.
 Stage margins
 -------------
 
-Sign-off asks for zero setup and hold slack on the extracted layout at its maximum RC, which is the nominal
-extraction with 12% more capacitance. Each stage must close to the worst slack below at its own estimate, so that
-the next one starts with room.
+Sign-off asks for zero setup and hold slack on the extracted layout, with the slow corner at the kit's maximum
+interconnect and the fast corner at its minimum. The technology set-up now gives the flow the same two corners
+(flow/tech/corner_rc.py, from the kit's extraction rules), so every stage reads the corner that sign-off reads.
+Each stage closes to the setup margin below at its own estimate, the margin being what the next stage lost
+in the last run that measured it, so that the next stage starts with room.
 
 =============================  ===================  =====================  ==========================
-stage                          database             setup, slow corner     hold, fast corner
+stage                          database             setup margin, slow     hold margin, fast
 =============================  ===================  =====================  ==========================
-placement (ideal clocks)       3_place.odb          -0.49 ns               not judged
-clock tree and repair          4_cts.odb            +0.15 ns               +0.10 ns (hold margin)
-global route                   5_1_grt.odb          0                      0
-detailed route, nominal RC     6_final.odb          +0.45 ns               0
-sign-off, maximum RC           6_final.odb          0                      0
+placement (ideal clocks)       3_place.odb          +0.10 ns               not judged
+clock tree and repair          4_cts.odb            +0.30 ns               +0.10 ns
+global route and repair        5_1_grt.odb          +0.10 ns               (ORFS's default)
+detailed route and ECO         6_final.odb          +0.15 ns               +0.08 ns
+sign-off                       6_final.odb          0                      0
 =============================  ===================  =====================  ==========================
 
-Run part-route-2 measured what each stage loses at the next (``make stage-slack``, run record "Flow figures"):
-the tree 0.09 ns against placement, global routing 0.64 ns against the tree's placement estimate, extraction
-0.16 ns back against global routing, and sign-off's maximum RC 0.45 ns against the nominal extraction. With the
-set-up's capacitance fitted to OpenRCX, the global-route and extracted figures are expected to move closer.
+The margins follow the losses that ``make stage-slack`` measured on run part-route-4 (runs/flow_figures.rst):
+
+* placement to clock tree: 0.09 ns lost, so placement closes to +0.10 ns (flow/nprach_part/place_repair.tcl);
+* clock tree to global route: 0.64 ns lost on the placement estimate. The tree's repair closes to +0.30 ns
+  (flow/nprach_part/post_cts.tcl); the rest is left to the global-route repair, since repairing the tree's
+  estimate to +0.64 ns would buffer paths that global routing does not lengthen;
+* global route to detailed route: 0.16 ns gained on extraction, so global routing closes to +0.10 ns
+  (flow/nprach_part/pre_global_route.tcl);
+* detailed route to sign-off: 0.45 ns lost to sign-off's maximum RC while the flow read nominal values. The
+  flow's slow corner is now the kit's maximum RC, and the ECO closes to +0.15 ns and hold to +0.08 ns on
+  sign-off's own parasitics (Makefile, ECO_PART).
+
+The clock tree's margin is below the loss at the next stage. Whether each stage now loses less than its
+margin is measured by ``make stage-slack`` on the signed-off run.
 
 Running the flow
 ----------------

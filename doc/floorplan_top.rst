@@ -181,15 +181,30 @@ The stock flow repairs timing only after the clock tree. The top repairs setup o
 because the fanout trees that repair builds from single-drive buffers leave the core clock several nanoseconds
 short.
 
-Repair reads the wire capacitance that sign-off will read. The set-up's layer values are OpenRCX's nominal fit,
-while sign-off times the slow corner with maximum RC (capacitance times 1.12) and the fast corner with minimum
-RC (times 0.88), and on the top's spine the detailed routes carry 15 to 35% more capacitance than the global
-routes on the worst nets. The top's repair after the clock tree and on the global routes therefore scales the
-slow corner's wire capacitance by 1.29 and the fast corner's by 0.88 (flow/nprach_top/corner_rc.tcl), and sets
-TopMetal1, which the set-up leaves out, from OpenRCX's fit on the routed top. On run top-route-4's global routes
-these values read -2.08 ns at the worst endpoint, as sign-off did, where the nominal values read -0.42 ns
-(runs/flow_figures.rst). The global-route step then repairs design rules with 20% margins and setup to a
-margin of 0.2 ns, routes the changes incrementally, and repairs antennas with a 40% margin on the ratio.
+Repair reads the corners that sign-off reads. The technology set-up gives every layer, TopMetal1 included,
+its nominal resistance and capacitance and, for the slow and fast corners, the kit's maximum and minimum
+interconnect (flow/tech/corner_rc.py: capacitance times 1.11 and 0.86 to 0.90, resistance times 1.17 and
+0.83, from the kit's OpenRCX rules). Until commit 023420a the top scaled the slow corner's capacitance by a
+fitted 1.29 instead. The global-route step repairs design rules with 20% margins and setup to a margin of
+0.2 ns, routes the changes incrementally, and repairs antennas with a 40% margin on the ratio.
+
+Stage margins:
+
+=============================  ===================  =====================  ==========================
+stage                          database             setup margin, slow     hold margin, fast
+=============================  ===================  =====================  ==========================
+placement (ideal clocks)       3_place.odb          +0.10 ns               not judged
+clock tree and repair          4_cts.odb            +0.15 ns               +0.06 ns
+global route and repair        5_1_grt.odb          +0.20 ns               +0.06 ns
+detailed route                 5_route.odb          0                      0
+=============================  ===================  =====================  ==========================
+
+On run top-route-4 the tree's estimate lost about 0.6 ns at global route and the global routes lost 0.47 ns
+on average (0.89 ns at worst) to extraction, led by the floor-history enables (runs/flow_figures.rst). The
+enables now reach one clock gate per history instead of 224 registers, and the global-route step repairs on the
+global routes themselves, so its margin of 0.2 ns covers the loss to detailed routing that is left. The top has
+no ECO after routing, so the detailed route's margin is zero. ``make stage-slack`` measures each loss on the
+signed-off run.
 
 A register that stands more than 600 um from the clock buffer that drives it gets a buffer of its own at the
 global-route step (flow/nprach_top/clock_far.tcl). The reg_clk tree has 75 registers spread along the spine,

@@ -1,6 +1,33 @@
 Partition clock tree and routing
 ================================
 
+Runs part-route-5a and 5b (stopped at global route)
+--------------------------------------------------
+
+Both started from an empty build/ at commit 023420a, with the technology set-up's new slow and fast layer RC
+(flow/tech/corner_rc.py), the stage margins of doc/floorplan.rst, and one RTL change to close the write-data
+misses of part-route-4: each storage SRAM had a write-data register of its own in ``store_write``, loaded only
+with its own words, placed beside its SRAM's input registers instead of one register driving 1.1 mm of wire to
+all three.
+
+==========================================  ===============  ======================  ==================
+run                                         placement        delay cells after the   global-route
+                                            setup (ns)       tree (all / write data) overflow
+==========================================  ===============  ======================  ==================
+part-route-5a: per-SRAM registers            +0.003           1,965 / 547             3,317
+part-route-5b: the same registers lagged     +0.003           about 1,970 / 564       3,250
+with their SRAM's input registers
+==========================================  ===============  ======================  ==================
+
+The input registers of each SRAM are clocked about 0.8 ns after it for the SRAM's input hold
+(flow/nprach_part/sram_skew.tcl). The single register's 1.1 mm of wire had given its paths that delay; the
+registers beside the SRAMs needed it as delay cells, about three for each of the 192 bits, and hold repair put
+them in the SRAM channels, where the congestion report's overflows lie (usage 45% on Metal2 and 55% on Metal3,
+against 40.5% and 45.7% in part-route-2). Lagging the new registers with the input registers (5b) only moved
+the hold delay to their inputs (280 cells) and to the lag differences between leaf nets (284). The RTL change
+was taken back (commit 8b34c29); the write-data misses are left to the repairs, which now read the kit's
+maximum capacitance at the slow corner.
+
 Run part-route-2 took the partition from the new SRAM column to GDS with eight threads: S0 and S2 face
 channel A, G0 and G1 face channel B, soft blockages keep global placement out of both channels, the four scan
 chains are stitched after global placement, and the technology set-up takes its wire resistance from OpenRCX.

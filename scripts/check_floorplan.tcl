@@ -216,6 +216,58 @@ if {$level eq "nprach_top"} {
       [format "%s, %.2f by %.2f um" [$inst getOrient] $width $height]
   }
 
+  # Check that every partition pin lies on the top's routing tracks
+  # A vertical pin (Metal2, Metal4) must stand on an x track of its layer, a horizontal one (Metal3, Metal5) on
+  # a y track, in each copy, mirrored or not.
+  foreach {name orientation} $wanted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set off 0
+    set pins 0
+    set first ""
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      # the pin's bounding box in the top's coordinates; each partition pin is one rectangle on one layer
+      set layer ""
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL"} {
+            set layer [$box getTechLayer]
+          }
+        }
+      }
+      if {$layer eq "" || [$layer getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+        continue
+      }
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        continue
+      }
+      set rect [$iterm getBBox]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        lassign [$grid getGridPatternX 0] origin count step
+      } else {
+        set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        lassign [$grid getGridPatternY 0] origin count step
+      }
+      incr pins
+      if {($centre - $origin) % $step != 0} {
+        incr off
+        if {$first eq ""} {
+          set first "[$mterm getName] on [$layer getName] at [format %.3f [um $centre]] um"
+        }
+      }
+    }
+    check "pin_tracks_$name" [expr {$pins > 0 && $off == 0}] \
+      [expr {$off == 0 ? "$pins pin shapes on their tracks" : "$off of $pins pin shapes off their tracks, first $first"}]
+  }
+
   # Check the plain channels between west and east partitions
   foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
     if {[dict exists $boxes $west] && [dict exists $boxes $east]} {
