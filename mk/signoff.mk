@@ -7,16 +7,11 @@ TOP_GDS := $(TOP_RESULTS)/6_final.gds
 HANDOFF := $(BUILD)/handoff
 
 # Run every check at both levels, then the project's own scripts
-# Every part runs even when an earlier one fails, and the target fails at the end if any did. A verdict of
-# SIGNOFF OPEN exits 0, because each of its failures stands in signoff/pending.
+# scripts/signoff_all.sh builds the partition, runs its sign-off and own checks beside the top's build, then the
+# top's sign-off, own checks and the hand-off, and writes each stage's time to build/signoff_logs/times.txt.
+# A verdict of SIGNOFF OPEN exits 0, because each of its failures stands in signoff/pending.
 signoff:
-	failed=""; \
-	$(MAKE) signoff-part || failed="$$failed signoff-part"; \
-	$(MAKE) own-checks-part || failed="$$failed own-checks-part"; \
-	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
-	$(MAKE) own-checks-top || failed="$$failed own-checks-top"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	test -z "$$failed" || { echo "signoff: failed in:$$failed"; exit 1; }
+	scripts/signoff_all.sh
 
 signoff-part: $(PART_GDS)
 	$(SIGNOFF) run signoff/nprach_part.toml

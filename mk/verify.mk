@@ -73,11 +73,11 @@ floorplan-check-top: $(TOP_PLACED)
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) lock model-check
-	$(MAKE) part-gpl-check floorplan-check early-part > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
+	{ $(MAKE) part-gpl-check floorplan-check early-part && \
+	  $(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place; } > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
 	  $(MAKE) bench coverage fourstate random-start formal-floor-history formal-beam-pipe mutants; sim=$$?; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
 	  test $$sim -eq 0 && test $$flow_status -eq 0
-	$(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place
 	@echo "ci: 1 passed, 0 failed"
 
 # Bounded equivalence of the gated floor history with the history it replaced (tb/formal/floor_history.sby)

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# make signoff: both levels from committed files to sign-off and hand-off, with the time of each stage
+#
+# The partition is built first. Its sign-off and own checks then run beside the top's build, since the top
+# needs only the partition's views and GDS. The top's sign-off, own checks and the hand-off views follow.
+# Every stage runs even when an earlier one fails, where its inputs exist; the script fails at the end if any
+# stage did. Each stage's log and the times are in build/signoff_logs/. Thread counts are pinned in each
+# level's config.mk (flow) and by the sign-off tool.
+
+set -u
+cd "$(dirname "$0")/.."
+logs=build/signoff_logs
+mkdir -p "$logs"
+times=$logs/times.txt
+: > "$times"
+rm -f "$logs/failed"
+
+step() {
+  local name=$1
+  local start status
+  start=$(date +%s)
+  echo "signoff: $name started at $(date -u +%H:%M:%S)"
+  make --no-print-directory "$name" > "$logs/$name.log" 2>&1
+  status=$?
+  echo "$name $(( $(date +%s) - start )) s, exit status $status" >> "$times"
+  echo "signoff: $name ended after $(( $(date +%s) - start )) s with exit status $status"
+  [ "$status" -eq 0 ] || echo "$name" >> "$logs/failed"
+  return "$status"
+}
+
+total_start=$(date +%s)
+if step part-gds; then
+  { step signoff-part; step own-checks-part; } &
+  part_checks=$!
+  if step top-gds; then
+    wait "$part_checks"
+    step signoff-top
+    step own-checks-top
+    step handoff
+  else
+    wait "$part_checks"
+  fi
+fi
+echo "total $(( $(date +%s) - total_start )) s" >> "$times"
+cat "$times"
+if [ -s "$logs/failed" ]; then
+  echo "signoff: failed in: $(tr '\n' ' ' < "$logs/failed")"
+  exit 1
+fi
+echo "signoff: every stage ended with exit status 0"
