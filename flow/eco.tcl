@@ -73,7 +73,15 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 # Hold buffers are sized for delay, not load: in run part-eco-3 a delay cell that the last round added drove
 # three registers 1.1 mm apart (310 fF against 300 fF). Repair the design rules once more behind them.
-repair_design -slew_margin 15 -cap_margin 15
+# This repair can stop on RSZ-0074, a net of the routed database whose global route it cannot rebuild (round 2
+# of runs part-eco-3 and part-route-5, on nets it had not touched). It changed nothing in every round that
+# finished, so the round then goes on without it, and sign-off judges the design rules.
+if {[catch {repair_design -slew_margin 15 -cap_margin 15} message]} {
+  if {![string match "*RSZ-0074*" $message] && ![string match "*global routes*" $message]} {
+    error $message
+  }
+  utl::warn FLW 955 "design-rule repair after hold stopped and was skipped: $message"
+}
 
 # Legalize what changed
 set changed {}
