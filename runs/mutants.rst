@@ -54,3 +54,28 @@ supports, so both levels stand in signoff/pending with these figures.
 Run part-route-4's sign-off, with the RTL change of ``part_ctrl``, drew a set that differs by one: 24 of 30 over
 all modules (80%; 3 more proved equivalent), and the control bar passes. The new survivor is a lane magnitude bit
 inverted in the condition of the second shift width (rtl/part/lane.sv:482); it was not analysed in this session.
+
+Run part-route-5's sign-off (commit 44985b3, partition RTL as in part-route-4) drew 25 of 30 caught over all
+modules (83.3%, bar 85%; 4 more proved equivalent), and the control bar passed. The five survivors over all
+modules, from mutants/mutants.csv:
+
+========================================================================  ==============================================
+mutant                                                                    why the top bench cannot see it
+========================================================================  ==============================================
+det_out.sv:38, ``candidate[0]`` stuck at 0 as the condition of            odd candidates' reports leave two cycles later,
+``taken[lane]``                                                           in the same order; the interface fixes no
+                                                                          report cycle
+reset_sync.sv:13, ``stage1`` stuck at 1                                   the partition leaves reset one cycle earlier;
+                                                                          its first port reaction then meets inputs that
+                                                                          still come from registers in reset
+clock_gate.sv:11, a lane gate's ``test_enable`` stuck at 1                the gate stays open: power only
+lane.sv:313, ``fold_column[0]`` inverted at the register's output         flips in the one hold cycle between loading
+                                                                          and use
+store_write.sv:104, end-of-capture compare of ``smp_ready`` stuck at 1     the top's own start hold makes it redundant
+========================================================================  ==============================================
+
+The bench reaches the partition only through the top's ports, and sign-off's bench may not reach inside the
+design, so none of these has a better test at this level without a statement of exact cycles in the interface
+(the reset release and the report hand-over). A partition-level bench with the partition's own ports would
+see the reset release at ``smp_ready``; it has not been written. The lane magnitude bit of part-route-4's draw is
+not in this draw.

@@ -1,6 +1,41 @@
 Partition clock tree and routing
 ================================
 
+Run part-route-5
+----------------
+
+Run part-route-5 took the partition from an empty build/ to GDS with ``make part-gds`` (eight threads), at
+commit 8b34c29 for synthesis to detailed route and 44985b3 for the second ECO round: the RTL of part-route-4,
+the kit's corner RC in the set-up, and the stage margins of doc/floorplan.rst. Two things were done by hand
+and are listed here. A top build started while the partition was being synthesized, and its make rebuilt the
+partition's synthesis, floorplan and global placement in the same folder at the same time (same inputs, same
+thread count); the partition's own run carried on, and the global-placement database that the second make
+wrote 8 s later was dated back to before placement's next step. The second ECO round stopped on RSZ-0074 in its
+last design-rule repair (below); flow/eco.tcl now goes on past that error, and round 2 was run again by hand
+with the Makefile's command on the same sign-off parasitics.
+
+==========================================  ==========================  ============  ===============
+stage                                       setup WNS (ns), slow        hold (ns)     time
+==========================================  ==========================  ============  ===============
+placement (3_place), margin +0.10           +0.003                                    5 min 37 s
+clock tree and repair (4_cts), margin 0.30  +0.32                       +0.08         2 min 56 s
+global route, before / after repair         -0.776 / +0.010             +0.100        6 min 1 s
+detailed route (5_route)                    0 violations                              82 min 33 s
+ECO round 1 on sign-off's parasitics        +0.08 / +0.15               +0.03 / ...   about 10 min
+ECO round 2 on sign-off's parasitics        +0.20 / +0.20               -0.345 /      6 min 46 s
+                                                                        +0.08
+==========================================  ==========================  ============  ===============
+
+The times are with other runs on the machine (a top placement beside the global route, about 20 minutes in
+all). Detailed routing went from 27,619 violations after the first pass to 16,861, 15,593, 687, 2 and 0, then
+repaired antennas (74 nets on the global routes) in two more routing passes. Global routing lost 1.1 ns on the
+tree's estimate (from +0.32 to -0.776 ns, led by lane 1's ``held_word``), more than the tree's margin, and its
+repair closed it to +0.010 ns, short of its margin of 0.10 ns on one endpoint.
+
+Round 1 found 13 capacitance and 13 fanout violations at its 15% margin and added 19 buffers, one upsize and
+9 hold buffers. Round 2 read hold -0.345 ns on the shift path into ``u_store0/write_data_q[18]`` (its scan
+input), which round 1 had not seen, and mended it with 3 hold buffers.
+
 Runs part-route-5a and 5b (stopped at global route)
 --------------------------------------------------
 
