@@ -83,31 +83,24 @@ ci:
 # Bounded equivalence of the gated floor history with the history it replaced (tb/formal/floor_history.sby)
 # FLOOR_HISTORY names the RTL under check; a mutated copy shows that the check can fail.
 FLOOR_HISTORY ?= rtl/top/floor_history.sv
-FLOOR_HISTORY_OLD_COMMIT := 34988ec
 .PHONY: formal-floor-history
 formal-floor-history:
 	rm -rf $(BUILD)/formal/floor_history && mkdir -p $(BUILD)/formal/floor_history
 	cp tb/formal/floor_history.sby tb/formal/floor_history_env.sv tb/models/sg13g2_slgcp_1.sv rtl/common/clock_gate.sv \
 	  $(BUILD)/formal/floor_history/
 	cp $(FLOOR_HISTORY) $(BUILD)/formal/floor_history/floor_history.sv
-	git show $(FLOOR_HISTORY_OLD_COMMIT):rtl/top/floor_history.sv | \
-	  sed -e 's/^module floor_history /module floor_history_old /' \
-	      -e 's/^  input  logic        rst_n,/&\n  input  logic        scan_en,/' > $(BUILD)/formal/floor_history/floor_history_old.sv
-	grep -q 'module floor_history_old' $(BUILD)/formal/floor_history/floor_history_old.sv
+	cp tb/formal/floor_history_old.sv $(BUILD)/formal/floor_history/
 	cd $(BUILD)/formal/floor_history && timeout 900 sby -f floor_history.sby > sby.log 2>&1; status=$$?; \
 	  tail -3 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log
 
 # Equivalence of the beam pipe with its staged reset release and the pipe it replaced (tb/formal/beam_pipe.sby)
 # BEAM_PIPE names the RTL under proof; a mutated copy shows that the proof can fail.
 BEAM_PIPE ?= rtl/top/beam_pipe.sv
-BEAM_PIPE_OLD_COMMIT := 34988ec
 .PHONY: formal-beam-pipe
 formal-beam-pipe:
 	rm -rf $(BUILD)/formal/beam_pipe && mkdir -p $(BUILD)/formal/beam_pipe
 	cp tb/formal/beam_pipe.sby tb/formal/beam_pipe_env.sv $(BUILD)/formal/beam_pipe/
 	cp $(BEAM_PIPE) $(BUILD)/formal/beam_pipe/beam_pipe.sv
-	git show $(BEAM_PIPE_OLD_COMMIT):rtl/top/beam_pipe.sv | sed 's/^module beam_pipe /module beam_pipe_old /' \
-	  > $(BUILD)/formal/beam_pipe/beam_pipe_old.sv
-	grep -q 'module beam_pipe_old' $(BUILD)/formal/beam_pipe/beam_pipe_old.sv
+	cp tb/formal/beam_pipe_old.sv $(BUILD)/formal/beam_pipe/
 	cd $(BUILD)/formal/beam_pipe && timeout 600 sby -f beam_pipe.sby > sby.log 2>&1; status=$$?; \
 	  tail -3 sby.log; test $$status -eq 0 && grep -q "DONE (PASS" sby.log
