@@ -171,6 +171,10 @@ Stage margins
 Sign-off asks for zero setup and hold slack on the extracted layout, with the slow corner at the kit's maximum
 interconnect and the fast corner at its minimum. The technology set-up now gives the flow the same two corners
 (flow/tech/corner_rc.py, from the kit's extraction rules), so every stage reads the corner that sign-off reads.
+Sign-off's corners check states how it derives its own: the flow platform's OpenRCX rules are nominal only, and
+it takes their capacitance times 1.12 and 0.88 with nominal resistance (run part-route-5's sign-off). The kit's
+maximum and minimum rules give the set-up capacitance times 1.11 and 0.86 to 0.90, and resistance times 1.17
+and 0.83, so the flow's slow corner is within 1% of sign-off's capacitance and 17% above its resistance.
 Each stage closes to the setup margin below at its own estimate, the margin being what the next stage lost
 in the last run that measured it, so that the next stage starts with room.
 

@@ -73,7 +73,10 @@ the last stage after ``beam_out``, which it drives, so the flow accepts either n
 The top logic (ingress, hop_gen, noise_est, report_merge and csr) has no fence. It needs nearly all of the rows
 between the halos at 48% utilization, so a fence at the centre would cover the spine and leave the repair buffers
 no room outside it. Every pin of that logic is near the die centre, so global placement keeps ingress,
-report_merge and csr around the centre and spreads hop_gen and noise_est towards the ends.
+report_merge and csr around the centre and spreads hop_gen and noise_est towards the ends. Global placement is
+timing-driven (GPL_TIMING_DRIVEN = 1): without it noise_est spread over 2.25 mm and its adder paths missed setup
+by 1.6 ns after repair (run top-route-6); with it the same floorplan met setup at placement by +0.47 ns (trial
+top-place-7, runs/top_route.rst).
 
 Pins
 ----

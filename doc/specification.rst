@@ -354,7 +354,8 @@ hop_gen       Gold sequence from the cell identity, table h(0..127), four regist
 noise_est     power of each hop set's forwarded samples, mean per occasion, floor over eight occasions
 report_merge  round-robin merge of the four ``det_`` streams onto ``rpt_``, with the hop set number
 csr           register port front end on ``reg_clk``, handshake crossing, register file on ``clk``
-beam_pipe     four register stages of 261 bits on ``bus_clk``, spread from west to east
+beam_pipe     four register stages of 261 bits on ``bus_clk``, spread from west to east, each later stage leaving
+              the bus reset a cycle after the stage before
 ============  ==============================================================================================
 
 Ingress framing
@@ -406,7 +407,8 @@ request while the core still shows the acknowledge of the old one.
 Modes. In ``func`` the clocks run at their periods. In ``shift``, ``scan_en`` and ``test_mode`` are 1, every
 clock runs at 40 ns, and the reset synchronizers are bypassed so that the reset ports reach the flip-flops.
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, one for pass 1 (``diff_corr``), one
-for each lane and one for ``noise_est``, with the test enable tied to ``scan_en``. Every gate is open while its
+for each lane, one for ``noise_est`` and, behind it, one for each of the four floor histories (open while the
+history rotates or takes a new mean), with the test enable tied to ``scan_en``. Every gate is open while its
 core reset is asserted, so that the gated registers see clock edges during the reset. A simulator that starts
 with the reset already low sees no falling edge on it, and only those clock edges then clear the registers.
 

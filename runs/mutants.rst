@@ -79,3 +79,10 @@ design, so none of these has a better test at this level without a statement of 
 (the reset release and the report hand-over). A partition-level bench with the partition's own ports would
 see the reset release at ``smp_ready``; it has not been written. The lane magnitude bit of part-route-4's draw is
 not in this draw.
+
+At the top, the CI trial at commit 67fa388 (``make mutants-top``, with the floor histories behind their clock
+gates and the beam pipe's staged release) drew 25 of 30 caught over all modules (83.3%; 1 proved equivalent, 1
+set aside), and the control bar passed. Survivors: the register-access condition ``!core_ack`` inverted
+(csr_regs.sv:43, as before), ``any_occasion`` of ``noise_est`` stuck at 1 (its gate stays open, power only), a
+partition reset synchronizer's first stage without reset, the test enable of a floor history's clock gate
+inverted (power only), and a constant bit of the lane's gap-step operand (lane.sv:795, product zero either way).

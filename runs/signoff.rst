@@ -9,6 +9,35 @@ runs/signoff.csv. The top's runs follow at the end. Each failure stands in signo
 Partition
 ---------
 
+Run part-route-5
+~~~~~~~~~~~~~~~~
+
+``make signoff`` (scripts/signoff_all.sh, commit 44985b3) ran every check on run part-route-5 in 3,713 s, beside
+the top's build. The verdict was ``SIGNOFF FAIL nprach_part (not signed off): 26 passed; failed: slack,
+electrical, record; open: mutants``. Slack and electrical failed only because their pending rows had nothing left
+to cover (``fail pending/*: nothing fails under the pending row nprach_part:slack: remove the row``), and record
+because hold had moved from the recorded -0.158 ns to +0.081 ns. The two rows were taken out of
+signoff/pending, and ``signoff run signoff/nprach_part.toml --only parasitics,slack,electrical,record --record``
+then passed slack (39 of 39), electrical (19 of 19) and parasitics, and wrote setup +0.201 ns and hold +0.081 ns
+to runs/signoff.csv.
+
+=============  ======================================================================================
+check          result on part-route-5
+=============  ======================================================================================
+drc            pass, 3,700 s; the kit's SRAMs black-boxed; density not checked
+lvs            pass, 11 of 11
+slack          setup +0.201 ns, hold +0.081 ns (all corners and modes)
+electrical     pass (after the stale row was removed)
+gatesim        pass, 24 of 24
+antenna        pass
+routing, ir    pass
+mutants        open: 25 of 30 over all modules (83.3%, bar 85%), control bar passed (runs/mutants.rst)
+all others     pass, or not applicable (rebuilt, frozen, levels, faults)
+=============  ======================================================================================
+
+The corners check notes how sign-off derives its corners: ``IHP_rcx_patterns.rules is nominal only: max and min
+RC are its capacitance times 1.12 and 0.88``.
+
 =============  ==========================================  ==============================================
 check          part-route-2                                part-route-3 with the ECO
 =============  ==========================================  ==============================================

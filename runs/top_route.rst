@@ -23,6 +23,63 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Trial top-place-7
+-----------------
+
+Global placement and its repairs again from top-route-6's floorplan, in a scratch work folder (build/top_try),
+with GPL_TIMING_DRIVEN = 1 and nothing else changed (commit 67fa388 and that setting on the make command line).
+
+=============================================  ===============================  ===============================
+placement (3_place), slow corner, ideal clocks  top-route-6 (not timing-driven)  top-place-7 (timing-driven)
+=============================================  ===============================  ===============================
+worst setup slack after both repairs            -1.617 ns (12 endpoints)         +0.469 ns
+worst path                                      ``u_noise_est`` magnitudes to    ``u_beam_pipe`` stage 1 and
+                                                parts                            report_merge port registers
+placement steps, wall time                      6 min 45 s                       3 min 58 s
+=============================================  ===============================  ===============================
+
+The noise_est paths no longer appear. The top's config.mk now places timing-driven; the tree, routing and
+sign-off of such a placement have not run.
+
+Run top-route-6
+---------------
+
+Run top-route-6 is the top's part of ``make signoff`` (scripts/signoff_all.sh) from commit 44985b3, on the
+views of the partition's run part-route-5 (written one corner a session from its 6_final.odb; clock-tree-path
+arcs at the mean of 196 port registers, 3.21 ns slow, 2.04 ns typical), with the floor histories behind their
+own clock gates, the beam pipe's staged reset release, the set-up's corner RC from the kit and the placement
+margin of +0.10 ns. Before it, a trial on the partition's placed views (clock arcs of 0 ns) clocked the top's
+registers to a tree balanced on nothing, needed 2,366 hold buffers after the tree and was stopped at global
+route; its placement and tree repairs read the same noise_est paths as below.
+
+=========================================================  ===========================  ============
+stage                                                      setup WNS / TNS (ns), slow   hold (ns)
+=========================================================  ===========================  ============
+placement and its two repairs (3_place)                    -1.617 / -156.1 (12 ends)
+clock tree and repair (4_cts), 367 hold buffers            -1.50 / -169.0               +0.06
+global routes, before repair                               -1.90 / -25.1                -0.02
+after design-rule repair (265 buffers: 10 slew, 260 cap)
+and setup repair (105 resized, 76 buffers)                 -1.778 (17 endpoints)
+after hold repair (9 buffers)                                                           +0.034
+=========================================================  ===========================  ============
+
+The floor histories no longer appear among the failing paths: total negative slack on the global routes fell
+from -635 ns (top-route-5, same kind of repair) to -25 ns. What is left is one path family inside
+``noise_est``, from ``magnitudes`` to ``parts``: about 25 levels of adder logic (xor2_1, xnor2_1, o21ai_1, the
+kit's only sizes of those cells) that repair can only rebuffer. On the worst path an o21ai_1 drives 117 fF
+(1.38 ns) and an xor2_1 75 fF (0.88 ns), because global placement spread ``noise_est`` over the west 2.25 mm of
+the spine: its ``magnitudes`` and ``parts`` registers lie anywhere from x = 0 to 2,500 um, its other cells
+from 0 to 2,000 um. The top places its logic without a fence and with GPL_TIMING_DRIVEN = 0
+(doc/floorplan_top.rst). Placed timing-driven, the same floorplan meets setup at placement (trial
+top-place-7 above).
+
+The first global route left 40 overflowing edges (Metal5 31, Metal3 7), all at x = 1,600 to 1,800 um and
+y = 1,100 to 1,400 um, among beam-pipe, ``noise_est``, ``det_data`` and ``nf_floor`` nets, which is west of the
+spot where top-route-5's detailed route stalled. Antenna repair on the global routes found 404 nets, then 165,
+and added 201 diodes. The next incremental global route of the antenna repair then ran for 27 minutes without
+a line of output, on a machine shared with the partition's sign-off and a CI trial, and the run was stopped
+there, before detailed routing, since the setup miss above needs a new placement in any case.
+
 Run top-route-5 (stopped in detailed routing)
 ---------------------------------------------
 

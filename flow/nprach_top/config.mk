@@ -64,9 +64,12 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
-# Timing-driven global placement stays off, and setup is repaired once the nets are buffered instead.
+# Global placement is timing-driven. Without it, placement spread noise_est over the west 2.25 mm of the spine,
+# and its magnitudes-to-parts adder paths missed setup by 1.6 ns after repair (run top-route-6); placed
+# timing-driven from the same floorplan, the top met setup at placement with +0.47 ns (trial top-place-7,
+# runs/top_route.rst).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 # Design-rule repair keeps 20% off the slew and capacitance limits: the spine's long wires read 40 to 50%
 # over the capacitance limit at sign-off in run top-route-4, against none in the flow.
