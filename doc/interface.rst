@@ -128,35 +128,42 @@ Each case where two requests can meet on one resource, its outcome, and the benc
 (``designs/nprach_top.json`` lists the runs; all pass on the RTL, run record "Testbench on the RTL"). Where the
 outcome is left free, the bench accepts either order.
 
-==========================================  ======================================================  ======================
-case                                        outcome                                                 bench run
-==========================================  ======================================================  ======================
-start beat for a hop set whose partition    the beat is held (``ing_ready`` low) until the          ``test=mixed
-is still processing or reporting            partition is idle; all hop sets wait with it            +case=back_to_back``,
-                                                                                                    ``test=stalls``
-start beat during an occasion of the same   the occasion starts again at repetition 0               ``test=stalls``
-hop set
-enable bit cleared during an occasion       the occasion ends, nothing is reported                  ``test=stalls``
-``HOP_CFG`` written during an occasion      the occasion keeps the settings of its first word; the  ``test=settings``
-                                            new ones take effect at the next occasion
-``CELL_ID`` written while occasions run     occasions during the ~3,000-cycle build use a partial   none: the bench writes
-                                            table; software writes ``CELL_ID`` with every hop set   ``CELL_ID`` only with
-                                            disabled                                                every hop set disabled
-reports of two hop sets ready together      order free; the merge serves the partitions round      every run
-                                            robin, reports of one hop set stay in order
-report stall (``rpt_ready`` low)            ``rpt_valid`` and ``rpt_data`` are held, and no report  ``test=stalls``
-                                            is lost or reordered within its hop set; a start beat   (30,000 cycles),
-                                            for a partition that still holds reports waits, as      ``test=stalls
-                                            above                                                   +case=workload``
-core reset in mid occasion or mid beat      every unit returns to reset; ingress drops beats until  ``test=reset_core``
-                                            the next ``ing_first``; a register access in flight     (two runs)
-                                            follows the register-port rules above
-register reset during an access             ``csr_ack`` falls; the access may or may not have been  ``test=reset_reg``
-                                            performed; no other register changes
-bus reset during beam traffic               ``beam_out`` clears at once and is zero until four      ``test=stalls``,
-                                            ``bus_clk`` edges after the release; nothing else is    ``test=reset_core``,
-                                            affected                                                ``test=reset_reg``
-==========================================  ======================================================  ======================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - bench run
+   * - start beat for a hop set whose partition is still processing or reporting
+     - the beat is held (``ing_ready`` low) until the partition is idle; all hop sets wait with it
+     - ``test=mixed +case=back_to_back``, ``test=stalls``
+   * - start beat during an occasion of the same hop set
+     - the occasion starts again at repetition 0
+     - ``test=stalls``
+   * - enable bit cleared during an occasion
+     - the occasion ends, nothing is reported
+     - ``test=stalls``
+   * - ``HOP_CFG`` written during an occasion
+     - the occasion keeps the settings of its first word; the new ones take effect at the next occasion
+     - ``test=settings``
+   * - ``CELL_ID`` written while occasions run
+     - occasions during the build of about 3,000 cycles use a partial table; software writes ``CELL_ID`` with every hop set disabled
+     - none: the bench writes ``CELL_ID`` only with every hop set disabled
+   * - reports of two hop sets ready together
+     - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
+     - every run
+   * - report stall (``rpt_ready`` low)
+     - ``rpt_valid`` and ``rpt_data`` are held, and no report is lost or reordered within its hop set; a start beat for a partition that still holds reports waits, as above
+     - ``test=stalls`` (30,000 cycles), ``test=stalls +case=workload``
+   * - core reset in mid occasion or mid beat
+     - every unit returns to reset; ingress drops beats until the next ``ing_first``; a register access in flight follows the register-port rules above
+     - ``test=reset_core`` (two runs)
+   * - register reset during an access
+     - ``csr_ack`` falls; the access may or may not have been performed; no other register changes
+     - ``test=reset_reg``
+   * - bus reset during beam traffic
+     - ``beam_out`` clears at once and is zero until four ``bus_clk`` edges after the release; nothing else is affected
+     - ``test=stalls``, ``test=reset_core``, ``test=reset_reg``
 
 Partition ports
 ---------------

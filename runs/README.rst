@@ -286,3 +286,56 @@ SRAMs.
      - 
      - 
      - fourstate.rst, scan_shift.rst, flat_timing.rst, ir_split.rst, flow_figures.rst
+   * - part-route-5a, part-route-5b
+     - nprach_part
+     - per-SRAM write-data registers (5b: lagged with their SRAM); stopped at global route, RTL change taken back
+     - +0.003 at placement
+     - 0
+     - 
+     - 3,317 and 3,250
+     - not routed
+     - not kept
+     - part_route.rst
+   * - part-route-5
+     - nprach_part
+     - from an empty build/: kit corner RC, stage margins, two ECO rounds (round 2 run again by hand), GDS; full
+       sign-off run, then slack, electrical and record with --record
+     - +0.201 at sign-off
+     - 0
+     - +0.081 at sign-off
+     - 0
+     - pass (sign-off)
+     - 635,520 (sign-off's cell area)
+     - part_route.rst, signoff.rst
+   * - top-route-6
+     - nprach_top
+     - make signoff's top build on part-route-5's views, floor-history gates, staged beam reset; stopped in the
+       antenna repair on the global routes
+     - -1.778 at global route (17 endpoints, noise_est)
+     - -25.1 before repair
+     - +0.034 at global route
+     - 40 (first route)
+     - not routed
+     - not kept
+     - top_route.rst
+   * - top-place-7
+     - nprach_top
+     - top-route-6's floorplan placed timing-driven (trial)
+     - +0.469
+     - 0
+     - 
+     - 
+     - not routed
+     - not kept
+     - top_route.rst
+   * - formal-1, ci-trial-6
+     - both
+     - formal checks of the floor-history and beam-pipe changes; make ci from a clean checkout at 67fa388
+       (22 min 49 s, passed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - checks.rst, README.md

@@ -37,7 +37,7 @@ Round 1 found 13 capacitance and 13 fanout violations at its 15% margin and adde
 input), which round 1 had not seen, and mended it with 3 hold buffers.
 
 Runs part-route-5a and 5b (stopped at global route)
---------------------------------------------------
+---------------------------------------------------
 
 Both started from an empty build/ at commit 023420a, with the technology set-up's new slow and fast layer RC
 (flow/tech/corner_rc.py), the stage margins of doc/floorplan.rst, and one RTL change to close the write-data
@@ -45,14 +45,21 @@ misses of part-route-4: each storage SRAM had a write-data register of its own i
 with its own words, placed beside its SRAM's input registers instead of one register driving 1.1 mm of wire to
 all three.
 
-==========================================  ===============  ======================  ==================
-run                                         placement        delay cells after the   global-route
-                                            setup (ns)       tree (all / write data) overflow
-==========================================  ===============  ======================  ==================
-part-route-5a: per-SRAM registers            +0.003           1,965 / 547             3,317
-part-route-5b: the same registers lagged     +0.003           about 1,970 / 564       3,250
-with their SRAM's input registers
-==========================================  ===============  ======================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement setup (ns)
+     - delay cells after the tree (all / write data)
+     - global-route overflow
+   * - part-route-5a: per-SRAM registers
+     - +0.003
+     - 1,965 / 547
+     - 3,317
+   * - part-route-5b: the same registers lagged with their SRAM's input registers
+     - +0.003
+     - about 1,970 / 564
+     - 3,250
 
 The input registers of each SRAM are clocked about 0.8 ns after it for the SRAM's input hold
 (flow/nprach_part/sram_skew.tcl). The single register's 1.1 mm of wire had given its paths that delay; the
@@ -152,7 +159,7 @@ session. ``make part-final`` runs it twice, each round on fresh sign-off parasit
 run              what changed                               cells    nets     ECO's own view at its end
                                                             changed  cleared  (setup / hold, nominal RC)
 ===============  =========================================  =======  =======  =================================
-part-route-3     first ECO (commit 63ce017)      38       62       +0.10 / +0.05
+part-route-3     first ECO (commit 63ce017)                 38       62       +0.10 / +0.05
 ECO
 part-eco-2       round 1 of commit c055c3e: database        95       157      +0.15 / +0.08
                  written before extraction, antenna
@@ -202,7 +209,7 @@ global route and its repair (5_1_grt)     -0.075 / -0.19                        
 detailed route, antenna repair (5_route)  +0.116 / 0 (extracted)                   62 min
 ECO round 1, at its start (sign-off       -0.34 / -3.08               +0.01        23 min
 parasitics), at its end (own view)        +0.11 / 0                   +0.08
-ECO round 2, at its start, at its end     +0.03 / 0, +0.16 / 0        +0.01, +0.08 10 min
+ECO round 2, at its start, at its end     +0.03 / 0, +0.16 / 0        +0.01, +0.08  10 min
 sign-off (slow corner, max RC)            pass at every corner        -0.158
 ========================================  ==========================  ============  ===============
 

@@ -29,17 +29,52 @@ Trial top-place-7
 Global placement and its repairs again from top-route-6's floorplan, in a scratch work folder (build/top_try),
 with GPL_TIMING_DRIVEN = 1 and nothing else changed (commit 67fa388 and that setting on the make command line).
 
-=============================================  ===============================  ===============================
-placement (3_place), slow corner, ideal clocks  top-route-6 (not timing-driven)  top-place-7 (timing-driven)
-=============================================  ===============================  ===============================
-worst setup slack after both repairs            -1.617 ns (12 endpoints)         +0.469 ns
-worst path                                      ``u_noise_est`` magnitudes to    ``u_beam_pipe`` stage 1 and
-                                                parts                            report_merge port registers
-placement steps, wall time                      6 min 45 s                       3 min 58 s
-=============================================  ===============================  ===============================
+.. list-table::
+   :header-rows: 1
 
-The noise_est paths no longer appear. The top's config.mk now places timing-driven; the tree, routing and
-sign-off of such a placement have not run.
+   * - placement (3_place), slow corner, ideal clocks
+     - top-route-6 (not timing-driven)
+     - top-place-7 (timing-driven)
+   * - worst setup slack after both repairs
+     - -1.617 ns (12 endpoints)
+     - +0.469 ns
+   * - worst path
+     - ``u_noise_est`` magnitudes to parts
+     - ``u_beam_pipe`` stage 1 and report_merge port registers
+   * - placement steps, wall time
+     - 6 min 45 s
+     - 3 min 58 s
+
+The noise_est paths no longer appear. The trial went on through the clock tree and the global-route step in
+the same folder (six threads, beside a CI trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-6
+     - top-place-7
+   * - clock tree and repair (4_cts), setup / hold
+     - -1.50 / +0.06 ns, 367 hold buffers
+     - +0.13 / +0.06 ns, 322 hold buffers
+   * - first global route, overflow
+     - 40 edges (Metal5 31, Metal3 7)
+     - 0 (Metal3 56.7%, Metal5 30.5%)
+   * - global routes before repair, setup WNS / TNS
+     - -1.90 / -25.1 ns
+     - -0.25 / -0.39 ns (the ``noise_est`` clock gate's enable)
+   * - design-rule repair
+     - 265 buffers (10 slew, 260 capacitance)
+     - 22 buffers (7 slew, 16 capacitance)
+   * - after setup repair
+     - -1.778 ns (17 endpoints)
+     - +0.208 ns
+   * - hold repair
+     - 9 buffers, +0.034 ns
+     - 47 buffers
+
+The top's config.mk now places timing-driven. Its antenna repair on the global routes, detailed route and
+sign-off had not ended when this record was written.
 
 Run top-route-6
 ---------------

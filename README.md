@@ -22,8 +22,10 @@ gate-level simulation, antenna, routing, IR and the rest pass; the mutant bar mi
 against 85%), and its run failed the record check until the figures were renewed with `--record`. The
 top's layout is not finished: run top-route-6 (the same `make signoff`) reached global routing with the
 floor-history and beam-pipe changes in place, where one path family inside `noise_est` still misses setup by
-1.78 ns because placement spreads that unit over 2.25 mm of the spine (runs/top_route.rst). The top's sign-off
-figures in signoff/pending are still those of run top-route-4.
+1.78 ns because placement spreads that unit over 2.25 mm of the spine. Placed timing-driven (trial
+top-place-7, now the top's setting), the same floorplan met setup at placement (+0.47 ns) and on the global
+routes after repair (+0.21 ns) with no overflow (runs/top_route.rst). The top's sign-off figures in
+signoff/pending are still those of run top-route-4.
 
 ## Targets and results
 
@@ -60,9 +62,10 @@ LVS, setup and hold at sign-off, and the project's own scripts (floorplan, scan 
 the two flow figures and the formal checks of the RTL changes).
 
 Open, each in signoff/pending or runs/: the partition's mutant bar (83.3%); the top's layout on the new
-partition (top-route-6 stopped at global routing on `noise_est`'s spread datapath, next: keep `noise_est`
-together or place timing-driven, then route, finish and run the top's sign-off, including DRC with the partition
-as a black box, inside-partition LVS and levels); the top's mutants; the slack after global routing against
+partition (top-route-6 stopped at global routing on `noise_est`'s spread datapath; placed timing-driven, the
+trial top-place-7 reached the global routes with setup +0.208 ns after repair and no overflow; next: route,
+finish and run the top's sign-off, including DRC with the partition as a black box, inside-partition LVS and
+levels); the top's mutants; the slack after global routing against
 extraction; `make handoff` and a `make signoff` that ends within one session.
 
 ## Use
@@ -89,8 +92,9 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 22 minutes 49 s from a clean checkout with an empty HOME in a trial run at commit 67fa388, on a
-machine busy with the partition's sign-off and the top's global route (26 minutes at 6fdeff0). The top's
+`make ci` took 24 minutes 2 s from a clean checkout with an empty HOME in a trial run at commit 991507d, on a
+machine busy with the top's trial through global routing (22 minutes 49 s at 67fa388 beside the partition's
+sign-off, 26 minutes at 6fdeff0). The top's
 placement now runs beside the simulations, right after the partition's placement, instead of after both; the
 mutant runs of both levels (sign-off's mutants check) and the partition's placement take most of the time.
 The partition was built from an empty build/ (its last `make part-gds` took 115 minutes from synthesis, with a
