@@ -72,9 +72,14 @@ the same folder (six threads, beside a CI trial):
    * - hold repair
      - 9 buffers, +0.034 ns
      - 47 buffers
+   * - antenna repair on the global routes
+     - 404 nets, then 165, 201 diodes; stopped in the next incremental route
+     - 114 diodes, then 5 nets, then none
+   * - end of the global-route step (5_1_grt.odb), setup / hold
+     - not reached
+     - +0.20 / +0.06 ns, TNS 0
 
-The top's config.mk now places timing-driven. Its antenna repair on the global routes, detailed route and
-sign-off had not ended when this record was written.
+The top's config.mk now places timing-driven. The trial's detailed route and sign-off have not run.
 
 Run top-route-6
 ---------------
