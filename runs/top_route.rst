@@ -74,7 +74,7 @@ the same folder (six threads, beside a CI trial):
      - 47 buffers
    * - antenna repair on the global routes
      - 404 nets, then 165, 201 diodes; stopped in the next incremental route
-     - 114 diodes, then 5 nets, then none
+     - 322 nets, then 109, 114 diodes; then 5 nets, then none
    * - end of the global-route step (5_1_grt.odb), setup / hold
      - not reached
      - +0.20 / +0.06 ns, TNS 0
