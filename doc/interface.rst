@@ -203,7 +203,9 @@ and a report on ``det_`` in a cycle with ``det_valid`` and ``det_ready`` both hi
 pins, so the top sends a word only while it has seen ``smp_ready`` high. The partition keeps ``smp_ready`` high
 while it captures, except ahead of the last word of an occasion, where it drops ``smp_ready`` so that no word is
 in flight when capture ends. The top holds that last word and sends it again until it has been taken.
-``det_ready`` is the one partition input that is not registered first. It enables the report register
+After ``rst_n`` rises at the partition's pin, ``smp_ready`` rises with the third rising edge of ``clk`` and is
+low before it (specification, "Partition control"); the partition's own bench (``tb/part_tb.sv``) checks that edge
+after 25 resets in each of its runs. ``det_ready`` is the one partition input that is not registered first. It enables the report register
 directly, because a registered ready cannot hold a report while ready is low without sometimes sending it
 twice, and the top drives it from a register. ``nf_valid`` comes after the last word of the occasion and before the
 partition needs the floor. The partition keeps the last floor that it received since ``smp_start``.

@@ -334,7 +334,10 @@ binned in the SRAM of lane c mod LANES.
 Partition control
 ~~~~~~~~~~~~~~~~~
 
-The partition is idle after reset, and ``smp_ready`` is high while it is idle or capturing. A word with
+The partition is idle after reset, and ``smp_ready`` is high while it is idle or capturing. ``smp_ready`` and
+``det_valid`` are low while ``rst_n`` is low at the partition's pin. After ``rst_n`` rises there, ``smp_ready``
+rises with the third rising edge of ``clk`` (two edges for the partition's reset synchronizer, one for the ready
+register), so that a sender sampling it at the edges first sees it high at the fourth. A word with
 ``smp_start`` always starts a new occasion at repetition 0, in idle or during capture, and the partition latches
 the repetition count, the format and the threshold at that word. Clearing ``cfg_enable`` during capture aborts the
 occasion, and the partition returns to idle with nothing reported. Once the last symbol group is stored, the

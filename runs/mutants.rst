@@ -86,3 +86,42 @@ set aside), and the control bar passed. Survivors: the register-access condition
 (csr_regs.sv:43, as before), ``any_occasion`` of ``noise_est`` stuck at 1 (its gate stays open, power only), a
 partition reset synchronizer's first stage without reset, the test enable of a floor history's clock gate
 inverted (power only), and a constant bit of the lane's gap-step operand (lane.sv:795, product zero either way).
+
+Partition bench at the partition's pins (run part-mut-6)
+--------------------------------------------------------
+
+The specification now states the partition's reset exit at its pins ("Partition control"): ``smp_ready`` rises
+with the third rising edge of ``clk`` after ``rst_n`` rises there. ``tb/part_tb.sv`` drives the partition's own
+pins and checks that edge after 25 core resets per run, each asserted at a random point of a cycle, half of them
+during capture; it also checks that ``smp_ready`` and ``det_valid`` stay low in reset. It stands in
+signoff/nprach_part.toml as an ``[[extra_bench]]`` with two seeds.
+
+A first try bound checkers into the design (``bind nprach_part`` for the reset exit, ``bind sg13g2_slgcp_1`` for
+the gates' test enables) from the top's bench; sign-off's design check refused it (``bench/inside: 2 places where
+the bench reaches inside the design``), and it was taken out.
+
+The new bench was seen to fail on a bad input: with ``reset_sync.sv`` changed by hand so that ``stage1`` resets to
+1, both seeds print ``smp_ready high at edge 3 after the reset's release, expected low`` 25 times and end with
+``BENCH FAIL``. On the unchanged RTL both seeds end with ``BENCH PASS`` (25 exits judged).
+
+``signoff run signoff/nprach_part.toml --only mutants`` (run part-mut-6, same draw as part-route-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - notes
+   * - all modules
+     - 26 of 30 (86.7%; 4 more proved equivalent)
+     - 85%
+     - mutant 7 (``reset_sync.sv:13``, ``stage1`` stuck at 1) caught by ``part_tb.test=reset_exit,seed=1``
+   * - control logic
+     - 14 of 20 (70%)
+     - 70%
+     - unchanged
+
+The tool notes that at a release only the design's own bench binds, and by that bench alone the figure stays at
+83.3%, so the release bar is still missed at the partition. Survivors: mutants 3, 11, 21 and 29 of the table
+above.
