@@ -9,9 +9,15 @@ FIGURES_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: flow-figures layer-rc grt-slack stage-slack figures-force
+.PHONY: flow-figures flow-figures-top layer-rc grt-slack stage-slack figures-force
 
 flow-figures: layer-rc grt-slack stage-slack
+
+# The same figures on the top, timed with the partition's slow view
+flow-figures-top:
+	$(MAKE) --no-print-directory flow-figures RESULTS=$(TOP_RESULTS) FIGURES_WORK=$(BUILD)/flow_figures/nprach_top \
+	  FIGURES_SDC=$(CURDIR)/constraints/nprach_top.func.sdc \
+	  FIGURES_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_VIEWS)/nprach_part_slow.lib"
 
 # Time one stage at a time, because each session takes four threads
 .NOTPARALLEL: flow-figures grt-slack stage-slack
@@ -19,7 +25,9 @@ flow-figures: layer-rc grt-slack stage-slack
 layer-rc: $(FIGURES_WORK)/6_final.endpoints
 	python3 $(FIGURES_SCRIPTS)/layer_rc.py $(FIGURES_WORK)/6_final.wires $(FIGURES_WORK)/6_final.setrc --tolerance 5
 
-grt-slack: $(FIGURES_WORK)/5_1_grt.endpoints $(FIGURES_WORK)/6_final.endpoints
+# Global route against the detailed route of the same netlist: 5_route.odb is 5_1_grt.odb routed and filled,
+# before any ECO changes a cell.
+grt-slack: $(FIGURES_WORK)/5_1_grt.endpoints $(FIGURES_WORK)/5_route.endpoints
 	python3 $(FIGURES_SCRIPTS)/grt_slack.py $^ --endpoints $(FIGURES_ENDPOINTS) --tolerance 0.3
 
 FIGURES_STAGES := 3_place 4_cts 5_1_grt 5_route 6_final

@@ -23,6 +23,65 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Run top-route-7
+---------------
+
+Run top-route-7 is ``make top-gds`` from commit a369386 on the views of the partition's run part-route-5: the
+top placed timing-driven (GPL_TIMING_DRIVEN = 1, as trial top-place-7 below), 8 threads. The stamps saw the new
+config.mk and rebuilt the top from synthesis; the partition was left as it stood. Placement, the clock tree and
+the global-route step repeated the trial's figures exactly.
+
+==========================================================  ===========================  ============
+stage                                                       setup WNS / TNS (ns), slow   hold (ns)
+==========================================================  ===========================  ============
+global route, before repair                                 -0.25                        +0.01
+global route, after repair and antennas (5_1_grt)           +0.20                        +0.06
+sign-off on the routed layout (no ECO)                      -0.397 / -0.49 (3 endpoints)  -0.013 slow, -0.00006 fast
+ECO round 1, flow's own extraction after its route          +0.08                        +0.06
+ECO round 2, sign-off's parasitics before repair            -0.28 (1 endpoint)           +0.06
+==========================================================  ===========================  ============
+
+Detailed routing converged: 26,868 violations after the first pass, 9,714 and 9,275 after the next two, then
+135, 4 and 0, in 45 min 43 s (2,931 s, 8 threads). The spot of top-route-5's stall at x = 2,100 to 2,200 um,
+y = 1,350 to 1,450 um did not recur with the timing-driven placement, which keeps noise_est together and leaves
+fewer repair buffers in the spine's middle.
+
+Sign-off on that layout (``signoff run signoff/nprach_top.toml --record``, 30 min 28 s) passed drc, lvs,
+levels, electrical, clocks, gatesim, ir, power and the rest; with the partition taken as a black box (its run
+passed drc and lvs on the same GDS), the top's DRC took about 10 minutes. It failed on the antenna rule (191
+nets), on slack and on the mutant bar:
+
+* Setup -0.397 ns at func slow on 3 endpoints: ``u_hop_gen/addr_q[14]`` through a chain of eight placement
+  buffers (``place11252`` to ``place11271``, fanout 8 each) and an ``a221oi_1`` that drives 103 fF at a slew of
+  2.04 ns into ``hop_offset[10]``.
+* Hold -0.013 ns at slow on 3 endpoints (partition 0's ``det_data[23]`` into ``u_report_merge/u_queue0``) and
+  -0.00006 ns at fast (``ing_data[17]`` into ``u_ingress/entry1[17]``).
+* Antennas: 191 nets over the cumulative area ratio of 200 after detailed routing (up to 1,069), on Metal3 (203
+  pins) and Metal4 (94), Metal2 (4), Metal5 (2) and TopMetal1 (1), mostly on long spine wires: beam bus stage 3
+  (24 nets), sample data (9), thresholds, report merge and noise_est nets. The repair on the global routes had
+  left none on the guides (322, 109, 5, 0 at a ratio margin of 40%).
+
+Antennas on the detailed routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair on the guides cannot hold after detailed routing, because the router's wires differ from the
+guides. The routing step now repairs where the ratio is measured: flow/nprach_top/antenna_drt.tcl runs after
+the detailed route, puts diodes beside the failing gates (``repair_antennas -ratio_margin 10``) and routes the
+changed nets again, for at most three rounds. On top-route-7's routed database (run top-ant-1, the step by hand
+with the Makefile's command in a copy of the work folder): 191 nets, 427 diodes inserted, 5 nets after the first
+round's route, 0 after the second. The routes converged in both rounds (434, 2, 0 violations in the first).
+
+Timing ECO
+~~~~~~~~~~
+
+The top's finish now runs flow/eco.tcl in two rounds, as the partition's does, each on the parasitics that
+sign-off extracts (``signoff run ... --only parasitics -D top_results=...``), with a setup margin of 0.15 ns
+and a hold margin of 0.06 ns (run top-eco-2). Round 1 added or resized 91 cells (46 design-rule buffers on 35
+nets, 8 resized for setup, 36 hold buffers, one buffer behind ``test_mode``), cleared 83 nets and routed them to
+0 violations; its antenna rounds took 6 nets to 1 and then 0. Round 2 read -0.28 ns on one endpoint with
+sign-off's parasitics of round 1, repaired it with one resize and 3 buffers, and found no setup or hold
+violation left within the margins.
+
 Trial top-place-7
 -----------------
 

@@ -3,10 +3,14 @@ include = "signoff/nprach_top.limits.toml"
 design = "designs/nprach_top.json"
 patience = 4
 
+# The top's flow results; -D top_results=... points an ECO round's parasitics at a copy
+[vars]
+top_results = "build/nprach_top/results/ihp-sg13g2/nprach_top/base"
+
 [files]
-synth = "build/nprach_top/results/ihp-sg13g2/nprach_top/base/1_2_yosys.v"
-odb = "build/nprach_top/results/ihp-sg13g2/nprach_top/base/6_final.odb"
-gds = "build/nprach_top/results/ihp-sg13g2/nprach_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

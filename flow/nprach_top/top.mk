@@ -108,15 +108,31 @@ STAMP_top_grt := flow/nprach_top/pre_global_route.tcl flow/nprach_top/global_rou
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.hash
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route, then antennas on the detailed routes (flow/nprach_top/antenna_drt.tcl), then fill
+STAMP_top_route := flow/nprach_top/antenna_drt.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
+	$(TOP_FLOW) do-5_2_route
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Finish
-# The top has no timing ECO yet. flow/eco.tcl on the routed top (run top-eco-1, sign-off's parasitics) took
-# setup from -2.08 to -0.09 ns by its own timing with 862 cells added or resized, but its detailed route of
-# the 1,447 changed nets stood at 9,431 violations after seven iterations and was stopped.
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+# Finish, then repair the last timing misses on the routed database, in two rounds, as the partition does
+# Each round times each corner on the parasitics that sign-off extracts for it (flow/eco.tcl). In run
+# top-eco-1 the same script on top-route-4 changed 862 cells against -2.08 ns and its detailed route did not
+# converge; on run top-route-7 sign-off read -0.40 ns on 3 endpoints and hold -0.013 ns on 3.
+ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+  ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
+
+STAMP_top_final := flow/eco.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
+	for round in 1 2; do \
+	  rm -rf $(BUILD)/so/top_eco_$$round && \
+	  signoff run signoff/nprach_top.toml --only parasitics --out $(BUILD)/so/top_eco_$$round \
+	    -D top_results=$(TOP_RESULTS) && \
+	  $(ECO_TOP) RUN_LOG_NAME_STEM=6_2_eco_$$round \
+	    ECO_SPEF_SLOW=$(BUILD)/so/top_eco_$$round/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(BUILD)/so/top_eco_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
+	done
 
 # Merge the partition's layout into the top's
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
