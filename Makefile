@@ -129,9 +129,13 @@ $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(STAMPS)/part_final.ha
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_FLOW) do-gds
 
-# Reduce the flow's routing view of each level to the picture kept in runs/
+# Reduce the flow's routing view of the partition, and a drawing of the top's merged GDS (partitions' layouts
+# shown, scripts/layout_picture.py), to the pictures kept in runs/
 .PHONY: routed-pictures
 routed-pictures: $(PART_RESULTS)/6_final.gds
 	convert $(PART_REPORTS)/final_routing.webp.png -resize 700x -colors 32 PNG8:runs/nprach_part_routed.png
-	test ! -f $(TOP_REPORTS)/final_routing.webp.png || \
-	  convert $(TOP_REPORTS)/final_routing.webp.png -resize 700x -colors 32 PNG8:runs/nprach_top_routed.png
+	test ! -f $(TOP_RESULTS)/6_final.gds || { \
+	  mkdir -p $(BUILD)/pictures && \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds $(PLATFORM_DIR)/sg13g2.lyp \
+	    $(BUILD)/pictures/nprach_top.png 1500 1000 && \
+	  convert $(BUILD)/pictures/nprach_top.png -resize 700x -colors 32 PNG8:runs/nprach_top_routed.png; }

@@ -19,8 +19,9 @@ signoff-part: $(PART_GDS)
 signoff-top: $(TOP_GDS) $(TOP_VIEW_FILES)
 	$(SIGNOFF) run signoff/nprach_top.toml
 
-# The top's Metal1-pin grid markers against the kit's SRAM outlines, from the top's sign-off DRC run
-# (signoff/pending, nprach_top:drc)
+# The top's Metal1-pin grid markers against the kit's SRAM outlines, from a top sign-off DRC that reads the
+# partition's layout flat (run top-drc-1). Since sign-off takes the partition as a black box (its own run passed
+# drc and lvs on the same GDS), the top's DRC has no such marker and this target is not among the own checks.
 TOP_DRC_DIR ?= $(BUILD)/signoff/nprach_top/drc
 PYTHON_EXE ?= python3
 drc-kit-macros:
@@ -36,27 +37,46 @@ own-checks-part: $(PART_GDS)
 
 own-checks-top: $(TOP_GDS)
 	failed=""; \
-	for target in floorplan-check-top fourstate scan-shift-top ir-split flat-timing drc-kit-macros; do \
+	for target in floorplan-check-top fourstate scan-shift-top ir-split flat-timing flow-figures-top; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "own-checks-top: failed in:$$failed"; exit 1; }
 
 # Collect the hand-off views of both levels
-# GDS, abstract, Liberty for each corner, netlist, extracted parasitics and the constraints of each mode.
+# GDS, abstract, Liberty for each corner, netlist, extracted parasitics for each corner (sign-off's extraction,
+# so both levels' sign-off must have run), the constraints of each mode, and the technology set-up with its
+# cell restrictions, layer RC per corner and the stage margins.
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff: $(PART_GDS) $(TOP_GDS) $(TOP_VIEW_FILES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/nprach_part $(HANDOFF)/nprach_top
-	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(HANDOFF)/nprach_part/
-	cp $(TOP_VIEW_FILES) constraints/nprach_part.func.sdc constraints/nprach_part.shift.sdc $(HANDOFF)/nprach_part/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/nprach_top/
+	mkdir -p $(HANDOFF)/nprach_part $(HANDOFF)/nprach_top $(HANDOFF)/tech
+	for level in nprach_part nprach_top; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/nprach_part/nprach_part.gds
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/nprach_part/nprach_part.v
+	cp $(TOP_VIEWS)/nprach_part.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/nprach_part_$(corner).lib) $(HANDOFF)/nprach_part/
+	cp constraints/nprach_part.func.sdc constraints/nprach_part.shift.sdc $(HANDOFF)/nprach_part/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/nprach_top/nprach_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/nprach_top/nprach_top.v
 	cp constraints/nprach_top.func.sdc constraints/nprach_top.shift.sdc $(HANDOFF)/nprach_top/
 	grep -v '^ *set_driving_cell' constraints/nprach_top.func.sdc > $(HANDOFF)/nprach_top/views.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_lef \
 	  CORNERS=slow VIEW_FILE=$(HANDOFF)/nprach_top/nprach_top.lef
 	for corner in slow typ fast; do \
+	  spef=$$(ls $(HANDOFF)/nprach_top/nprach_top_$${corner}_*.spef) && \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner VIEW_FILE=$(HANDOFF)/nprach_top/nprach_top_$$corner.lib VIEW_SDC=$(HANDOFF)/nprach_top/views.sdc \
-	    || exit 1; \
+	    VIEW_SPEF=$$spef || exit 1; \
 	done
 	rm $(HANDOFF)/nprach_top/views.sdc
+	cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/layer_rc_corners.tcl $(PLATFORM_DIR)/make_tracks.tcl \
+	  $(PLATFORM_DIR)/fastroute.tcl flow/tech/project.mk $(HANDOFF)/tech/
+	for level in nprach_part nprach_top; do \
+	  test ! -f $(BUILD)/flow_figures/$$level/6_final.endpoints || \
+	    python3 scripts/flow_figures/stage_slack.py $(foreach stage,$(FIGURES_STAGES),$(BUILD)/flow_figures/$$level/$(stage).endpoints) \
+	      > $(HANDOFF)/tech/stage_slack_$$level.txt || exit 1; \
+	done
 	ls -l $(HANDOFF)/nprach_part $(HANDOFF)/nprach_top

@@ -339,3 +339,56 @@ SRAMs.
      - 
      - 
      - checks.rst, README.md
+   * - part-mut-6
+     - nprach_part
+     - partition bench at its own pins (tb/part_tb.sv, extra bench): reset exit edge; mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - part-signoff-6
+     - nprach_part
+     - whole sign-off of part-route-5's layout with the partition bench, --record (commit eccfa8e)
+     - +0.201 at sign-off
+     - 0
+     - +0.081 at sign-off
+     - 0
+     - pass (sign-off)
+     - 635,520 (sign-off's cell area)
+     - signoff.rst
+   * - top-route-7
+     - nprach_top
+     - make top-gds from synthesis, timing-driven placement, on part-route-5's views; detailed route converged
+       to 0 violations in 45 min; sign-off on it (no ECO): antenna 191 nets, setup -0.397 (3 endpoints)
+     - -0.397 at sign-off
+     - -0.49
+     - -0.013 at sign-off
+     - 0
+     - pass (sign-off, partition black-boxed)
+     - 607,530 (sign-off's cell area)
+     - top_route.rst, signoff.rst
+   * - top-ant-1, top-eco-2
+     - nprach_top
+     - antennas on the detailed routes (191 to 0 in two rounds), two timing ECO rounds on sign-off's
+       parasitics, the ECO's far port buffer taken out again (copies of the work folder, the Makefile's commands)
+     - +0.16 (flow's extraction)
+     - 0
+     - +0.06 (flow's extraction)
+     - 0
+     - 0 violations after each route
+     - 
+     - top_route.rst
+   * - figures-3
+     - both
+     - make flow-figures (part-route-5) and make flow-figures-top (top-route-7 after ECO); global route against
+       the detailed route of the same netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flow_figures.rst

@@ -7,32 +7,35 @@ OpenRCX extracts from the routed nets, with a target of 5% per layer. The second
 after global routing with the slack on the extracted layout at the 500 worst endpoints, with a target of
 0.3 ns. A third table follows the worst slack and TNS from placement to the final database.
 
-The partition has no routed database yet. The figures below come from a development run on ORFS's own gcd
-design, routed through the project's run-time platform. They describe the method and the set-up, not the
-block, and you re-run every target on the partition once its 6_final.odb exists.
+``make flow-figures`` measures the partition and ``make flow-figures-top`` the top. The method was first tried
+on ORFS's own gcd design (its record is in the history of this file); the figures below are this block's, the
+latest first.
 
 Running the figures
 -------------------
 
-===============  ===========================================================================  ===========
-target           what it does                                                                 time on gcd
-===============  ===========================================================================  ===========
-layer-rc         extracts 6_final.odb and fits the RC of every signal net per layer           1 s
-grt-slack        times 5_1_grt.odb and 6_final.odb and compares the worst endpoints            2 s
-stage-slack      times 3_place, 4_cts, 5_1_grt, 5_route and 6_final at the slow corner         4 s
-flow-figures     all three, each database timed once                                           5 s
-===============  ===========================================================================  ===========
+=================  ===========================================================================
+target             what it does
+=================  ===========================================================================
+layer-rc           extracts 6_final.odb and fits the RC of every signal net per layer
+grt-slack          times 5_1_grt.odb and 5_route.odb (the same netlist, before any ECO) and
+                   compares the worst endpoints
+stage-slack        times 3_place, 4_cts, 5_1_grt, 5_route and 6_final at the slow corner
+flow-figures       all three on the partition, each database timed once (about 20 minutes)
+flow-figures-top   the same on the top, timed with the partition's slow view
+=================  ===========================================================================
 
 The targets take the databases from these make variables:
 
 =================  =========================================================  =================================
-variable           default                                                    gcd run
+variable           default                                                    flow-figures-top
 =================  =========================================================  =================================
-RESULTS            build/nprach_part/results/ihp-sg13g2/nprach_part/base      the gcd run's results folder
-FIGURES_WORK       build/flow_figures/nprach_part                             build/flow_figures/gcd_figures
-FIGURES_SDC        constraints/nprach_part.func.sdc                           the design's own constraint.sdc
-FIGURES_LIBS       slow standard cells and both SRAMs at 1.08 V, 125 C        default
-FIGURES_ENDPOINTS  500                                                        50
+RESULTS            build/nprach_part/results/ihp-sg13g2/nprach_part/base      the top's results folder
+FIGURES_WORK       build/flow_figures/nprach_part                             build/flow_figures/nprach_top
+FIGURES_SDC        constraints/nprach_part.func.sdc                           constraints/nprach_top.func.sdc
+FIGURES_LIBS       slow standard cells and both SRAMs at 1.08 V, 125 C        slow standard cells and the
+                                                                              partition's slow view
+FIGURES_ENDPOINTS  500                                                        500
 =================  =========================================================  =================================
 
 Every figure ends in a line ``FIGURE <key> <value>``, followed by ``miss`` when the value misses its target.
@@ -68,8 +71,7 @@ Slack after global routing
 
 Both databases are timed at the slow corner in functional mode (``::clock_tree_built`` set to 1, clocks
 propagated). 5_1_grt.odb gets ``estimate_parasitics -global_routing`` with the set-up's layer RC, and
-6_final.odb gets the OpenRCX parasitics of the layer-RC session, written to SPEF and read back. On gcd these
-agree with the flow's 6_final.spef on every net. The endpoints are the 500 worst of the extracted layout,
+5_route.odb and 6_final.odb get OpenRCX parasitics, written to SPEF and read back. The endpoints are the 500 worst of the extracted layout,
 each matched by pin name after global routing. The figure is the absolute difference of the two slacks.
 
 The stage table times each database with the parasitics and clocks that its stage has:
@@ -84,107 +86,8 @@ database    parasitics                clocks
 6_final     OpenRCX                   propagated
 ==========  ========================  ==========
 
-Development run on gcd
-----------------------
-
-gcd was taken through the whole flow with the run-time platform (``PLATFORM_DIR`` set to
-build/platform/ihp-sg13g2), the slow and fast corners and the slow library for synthesis, four threads,
-in 5 min 22 s. It has 532 routed signal nets (11.6 mm of wire, 2,730 vias) and 53 constrained endpoints on a
-2.8 ns clock, so the slack comparison took the worst 50::
-
-  make flow-figures RESULTS=$PWD/build/flow_figures/gcd/results/ihp-sg13g2/gcd/base \
-    FIGURES_WORK=$PWD/build/flow_figures/gcd_figures \
-    FIGURES_SDC=$FLOW_HOME/designs/ihp-sg13g2/gcd/constraint.sdc FIGURES_ENDPOINTS=50
-
-The layer RC of the set-up misses on every layer::
-
-  layer rc: fit explains 95.78% of the capacitance and 100.00% of the resistance, -0.402 fF a net fixed
-  Via1          1430 vias, set-up 2.000 ohm, RCX 20.088 +- 0.007 ohm
-  all nets, set-up over RCX: capacitance 1.176, resistance 0.473
-  FIGURE layer_rc_worst_percent 469.9 miss
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - length (mm)
-     - R set-up / RCX (ohm/um)
-     - ratio
-     - C set-up / RCX (fF/um)
-     - ratio
-     - C single (fF/um)
-   * - Metal2
-     - 5.42
-     - 2.535 / 0.445
-     - 5.70
-     - 0.169 / 0.119
-     - 1.42
-     - 0.122 (146 nets)
-   * - Metal3
-     - 5.75
-     - 1.543 / 0.441
-     - 3.50
-     - 0.183 / 0.125
-     - 1.47
-     - 0.127 (81 nets)
-   * - Metal4
-     - 0.28
-     - 0.631 / 0.428
-     - 1.47
-     - 0.166 / 0.127 +- 0.018
-     - 1.31
-     - 1 net
-   * - Metal5
-     - 0.13
-     - 0.684 / 0.389
-     - 1.76
-     - 0.086 / 0.185 +- 0.034
-     - 0.46
-     - 1 net
-
-The set-up's wire resistance is 3.5 to 5.7 times OpenRCX on Metal2 and Metal3, and its via resistance of
-2 ohm is a tenth of the 20 ohm that the technology LEF gives and OpenRCX uses. The set-up keeps the stock
-platform's correlation values. A fit of wire resistance without via columns would move the via resistance
-into the wires, which matches these ratios, but the stock fit was not repeated here. On gcd's short nets the
-vias carry most of the resistance, and the set-up gives only 0.47 of the extracted total. On long nets the
-same values read high. Its capacitance is about 40% above OpenRCX on Metal2 and
-Metal3. gcd is placed at 20% utilization, so it has less coupling than the partition will, and that ratio must
-be measured on the partition before the set-up is refitted. TopMetal1 carries no signals in the partition and
-has no value in the set-up. On gcd, Metal4 and Metal5 carry too little wire for their capacitance to mean
-much.
-
-The fix belongs in the technology set-up: the layer resistance from the rules (0.44 ohm/um on Metal2 to
-Metal5), the via resistance from the LEF, and the capacitance refitted on the partition's routed nets with
-this target.
-
-Global routing reads 0.275 ns worse than extraction on average, and 12 of the 50 endpoints differ by more
-than 0.3 ns::
-
-  resp_msg[12]                                   -0.369      0.002     -0.372
-  dpath.a_reg.out[13]$_DFFE_PP_/D                -0.248      0.095     -0.342
-  FIGURE grt_slack_worst_ns 0.372 miss
-  FIGURE grt_slack_mean_ns 0.275
-  FIGURE grt_slack_p95_ns 0.337
-  FIGURE grt_slack_beyond_count 12 miss
-
-The stages lose and recover slack as follows:
-
-=========  ==============  ===========  ===========  ==============  ==============
-stage      parasitics      WNS (ns)     TNS (ns)     WNS lost (ns)   TNS lost (ns)
-=========  ==============  ===========  ===========  ==============  ==============
-3_place    placement       -0.024       -0.074
-4_cts      placement       -0.155       -1.859       0.131           1.785
-5_1_grt    global route    -0.414       -11.110      0.259           9.250
-5_route    extracted       -0.132       -0.576       -0.282          -10.533
-6_final    extracted       -0.132       -0.576       0.000           0.000
-=========  ==============  ===========  ===========  ==============  ==============
-
-The direction agrees with the floorplan document (section "Stage margins"), where global-route parasitics
-read about 0.6 ns worse than those after the tree and extraction recovers them. The share of the set-up's
-capacitance in that difference and the share of the global route's own wire lengths were not separated.
-
 Checks that fail
-~~~~~~~~~~~~~~~~
+----------------
 
 Each bad input below stopped its run with a non-zero exit status. The first two went through make, and the
 last two through the timing script alone.
@@ -203,11 +106,67 @@ last two through the timing script alone.
    * - 4_cts.odb timed with the global-route estimate
      - stage timing: .../4_cts.odb holds no global route
 
-Not checked yet are the partition itself and the run time of the wire walk and the extraction on its
-45,000 instances. The SRAM libraries and the project's SDC were read only on the earlier floorplan's
-3_place.odb and 4_cts.odb, which gave +0.33 ns and +0.05 ns, as in the run records "Partition placement" and
-"Partition clock tree and global route". The set-up's ratios at the partition's density are still to be
-measured.
+Partition, run part-route-5, and top, run top-route-7 (session figures)
+------------------------------------------------------------------------
+
+``make flow-figures`` on part-route-5 (the partition's signed-off layout, build of commit 44985b3) and
+``make flow-figures-top`` on top-route-7 after its ECO rounds (commit 99f17f8), both with the set-up's layer RC
+from flow/tech (nominal values; the corner values scale them). The global-route slack now compares 5_1_grt.odb
+with 5_route.odb, the same netlist before any ECO.
+
+Layer RC, set-up over OpenRCX on the routed signal nets:
+
+===========  ===================  ===================  =========================
+layer        partition R / C      top R / C            within 5%
+===========  ===================  ===================  =========================
+Metal2       1.002 / 1.020        1.075 / 1.127        partition yes, top no
+Metal3       0.997 / 0.998        0.998 / 0.936        partition yes, top no
+Metal4       1.014 / 1.044        1.003 / 1.083        partition yes, top no
+Metal5       1.000 / 0.989        1.001 / 0.991        yes
+TopMetal1    no signal wire       0.755 / 0.995        top no (resistance)
+===========  ===================  ===================  =========================
+
+The partition: 46,552 nets, 2,218 mm of wire, every layer within 4.4% (FIGURE layer_rc_worst_percent 4.4). The
+top: 32,096 nets, 3,511 mm, worst 24.5%. The set-up's capacitances are the partition's, whose Metal2 and Metal3
+are densely filled; at the top Metal2 carries mostly short local nets with less coupling (RCX 0.128 against
+0.144 fF/um) and Metal3 the spine's long, closely packed buses (0.205 against 0.192). One value per layer
+cannot meet both levels within 5%, and the set-up has one. TopMetal1's resistance in the set-up (0.0082
+ohm/um, the kit's sheet resistance over the drawn width) is 25% below the extraction rules' 0.0109 ohm/um on the
+129 pin wires; that value is a fault of the set-up and is not corrected in this run, because a change of
+flow/tech rebuilds both levels.
+
+Slack after global routing against the detailed route of the same netlist, 500 worst endpoints:
+
+==========  ====================  =============  ============  ==========================
+level       mean (GR - extracted)  95th pct abs  worst abs     beyond 0.3 ns
+==========  ====================  =============  ============  ==========================
+partition   -0.141 ns              0.463 ns      0.879 ns      102
+top         +0.069 ns              0.354 ns      0.719 ns      47
+==========  ====================  =============  ============  ==========================
+
+Both miss the 0.3 ns target. In the partition, global routing still reads the lane multipliers' result and
+product registers up to 0.88 ns pessimistic (0.42 ns against 1.30 ns), as on part-route-4 with the other
+netlist (0.96 ns); the global-route estimate of those nets' layers and detours was not analysed further in this
+session. At the top the sign goes the other way: global routing reads the hop table's output registers
+(``u_hop_gen/hop_offset``) up to 0.72 ns optimistic, on the chain of placement buffers and the weak
+``a221oi_1`` that the detailed route then loads with 103 fF; the ECO repaired that path afterwards.
+
+Stage slack, each database on its own parasitics at the slow corner with nominal RC (WNS in ns, TNS 0 at
+every stage of both levels):
+
+============  =========  ===========  =========  ===========  ===========  ===========
+level         3_place    4_cts        5_1_grt    5_route      6_final      margins
+============  =========  ===========  =========  ===========  ===========  ===========
+partition     +0.405     +0.488       +0.215     +0.468       +0.483       0.10 / 0.30 / 0.10
+top           +0.676     +0.331       +0.381     +0.150       +0.376       0.10 / 0.15 / 0.20
+============  =========  ===========  =========  ===========  ===========  ===========
+
+The margins are those of doc/floorplan.rst and doc/floorplan_top.rst for placement, clock tree and global
+route. The partition loses 0.273 ns from the tree to the global routes, within the tree's margin of 0.30 ns,
+and gains at the other steps. The top loses 0.345 ns from placement to the tree, more than the placement margin
+of 0.10 ns, and 0.231 ns from the global routes to the detailed route, more than the global route's margin of
+0.20 ns; both stages still ended with positive slack, because placement closed to +0.68 ns rather than to its
+margin, and the ECO took the routed top from +0.15 ns to +0.38 ns.
 
 Partition, run part-route-2
 ---------------------------

@@ -1,6 +1,6 @@
 name,figure,value
 nprach_part,bench_report_latency_cycles,43865
-nprach_part,cell_area_um2,628993
+nprach_part,cell_area_um2,635519
 nprach_part,core_area_um2,2.13789e+06
 nprach_part,die_area_um2,2.16313e+06
 nprach_part,excepted_endpoints,524
@@ -8,22 +8,23 @@ nprach_part,exceptions,8
 nprach_part,hold_slack_ns,0.080722
 nprach_part,max_delays_ns,49.708
 nprach_part,period_ns,9.708
-nprach_part,power_mw,32.3777
+nprach_part,power_mw,32.5546
 nprach_part,setup_slack_ns,0.201053
-nprach_part,synth_cells,39035
+nprach_part,synth_cells,38997
 nprach_part,timed_endpoints,15569
-nprach_part,wire_length_um,2.37375e+06
+nprach_part,wire_length_um,2.33954e+06
 nprach_top,bench_report_latency_cycles,43865
-nprach_top,cell_area_um2,619926
+nprach_top,cell_area_um2,610945
 nprach_top,core_area_um2,9.90858e+06
 nprach_top,die_area_um2,9.90858e+06
-nprach_top,excepted_endpoints,5918
-nprach_top,exceptions,16
-nprach_top,hold_slack_ns,-2.11174
+nprach_top,die_aspect_ratio,1.49972
+nprach_top,excepted_endpoints,4710
+nprach_top,exceptions,20
+nprach_top,hold_slack_ns,0.049602
 nprach_top,max_delays_ns,56.108
 nprach_top,period_ns,9.708
-nprach_top,power_mw,182.944
-nprach_top,setup_slack_ns,-2.07833
-nprach_top,synth_cells,27068
-nprach_top,timed_endpoints,29279
-nprach_top,wire_length_um,3.86583e+06
+nprach_top,power_mw,183.332
+nprach_top,setup_slack_ns,0.172376
+nprach_top,synth_cells,24877
+nprach_top,timed_endpoints,29309
+nprach_top,wire_length_um,3.69631e+06

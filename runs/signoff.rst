@@ -9,6 +9,17 @@ runs/signoff.csv. The top's runs follow at the end. Each failure stands in signo
 Partition
 ---------
 
+Run part-signoff-6
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nprach_part.toml --record`` on part-route-5's layout (unchanged GDS) at commit eccfa8e,
+with the partition bench of tb/part_tb.sv as an extra bench, took 3,136 s in its DRC and ended ``SIGNOFF PASS
+nprach_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Mutants: 26 of 30 over all
+modules (86.7%; 4 proved equivalent) and 14 of 20 in control logic (70%); the tool notes that by the design's own
+bench alone, which is what binds at a release, the figure is 83.3%. DRC ran 862 KLayout rules, the kit's extra
+rules among them, with the kit's SRAMs black-boxed; density was not checked. Setup +0.201 ns, hold +0.081 ns.
+This run is the earlier run that the top's sign-off reads for the partition's black box and for levels.
+
 Run part-route-5
 ~~~~~~~~~~~~~~~~
 
