@@ -14,22 +14,39 @@ in the specification.
 Views
 -----
 
-You receive the following views of ``nprach_top``. The same set is produced for ``nprach_part``, and you need it
-for hierarchical timing and for flat checks of the partitions.
+``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run of
+2026-12-23 on the layouts of runs part-route-5 and top-route-7 (sign-off runs part-signoff-6 and the top's run
+at commit 03fc47d), with their sizes.
 
-================  ======================================================================  ===================
-view              contents                                                                status
-================  ======================================================================  ===================
-GDS               full layout, with the partitions and the kit's SRAM macros placed       not yet produced
-LEF abstract      outline, pins with their layers, routing obstructions                   not yet produced
-Liberty           timing model, one file for each sign-off corner (slow, typical, fast)   not yet produced
-netlist           gate-level Verilog after routing                                        not yet produced
-SPEF              extracted parasitics, one file for each corner                          not yet produced
-SDC               clocks, port budgets and the ``func`` and ``shift`` modes               not yet produced
-================  ======================================================================  ===================
+============================================  ===================================================================  ===========
+file (build/handoff/)                         contents                                                             size
+============================================  ===================================================================  ===========
+nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           113.1 MB
+nprach_top/nprach_top.lef                     abstract of the top: outline, pins with their layers, obstructions   136.7 kB
+nprach_top/nprach_top_{slow,typ,fast}.lib     timing model, one for each corner, each written in a session of      617 kB each
+                                              its own from sign-off's parasitics of that corner
+nprach_top/nprach_top.v                       gate-level netlist after routing (partitions as instances)           10.6 MB
+nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               39.5 MB each
+                                              fast_1p32V_m40C
+nprach_top/nprach_top.{func,shift}.sdc        clocks, port budgets and case analysis of each mode                  5 kB, 4 kB
+nprach_part/nprach_part.gds                   the partition's layout, the one that passed its own DRC and LVS      62.5 MB
+nprach_part/nprach_part.lef                   the partition's abstract, Metal1 to Metal5 obstructed over the        35.0 kB
+                                              outline, TopMetal1 supply stripes as pins
+nprach_part/nprach_part_{slow,typ,fast}.lib   the partition's timing model per corner (clock-tree-path arcs at     154 kB each
+                                              its port registers' mean clock arrival)
+nprach_part/nprach_part.v, _CORNER.spef,      netlist, sign-off's extraction per corner, constraints              13.7 MB,
+nprach_part.{func,shift}.sdc                                                                                       49.9 MB each
+tech/setRC.tcl, layer_rc_corners.tcl          the set-up's layer and via RC, and each layer's slow and fast RC
+                                              from the kit's corner extraction rules (flow/tech/corner_rc.py)
+tech/project.mk, make_tracks.tcl,             the cells kept from the optimizer, the routing tracks and the
+fastroute.tcl                                 global-route layer adjustments
+tech/stage_slack_{nprach_part,nprach_top}     the slack of each stage at the slow corner (make flow-figures)
+============================================  ===================================================================  ===========
 
-The top is timed with the partitions represented by their Liberty views. Its slack therefore leaves out paths
-inside a partition, and flat timing needs the netlists and SPEF of both levels.
+The top's flow reads another copy of the partition's abstract (build/top_flow/nprach_part_flow.lef), obstructed
+only to Metal4, with Metal5 obstructed over each partition in the top's floorplan; that copy is a flow file and
+is not handed off. The top's Liberty times the partitions by their own views, so its slack leaves out paths
+inside a partition; flat timing needs the netlists and SPEF of both levels (``make flat-timing``).
 
 Clocks and resets
 -----------------
@@ -100,8 +117,35 @@ Power
 -----
 
 The block is supplied through TopMetal2 stripes, which run from west to east and are fed at their west and east
-ends. The partitions route signals up to Metal5 and carry their grid on TopMetal1. The budget for IR drop is 3% of
-the supply for each rail. Of this, 2% is allowed inside a partition and 1% in the top.
+ends, 5 um inside the die edge: VDD stripes at y = 40 + 100k um and VSS stripes at y = 20 + 100k um (k = 0 to
+25), 52 feed points for each rail, as the top's sign-off configuration lists them. The partitions route
+signals up to Metal5 and carry their grid on TopMetal1, which the top's TopMetal2 stripes join. The budget for
+static IR drop is 3% of the supply for each rail, 2% inside a partition and 1% in the top. Sign-off's static
+analysis, with ideal supplies at the feed points, read 0.20% in the partition (run part-signoff-6, 2.4 mV) and
+0.50% in the top (top-route-7, 6.0 mV at the noise estimator's clock gate), each against its own share.
+
+Clock latency and beam bus
+--------------------------
+
+Mean clock arrival at the port registers, from the clock port, in sign-off's timing of the top (top-route-7):
+
+=========  ==========  ==========  ==========  =======================================
+clock      slow (ns)   typ (ns)    fast (ns)   port registers, skew at slow
+=========  ==========  ==========  ==========  =======================================
+clk        4.51        2.79        1.85        211 registers, 0.11 ns
+bus_clk    2.93        1.83        1.22        522 registers (beam pipe), 0.15 ns
+reg_clk    1.69        1.03        0.66        69 registers (register port), 0.29 ns
+=========  ==========  ==========  ==========  =======================================
+
+Inside each partition the port registers see ``clk`` 3.16 ns (slow) after the partition's clock pin, and the top's
+tree reaches that pin accordingly. The chip must give each clock a source with its period (9.708, 6.4 and 40 ns)
+and must time the ports against these latencies; its own latency to the clock ports adds to them.
+
+The beam bus crosses the spine from ``beam_in`` at the west end to ``beam_out`` at the east end through four
+register stages of 261 bits on ``bus_clk``, each placed in a region of the spine (flow/nprach_top/spine.tcl; the
+regions are lifted after global placement, and the stages stay near them): stage 1 at x = 0 to 120 um, stage 2
+at 1,224 to 1,345 um, stage 3 at 2,509 to 2,630 um and stage 4 at 3,734 to 3,855 um, on the spine between
+y = 1,134 and 1,436 um. ``beam_out`` follows ``beam_in`` by four ``bus_clk`` edges.
 
 Register programming
 --------------------

@@ -9,64 +9,64 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed top](runs/nprach_top_routed.png)
 
-The routed top (run top-route-4, the last top layout that was routed): four mirrored copies of the partition
-around a 302.40 um spine in a die of 3854.88 x 2570.40 um, with the north and south pin wires crossing the
-partitions on TopMetal1 near the channel. Its partitions are those of run part-eco-3. The partition's own
-layout picture is runs/nprach_part_routed.png (run part-eco-3; part-route-5 has the same floorplan).
+The routed top of run top-route-7, drawn from its final GDS with the partitions' layouts merged (the yellow
+blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
+3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
-The design is **not signed off**.
+The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check passing
+but the mutant bar (25 of 30 against 26), and release 1.0 has not been made.
 
-The partition (run part-route-5, rebuilt from an empty build/ by `make signoff` at commit 44985b3) passes
-every check of the sign-off tool but two: setup +0.201 ns and hold +0.081 ns at sign-off, DRC, LVS,
-gate-level simulation, antenna, routing, IR and the rest pass; the mutant bar misses (25 of 30, 83.3%
-against 85%), and its run failed the record check until the figures were renewed with `--record`. The
-top's layout is not finished: run top-route-6 (the same `make signoff`) reached global routing with the
-floor-history and beam-pipe changes in place, where one path family inside `noise_est` still misses setup by
-1.78 ns because placement spreads that unit over 2.25 mm of the spine. Placed timing-driven (trial
-top-place-7, now the top's setting), the same floorplan met setup at placement (+0.47 ns) and on the global
-routes after repair (+0.21 ns) with no overflow (runs/top_route.rst). The top's sign-off figures in
-signoff/pending are still those of run top-route-4.
+The partition (run part-route-5, rebuilt from an empty build/ at commit 44985b3; its sign-off run
+part-signoff-6 at commit eccfa8e) ends `SIGNOFF PASS`: DRC with the kit's extra rules, LVS, setup +0.201 ns,
+hold +0.081 ns, gate-level simulation, antenna, IR and the mutant bar (26 of 30 with the partition bench at its
+own pins). The tool notes that at a release only the design's own bench counts, which catches 25 of 30, so the
+partition would miss the release bar. The top (run top-route-7, built by `make top-gds` from commit a369386,
+then the antenna step, two timing ECO rounds and the port-buffer fix run in copies of its work folder with the
+Makefile's commands, commits 2a0f74f and 99f17f8) ends `SIGNOFF OPEN` at commit 03fc47d: setup +0.172 ns, hold
++0.050 ns, DRC (partition as a black box, the kit's extra rules not run), LVS, levels, electrical, clocks,
+antenna, gate-level simulation, IR and the rest pass; only the mutant bar is open.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built at 9.708 ns | part-route-5, top-route-6, 44985b3 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top -2.078 ns on its last routed layout, -1.78 ns on the global routes of top-route-6 (17 endpoints) | part-route-5, 44985b3; top-route-4, c6dab1f; top-route-6, 44985b3 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top -0.160 ns on top-route-4, +0.034 ns on the global routes of top-route-6 | part-route-5, 44985b3; top-route-4, c6dab1f |
-| flat timing across the hierarchy | no negative slack | not run on part-route-5; setup -2.078 ns (top's own), -0.012 ns across the boundary on flat-3 | flat-3, 21583bc |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, part-route-5, 44985b3 |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.500 to 1 | top-route-6, 44985b3 |
+| core clock | 103 MHz (9.708 ns) | both levels built and signed at 9.708 ns | part-route-5, 44985b3; top-route-7, 03fc47d |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.172 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.050 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
+| flat timing across the hierarchy | no negative slack | see runs/flat_timing.rst (run flat-4 on top-route-7) | flat-4 |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, both levels |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-route-7, 03fc47d |
 | partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | part-route-5, 44985b3 |
-| plain channels | at most 40 um | 39.84 um | top-route-6, 44985b3 |
-| starting utilization | 52% partition, 48% top | 51.9%, 47.7% | part-route-3, top-route-4, c6dab1f |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | part-route-5, 44985b3 |
-| coverage | 90% of lines and branches | partition coverage check passes | part-route-5 sign-off, 44985b3 |
-| mutants | 85% of 30, 70% of 20 in control | partition 83.3% (25 of 30), control passes; top 80% on its last run | part-route-5, 44985b3; c6dab1f |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes on the partition (part-route-5) and passed on the top (top-route-4) | part-route-5, 44985b3; top-route-4, c6dab1f |
-| DRC and LVS | clean | partition DRC and LVS clean (kit SRAMs black-boxed); top not yet run on a layout with this partition | part-route-5, 44985b3 |
-| layer RC within 5% of OpenRCX | | partition within 2.2% on Metal2 to Metal5 (part-route-4); not yet measured at the top | figures-2, bc25dc4 |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | worst 0.95 ns, 230 endpoints beyond 0.3 ns (part-route-4) | figures-2, bc25dc4 |
-| scan shift through every chain | | partition 4 chains of 869 pass; top 21 chains pass (part-eco-3, top-route-4) | scan-shift-3, 21583bc |
+| plain channels | at most 40 um | 39.84 um | top-route-7 |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | part-signoff-6 |
+| coverage | 90% of lines and branches | passes at both levels | part-signoff-6; top-route-7 sign-off |
+| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 25 by the design's own bench), top 25 of 30; control passes at both | part-signoff-6; top-route-7 sign-off |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels | part-signoff-6; top-route-7 sign-off |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (a trial with them: runs/signoff.rst) | part-signoff-6; top-route-7 sign-off |
+| antennas | ratio 200 | both levels pass (top: 191 nets repaired on the detailed routes) | top-route-7, top-ant-1 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top misses (Metal2 C 12.7%, TopMetal1 R 24.5%) | figures-3, 03fc47d |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | misses: partition worst 0.88 ns (102 beyond), top 0.72 ns (47 beyond) | figures-3, 03fc47d |
+| stage margins | no stage loses more than its margin | partition meets; top loses 0.35 ns at the tree and 0.23 ns at detailed routing against 0.10 and 0.20 | figures-3 |
+| scan shift through every chain | | runs/scan_shift.rst | scan-shift-4 |
 
-Figures come from the runs in runs/, each with a record. runs/signoff.csv holds the recorded sign-off
-figures of both levels.
+Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
+recorded sign-off figures of both levels.
 
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), the bit-exact reference model and its cases, the RTL of both levels
-(frozen; three changes after the freeze, each with its reason and an equivalence check, doc/specification.rst),
-the testbench (twelve runs at both levels), the four-state reset simulation, constraints by mode, the
-technology set-up with the kit's corner RC, the partition from an empty build/ to a layout that passes DRC,
-LVS, setup and hold at sign-off, and the project's own scripts (floorplan, scan shift, flat timing, IR split,
-the two flow figures and the formal checks of the RTL changes).
+(frozen; the changes after the freeze are in doc/specification.rst, each with its reason and an equivalence
+check), the testbench (twelve runs at both levels, and the partition bench at its own pins), the four-state
+reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels routed to GDS
+with every sign-off check passing but the top's mutant bar, and the project's own scripts (floorplan, scan
+shift, flat timing, IR split, the flow figures and the formal checks of the RTL changes).
 
-Open, each in signoff/pending or runs/: the partition's mutant bar (83.3%); the top's layout on the new
-partition (top-route-6 stopped at global routing on `noise_est`'s spread datapath; placed timing-driven, the
-trial top-place-7 reached the global routes with setup +0.208 ns after repair and no overflow; next: route,
-finish and run the top's sign-off, including DRC with the partition as a black box, inside-partition LVS and
-levels); the top's mutants; the slack after global routing against
-extraction; `make handoff` and a `make signoff` that ends within one session.
+Open, each in signoff/pending with its figure and cause: the top's mutant bar (25 of 30; the five survivors
+change nothing at the top's ports, runs/mutants.rst); the slack after global routing against extraction at both
+levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities, and
+TopMetal1's resistance is low); the top's stage margins. Not yet done: a `make signoff` from an empty build/
+that runs whole in one session, and release 1.0. The top's DRC with the kit's extra rules has been tried once
+(runs/signoff.rst).
 
 ## Use
 
@@ -86,9 +86,9 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make scan-shift-part`, `make scan-shift-top` | a shift through every scan chain of the final netlists |
 | `make flat-timing` | both levels timed flat, each partition copy with its own parasitics |
 | `make ir-split` | the static drop of each level against its share of the limit |
-| `make flow-figures` | layer RC against OpenRCX and global-route slack against extracted slack on the partition |
+| `make flow-figures`, `make flow-figures-top` | layer RC against OpenRCX, global-route slack against the detailed route of the same netlist, and the slack of every stage, on the partition and on the top |
 | `make formal-floor-history`, `make formal-beam-pipe` | the gated floor history (bounded, 10 cycles) and the beam pipe's staged reset release (induction) against the RTL they replaced |
-| `make drc-kit-macros` | the top's Metal1-pin grid markers from its sign-off DRC, each checked to lie inside a kit SRAM |
+| `make routed-pictures` | the partition's routing view and a drawing of the top's merged GDS (scripts/layout_picture.py), reduced into runs/ |
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
