@@ -475,7 +475,11 @@ Changes after the freeze:
      - sign-off report: at the top (run top-route-4) the one released reset into all 1,044 stage registers
        across the 3.85 mm spine missed recovery by 0.45 ns on 36 endpoints. ``beam_out`` is unchanged on every
        cycle: ``make formal-beam-pipe`` proves the pipe equal to the earlier RTL by induction, for every input
-       and reset sequence (and fails on a copy that releases stage 2 a cycle late); the four stages stay
+       and reset sequence (and fails on a copy that releases stage 2 a cycle late); the four stages stay, as
+       the beam bus's owner fixed them. Open defect, found by the scan-shift check on run top-route-7: the
+       release registers have no ``test_mode`` bypass, so in shift they clear the later stages and the
+       ``bus_clk`` chains break (runs/scan_shift.rst); the fix, a bypass as in the reset synchronizers, is not
+       made yet
 
 The outlines that the starting utilizations give are:
 

@@ -392,3 +392,35 @@ SRAMs.
      - 
      - 
      - flow_figures.rst
+   * - top-route-7 sign-off
+     - nprach_top
+     - whole sign-off of the final top layout (after antennas, ECO and port fix), --record, commit 03fc47d:
+       SIGNOFF OPEN, only the mutant bar open
+     - +0.172 at sign-off
+     - 0
+     - +0.050 at sign-off
+     - 0
+     - pass (sign-off, partition black-boxed)
+     - 610,940 (sign-off's cell area)
+     - signoff.rst
+   * - flat-4, scan-shift-4, ir-split, handoff-1
+     - both
+     - project's own checks on part-route-5 and top-route-7 (commit ff291dd): flat timing fails hold at fast
+       (-0.048 ns, scan_in paths), the top's bus_clk scan chains fail, IR split passes, make handoff built
+     - +0.201 (flat)
+     - 0
+     - -0.048 (flat, fast)
+     - 
+     - 
+     - 
+     - flat_timing.rst, scan_shift.rst, doc/integration.rst
+   * - ci-trial-7
+     - both
+     - make ci from a clean checkout with an empty HOME at ff291dd (21 min 39 s, passed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md

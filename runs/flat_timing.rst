@@ -257,3 +257,28 @@ netlist disagree by about 0.23 ns there. Inside a partition, flat timing
 meets setup (+0.154 ns, equal to the partition's own sign-off) and hold (+0.075 ns at the fast corner, against
 +0.041 ns at the partition's sign-off). The hold misses lie in the top's own logic. The run ends in
 ``flat-timing: FAIL``.
+
+Run flat-4 on top-route-7
+-------------------------
+
+``make flat-timing`` on the final databases of part-route-5 and top-route-7 (after the top's ECO and port fix,
+commit ff291dd), with sign-off's parasitics of run part-signoff-6 and of the top's last sign-off run, in 409 s:
+
+======  ======  ========  =========  ========  =========  ==========  ==========
+mode    corner  setup WS  setup TNS  hold WS   hold TNS   hold fails  time
+======  ======  ========  =========  ========  =========  ==========  ==========
+func    slow    +0.201    0          +0.029    0          0           250 s
+shift   slow    +14.657   0          +0.029    0          0           240 s
+func    fast    +2.444    0          -0.048    -0.828     41          169 s
+shift   fast    +17.224   0          -0.048    -0.828     41          156 s
+======  ======  ========  =========  ========  =========  ==========  ==========
+
+The target ended ``flat-timing: FAIL``. Paths across the partition boundary hold by +0.057 ns at fast and paths
+inside a partition by +0.075 ns; the 41 failing endpoints are the paths from the top's ``scan_in`` ports into the
+first scan flip-flop of each partition chain (``scan_in[12]`` into ``u_part3/g_lane[1].u_lane/u_grid/
+write_data_q[0]``, ``scan_in[5]`` into ``u_part1/smp_data_q[0]`` and so on), which flat timing counts in both
+modes because its constraints hold no case analysis on ``scan_en`` in ``func``. In ``shift`` they are real
+paths. The top's own sign-off, which times the partitions by their Liberty views, read hold +0.050 ns at fast in
+both modes, so the views' hold arcs on the partitions' ``scan_in`` pins are about 0.1 ns more optimistic than
+the flat netlist. The cause was not analysed in this session; one candidate is that the views are written from
+the partition's nominal extraction (6_final.spef) at every corner. The row flat_timing stands in signoff/pending.

@@ -191,3 +191,30 @@ each, 3,476 in all) in 40 s, and ``make scan-shift-top`` through the 21 chains o
 with the partition's final netlist in every copy (19,386 flip-flops: 16 partition chains of 869, two ``clk``
 chains of 2,181 and 2,180, two ``bus_clk`` chains of 523 and one ``reg_clk`` chain of 75) in 983 s, on a loaded
 machine. Every chain shifted its traced length, and both ended in ``scan-shift: PASS``.
+
+Run scan-shift-4 on top-route-7
+-------------------------------
+
+``make scan-shift-top`` on top-route-7's final database (commit ff291dd) and part-route-5's, 2,437 shift cycles
+in 1,157 s, ended with ``scan-shift: FAIL 2 error(s)``. The 16 partition chains (869 flip-flops each), the two
+``clk`` chains of the top (2,181 and 2,180) and the ``reg_clk`` chain (75) shifted their traced lengths. Both
+``bus_clk`` chains failed::
+
+  scan-shift: chain 18: FAIL, scan_out never follows the delayed scan_in, stuck at 0 from cycle 172
+  scan-shift: chain 19: FAIL, scan_out never follows the delayed scan_in, stuck at 0 from cycle 172
+
+Cause, read from the shift netlist (build/scan_shift/top/nprach_top.v): the beam pipe's staged reset release
+(an RTL change after the freeze, specification "Changes after the freeze") made ``stage2_release``,
+``stage3_release`` and ``stage4_release`` flip-flops whose outputs are the asynchronous resets of stages 2 to 4.
+Scan replaced them like every other flip-flop and stitched them into the ``bus_clk`` chains
+(``u_beam_pipe/stage2_release$_DFF_PN0_`` is an ``sg13g2_sdfrbpq_1`` with ``SCD`` from ``stage2[113]``), so in
+shift the shifted data drives the reset of 261 flip-flops of each later stage and clears the chain. The
+specification requires the reset ports to reach the flip-flops in shift, as the reset synchronizers' bypass
+does; the release registers have no such bypass. The sign-off tool's checks do not trace chains, and the formal
+check of the change (``make formal-beam-pipe``) compared functional behaviour only, so this was first seen
+here. The earlier top run that passed scan shift (top-route-4) predates the change.
+
+The fix is in the RTL: take each stage's reset from ``bus_rst_n`` while ``test_mode`` is high, as the reset
+synchronizers do, and run the top's flow again from synthesis. It was not made in this session, because the
+top's rebuild, ECO and sign-off take about three and a half hours. The row scan_shift_top stands in
+signoff/pending.

@@ -224,6 +224,48 @@ their random values when the partition's reset started low. With the RTL fix in 
 items, from random starts too (2 min 38 s); the partition inside runs from its RTL there. The row
 nprach_top:gatesim left signoff/pending.
 
+Top, run top-route-7
+--------------------
+
+Three whole runs of ``signoff run signoff/nprach_top.toml --record`` on top-route-7, each after the partition's
+passing run part-signoff-6, which the top reads for the partition's black box and for levels:
+
+1. On ``make top-gds``'s layout (commit a369386, no ECO), 1,828 s: ``SIGNOFF FAIL ... failed: drc, lvs, clocks,
+   electrical, levels; open: mutants, antenna, slack``. DRC, LVS, clocks, electrical and levels failed only on
+   their stale pending rows (``nothing fails under the pending row ...: remove the row``), which were taken out.
+   DRC took about 10 minutes with the partition as a black box (``black boxes, not checked inside: nprach_part
+   (passed in .../signoff/nprach_part/report.json)``). Antenna: 191 nets; setup -0.397 ns (3 endpoints); hold
+   -0.013 ns at slow (3) and -0.00006 ns at fast (1) (runs/top_route.rst).
+2. After the antenna step and two ECO rounds (commit 2a0f74f): stopped after its electrical check had failed on
+   four inputs of the reset synchronizers' bypass multiplexers (slew 2.78 ns against 2.51 ns, behind the ECO's
+   new port buffer of ``test_mode``) and slack had passed; the port buffer was then taken out (commit 99f17f8).
+3. On the final layout, 1,926 s: ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants; not
+   applicable: frozen, rebuilt, faults, record``. It wrote the top's rows of runs/signoff.csv.
+
+=============  ======================================================================================
+check          result on top-route-7 (run 3)
+=============  ======================================================================================
+slack          pass, 42 of 42: setup +0.172 ns, hold +0.050 ns
+electrical     pass, 19 of 19
+clocks         pass, 23 of 23; clock slew 136 ps at typ (at most 150); port skew at most 0.29 ns
+antenna        pass (the inputs of nprach_part noted as not checked, for want of ANTENNAGATEAREA in its LEF)
+drc            pass, 3 of 3, partition black-boxed; the kit's extra rules not run; density not checked
+lvs            pass, 10 of 10, partition black-boxed
+levels         pass
+ir             pass: VDD 0.491%, VSS 0.499% (at most 1%)
+gatesim        pass, 24 of 24
+mutants        open: 25 of 30 over all modules (83.3%), control passes (runs/mutants.rst)
+all others     pass, or not applicable
+=============  ======================================================================================
+
+The kit's extra rules at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's configuration leaves the kit's extra rules out (``[decks] extra_rules = false``); in run top-route-4's
+sign-off, which read the partitions flat, one of their decks was killed for memory. With the partition as a black
+box they were tried once on top-route-7's layout before its ECO (run top-drc-extra-1, a copy of the configuration
+with ``extra_rules = true`` under build/, ``--only drc``): see the result below.
+
 DRC of run top-route-4
 ~~~~~~~~~~~~~~~~~~~~~~
 

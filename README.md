@@ -13,8 +13,9 @@ The routed top of run top-route-7, drawn from its final GDS with the partitions'
 blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
-The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check passing
-but the mutant bar (25 of 30 against 26), and release 1.0 has not been made.
+The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
+sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
+the top's two `bus_clk` chains and flat timing's hold at the fast corner fail; release 1.0 has not been made.
 
 The partition (run part-route-5, rebuilt from an empty build/ at commit 44985b3; its sign-off run
 part-signoff-6 at commit eccfa8e) ends `SIGNOFF PASS`: DRC with the kit's extra rules, LVS, setup +0.201 ns,
@@ -33,7 +34,7 @@ antenna, gate-level simulation, IR and the rest pass; only the mutant bar is ope
 | core clock | 103 MHz (9.708 ns) | both levels built and signed at 9.708 ns | part-route-5, 44985b3; top-route-7, 03fc47d |
 | setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.172 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
 | hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.050 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
-| flat timing across the hierarchy | no negative slack | see runs/flat_timing.rst (run flat-4 on top-route-7) | flat-4 |
+| flat timing across the hierarchy | no negative slack | setup +0.201 ns; hold -0.048 ns at fast on 41 paths from the top's `scan_in` ports into the partitions' first scan flip-flops (across the boundary +0.057 ns, inside +0.075 ns) | flat-4, ff291dd |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, both levels |
 | die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-route-7, 03fc47d |
 | partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | part-route-5, 44985b3 |
@@ -47,7 +48,7 @@ antenna, gate-level simulation, IR and the rest pass; only the mutant bar is ope
 | layer RC within 5% of OpenRCX | | partition within 4.4%; top misses (Metal2 C 12.7%, TopMetal1 R 24.5%) | figures-3, 03fc47d |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | misses: partition worst 0.88 ns (102 beyond), top 0.72 ns (47 beyond) | figures-3, 03fc47d |
 | stage margins | no stage loses more than its margin | partition meets; top loses 0.35 ns at the tree and 0.23 ns at detailed routing against 0.10 and 0.20 | figures-3 |
-| scan shift through every chain | | runs/scan_shift.rst | scan-shift-4 |
+| scan shift through every chain | | partition's 16 chains and the top's clk and reg_clk chains pass; the two bus_clk chains fail (beam pipe release registers clear stages 2 to 4 in shift) | scan-shift-4, ff291dd |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
 recorded sign-off figures of both levels.
@@ -61,7 +62,10 @@ reset simulation, constraints by mode, the technology set-up with the kit's corn
 with every sign-off check passing but the top's mutant bar, and the project's own scripts (floorplan, scan
 shift, flat timing, IR split, the flow figures and the formal checks of the RTL changes).
 
-Open, each in signoff/pending with its figure and cause: the top's mutant bar (25 of 30; the five survivors
+Open, each in signoff/pending with its figure and cause: the top's two `bus_clk` scan chains, which the beam
+pipe's stage release registers (an RTL change after the freeze, without a `test_mode` bypass) clear in shift,
+so that the RTL needs that bypass and the top its flow again; flat timing's hold of -0.048 ns on the paths
+from the top's `scan_in` ports into the partitions; the top's mutant bar (25 of 30; the five survivors
 change nothing at the top's ports, runs/mutants.rst); the slack after global routing against extraction at both
 levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities, and
 TopMetal1's resistance is low); the top's stage margins. Not yet done: a `make signoff` from an empty build/
@@ -92,16 +96,18 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 24 minutes 2 s from a clean checkout with an empty HOME in a trial run at commit 991507d, on a
-machine busy with the top's trial through global routing (22 minutes 49 s at 67fa388 beside the partition's
-sign-off, 26 minutes at 6fdeff0). The top's
-placement now runs beside the simulations, right after the partition's placement, instead of after both; the
-mutant runs of both levels (sign-off's mutants check) and the partition's placement take most of the time.
-The partition was built from an empty build/ (its last `make part-gds` took 115 minutes from synthesis, with a
-top trial beside it, and its second ECO round was run again by hand, runs/part_route.rst); `make signoff` at
-commit 44985b3 then ran the partition's sign-off in 62 minutes and its own checks in 7 beside the top's build.
-The top's build was stopped at global routing after 74 minutes (runs/top_route.rst), so the top's sign-off and
-`make handoff` have not run, and no `make signoff` has yet run whole.
+`make ci` took 21 minutes 39 s from a clean checkout with an empty HOME in a trial run at commit ff291dd, beside
+the project's own checks of the top and a DRC trial (24 minutes 2 s at 991507d). The mutant runs of both
+levels (sign-off's mutants check; the partition's now includes its own bench) and the partition's placement
+take most of the time; the top's placement runs beside the simulations.
+
+Stage times measured in this project's runs, each on this machine at 8 threads: the partition to GDS 115 minutes
+(part-route-5), its sign-off 55 minutes (part-signoff-6); the top from synthesis to its detailed route 71
+minutes, the antenna step 8, the two ECO rounds 45 and the port fix 10 (top-route-7), its sign-off 32 minutes;
+the top's scan shift 20 minutes, flat timing 7, `make handoff` under 2. Added up with the partition's sign-off
+beside the top's build, as scripts/signoff_all.sh runs them, that is about 5 h 30 min; no `make signoff` from an
+empty build/ has yet run whole, and the top's antenna step, ECO and port fix ran by hand in copies of its work
+folder with the Makefile's commands.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
 stamp in build/stamps/ that holds a hash of its committed inputs, so a stage is redone when their content
