@@ -200,14 +200,19 @@ placement (ideal clocks)       3_place.odb          +0.10 ns               not j
 clock tree and repair          4_cts.odb            +0.15 ns               +0.06 ns
 global route and repair        5_1_grt.odb          +0.20 ns               +0.06 ns
 detailed route                 5_route.odb          0                      0
+ECO rounds (sign-off RC)       6_final.odb          +0.15 ns               +0.06 ns
 =============================  ===================  =====================  ==========================
 
 On run top-route-4 the tree's estimate lost about 0.6 ns at global route and the global routes lost 0.47 ns
 on average (0.89 ns at worst) to extraction, led by the floor-history enables (runs/flow_figures.rst). The
 enables now reach one clock gate per history instead of 224 registers, and the global-route step repairs on the
-global routes themselves, so its margin of 0.2 ns covers the loss to detailed routing that is left. The top has
-no ECO after routing, so the detailed route's margin is zero. ``make stage-slack`` measures each loss on the
-signed-off run.
+global routes themselves, so its margin of 0.2 ns covers the loss to detailed routing that is left. The
+detailed route keeps no margin of its own: after it, the routing step repairs antennas on the detailed routes
+(flow/nprach_top/antenna_drt.tcl), and the finish runs two ECO rounds on sign-off's parasitics (flow/eco.tcl,
+setup margin 0.15 ns, hold 0.06 ns) and then takes out any ECO port buffer that stands more than 500 um from its
+loads (flow/nprach_top/eco_ports.tcl). ``make flow-figures-top`` measures each loss. On run top-route-7 the
+top lost 0.345 ns from placement to the tree and 0.231 ns from the global routes to the detailed route, more
+than the margins of 0.10 and 0.20 ns, and ended at +0.172 ns at sign-off (runs/flow_figures.rst).
 
 A register that stands more than 600 um from the clock buffer that drives it gets a buffer of its own at the
 global-route step (flow/nprach_top/clock_far.tcl). The reg_clk tree has 75 registers spread along the spine,
