@@ -476,10 +476,17 @@ Changes after the freeze:
        across the 3.85 mm spine missed recovery by 0.45 ns on 36 endpoints. ``beam_out`` is unchanged on every
        cycle: ``make formal-beam-pipe`` proves the pipe equal to the earlier RTL by induction, for every input
        and reset sequence (and fails on a copy that releases stage 2 a cycle late); the four stages stay, as
-       the beam bus's owner fixed them. Open defect, found by the scan-shift check on run top-route-7: the
-       release registers have no ``test_mode`` bypass, so in shift they clear the later stages and the
-       ``bus_clk`` chains break (runs/scan_shift.rst); the fix, a bypass as in the reset synchronizers, is not
-       made yet
+       the beam bus's owner fixed them. The release registers had no ``test_mode`` bypass, so in shift
+       they cleared the later stages and the ``bus_clk`` chains broke (scan-shift check on run top-route-7,
+       runs/scan_shift.rst); see the next row
+   * - ``beam_pipe``: in test mode stages 2 to 4 take the bus reset directly, as the reset synchronizers bypass
+       theirs (new input ``test_mode``)
+     - failing check: ``make scan-shift-top`` on run top-route-7, both ``bus_clk`` chains stuck at 0 from cycle
+       172, because the release registers are scan flip-flops whose outputs reset the later stages.
+       ``make formal-beam-pipe`` (k-induction) still proves the pipe equal to the earlier RTL with
+       ``test_mode`` at 0, and fails on a copy that releases stage 2 a cycle late; it does not judge test mode,
+       which the scan-shift check judges once the top is built again. No layout of this RTL exists yet: run
+       top-route-7 and its sign-off are of the RTL before this change
 
 The outlines that the starting utilizations give are:
 

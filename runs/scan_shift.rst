@@ -214,7 +214,8 @@ does; the release registers have no such bypass. The sign-off tool's checks do n
 check of the change (``make formal-beam-pipe``) compared functional behaviour only, so this was first seen
 here. The earlier top run that passed scan shift (top-route-4) predates the change.
 
-The fix is in the RTL: take each stage's reset from ``bus_rst_n`` while ``test_mode`` is high, as the reset
-synchronizers do, and run the top's flow again from synthesis. It was not made in this session, because the
-top's rebuild, ECO and sign-off take about three and a half hours. The row scan_shift_top stands in
-signoff/pending.
+The fix is in the RTL: each stage takes its reset from ``bus_rst_n`` while ``test_mode`` is high, as the reset
+synchronizers do (rtl/top/beam_pipe.sv, specification "Changes after the freeze"). ``make formal-beam-pipe``
+still proves the functional behaviour unchanged with ``test_mode`` at 0. The top has not been built again with
+it (its rebuild, ECO and sign-off take about three and a half hours), so the scan shift has not yet been seen
+to pass, and the row scan_shift_top stands in signoff/pending.

@@ -3,6 +3,7 @@
 module beam_pipe (
   input  logic         bus_clk,
   input  logic         bus_rst_n,
+  input  logic         test_mode,
   input  logic [260:0] beam_in,
   output logic [260:0] beam_out
 );
@@ -20,9 +21,19 @@ module beam_pipe (
   // from a register beside it, while the reset still clears every stage at once. A stage released late has
   // only zeros at its input during that cycle, since the stage before it has just left reset, so beam_out
   // is the same on every cycle as with one release.
+  // In test mode each stage takes the bus reset itself, as the reset synchronizers bypass theirs, because the
+  // release registers are scan flip-flops: in shift they would clear the later stages (run top-route-7's scan
+  // shift, both bus_clk chains stuck at 0).
   logic stage2_release;
   logic stage3_release;
   logic stage4_release;
+  logic stage2_rst_n;
+  logic stage3_rst_n;
+  logic stage4_rst_n;
+
+  assign stage2_rst_n = test_mode ? bus_rst_n : stage2_release;
+  assign stage3_rst_n = test_mode ? bus_rst_n : stage3_release;
+  assign stage4_rst_n = test_mode ? bus_rst_n : stage4_release;
 
   always_ff @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
@@ -45,24 +56,24 @@ module beam_pipe (
     end
   end
 
-  always_ff @(posedge bus_clk or negedge stage2_release) begin
-    if (!stage2_release) begin
+  always_ff @(posedge bus_clk or negedge stage2_rst_n) begin
+    if (!stage2_rst_n) begin
       stage2 <= '0;
     end else begin
       stage2 <= stage1;
     end
   end
 
-  always_ff @(posedge bus_clk or negedge stage3_release) begin
-    if (!stage3_release) begin
+  always_ff @(posedge bus_clk or negedge stage3_rst_n) begin
+    if (!stage3_rst_n) begin
       stage3 <= '0;
     end else begin
       stage3 <= stage2;
     end
   end
 
-  always_ff @(posedge bus_clk or negedge stage4_release) begin
-    if (!stage4_release) begin
+  always_ff @(posedge bus_clk or negedge stage4_rst_n) begin
+    if (!stage4_rst_n) begin
       stage4 <= '0;
     end else begin
       stage4 <= stage3;

@@ -186,6 +186,7 @@ module nprach_top (
   beam_pipe u_beam_pipe (
     .bus_clk   (bus_clk),
     .bus_rst_n (bus_rst_sync_n),
+    .test_mode (test_mode),
     .beam_in   (beam_in),
     .beam_out  (beam_out)
   );

@@ -13,6 +13,9 @@ The routed top of run top-route-7, drawn from its final GDS with the partitions'
 blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
+The committed RTL is one change ahead of the signed layouts: the beam pipe's stage resets now follow
+`bus_rst_n` in test mode (the fix of the scan-shift failure below); the top has not been built again with it.
+
 The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
 sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
 the top's two `bus_clk` chains and flat timing's hold at the fast corner fail; release 1.0 has not been made.
@@ -64,7 +67,7 @@ shift, flat timing, IR split, the flow figures and the formal checks of the RTL 
 
 Open, each in signoff/pending with its figure and cause: the top's two `bus_clk` scan chains, which the beam
 pipe's stage release registers (an RTL change after the freeze, without a `test_mode` bypass) clear in shift,
-so that the RTL needs that bypass and the top its flow again; flat timing's hold of -0.048 ns on the paths
+a bypass that the RTL now has and the top's layout not yet; flat timing's hold of -0.048 ns on the paths
 from the top's `scan_in` ports into the partitions; the top's mutant bar (25 of 30; the five survivors
 change nothing at the top's ports, runs/mutants.rst); the slack after global routing against extraction at both
 levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities, and
