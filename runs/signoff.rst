@@ -264,7 +264,15 @@ The kit's extra rules at the top
 The top's configuration leaves the kit's extra rules out (``[decks] extra_rules = false``); in run top-route-4's
 sign-off, which read the partitions flat, one of their decks was killed for memory. With the partition as a black
 box they were tried once on top-route-7's layout before its ECO (run top-drc-extra-1, a copy of the configuration
-with ``extra_rules = true`` under build/, ``--only drc``): see the result below.
+with ``extra_rules = true`` under build/, ``--only drc``), started at 00:38 beside the top's ECO. Each deck ran in
+its own KLayout process and none needed more than 2.3 GB, so with the partition as a black box the extra rules
+fit in memory. Four of the six decks ended: extra1, extra2 and extra3 found nothing (1,242 s, 1,145 s and 1,191 s),
+and extra5 found 12 markers of M4.d (minimum Metal4 area 0.144 um2), each a 0.20 x 0.57 um shape at the
+partitions' edge facing the spine (y = 1,130.6 to 1,131.2 um and 1,439.2 to 1,439.8 um, three x positions in
+each partition, mirrored), which points at the top's wire ends on partition pins; they were not analysed
+further. extra0 and extra4 had given no result after 2 h 1 min and the run was stopped, so the top's DRC with the
+kit's extra rules has no verdict. The main decks (front, back, wells) passed in the same run as in the top's
+sign-off.
 
 DRC of run top-route-4
 ~~~~~~~~~~~~~~~~~~~~~~
