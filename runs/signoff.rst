@@ -270,7 +270,7 @@ fit in memory. Four of the six decks ended: extra1, extra2 and extra3 found noth
 and extra5 found 12 markers of M4.d (minimum Metal4 area 0.144 um2), each a 0.20 x 0.57 um shape at the
 partitions' edge facing the spine (y = 1,130.6 to 1,131.2 um and 1,439.2 to 1,439.8 um, three x positions in
 each partition, mirrored), which points at the top's wire ends on partition pins; they were not analysed
-further. extra0 and extra4 had given no result after 2 h 1 min and the run was stopped, so the top's DRC with the
+further. extra0 and extra4 had given no result after over two hours and the run was stopped, so the top's DRC with the
 kit's extra rules has no verdict. The main decks (front, back, wells) passed in the same run as in the top's
 sign-off.
 
