@@ -424,3 +424,25 @@ SRAMs.
      - 
      - 
      - README.md
+   * - top-route-8
+     - nprach_top
+     - make top-gds from synthesis with the beam pipe's test-mode bypass (commit 8e1c244); stopped in the
+       antenna repair on the global routes (GRT-0232)
+     - +0.242 at global route after repair
+     - -1.50 before repair
+     - +0.060 after repair
+     - 1 (first route)
+     - not routed
+     - 
+     - top_route.rst
+   * - ci-trial-8
+     - both
+     - make ci from a clean checkout with an empty HOME at 8e1c244 (23 min 40 s, passed, beside top-route-8);
+       top mutants drew 24 of 30 there (a RAM write-enable mutant that the sign-off run had set aside survived)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md, mutants.rst

@@ -125,3 +125,13 @@ The new bench was seen to fail on a bad input: with ``reset_sync.sv`` changed by
 The tool notes that at a release only the design's own bench binds, and by that bench alone the figure stays at
 83.3%, so the release bar is still missed at the partition. Survivors: mutants 3, 11, 21 and 29 of the table
 above.
+
+Top, CI trial at commit 8e1c244
+-------------------------------
+
+With the beam pipe's test-mode bypass, ``make mutants-top`` in the CI trial drew 24 of 30 caught over all
+modules (80%; 1 proved equivalent, none set aside), beside a top build on the same machine. The draw moved by
+one mutant in the changed module (``beam_pipe.sv:36``, ``stage4_rst_n`` stuck at 0, caught by
+``test=settings``), and one mutant that the top's sign-off run at 03fc47d had set aside by rule
+(``u_part2...u_grid.write_enable_q`` never reset, a RAM's idle pins) survived here, so the set-aside analysis
+did not finish under that load. The control bar passed. The pending row keeps the sign-off run's 25 of 30.

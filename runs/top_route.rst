@@ -23,6 +23,24 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Run top-route-8 (stopped in global routing)
+-------------------------------------------
+
+``make top-gds`` from synthesis at commit 8e1c244, the RTL with the beam pipe's test-mode reset bypass, on the
+same partition views, while a CI trial ran beside it. The signed layout of top-route-7 was kept aside
+(build/top_route7_signed) first. Placement and the tree went through; the first global route left 1 overflow
+(top-route-7: none); setup read -0.57 ns (TNS -1.50 ns) before repair and +0.242 ns after it, with 16 buffers
+for design rules and 26 hold buffers. The antenna repair on the global routes found 349, then 122 nets and
+inserted 186 diodes, then 11 and 4 more, and its incremental global route stopped::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  Error: global_route.tcl, 49 GRT-0232
+
+repair_antennas reroutes without the allowance for overflow that the step's own routes have, as in top-route-3.
+Since the routing step now repairs antennas on the detailed routes, the next run can let the repair on the
+global routes stop on GRT-0232 and go on with the routes it has; that change was not made or tried in this
+session.
+
 Run top-route-7
 ---------------
 
