@@ -446,3 +446,13 @@ SRAMs.
      - 
      - 
      - README.md, mutants.rst
+   * - top-route-8b
+     - nprach_top
+     - top-route-8's global-route step again with the antenna repair allowed to stop on GRT-0232; completed
+     - +0.24 at global route
+     - 0
+     - +0.06
+     - congestion warning (GRT-0115)
+     - not routed
+     - 
+     - top_route.rst

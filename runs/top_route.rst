@@ -37,9 +37,13 @@ inserted 186 diodes, then 11 and 4 more, and its incremental global route stoppe
   Error: global_route.tcl, 49 GRT-0232
 
 repair_antennas reroutes without the allowance for overflow that the step's own routes have, as in top-route-3.
-Since the routing step now repairs antennas on the detailed routes, the next run can let the repair on the
-global routes stop on GRT-0232 and go on with the routes it has; that change was not made or tried in this
-session.
+Since the routing step now repairs antennas on the detailed routes, the global-route step now lets that repair
+stop on GRT-0232 (warning FLW 975), legalizes, and routes the changed nets again with the allowance. Run
+top-route-8b repeated the global-route step so from top-route-8's tree (a copy of the work folder, the script as
+committed): the repair stopped on GRT-0232 as before, the reroute ended with a congestion warning (GRT-0115),
+1 net was left over the antenna ratio on the global routes, and setup read +0.24 ns and hold +0.06 ns. Its
+database stands in build/nprach_top, so that ``make top-gds`` goes on from detailed routing; the detailed route,
+antenna step, ECO and sign-off of this RTL have not run.
 
 Run top-route-7
 ---------------

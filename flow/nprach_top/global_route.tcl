@@ -46,7 +46,18 @@ global_connect
 # the routing step repairs no antennas (SKIP_ANTENNA_REPAIR_POST_DRT). At a margin of 20%, 195 nets were still
 # over the ratio after detailed routing in run top-route-4 (up to 383.6 against 200, long Metal3 wires in the
 # spine), so the margin is now 40%.
-repair_antennas -iterations 5 -ratio_margin 40
+# Its incremental reroutes allow no overflow, and in run top-route-8 the third one stopped on GRT-0232 with
+# 4 nets left. What it leaves, the routing step repairs on the detailed routes (antenna_drt.tcl), so a stop on
+# GRT-0232 is logged and the changed nets are routed again with the step's allowance for overflow.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 40} message]} {
+  if {![string match "*GRT-0232*" $message]} {
+    error $message
+  }
+  utl::warn FLW 975 "antenna repair on the global routes stopped on congestion: $message"
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
+}
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -14,7 +14,9 @@ blocks are the partitions' 20 SRAMs): four mirrored copies of the partition arou
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
 The committed RTL is one change ahead of the signed layouts: the beam pipe's stage resets now follow
-`bus_rst_n` in test mode (the fix of the scan-shift failure below); the top has not been built again with it.
+`bus_rst_n` in test mode (the fix of the scan-shift failure below). The top's build with it (run top-route-8)
+stopped in the antenna repair on the global routes (GRT-0232); with that repair allowed to stop there, the
+global-route step ended at +0.24 ns (top-route-8b), and no routed layout of this RTL exists yet.
 
 The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
 sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
