@@ -135,3 +135,18 @@ one mutant in the changed module (``beam_pipe.sv:36``, ``stage4_rst_n`` stuck at
 ``test=settings``), and one mutant that the top's sign-off run at 03fc47d had set aside by rule
 (``u_part2...u_grid.write_enable_q`` never reset, a RAM's idle pins) survived here, so the set-aside analysis
 did not finish under that load. The control bar passed. The pending row keeps the sign-off run's 25 of 30.
+
+Partition, after commit c4ca87a
+-------------------------------
+
+The CI trial at c4ca87a and ``make mutants-part`` after it (idle machine, with ``patience = 4`` in the partition's
+configuration) both drew 25 of 30 caught over all modules (3 proved equivalent). The same draw as part-signoff-6,
+but the proof of mutant 27 (``lane.sv:482``, ``magnitude[9]`` inverted as the condition of the second shift
+width) ended without a verdict (its log stops after ``Reached limit on the number of timeframes (8).``), where
+part-signoff-6 proved it equivalent in 7.37 s. The partition's RTL is unchanged; the bench files, which include
+the top's RTL, changed with the beam pipe's test-mode bypass. A third run on the idle machine (``make
+mutants-part`` at 04:11) caught 26 again and failed only on the pending row. The proof's verdict therefore moves
+between runs of the same inputs; it is taken to run into its CPU limit (``prlimit --cpu=20``, which ``patience``
+does not raise), and a loaded machine, as in CI, makes the miss likelier. The cause was not found, and the row
+nprach_part:mutants stands in signoff/pending with the lower figure; a run that proves the mutant fails on that
+row instead.

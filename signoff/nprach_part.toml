@@ -1,6 +1,9 @@
 # Dungarvan-NPRACH partition sign-off
 include = "signoff/nprach_part.limits.toml"
 design = "designs/nprach_part.json"
+# The mutants' equivalence proofs get four times the time-outs: in a CI trial at commit c4ca87a the proof of a
+# lane mutant that sign-off proves in 7 s did not finish, and the count fell from 26 to 25 of 30.
+patience = 4
 
 [files]
 synth = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/1_2_yosys.v"
