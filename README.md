@@ -26,7 +26,8 @@ The partition (run part-route-5, rebuilt from an empty build/ at commit 44985b3;
 part-signoff-6 at commit eccfa8e) ends `SIGNOFF PASS`: DRC with the kit's extra rules, LVS, setup +0.201 ns,
 hold +0.081 ns, gate-level simulation, antenna, IR and the mutant bar (26 of 30 with the partition bench at its
 own pins). The tool notes that at a release only the design's own bench counts, which catches 25 of 30, so the
-partition would miss the release bar. The top (run top-route-7, built by `make top-gds` from commit a369386,
+partition would miss the release bar. Later runs of the same inputs caught 25 or 26: the equivalence proof of one
+lane mutant gives a verdict only in some runs, so the partition's mutant row stands in signoff/pending again. The top (run top-route-7, built by `make top-gds` from commit a369386,
 then the antenna step, two timing ECO rounds and the port-buffer fix run in copies of its work folder with the
 Makefile's commands, commits 2a0f74f and 99f17f8) ends `SIGNOFF OPEN` at commit 03fc47d: setup +0.172 ns, hold
 +0.050 ns, DRC (partition as a black box, the kit's extra rules not run), LVS, levels, electrical, clocks,
