@@ -202,7 +202,10 @@ A word is transferred on ``smp_`` in a cycle in which ``smp_valid`` and ``smp_re
 and a report on ``det_`` in a cycle with ``det_valid`` and ``det_ready`` both high. Both ends register their
 pins, so the top sends a word only while it has seen ``smp_ready`` high. The partition keeps ``smp_ready`` high
 while it captures, except ahead of the last word of an occasion, where it drops ``smp_ready`` so that no word is
-in flight when capture ends. The top holds that last word and sends it again until it has been taken.
+in flight when capture ends. The top holds that last word and sends it again until it has been taken. Once the
+occasion's last word has been transferred, no word is transferred until the end-of-occasion report has been
+accepted; the partition's own bench checks this with a sender that sends in every cycle in which it sees
+``smp_ready`` high (``+test=occasion_end``).
 After ``rst_n`` rises at the partition's pin, ``smp_ready`` rises with the third rising edge of ``clk`` and is
 low before it (specification, "Partition control"); the partition's own bench (``tb/part_tb.sv``) checks that edge
 after 25 resets in each of its runs. ``det_ready`` is the one partition input that is not registered first. It enables the report register

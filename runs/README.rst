@@ -456,3 +456,25 @@ SRAMs.
      - not routed
      - 
      - top_route.rst
+   * - part-mut-7
+     - nprach_part
+     - make mutants-part with the partition bench's end-of-capture test (tb/part_tb.sv, +test=occasion_end):
+       26 of 30, both bars pass; the pending row is out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - flat-5, flat-6
+     - both
+     - flat timing of flat-4's netlists with the worst paths overall reported (flat-5: the 41 hold misses are
+       ing_data ports into ingress), then with port budgets on the top's own registers (flat-6: PASS)
+     - +0.172 (flat-6)
+     - 0
+     - +0.028 (flat-6, fast)
+     - 
+     - 
+     - 
+     - flat_timing.rst

@@ -282,3 +282,39 @@ paths. The top's own sign-off, which times the partitions by their Liberty views
 both modes, so the views' hold arcs on the partitions' ``scan_in`` pins are about 0.1 ns more optimistic than
 the flat netlist. The cause was not analysed in this session; one candidate is that the views are written from
 the partition's nominal extraction (6_final.spef) at every corner. The row flat_timing stands in signoff/pending.
+
+Runs flat-5 and flat-6: the failing endpoints found, and port budgets on the top's registers
+--------------------------------------------------------------------------------------------
+
+Run flat-4's report listed only the worst paths across a partition boundary and inside a partition, and neither
+list held a failing endpoint, so its reading of the 41 misses was wrong. ``scripts/flat_timing.tcl`` now also
+reports the five worst paths of the whole design, whatever their start and end. Run flat-5 repeated flat-4 with
+that report, on the same netlists (written in flat-4 from part-route-5 and top-route-7) and the same parasitics.
+Its figures equal flat-4's, and the failing endpoints are the top's own: the input ports ``ing_data`` into the
+ingress entry registers (worst ``ing_data[54]`` into ``u_ingress/entry1[54]``, -0.048 ns at fast), not the
+partitions' scan inputs.
+
+The path shows the cause. The port budgets in the top's SDC count from the register nearest the mean clock arrival
+(the sign-off tool's ``at_mean_arrival``). In the top's sign-off the partitions are macros, which that mean leaves
+out; flat, the partitions' 4 x 12,000 registers count, and the reference became ``u_noise_est/parts[125]`` at
+1.66 ns where the ingress register is clocked at 1.96 ns. The input therefore arrived 0.3 ns earlier than in the
+top's sign-off. The script now wraps the tool's register list each time the SDC sources its sdc.tcl, so that
+registers inside a partition are left out and flat timing measures the port budgets as the top's sign-off does;
+a session whose SDC does not source sdc.tcl stops with an error. Run flat-6 (same inputs, 410 s):
+
+======  ======  ========  =========  ========  =========  ==========  ==========  ==========
+mode    corner  setup WS  setup TNS  hold WS   hold TNS   hold fails  across hld  reference
+======  ======  ========  =========  ========  =========  ==========  ==========  ==========
+func    slow    +0.172    0          +0.222    0          0           +0.315      history0
+shift   slow    +14.410   0          +0.222    0          0           +0.315      history0
+func    fast    +2.444    0          +0.028    0          0           +0.057      history0
+shift   fast    +17.140   0          +0.028    0          0           +0.057      history0
+======  ======  ========  =========  ========  =========  ==========  ==========  ==========
+
+``reference`` is the register that port budgets of ``clk`` count from (``u_noise_est/u_history0/entry2[27]``).
+The target ends ``flat-timing: PASS``. Setup at the slow corner now equals the top's sign-off (+0.172 ns). The
+worst hold at fast, +0.028 ns, is on two of the top's own paths: ``ing_data[54]`` into ``u_ingress/entry1[54]``
+and ``u_noise_est/nf_floor[5]`` into the scan input of ``u_csr/u_regs/core_rdata[13]``. The top's sign-off read
++0.050 ns as its worst hold; the 22 ps between the two on paths of the top alone were not analysed (the sign-off
+tool's capture clock paths carry a derate and clock reconvergence pessimism removal, which this script does not
+set up).

@@ -150,3 +150,42 @@ between runs of the same inputs; it is taken to run into its CPU limit (``prlimi
 does not raise), and a loaded machine, as in CI, makes the miss likelier. The cause was not found, and the row
 nprach_part:mutants stands in signoff/pending with the lower figure; a run that proves the mutant fails on that
 row instead.
+
+Partition, end of capture (run part-mut-7)
+------------------------------------------
+
+Mutant 29 of the partition's draw (``store_write.sv:104``, ``(words_next + 12'(smp_ready)) < words_total`` stuck
+at 1) keeps ``smp_ready`` high through capture, so that the partition shows ready in the cycle after the
+occasion's last word has been transferred. The specification ("Partition control") and the interface (the
+``smp_`` handshake) state that the partition drops ``smp_ready`` ahead of the last word so that no word is in
+flight when capture ends, and keeps it low until the last report has been accepted. ``tb/part_tb.sv`` has a second
+test, ``+test=occasion_end``: a sender that sends a word in every cycle in which it sees ``smp_ready`` high sends
+one occasion of R = 1 (24 words) and then keeps offering words without ``smp_start``; the bench fails on any
+transfer after the occasion's 24th before the end-of-occasion report, checks that the 13 reports come in
+candidate order with the end-of-occasion report last, and that ``smp_ready`` is high again after it. The run
+takes 30,703 cycles (about 0.5 s in Verilator).
+
+It was seen to fail on a bad input: with ``store_write.sv`` changed by hand as mutant 29 changes it, the run
+prints ``word transferred after the occasion's last word (0 reports accepted so far)`` at cycle 42 and ends with
+``BENCH FAIL``; on the unchanged RTL it ends with ``BENCH PASS`` (24 words, 13 reports, no late transfer).
+
+``make mutants-part`` (run part-mut-7, beside the top's detailed route and a flat-timing run) then caught mutant
+29 by ``part_tb.test=occasion_end,seed=1``, and mutant 27's proof again gave no verdict (a survivor):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 26 of 30 (86.7%; 3 more proved equivalent)
+     - 85%
+   * - control logic
+     - 14 of 20 (70%)
+     - 70%
+
+Both bars pass whether or not mutant 27's proof ends (27 of 30 when it is proved equivalent), so the row
+nprach_part:mutants is out of signoff/pending. The tool notes that at a release only the design's own bench binds
+(the top's bench, through partition 0), and by that bench alone the figure is 80.0% (24 of 30): the partition
+still misses the release bar. Survivors: mutants 3, 11, 21 and 27.

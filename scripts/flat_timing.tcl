@@ -190,6 +190,40 @@ if {$partial_count > $::env(FLAT_PARTIAL_MAX)} {
 }
 progress "every loaded driver is annotated, $partial_count partially"
 
+# Port budgets against the top's own registers
+# The SDC sources the sign-off tool's sdc.tcl, whose at_mean_arrival takes the register nearest the mean clock
+# arrival as the reference of every port budget. In the top's sign-off the partitions are macros, which that
+# mean leaves out; flat, their registers would count and move the reference (in run flat-4 from about 1.96 to
+# 1.66 ns at the fast corner, which read as hold misses on the top's input ports). Each time the SDC sources
+# sdc.tcl, its register list is wrapped so that registers inside a partition are left out here too.
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    if {[info procs ::clock_arrival::latencies] eq ""} {
+      stop "[lindex $args end] defines no ::clock_arrival::latencies, so port budgets cannot leave the partitions out"
+    }
+    if {[info procs ::clock_arrival::latencies_flat] ne ""} {
+      rename ::clock_arrival::latencies_flat {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+        dict for {pin corners} $pins {
+          if {[partition_of [sta::get_full_name $pin]] eq ""} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    incr ::flat_wrapped
+  }
+  return $result
+}
+set ::flat_wrapped 0
+
 # Read the constraints with the tree built
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 set sdc $::env(FLAT_CONSTRAINTS)/nprach_top.$mode.sdc
@@ -203,6 +237,9 @@ if {[string trim $messages] ne ""} {
 }
 if {$failed} {
   stop "read_sdc $sdc failed: $result"
+}
+if {!$::flat_wrapped} {
+  stop "$sdc did not source the sign-off tool's sdc.tcl, so its port budgets were not measured on the top's registers"
 }
 set unresolved [regexp -all -line {^Warning.*not found} $messages]
 if {$unresolved} {
@@ -251,6 +288,19 @@ set crossing {}
 set within {}
 foreach side {max min} {
   set label [expr {$side eq "max" ? "setup" : "hold"}]
+  # The worst paths of the whole design, whatever their start and end, so that a failing endpoint is always
+  # shown in full
+  set ends [lrange [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack] 0 4]
+  note "five worst $label paths overall:"
+  foreach path_end $ends {
+    note "  [describe $path_end]"
+  }
+  note ""
+  sta::redirect_file_append_begin $report
+  sta::report_path_ends $ends
+  sta::redirect_file_end
+
   set ends [lrange [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 \
     -endpoint_path_count 1 -sort_by_slack] 0 4]
   note "five worst $label paths across a partition boundary:"

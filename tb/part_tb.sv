@@ -1,12 +1,20 @@
-// Dungarvan-NPRACH partition testbench: reset exit at the partition's pins
+// Dungarvan-NPRACH partition testbench: reset exit and occasion end at the partition's pins
 //
 // The partition's main bench is the top's (nprach_tb), which reaches the partition only through the top's
-// ports and registers. This bench drives the partition's own pins, and checks what the top cannot see: the
-// exact edge at which the partition shows smp_ready after its reset (specification, section "Partition
-// control"). It runs a series of core resets, each asserted at a random time within a clock cycle and held for
-// a random number of cycles, some while the partition is idle and some during capture.
+// ports and registers. This bench drives the partition's own pins, and checks what the top cannot see.
 //
-// Plusargs: +test=reset_exit, +seed=N, +period_ns=P.
+// +test=reset_exit: the exact edge at which the partition shows smp_ready after its reset (specification,
+// section "Partition control"). It runs a series of core resets, each asserted at a random time within a clock
+// cycle and held for a random number of cycles, some while the partition is idle and some during capture.
+//
+// +test=occasion_end: the end of capture (specification, "Partition control"; interface, the smp_ handshake).
+// A sender that sends a word in every cycle in which it sees smp_ready high (the fastest that the handshake
+// allows) sends one occasion of R = 1 (24 words), then keeps offering words without smp_start. Once the
+// occasion's last word has been transferred, no further word may be transferred (smp_valid and smp_ready high
+// at one edge) until the end-of-occasion report has been accepted on det_; the partition must send 13
+// reports, candidates 0 to 11 and then the end-of-occasion report, and show smp_ready again after it.
+//
+// Plusargs: +test=reset_exit or +test=occasion_end, +seed=N, +period_ns=P.
 
 `timescale 1ns / 1ps
 
@@ -21,7 +29,9 @@ module part_tb;
   localparam int MAX_RESET_CYCLES = 12;
   localparam int CAPTURE_WORDS = 5;
   localparam real DRIVE_NS = 1.0;
-  localparam longint MAX_CYCLES = 20000;
+  localparam longint MAX_CYCLES = 200000;
+  localparam int OCCASION_WORDS = 24;
+  localparam int REPORTS = 13;
   localparam int MAX_ERRORS = 20;
 
   logic clk = 1'b0;
@@ -78,6 +88,7 @@ module part_tb;
   int errors = 0;
   longint unsigned cycle = 0;
   int exits_judged = 0;
+  logic occasion_test = 1'b0;
 
   function automatic void fail(string text);
     errors++;
@@ -147,7 +158,7 @@ module part_tb;
             exits_judged++;
           end
         end
-        if (det_valid !== 1'b0) begin
+        if (det_valid !== 1'b0 && !occasion_test) begin
           fail("det_valid high after a reset with no occasion");
         end
       end
@@ -190,15 +201,98 @@ module part_tb;
     cfg_enable = 1'b0;
   endtask
 
+  // Occasion end: transfers and reports counted at the pins, at every rising edge
+  int transfers = 0;
+  int reports = 0;
+  int late_transfers = 0;
+  bit occasion_done = 1'b0;
+  always @(posedge clk) begin
+    if (occasion_test && rst_n === 1'b1) begin
+      if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+        if (transfers >= OCCASION_WORDS && !occasion_done) begin
+          late_transfers++;
+          fail($sformatf("word transferred after the occasion's last word (%0d reports accepted so far), expected none before the end-of-occasion report", reports));
+        end
+        transfers++;
+      end
+      if (det_valid === 1'b1 && det_ready === 1'b1 && !occasion_done) begin
+        if (reports < REPORTS - 1) begin
+          if (det_data[63:62] !== 2'b01 || det_data[59:56] !== 4'(reports)) begin
+            fail($sformatf("report %0d: kind %b candidate %0d, expected a candidate report for candidate %0d",
+                           reports, det_data[63:62], det_data[59:56], reports));
+          end
+        end else if (det_data[63:62] !== 2'b10) begin
+          fail($sformatf("report %0d: kind %b, expected the end-of-occasion report", reports, det_data[63:62]));
+        end
+        reports++;
+        if (reports == REPORTS) begin
+          occasion_done = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic occasion_end();
+    int wait_cycles = 0;
+    int after_last = 0;
+    occasion_test = 1'b1;
+    cfg_enable = 1'b1;
+    cfg_reps = 3'd0;
+    det_ready = 1'b1;
+    // offer a word in every cycle in which smp_ready shows high; after the occasion's words, keep offering
+    // words of a next group without smp_start until the end-of-occasion report
+    while (!occasion_done) begin
+      smp_valid = smp_ready;
+      smp_first = (transfers % 6 == 0);
+      smp_start = (transfers == 0);
+      smp_data = {$urandom, $urandom};
+      // the floor, as the top sends it: once, a few cycles after the occasion's last word
+      after_last = (transfers >= OCCASION_WORDS) ? after_last + 1 : 0;
+      nf_valid = (after_last == 4);
+      nf_floor = 32'd4000;
+      wait_edges(1);
+      wait_cycles++;
+      if (wait_cycles > MAX_CYCLES - 1000) begin
+        fail($sformatf("end-of-occasion report not seen after %0d cycles (%0d words transferred, %0d reports)",
+                       wait_cycles, transfers, reports));
+        break;
+      end
+    end
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    smp_start = 1'b0;
+    nf_valid = 1'b0;
+    // idle again: smp_ready high within a few edges of the last report
+    wait_edges(RESET_EXIT_EDGES);
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready low after the end-of-occasion report, expected high while idle");
+    end
+    if (transfers != OCCASION_WORDS || reports != REPORTS || late_transfers != 0) begin
+      fail($sformatf("%0d words transferred, %0d reports, %0d late transfers; expected %0d, %0d and 0",
+                     transfers, reports, late_transfers, OCCASION_WORDS, REPORTS));
+    end
+    $display("occasion end: %0d words transferred, %0d reports accepted, %0d late transfers, %0d cycles",
+             transfers, reports, late_transfers, wait_cycles);
+  endtask
+
   initial begin
     #(DRIVE_NS);
     wait_edges(6);
     rst_n = 1'b1;
-    if (test_name != "reset_exit") begin
+    if (test_name != "reset_exit" && test_name != "occasion_end") begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $fatal(1, "unknown test");
     end
     wait_edges(RESET_EXIT_EDGES + IDLE_EDGES + 1);
+    if (test_name == "occasion_end") begin
+      occasion_end();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors", errors);
+      end
+      $finish;
+    end
     for (int n = 0; n < RESETS; n++) begin
       if (n % 2 == 1) begin
         start_capture(CAPTURE_WORDS);

@@ -20,14 +20,14 @@ global-route step ended at +0.24 ns (top-route-8b), and no routed layout of this
 
 The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
 sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
-the top's two `bus_clk` chains and flat timing's hold at the fast corner fail; release 1.0 has not been made.
+the top's two `bus_clk` chains fails on the signed layout; release 1.0 has not been made.
 
 The partition (run part-route-5, rebuilt from an empty build/ at commit 44985b3; its sign-off run
 part-signoff-6 at commit eccfa8e) ends `SIGNOFF PASS`: DRC with the kit's extra rules, LVS, setup +0.201 ns,
 hold +0.081 ns, gate-level simulation, antenna, IR and the mutant bar (26 of 30 with the partition bench at its
-own pins). The tool notes that at a release only the design's own bench counts, which catches 25 of 30, so the
-partition would miss the release bar. Later runs of the same inputs caught 25 or 26: the equivalence proof of one
-lane mutant gives a verdict only in some runs, so the partition's mutant row stands in signoff/pending again. The top (run top-route-7, built by `make top-gds` from commit a369386,
+own pins). Its bench at its own pins now also checks the end of capture (run part-mut-7: 26 of 30 whether or not
+the equivalence proof of one lane mutant ends, which it does only in some runs). The tool notes that at a release
+only the design's own bench counts, which catches 24 of 30, so the partition would miss the release bar. The top (run top-route-7, built by `make top-gds` from commit a369386,
 then the antenna step, two timing ECO rounds and the port-buffer fix run in copies of its work folder with the
 Makefile's commands, commits 2a0f74f and 99f17f8) ends `SIGNOFF OPEN` at commit 03fc47d: setup +0.172 ns, hold
 +0.050 ns, DRC (partition as a black box, the kit's extra rules not run), LVS, levels, electrical, clocks,
@@ -40,14 +40,14 @@ antenna, gate-level simulation, IR and the rest pass; only the mutant bar is ope
 | core clock | 103 MHz (9.708 ns) | both levels built and signed at 9.708 ns | part-route-5, 44985b3; top-route-7, 03fc47d |
 | setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.172 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
 | hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.050 ns | part-signoff-6, eccfa8e; top-route-7 sign-off, 03fc47d |
-| flat timing across the hierarchy | no negative slack | setup +0.201 ns; hold -0.048 ns at fast on 41 paths from the top's `scan_in` ports into the partitions' first scan flip-flops (across the boundary +0.057 ns, inside +0.075 ns) | flat-4, ff291dd |
+| flat timing across the hierarchy | no negative slack | setup +0.172 ns; hold +0.028 ns at fast (across the boundary +0.057 ns, inside +0.075 ns), with port budgets measured on the top's own registers as at sign-off | flat-6 (netlists of part-route-5 and top-route-7) |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, both levels |
 | die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-route-7, 03fc47d |
 | partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | part-route-5, 44985b3 |
 | plain channels | at most 40 um | 39.84 um | top-route-7 |
 | partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | part-signoff-6 |
 | coverage | 90% of lines and branches | passes at both levels | part-signoff-6; top-route-7 sign-off |
-| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 25 by the design's own bench), top 25 of 30; control passes at both | part-signoff-6; top-route-7 sign-off |
+| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 24 by the design's own bench), top 25 of 30; control passes at both | part-mut-7; top-route-7 sign-off |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels | part-signoff-6; top-route-7 sign-off |
 | DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (a trial with them: runs/signoff.rst) | part-signoff-6; top-route-7 sign-off |
 | antennas | ratio 200 | both levels pass (top: 191 nets repaired on the detailed routes) | top-route-7, top-ant-1 |
@@ -70,8 +70,7 @@ shift, flat timing, IR split, the flow figures and the formal checks of the RTL 
 
 Open, each in signoff/pending with its figure and cause: the top's two `bus_clk` scan chains, which the beam
 pipe's stage release registers (an RTL change after the freeze, without a `test_mode` bypass) clear in shift,
-a bypass that the RTL now has and the top's layout not yet; flat timing's hold of -0.048 ns on the paths
-from the top's `scan_in` ports into the partitions; the top's mutant bar (25 of 30; the five survivors
+a bypass that the RTL now has and the top's layout not yet; the top's mutant bar (25 of 30; the five survivors
 change nothing at the top's ports, runs/mutants.rst); the slack after global routing against extraction at both
 levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities, and
 TopMetal1's resistance is low); the top's stage margins. Not yet done: a `make signoff` from an empty build/
