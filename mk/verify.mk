@@ -75,9 +75,11 @@ ci:
 	$(MAKE) lock model-check
 	{ $(MAKE) part-gpl-check floorplan-check early-part && \
 	  $(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place; } > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	  $(MAKE) bench coverage fourstate random-start formal-floor-history formal-beam-pipe mutants; sim=$$?; \
+	  $(MAKE) bench-top coverage-top mutants-top fourstate > $(BUILD)/ci_top.log 2>&1 & top=$$!; \
+	  $(MAKE) bench-part coverage-part random-start formal-floor-history formal-beam-pipe mutants-part; sim=$$?; \
+	  wait $$top; top_status=$$?; echo "ci: the top's simulations"; cat $(BUILD)/ci_top.log; \
 	  wait $$flow; flow_status=$$?; tail -n 40 $(BUILD)/ci_flow.log; \
-	  test $$sim -eq 0 && test $$flow_status -eq 0
+	  test $$sim -eq 0 && test $$top_status -eq 0 && test $$flow_status -eq 0
 	@echo "ci: 1 passed, 0 failed"
 
 # Bounded equivalence of the gated floor history with the history it replaced (tb/formal/floor_history.sby)

@@ -23,6 +23,41 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Run top-route-8b: detailed route, port-net guides and antennas
+---------------------------------------------------------------
+
+``make top-gds`` went on from top-route-8b's global-route database (commit 3b8372d), beside a CI trial and a
+flat-timing run. Detailed routing took 1 h 29 min (8 threads, 586% of one core), with 24,375 violations after
+the first pass, 9,325 and 8,899 after the next two, then 20 to 41 for many iterations, and ended its 64
+iterations with 10, all on one net. The router's report (5_route_drc.rpt)::
+
+  violation type: Short
+    srcs: net:rpt_data[22] net:rpt_data[18]
+    bbox = (2041.2400, 373.1800) - (2042.8800, 374.8200) on Layer TopMetal1
+  violation type: Short
+    srcs: net:VDD net:rpt_data[22]
+    bbox = (1982.3000, 441.1800) - (1984.5000, 442.8200) on Layer TopMetal1
+
+rpt_data[22]'s pin is on TopMetal1 at the south edge (x = 2,084.56 um) and its driver in the spine at y =
+1,141.6 um. Its guide ran on TopMetal1 only to y = 439 um, then on Metal5 west to x = 1,937 um across partition
+3, which the floorplan obstructs on Metal5, up the channel on Metal4 and back east on Metal5 in the spine. The
+router's wires (DEF of the routed database) show no TopMetal1 shape on the tracks above the pin, where its
+neighbours rpt_data[20] and rpt_data[21] run straight up to the spine. The detour came from the global route
+step's reroute after its antenna repair, which allows overflow (top-route-8b, warning GRT-0115).
+
+Two tries in the routing step's antenna script that did not help: clearing the wires of the four nets in the
+report and routing them from an incremental global route with congestion allowed, then without it (the
+incremental global route in a new session left the stored guides unchanged; the router ended with 21 to 31
+violations on rpt_data[22] both times). flow/nprach_top/antenna_drt.tcl now gives a port net of the north or
+south edge that the router's report names the guide that its neighbours have (its pin's TopMetal1 column to
+the spine row of its driver, Metal5 along the row, the vias down to the driver's pin), clears its wire and runs
+the router again: 4 nets, 4 violations after the first pass and 0 after the next.
+
+Its antenna repair then met GRT-0232 in the first round, as the repair on the global routes had in top-route-8:
+the top's global routes carry overflow that an incremental route without the allowance refuses. The script now
+places the diodes and routes the changed nets again with the allowance when that happens (warning FLW 969).
+Antenna nets on the detailed routes: 185 before repair, 24 after round 1, 3 after round 2.
+
 Run top-route-8 (stopped in global routing)
 -------------------------------------------
 
