@@ -12,6 +12,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+source $::env(FLOW_SCRIPTS)/port_guides.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_ports_drc.rpt -droute_end_iter 30 -verbose 1]
+
+# Repair antennas on the routed nets, up to three rounds
+# The repair's incremental global route allows no overflow, and the top's global routes have some; on
+# GRT-0232 the diodes are placed and the changed nets routed again with the allowance (as in
+# flow/nprach_top/antenna_drt.tcl).
+proc antenna_rounds {route_args} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    if {[catch {repair_antennas} message]} {
+      if {![string match "*GRT-0232*" $message]} {
+        error $message
+      }
+      utl::warn FLW 974 "round $round: the antenna repair's global reroute stopped on congestion (GRT-0232)"
+      detailed_placement
+      global_route -start_incremental
+      global_route -end_incremental -allow_congestion
+    }
+    detailed_route {*}$route_args
+  }
+}
+
 set reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 500.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,7 +80,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 972 "[llength $far] far port buffers (reach $reach um)"
 
 if {[llength $far]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_ports_drc.rpt -droute_end_iter 30 -verbose 1]
   global_route -start_incremental
   remove_buffers {*}$far
   foreach net $port_nets {
@@ -68,14 +89,40 @@ if {[llength $far]} {
   }
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
+  antenna_rounds $route_args
   check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
   global_connect
   if {![design_is_routed]} {
     utl::error FLW 973 "the design has unrouted nets after the port buffers were removed"
+  }
+}
+
+# Port nets that the router left in violation (flow/nprach_top/port_guides.tcl)
+# The report is this step's route if it ran, else the last ECO round's.
+set report $::env(REPORTS_DIR)/[expr {[llength $far] ? "eco_ports_drc.rpt" : "eco_drc.rpt"}]
+set guided {}
+foreach name [report_nets $report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 976 "net $name of $report is not in the design"
+  }
+  if {[straight_port_net_guide $net]} {
+    lappend guided $net
+  }
+}
+utl::info FLW 977 "[llength $guided] port nets of $report given a straight guide: [lmap net $guided {$net getName}]"
+if {[llength $guided]} {
+  foreach net $guided {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+  antenna_rounds $route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
+  global_connect
+  if {![design_is_routed]} {
+    utl::error FLW 978 "the design has unrouted nets after the port nets were routed again"
   }
 }
 

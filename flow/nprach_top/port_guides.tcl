@@ -1,0 +1,91 @@
+# Straight guides for the top's port nets of the north and south edges
+#
+# The top's global routes carry overflow (the pin wires over the partitions), and each of its incremental
+# global routes allows it. Such a reroute can detour a port net of the north or south edge over a partition on
+# Metal5, which the floorplan obstructs there, and the router then ends with shorts on it. In run top-route-8b
+# this happened to rpt_data[22] in the routing step (flow/nprach_top/antenna_drt.tcl gives an output port net
+# its straight guide) and to ing_valid, ing_data[5] and ing_data[53] in the first ECO round, 27 violations that
+# 30 iterations did not clear. A port net of the north or south edge that the router's report names gets the
+# guide that its neighbours have: its pin's TopMetal1 column from the edge to the nearest row of its cells,
+# Metal5 along that row to the tiles of its cells, and Metal1 to Metal5 over those tiles.
+
+# The net names that a router report lists
+proc report_nets {report} {
+  if {![file exists $report]} {
+    utl::error FLW 981 "no detailed-route report $report"
+  }
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+# Give a port net of the north or south edge its straight guide; 0 for any other net
+proc straight_port_net_guide {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set tile 7200
+  set die [$block getDieArea]
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] == 0} {
+    return 0
+  }
+  set pin {}
+  foreach bpin [[lindex [$net getBTerms] 0] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        set pin $box
+      }
+    }
+  }
+  if {$pin eq "" || ([$pin yMin] != [$die yMin] && [$pin yMax] != [$die yMax])} {
+    return 0
+  }
+
+  # Tiles of the net's cells
+  set tx0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 / $tile) * $tile}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 / $tile) * $tile}]
+    if {$tx0 eq ""} {
+      lassign [list $x $y [expr {$x + $tile}] [expr {$y + $tile}]] tx0 ty0 tx1 ty1
+    } else {
+      set tx0 [expr {min($tx0, $x)}]
+      set ty0 [expr {min($ty0, $y)}]
+      set tx1 [expr {max($tx1, $x + $tile)}]
+      set ty1 [expr {max($ty1, $y + $tile)}]
+    }
+  }
+  set column [expr {(([$pin xMin] + [$pin xMax]) / 2 / $tile) * $tile}]
+  if {[$pin yMin] == [$die yMin]} {
+    set row $ty0
+    set column_box [list $column [$die yMin] [expr {$column + $tile}] [expr {$row + $tile}]]
+  } else {
+    set row [expr {$ty1 - $tile}]
+    set column_box [list $column $row [expr {$column + $tile}] [$die yMax]]
+  }
+  set row_box [list [expr {min($column, $tx0)}] $row [expr {max($column + $tile, $tx1)}] [expr {$row + $tile}]]
+
+  set guides [list \
+    [concat TopMetal1 TopMetal1 $column_box 1] \
+    [list Metal5 TopMetal1 $column $row [expr {$column + $tile}] [expr {$row + $tile}] 0] \
+    [concat Metal5 Metal5 $row_box 0] \
+    [list Metal5 Metal5 $tx0 $ty0 $tx1 $ty1 0]]
+  foreach {name via} {Metal4 Metal5 Metal3 Metal4 Metal2 Metal3 Metal1 Metal2} {
+    lappend guides [list $name $name $tx0 $ty0 $tx1 $ty1 0] [list $name $via $tx0 $ty0 $tx1 $ty1 [expr {$name eq "Metal1"}]]
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide name via x0 y0 x1 y1 term
+    set created [odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $created setIsConnectedToTerm $term
+  }
+  return 1
+}
