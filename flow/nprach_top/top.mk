@@ -123,7 +123,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
-STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_ports.tcl
+STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/port_guides.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
 	for round in 1 2; do \
