@@ -120,10 +120,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 # top-eco-1 the same script on top-route-4 changed 862 cells against -2.08 ns and its detailed route did not
 # converge; on run top-route-7 sign-off read -0.40 ns on 3 endpoints and hold -0.013 ns on 3. The ECO's port
 # buffers that stand far from their loads come out again after it (flow/nprach_top/eco_ports.tcl).
-ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
-STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/port_guides.tcl
+STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/port_guides.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
 	for round in 1 2; do \
