@@ -478,3 +478,25 @@ SRAMs.
      - 
      - 
      - flat_timing.rst
+   * - ci-trial-9
+     - both
+     - make ci from a clean checkout with an empty HOME at 65e0730 (29 min 1 s, passed, beside top-route-8b's
+       detailed route); partition mutants pass at 26 of 30, top mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
+   * - ci-trial-10
+     - both
+     - make ci at 5df71d1 with the two levels' simulations side by side (24 min 27 s, passed, beside the top's
+       ECO); top mutants 782 s, partition mutants 695 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md

@@ -101,10 +101,13 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
 
-`make ci` took 21 minutes 39 s from a clean checkout with an empty HOME in a trial run at commit ff291dd, beside
-the project's own checks of the top and a DRC trial (24 minutes 2 s at 991507d). The mutant runs of both
-levels (sign-off's mutants check; the partition's now includes its own bench) and the partition's placement
-take most of the time; the top's placement runs beside the simulations.
+`make ci` runs the top's simulations (bench, coverage, mutants, four-state) beside the partition's (bench,
+coverage, random starts, formal checks, mutants) and beside the flow through placement. The mutant runs take
+most of the time: 782 s at the top and 695 s at the partition in the last trial, where bench and coverage
+took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 s at 65e0730 with the
+simulations one after the other (ci-trial-9), and 24 min 27 s at 5df71d1 with the two levels side by side
+(ci-trial-10), both beside the top's routing runs on the same machine; 21 min 39 s at ff291dd on an idle
+machine with the simulations one after the other (ci-trial-7).
 
 Stage times measured in this project's runs, each on this machine at 8 threads: the partition to GDS 115 minutes
 (part-route-5), its sign-off 55 minutes (part-signoff-6); the top from synthesis to its detailed route 71
