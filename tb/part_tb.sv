@@ -275,6 +275,16 @@ module part_tb;
              transfers, reports, late_transfers, wait_cycles);
   endtask
 
+  // The run's verdict, as its last line
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     #(DRIVE_NS);
     wait_edges(6);
@@ -286,12 +296,7 @@ module part_tb;
     wait_edges(RESET_EXIT_EDGES + IDLE_EDGES + 1);
     if (test_name == "occasion_end") begin
       occasion_end();
-      if (errors == 0) begin
-        $display("BENCH PASS");
-      end else begin
-        $display("BENCH FAIL: %0d errors", errors);
-      end
-      $finish;
+      finish_bench();
     end
     for (int n = 0; n < RESETS; n++) begin
       if (n % 2 == 1) begin
@@ -307,12 +312,7 @@ module part_tb;
       fail($sformatf("%0d reset exits judged, expected %0d", exits_judged, RESETS + 1));
     end
     $display("reset exits judged: %0d, errors: %0d", exits_judged, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
 endmodule

@@ -34,6 +34,17 @@ proc antenna_rounds {route_args} {
   }
 }
 
+# Route the nets in hand, repair their antennas and check that the design is routed
+proc route_and_check {route_args what} {
+  detailed_route {*}$route_args
+  antenna_rounds $route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
+  global_connect
+  if {![design_is_routed]} {
+    utl::error FLW 973 "the design has unrouted nets after $what"
+  }
+}
+
 set reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 500.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,13 +99,7 @@ if {[llength $far]} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_args
-  antenna_rounds $route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
-  global_connect
-  if {![design_is_routed]} {
-    utl::error FLW 973 "the design has unrouted nets after the port buffers were removed"
-  }
+  route_and_check $route_args "the port buffers were removed"
 }
 
 # Port nets that the router left in violation (flow/nprach_top/port_guides.tcl)
@@ -117,13 +122,7 @@ if {[llength $guided]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route {*}$route_args
-  antenna_rounds $route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
-  global_connect
-  if {![design_is_routed]} {
-    utl::error FLW 978 "the design has unrouted nets after the port nets were routed again"
-  }
+  route_and_check $route_args "the port nets were routed again"
 }
 
 # Write the final design as the ECO does, the database and DEF ahead of extraction
