@@ -21,4 +21,37 @@ proc repair_antennas {args} {
   return $result
 }
 
+# Leave out the port buffers that would stand far from their loads
+# flow/eco.tcl buffers every input port that meets logic directly, 5 um inside the port. At the top, a port of
+# the north or south edge reaches its loads in the spine over 1.1 mm of partition, and the ECO's reroute of such
+# nets with congestion allowed detoured them over the partitions' Metal5 obstruction: in top-route-8b's first
+# round, 27 violations on ing_valid, ing_data[5] and ing_data[53] that 30 router iterations did not clear, and
+# congested guides that the router then refused after the antenna repair (DRT-0352). flow/nprach_top/eco_ports.tcl
+# took such buffers out again after the ECO (test_mode's in top-route-7); here they are not inserted. eco.tcl still logs
+# "buffer added behind" for each such port; FLW 980 just before it says that none was.
+set ::eco_port_reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 500.0}]
+rename insert_buffer insert_buffer_stock
+proc insert_buffer {args} {
+  set name [lsearch -exact $args -buffer_name]
+  set location [lsearch -exact $args -location]
+  set loads [lsearch -exact $args -load_pins]
+  if {$name >= 0 && [lindex $args $name+1] eq "port_buffer" && $location >= 0 && $loads >= 0} {
+    lassign [lindex $args $location+1] x y
+    set sum 0.0
+    set count 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin [lindex $args $loads+1] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+      lassign [$inst getLocation] ix iy
+      set sum [expr {$sum + abs($ix / double($dbu) - $x) + abs($iy / double($dbu) - $y)}]
+      incr count
+    }
+    if {$count && $sum / $count > $::eco_port_reach} {
+      utl::info FLW 980 "no port buffer at ($x, $y): $count loads on average [format %.0f [expr {$sum / $count}]] um away"
+      return
+    }
+  }
+  return [uplevel 1 [list insert_buffer_stock {*}$args]]
+}
+
 source $::env(PROJECT_ROOT)/flow/eco.tcl
