@@ -58,6 +58,34 @@ the top's global routes carry overflow that an incremental route without the all
 places the diodes and routes the changed nets again with the allowance when that happens (warning FLW 969).
 Antenna nets on the detailed routes: 185 before repair, 24 after round 1, 3 after round 2.
 
+Run top-route-8b: the timing ECO
+--------------------------------
+
+The routing step's database then went through the stock finish and the first ECO round
+(flow/eco.tcl on sign-off's parasitics of the finished layout: setup +0.05 ns and hold -0.05 ns before repair).
+The round added 123 cells (43 buffers for design rules, 76 hold buffers, one resize, and port buffers behind
+26 input ports) and cleared the wires of 106 nets. Its detailed route went from 1,589 violations to 601, 561,
+31 and then 27, where it stayed for the rest of its 30 iterations; all 27 lie on three north-edge port nets
+(ing_valid, ing_data[5], ing_data[53]) and their neighbours, on Metal5 over partition 0 and on TopMetal1::
+
+  srcs: obstruction:  net:ing_data[53]
+  bbox = (1900.3900, 2481.6900) - (1901.0100, 2482.3100) on Layer Metal5
+
+The ECO puts each port buffer 5 um inside its port. For a port of the north or south edge that is over a
+partition, 1.1 mm from its loads in the spine; the reroute with congestion allowed then detoured the nets over
+the partition, as in the routing step. The round's antenna repair then stopped on GRT-0232 and the router refused
+the congested guides (``[ERROR DRT-0352] Input route guides are congested.``), which ended the round. Three
+changes followed, each tried in the next run of the stage:
+
+* flow/nprach_top/eco_top.tcl runs flow/eco.tcl for the top, with an antenna repair that, on GRT-0232, places
+  the diodes and routes the changed nets again with the global step's allowance (as the routing step's antenna
+  script does). The second try of the round got through its antenna repair (12 nets) and stopped on DRT-0352
+  again: the congested guides came from the round's own reroute (GRT-0115), not from the repair.
+* eco_top.tcl now leaves out a port buffer whose loads lie on average more than 500 um away, which
+  flow/nprach_top/eco_ports.tcl removed after the ECO anyway (test_mode's in top-route-7).
+* eco_ports.tcl gives the port nets that the last route's report names the straight guide of
+  flow/nprach_top/port_guides.tcl and routes them again, and its antenna rounds go on after GRT-0232.
+
 Run top-route-8 (stopped in global routing)
 -------------------------------------------
 
