@@ -79,8 +79,9 @@ changes followed, each tried in the next run of the stage:
 
 * flow/nprach_top/eco_top.tcl runs flow/eco.tcl for the top, with an antenna repair that, on GRT-0232, places
   the diodes and routes the changed nets again with the global step's allowance (as the routing step's antenna
-  script does). The second try of the round got through its antenna repair (12 nets) and stopped on DRT-0352
-  again: the congested guides came from the round's own reroute (GRT-0115), not from the repair.
+  script does). In the second try of the round the repair did not stop (12 antenna nets, no GRT-0232), and the
+  router refused the guides after it all the same (DRT-0352); the round's own reroute had already ended with
+  congestion (GRT-0115), so the port nets' detours are taken to be the cause.
 * eco_top.tcl now leaves out a port buffer whose loads lie on average more than 500 um away, which
   flow/nprach_top/eco_ports.tcl removed after the ECO anyway (test_mode's in top-route-7).
 * eco_ports.tcl gives the port nets that the last route's report names the straight guide of
