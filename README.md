@@ -14,9 +14,11 @@ blocks are the partitions' 20 SRAMs): four mirrored copies of the partition arou
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
 The committed RTL is one change ahead of the signed layouts: the beam pipe's stage resets now follow
-`bus_rst_n` in test mode (the fix of the scan-shift failure below). The top's build with it (run top-route-8)
-stopped in the antenna repair on the global routes (GRT-0232); with that repair allowed to stop there, the
-global-route step ended at +0.24 ns (top-route-8b), and no routed layout of this RTL exists yet.
+`bus_rst_n` in test mode (the fix of the scan-shift failure below). The top's build with it, run top-route-8b,
+is routed (the detailed route, a straight guide for one port net that the router had left with 10 shorts, and
+the antenna repair on the detailed routes, 185 nets to 0); its timing ECO first stopped on port nets detoured over
+the partitions (27 violations, then DRT-0352), and the ECO now leaves out port buffers far from their loads. No
+signed layout of this RTL exists yet (runs/top_route.rst).
 
 The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
 sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
@@ -73,9 +75,12 @@ pipe's stage release registers (an RTL change after the freeze, without a `test_
 a bypass that the RTL now has and the top's layout not yet; the top's mutant bar (25 of 30; the five survivors
 change nothing at the top's ports, runs/mutants.rst); the slack after global routing against extraction at both
 levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities, and
-TopMetal1's resistance is low); the top's stage margins. Not yet done: a `make signoff` from an empty build/
-that runs whole in one session, and release 1.0. The top's DRC with the kit's extra rules has been tried once
-(runs/signoff.rst).
+TopMetal1's resistance is low); the top's stage margins. Not yet done: the top's ECO, sign-off and scan shift on
+the RTL with the beam pipe's bypass (run top-route-8b); a `make signoff` from an empty build/ that runs whole in
+one session; release 1.0. The top's DRC with the kit's extra rules has been tried once (runs/signoff.rst). The
+top's global routes carry overflow that each incremental reroute allows, which is where the detours of
+top-route-8b came from; the port-net guides and the antenna repair's recovery after GRT-0232 answer its effects,
+not that cause.
 
 ## Use
 
