@@ -41,10 +41,11 @@ proc insert_buffer {args} {
     set count 0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach pin [lindex $args $loads+1] {
-      set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
-      if {$inst eq "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
         utl::error FLW 982 "no instance for load pin [get_full_name $pin]"
       }
+      set inst [$iterm getInst]
       lassign [$inst getLocation] ix iy
       set sum [expr {$sum + abs($ix / double($dbu) - $x) + abs($iy / double($dbu) - $y)}]
       incr count
