@@ -504,7 +504,7 @@ SRAMs.
      - nprach_top
      - make top-gds on from top-route-8b's global routes (commits 3b8372d to f16fdfb): detailed route 1 h 29 min
        to 10 violations on one port net, straight port guide to 0, antenna repair on the detailed routes 185 nets
-       to 0; first ECO round stopped twice (27 violations on north-edge port nets, then DRT-0352)
+       to 0; first ECO round stopped three times (27 or 28 violations on north-edge port nets, then DRT-0352)
      - +0.05 before the first ECO round (sign-off parasitics)
      - 
      - -0.05 before the first ECO round

@@ -63,17 +63,16 @@ Run top-route-8b: the timing ECO
 
 The routing step's database then went through the stock finish and the first ECO round
 (flow/eco.tcl on sign-off's parasitics of the finished layout: setup +0.05 ns and hold -0.05 ns before repair).
-The round added 123 cells (43 buffers for design rules, 76 hold buffers, one resize, and port buffers behind
-26 input ports) and cleared the wires of 106 nets. Its detailed route went from 1,589 violations to 601, 561,
+The round added or resized 123 cells (port buffers behind scan_en, scan_in[20] and test_mode, 43 buffers for
+design rules in 27 nets, 76 hold buffers, one resize) and cleared the wires of 106 nets. Its detailed route went from 1,589 violations to 601, 561,
 31 and then 27, where it stayed for the rest of its 30 iterations; all 27 lie on three north-edge port nets
 (ing_valid, ing_data[5], ing_data[53]) and their neighbours, on Metal5 over partition 0 and on TopMetal1::
 
   srcs: obstruction:  net:ing_data[53]
   bbox = (1900.3900, 2481.6900) - (1901.0100, 2482.3100) on Layer Metal5
 
-The ECO puts each port buffer 5 um inside its port. For a port of the north or south edge that is over a
-partition, 1.1 mm from its loads in the spine; the reroute with congestion allowed then detoured the nets over
-the partition, as in the routing step. The round's antenna repair then stopped on GRT-0232 and the router refused
+The reroute of the round's changed nets, with congestion allowed, detoured these nets over the partition, as in
+the routing step. The round's antenna repair then stopped on GRT-0232 and the router refused
 the congested guides (``[ERROR DRT-0352] Input route guides are congested.``), which ended the round. Three
 changes followed, each tried in the next run of the stage:
 
@@ -81,11 +80,23 @@ changes followed, each tried in the next run of the stage:
   the diodes and routes the changed nets again with the global step's allowance (as the routing step's antenna
   script does). In the second try of the round the repair did not stop (12 antenna nets, no GRT-0232), and the
   router refused the guides after it all the same (DRT-0352); the round's own reroute had already ended with
-  congestion (GRT-0115), so the port nets' detours are taken to be the cause.
+  congestion (GRT-0115).
 * eco_top.tcl now leaves out a port buffer whose loads lie on average more than 500 um away, which
-  flow/nprach_top/eco_ports.tcl removed after the ECO anyway (test_mode's in top-route-7).
+  flow/nprach_top/eco_ports.tcl removed after the ECO anyway (test_mode's in top-route-7). In the third try it
+  left out those three (the other input ports already drive one buffer, so the ECO adds none there), and the
+  round ended as the second: 121 cells added or resized, 28 violations on
+  ing_valid, ing_data[5] and ing_data[53] after 30 iterations, then DRT-0352 after the antenna repair (16
+  nets). The port buffers were therefore not the cause; what changed those three nets in the round (hold buffers
+  on the ingress input paths are the likely candidate, since flat timing reads +0.028 ns there) was not
+  analysed.
 * eco_ports.tcl gives the port nets that the last route's report names the straight guide of
-  flow/nprach_top/port_guides.tcl and routes them again, and its antenna rounds go on after GRT-0232.
+  flow/nprach_top/port_guides.tcl and routes them again, and its antenna rounds go on after GRT-0232. It has
+  not run, since no ECO round has ended.
+
+The next step is the ECO round itself: give the changed port nets their straight guides inside the round,
+before its router runs, or keep the top's incremental reroutes from detouring over the partitions (the overflow
+that the top's global routes carry is where every detour of this run came from). The database of the routing
+step (5_route.odb) stands in build/nprach_top, so ``make top-gds`` goes on from the finish.
 
 Run top-route-8 (stopped in global routing)
 -------------------------------------------

@@ -22,13 +22,13 @@ proc repair_antennas {args} {
 }
 
 # Leave out the port buffers that would stand far from their loads
-# flow/eco.tcl buffers every input port that meets logic directly, 5 um inside the port. At the top, a port of
-# the north or south edge reaches its loads in the spine over 1.1 mm of partition, and the ECO's reroute of such
-# nets with congestion allowed detoured them over the partitions' Metal5 obstruction: in top-route-8b's first
-# round, 27 violations on ing_valid, ing_data[5] and ing_data[53] that 30 router iterations did not clear, and
-# congested guides that the router then refused after the antenna repair (DRT-0352). flow/nprach_top/eco_ports.tcl
-# took such buffers out again after the ECO (test_mode's in top-route-7); here they are not inserted. eco.tcl still logs
-# "buffer added behind" for each such port; FLW 980 just before it says that none was.
+# flow/eco.tcl buffers every input port that meets logic directly, 5 um inside the port. At the top such a
+# buffer can stand over 1 mm from its loads: test_mode's broke the slew limit in top-route-7, and
+# flow/nprach_top/eco_ports.tcl took it out after the ECO. Here such buffers are not inserted (scan_en,
+# scan_in[20] and test_mode in top-route-8b). eco.tcl still logs "buffer added behind" for each such port;
+# FLW 980 just before it says that none was. This did not cure the first ECO round's stop in top-route-8b:
+# with it, the round again left 28 violations on the north-edge port nets ing_valid, ing_data[5] and
+# ing_data[53], which the round's other repairs had changed, and stopped on DRT-0352 (runs/top_route.rst).
 set ::eco_port_reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 500.0}]
 rename insert_buffer insert_buffer_stock
 proc insert_buffer {args} {

@@ -16,9 +16,10 @@ blocks are the partitions' 20 SRAMs): four mirrored copies of the partition arou
 The committed RTL is one change ahead of the signed layouts: the beam pipe's stage resets now follow
 `bus_rst_n` in test mode (the fix of the scan-shift failure below). The top's build with it, run top-route-8b,
 is routed (the detailed route, a straight guide for one port net that the router had left with 10 shorts, and
-the antenna repair on the detailed routes, 185 nets to 0); its timing ECO first stopped on port nets detoured over
-the partitions (27 violations, then DRT-0352), and the ECO now leaves out port buffers far from their loads. No
-signed layout of this RTL exists yet (runs/top_route.rst).
+the antenna repair on the detailed routes, 185 nets to 0); its first timing-ECO round stopped three times on
+three north-edge port nets that the round's reroute detoured over a partition (27 or 28 router violations, then
+the router's refusal of congested guides, DRT-0352). No signed layout of this RTL exists yet
+(runs/top_route.rst).
 
 The design is **not signed off**: the top's last sign-off run ended `SIGNOFF OPEN`, with every check of the
 sign-off tool passing but the mutant bar (25 of 30 against 26); of the project's own checks, the scan shift of
