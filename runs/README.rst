@@ -512,3 +512,14 @@ SRAMs.
      - not signed
      - 
      - top_route.rst
+   * - ci-trial-11
+     - both
+     - make ci at f16fdfb from a clean checkout with an empty HOME (17 min 35 s, passed, beside the top's ECO
+       tries)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
