@@ -523,3 +523,14 @@ SRAMs.
      - 
      - 
      - README.md
+   * - ci-trial-12
+     - both
+     - make ci at 4e7d3c0 from a clean checkout with an empty HOME (17 min 1 s, passed); partition mutants pass
+       (83.3% by the design's own bench), top mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md

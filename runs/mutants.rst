@@ -187,5 +187,5 @@ prints ``word transferred after the occasion's last word (0 reports accepted so 
 
 Both bars pass whether or not mutant 27's proof ends (27 of 30 when it is proved equivalent), so the row
 nprach_part:mutants is out of signoff/pending. The tool notes that at a release only the design's own bench binds
-(the top's bench, through partition 0), and by that bench alone the figure is 80.0% (24 of 30): the partition
-still misses the release bar. Survivors: mutants 3, 11, 21 and 27.
+(the top's bench, through partition 0), and by that bench alone the figure is 80.0% (24 of 30) in this run and
+83.3% in ci-trial-12, where mutant 27's proof ended: the partition still misses the release bar. Survivors: mutants 3, 11, 21 and 27.

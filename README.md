@@ -30,7 +30,7 @@ part-signoff-6 at commit eccfa8e) ends `SIGNOFF PASS`: DRC with the kit's extra 
 hold +0.081 ns, gate-level simulation, antenna, IR and the mutant bar (26 of 30 with the partition bench at its
 own pins). Its bench at its own pins now also checks the end of capture (run part-mut-7: 26 of 30 whether or not
 the equivalence proof of one lane mutant ends, which it does only in some runs). The tool notes that at a release
-only the design's own bench counts, which catches 24 of 30, so the partition would miss the release bar. The top (run top-route-7, built by `make top-gds` from commit a369386,
+only the design's own bench counts, which catches 24 or 25 of 30 (80.0% or 83.3%, as mutant 27's proof ends or not), so the partition would miss the release bar. The top (run top-route-7, built by `make top-gds` from commit a369386,
 then the antenna step, two timing ECO rounds and the port-buffer fix run in copies of its work folder with the
 Makefile's commands, commits 2a0f74f and 99f17f8) ends `SIGNOFF OPEN` at commit 03fc47d: setup +0.172 ns, hold
 +0.050 ns, DRC (partition as a black box, the kit's extra rules not run), LVS, levels, electrical, clocks,
@@ -50,7 +50,7 @@ antenna, gate-level simulation, IR and the rest pass; only the mutant bar is ope
 | plain channels | at most 40 um | 39.84 um | top-route-7 |
 | partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | part-signoff-6 |
 | coverage | 90% of lines and branches | passes at both levels | part-signoff-6; top-route-7 sign-off |
-| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 24 by the design's own bench), top 25 of 30; control passes at both | part-mut-7; top-route-7 sign-off |
+| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 24 or 25 by the design's own bench), top 25 of 30; control passes at both | part-mut-7; top-route-7 sign-off |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels | part-signoff-6; top-route-7 sign-off |
 | DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (a trial with them: runs/signoff.rst) | part-signoff-6; top-route-7 sign-off |
 | antennas | ratio 200 | both levels pass (top: 191 nets repaired on the detailed routes) | top-route-7, top-ant-1 |
@@ -112,7 +112,7 @@ coverage, random starts, formal checks, mutants) and beside the flow through pla
 most of the time: 782 s at the top and 695 s at the partition in the last trial, where bench and coverage
 took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 s at 65e0730 with the
 simulations one after the other (ci-trial-9), and 24 min 27 s at 5df71d1 with the two levels side by side
-(ci-trial-10), and 17 min 35 s at f16fdfb (ci-trial-11), all three beside the top's routing or ECO runs on the
+(ci-trial-10), 17 min 35 s at f16fdfb (ci-trial-11) and 17 min 1 s at 4e7d3c0 (ci-trial-12), all four beside the top's routing or ECO runs on the
 same machine; 21 min 39 s at ff291dd on an idle machine with the simulations one after the other
 (ci-trial-7).
 
