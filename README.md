@@ -111,10 +111,10 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 coverage, random starts, formal checks, mutants) and beside the flow through placement. The mutant runs take
 most of the time: 782 s at the top and 695 s at the partition in the last trial, where bench and coverage
 took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 s at 65e0730 with the
-simulations one after the other (ci-trial-9), and 24 min 27 s at 5df71d1 with the two levels side by side
-(ci-trial-10), 17 min 35 s at f16fdfb (ci-trial-11) and 17 min 1 s at 4e7d3c0 (ci-trial-12), all four beside the top's routing or ECO runs on the
-same machine; 21 min 39 s at ff291dd on an idle machine with the simulations one after the other
-(ci-trial-7).
+simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the two levels side by side
+(ci-trial-10) and 17 min 35 s at f16fdfb (ci-trial-11), these three beside the top's routing or ECO runs on the
+same machine, and 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12); before the change, 21 min
+39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times measured in this project's runs, each on this machine at 8 threads: the partition to GDS 115 minutes
 (part-route-5), its sign-off 55 minutes (part-signoff-6); the top from synthesis to its detailed route 71
