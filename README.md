@@ -109,7 +109,7 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 `make ci` runs the top's simulations (bench, coverage, mutants, four-state) beside the partition's (bench,
 coverage, random starts, formal checks, mutants) and beside the flow through placement. The mutant runs take
-most of the time: 782 s at the top and 695 s at the partition in the last trial, where bench and coverage
+most of the time: 782 s at the top and 695 s at the partition in ci-trial-10, where bench and coverage
 took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 s at 65e0730 with the
 simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the two levels side by side
 (ci-trial-10) and 17 min 35 s at f16fdfb (ci-trial-11), these three beside the top's routing or ECO runs on the
