@@ -89,3 +89,59 @@ proc straight_port_net_guide {net} {
   }
   return 1
 }
+
+# Guides for the nets that the next detailed route will route
+# In run top-route-8b the first ECO round's reroute, with congestion allowed, detoured the north-edge port nets
+# ing_valid, ing_data[5] and ing_data[53] over partition 0 on Metal5 (27 violations after 30 iterations), and
+# the router then refused the guides that the antenna repair's reroute wrote (DRT-0352, "Input route guides are
+# congested": the router stops on any guide that the global router marked congested). Before each detailed
+# route here, every port net of the north or south edge that has no wire, and so is to be routed, gets its
+# straight guide, and the congested mark is taken off every other guide: the router then routes those nets and
+# reports what it cannot clear, and sign-off judges the result.
+proc prepare_route_guides {} {
+  set block [ord::get_db_block]
+  set straight {}
+  set unmarked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getBTerms]] == 1 && [straight_port_net_guide $net]} {
+      lappend straight [$net getName]
+      continue
+    }
+    set congested 0
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    set kept {}
+    foreach guide [$net getGuides] {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach entry $kept {
+      lassign $entry layer via box term jumper
+      set created [odb::dbGuide_create $net $layer $via $box 0]
+      $created setIsConnectedToTerm $term
+      $created setIsJumper $jumper
+    }
+    lappend unmarked [$net getName]
+  }
+  utl::info FLW 983 "[llength $straight] unrouted port nets given a straight guide: [lrange $straight 0 19]"
+  utl::info FLW 984 "congested mark taken off the guides of [llength $unmarked] nets: [lrange $unmarked 0 19]"
+}
+
+# Every detailed route of the session starts with prepare_route_guides
+if {[info commands detailed_route_stock] eq ""} {
+  rename detailed_route detailed_route_stock
+  proc detailed_route {args} {
+    prepare_route_guides
+    return [uplevel 1 [list detailed_route_stock {*}$args]]
+  }
+}
