@@ -12,38 +12,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-source $::env(FLOW_SCRIPTS)/port_guides.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_ports_drc.rpt -droute_end_iter 30 -verbose 1]
-
-# Repair antennas on the routed nets, up to three rounds
-# The repair's incremental global route allows no overflow, and the top's global routes have some; on
-# GRT-0232 the diodes are placed and the changed nets routed again with the allowance (as in
-# flow/nprach_top/antenna_drt.tcl).
-proc antenna_rounds {route_args} {
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    if {[catch {repair_antennas} message]} {
-      if {![string match "*GRT-0232*" $message]} {
-        error $message
-      }
-      utl::warn FLW 974 "round $round: the antenna repair's global reroute stopped on congestion (GRT-0232)"
-      detailed_placement
-      global_route -start_incremental
-      global_route -end_incremental -allow_congestion
-    }
-    detailed_route {*}$route_args
-  }
-}
-
-# Route the nets in hand, repair their antennas and check that the design is routed
-proc route_and_check {route_args what} {
-  detailed_route {*}$route_args
-  antenna_rounds $route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_ports_antennas.log
-  global_connect
-  if {![design_is_routed]} {
-    utl::error FLW 973 "the design has unrouted nets after $what"
-  }
-}
 
 set reach [expr {[info exists ::env(ECO_PORT_REACH)] ? $::env(ECO_PORT_REACH) : 500.0}]
 set block [ord::get_db_block]
@@ -99,10 +69,10 @@ if {[llength $far]} {
     }
   }
   global_route -end_incremental -allow_congestion
-  route_and_check $route_args "the port buffers were removed"
+  route_and_check $route_args $::env(REPORTS_DIR)/eco_ports_antennas.log "the port buffers were removed"
 }
 
-# Port nets that the router left in violation (flow/nprach_top/port_guides.tcl)
+# Port nets that the router left in violation (flow/nprach_top/eco_route.tcl)
 # The report is this step's route if it ran, else the last ECO round's.
 set report $::env(REPORTS_DIR)/[expr {[llength $far] ? "eco_ports_drc.rpt" : "eco_drc.rpt"}]
 set guided {}
@@ -122,7 +92,7 @@ if {[llength $guided]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route_and_check $route_args "the port nets were routed again"
+  route_and_check $route_args $::env(REPORTS_DIR)/eco_ports_antennas.log "the port nets were routed again"
 }
 
 # Write the final design as the ECO does, the database and DEF ahead of extraction

@@ -1,5 +1,5 @@
 # The top's timing ECO: flow/eco.tcl, with an antenna repair that goes on after GRT-0232, no port buffer far
-# from its loads, and the guides of flow/nprach_top/port_guides.tcl before each detailed route
+# from its loads, and the guides of flow/nprach_top/eco_route.tcl before each detailed route
 #
 # The antenna repair's incremental global route allows no overflow, and the top's global routes carry some
 # (the pin wires over the partitions). In run top-route-8b the first ECO round's repair stopped on GRT-0232,
@@ -60,6 +60,6 @@ proc insert_buffer {args} {
 }
 
 # Straight guides for the unrouted port nets, and no congested mark, before each detailed route
-source $::env(FLOW_SCRIPTS)/port_guides.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 
 source $::env(PROJECT_ROOT)/flow/eco.tcl

@@ -119,11 +119,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 # Each round times each corner on the parasitics that sign-off extracts for it (flow/eco.tcl). In run
 # top-eco-1 the same script on top-route-4 changed 862 cells against -2.08 ns and its detailed route did not
 # converge; on run top-route-7 sign-off read -0.40 ns on 3 endpoints and hold -0.013 ns on 3. The ECO's port
-# buffers that stand far from their loads come out again after it (flow/nprach_top/eco_ports.tcl).
+# buffers that stand far from their loads come out again after it (flow/nprach_top/eco_ports.tcl). Last, on
+# sign-off's extraction of that layout, the drivers of nets over the slew or capacitance limit are sized up
+# (flow/nprach_top/eco_drive.tcl), since the rounds time the nets they make without parasitics.
 ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
-STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/port_guides.tcl
+STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/eco_route.tcl \
+  flow/nprach_top/eco_drive.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
 	for round in 1 2; do \
@@ -135,6 +138,12 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	    ECO_SPEF_FAST=$(BUILD)/so/top_eco_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
 	done
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_ports.tcl RUN_LOG_NAME_STEM=6_3_eco_ports
+	rm -rf $(BUILD)/so/top_eco_drive
+	signoff run signoff/nprach_top.toml --only parasitics --out $(BUILD)/so/top_eco_drive -D top_results=$(TOP_RESULTS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_drive.tcl RUN_LOG_NAME_STEM=6_4_eco_drive \
+	  ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc \
+	  ECO_SPEF_SLOW=$(BUILD)/so/top_eco_drive/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(BUILD)/so/top_eco_drive/parasitics/fast_1p32V_m40C.spef
 
 # Merge the partition's layout into the top's
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds

@@ -1,4 +1,6 @@
-# Straight guides for the top's port nets of the north and south edges
+# Routing for the top's ECO steps (flow/nprach_top/eco_top.tcl, eco_ports.tcl, eco_drive.tcl): straight guides
+# for the port nets of the north and south edges, guides made ready before each detailed route, antenna rounds,
+# and a route that ends with its antennas repaired
 #
 # The top's global routes carry overflow (the pin wires over the partitions), and each of its incremental
 # global routes allows it. Such a reroute can detour a port net of the north or south edge over a partition on
@@ -143,5 +145,35 @@ if {[info commands detailed_route_stock] eq ""} {
   proc detailed_route {args} {
     prepare_route_guides
     return [uplevel 1 [list detailed_route_stock {*}$args]]
+  }
+}
+
+# Repair antennas on the routed nets, up to three rounds
+# The repair's incremental global route allows no overflow, and the top's global routes have some; on
+# GRT-0232 the diodes are placed and the changed nets routed again with the allowance (as in
+# flow/nprach_top/antenna_drt.tcl).
+proc antenna_rounds {route_args} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    if {[catch {repair_antennas} message]} {
+      if {![string match "*GRT-0232*" $message]} {
+        error $message
+      }
+      utl::warn FLW 974 "round $round: the antenna repair's global reroute stopped on congestion (GRT-0232)"
+      detailed_placement
+      global_route -start_incremental
+      global_route -end_incremental -allow_congestion
+    }
+    detailed_route {*}$route_args
+  }
+}
+
+# Route the nets in hand, repair their antennas, write the antenna report and check that the design is routed
+proc route_and_check {route_args antenna_report what} {
+  detailed_route {*}$route_args
+  antenna_rounds $route_args
+  check_antennas -report_file $antenna_report
+  global_connect
+  if {![design_is_routed]} {
+    utl::error FLW 973 "the design has unrouted nets after $what"
   }
 }
