@@ -106,6 +106,51 @@ last two through the timing script alone.
    * - 4_cts.odb timed with the global-route estimate
      - stage timing: .../4_cts.odb holds no global route
 
+Top, run top-route-8b (session figures)
+---------------------------------------
+
+``make flow-figures-top`` on top-route-8b's final database after the drive step (commit e70d246; RTL with the
+beam pipe's test-mode bypass), beside the partition's sign-off run. The partition's figures are those of
+part-route-5 below, whose layout is unchanged.
+
+Layer RC, set-up over OpenRCX on 32,092 routed signal nets (3,509 mm of wire, 243,683 vias; the fit explains
+97.0% of the capacitance):
+
+===========  ===========  ===========  ==========  ================
+layer        wire, mm     R ratio      C ratio     within 5%
+===========  ===========  ===========  ==========  ================
+Metal2       627.4        1.048        1.085       no
+Metal3       1,440.4      0.997        0.949       no (5.1%)
+Metal4       176.7        1.125        1.150       no
+Metal5       1,057.7      1.001        0.937       no
+TopMetal1    148.5        0.987        0.989       yes
+===========  ===========  ===========  ==========  ================
+
+FIGURE layer_rc_worst_percent 15.0 (miss). TopMetal1's ratios come out near 1 here (0.755 in resistance on
+top-route-7) with the same set-up values, so that figure moves with the few pin wires that the fit splits
+between the layers (130 nets); Metal4 carries 68 nets. As on top-route-7, the set-up's one value per layer is
+the partition's fit, and the top's Metal2 (short local nets) and Metal3 and Metal5 (the spine's packed buses)
+differ from it.
+
+Slack after global routing against the detailed route of the same netlist (5_1_grt.odb against 5_route.odb),
+500 worst endpoints (0.443 to 1.994 ns extracted): mean +0.074 ns (global route optimistic), 95th percentile
+0.272 ns, worst 0.922 ns, 15 endpoints beyond 0.3 ns (47 on top-route-7). The worst are the noise
+estimator's ``magnitudes`` registers (+0.92 and +0.90 ns) and the hop table's ``hop_offset`` registers (+0.66 ns),
+read optimistic by global routing; not analysed further.
+
+Stage slack at the slow corner with nominal RC (WNS in ns, TNS 0 at every stage):
+
+=========  ========  ========  ========  ========  ====================================
+3_place    4_cts     5_1_grt   5_route   6_final   losses (margins 0.10 / 0.15 / 0.20 / 0)
+=========  ========  ========  ========  ========  ====================================
++0.388     +0.381    +0.478    +0.443    +0.456    0.006 / -0.097 / 0.034 / -0.013
+=========  ========  ========  ========  ========  ====================================
+
+Every stage loses less than its written margin (doc/floorplan_top.rst): 0.006 ns from placement to the tree
+against 0.10 ns, a gain of 0.097 ns at the global routes against the tree's 0.15 ns, 0.034 ns from the global
+routes to the detailed route against 0.20 ns, and a gain of 0.013 ns from the detailed route to the ECO's
+result against 0.
+
 Partition, run part-route-5, and top, run top-route-7 (session figures)
 ------------------------------------------------------------------------
 

@@ -127,3 +127,21 @@ top    VSS   partition pins    3.39     0.314    1.0 %   pass
 With the clock trees built, the noise_est clock gate no longer draws its current at one spot, and the top's VSS
 drop fell from 1.54% to 0.61%. The partition figure agrees with the sign-off tool's own ``ir`` check on run
 part-route-2 (0.213%), which feeds the partition over its pins.
+
+Run ir-split-3: part-route-5 and top-route-8b, final databases
+--------------------------------------------------------------
+
+``make ir-split`` on the final databases of part-route-5 and of top-route-8b after its drive step (commit
+e70d246), activity 0.2, beside the partition's sign-off run: 4 partitions at 49.6 mW each, the top's own cells
+48.6 mW, 247.0 mW in all; the top took 105 s. ``ir-split: PASS``.
+
+=====  ====  ================  =======  =======  ======  ======
+level  net   load              drop mV  percent  limit   result
+=====  ====  ================  =======  =======  ======  ======
+part   VDD   any grid node     2.35     0.218    2.0 %   pass
+part   VSS   any grid node     2.33     0.216    2.0 %   pass
+top    VDD   any grid node     6.10     0.565    1.0 %   pass
+top    VDD   partition pins    2.86     0.264    1.0 %   pass
+top    VSS   any grid node     6.11     0.566    1.0 %   pass
+top    VSS   partition pins    2.82     0.261    1.0 %   pass
+=====  ====  ================  =======  =======  ======  ======

@@ -219,3 +219,26 @@ synchronizers do (rtl/top/beam_pipe.sv, specification "Changes after the freeze"
 still proves the functional behaviour unchanged with ``test_mode`` at 0. The top has not been built again with
 it (its rebuild, ECO and sign-off take about three and a half hours), so the scan shift has not yet been seen
 to pass, and the row scan_shift_top stands in signoff/pending.
+
+Run scan-shift-5 on top-route-8b
+--------------------------------
+
+``make scan-shift-top`` on top-route-8b's database after its two ECO rounds and the port step (commit ecbb0c2,
+the RTL with the beam pipe's test-mode bypass) and part-route-5's, 2,437 shift cycles in 1,059 s beside the
+top's sign-off run, ended with ``scan-shift: PASS``. All 21 chains shifted their traced lengths: 16 partition
+chains of 869, the ``clk`` chains of 2,181 and 2,180, the ``bus_clk`` chains of 525 and 524 (three flip-flops more
+than top-route-4's 523 and 523: the three stage release registers, which were added with the staged release and
+no longer clear their stages in shift), and the
+``reg_clk`` chain of 75::
+
+  scan-shift: chain 18: shifted 525, traced 525, ok
+  scan-shift: chain 19: shifted 524, traced 524, ok
+  scan-shift: PASS
+
+Run scan-shift-6 on top-route-8b's final database
+-------------------------------------------------
+
+The drive step (commit e70d246) then sized one buffer on scan_en's tree and routed its two nets again.
+``make scan-shift-top`` on that final database ended with ``scan-shift: PASS`` in 1,114 s, with the same
+chain lengths as scan-shift-5 (every chain shifted its traced length). The row scan_shift_top is out of
+signoff/pending.

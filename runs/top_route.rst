@@ -98,6 +98,77 @@ before its router runs, or keep the top's incremental reroutes from detouring ov
 that the top's global routes carry is where every detour of this run came from). The database of the routing
 step (5_route.odb) stands in build/nprach_top, so ``make top-gds`` goes on from the finish.
 
+Run top-route-8b: the ECO with straight port guides
+---------------------------------------------------
+
+The fourth try of the round (commit ecbb0c2) changed the guides that the router reads, not the repairs.
+flow/nprach_top/port_guides.tcl now wraps ``detailed_route`` for the ECO scripts (eco_top.tcl and
+eco_ports.tcl): before each detailed route, every port net of the north or south edge that has no wire, and so
+is about to be routed, gets the straight guide that its neighbours have (its pin's TopMetal1 column, Metal5
+along the row of its cells, Metal1 to Metal5 over their tiles), and the congested mark is taken off every
+other guide. The router stops on any guide that the global router marked congested (DRT-0352); the database
+type dbGuide carries that mark, and the antenna repair's reroutes set it. The router then routes those nets
+and reports what it cannot clear, and sign-off judges the layout.
+
+``make top-gds`` went on from the finish (10:57 to 11:57, 8 threads, with nothing else running). The figures
+are the rounds' own log lines (6_2_eco_1.log, 6_2_eco_2.log, 6_3_eco_ports.log); the slack is the ECO's own
+timing on sign-off's parasitics of the layout before the round, the hold at the fast corner.
+
+=====================================  =============================  =============================
+                                       round 1                        round 2
+=====================================  =============================  =============================
+slack before (setup / hold)            +0.05 / -0.05 ns               +0.25 / +0.04 ns
+cells added or resized                 121 (44 design-rule buffers,   12 (4 buffers, 6 resized,
+                                       76 hold buffers, 1 resize)     1 hold buffer)
+wires cleared                          105 nets                       16 nets
+port nets given a straight guide       12 (ing_valid, ing_start[1],   0
+                                       ten ing_data bits)
+router violations by iteration         1,409, 556, 520, 16, 0         463, 43, 30, 0
+antenna repairs (nets found, diodes)   15/24, 4/5, 4/6; 2 nets left   2/2; 0 left
+guides unmarked before a route         15, 4, 4 nets                  none
+slack after, flow's extraction         +0.26 / +0.06 ns               +0.25 / +0.06 ns
+=====================================  =============================  =============================
+
+The three nets that had stuck at 27 violations in every earlier try (ing_valid, ing_data[5], ing_data[53])
+were among the twelve guided, and the first route of the round ended clean in its fifth iteration. The nets
+whose congested mark was taken off (det_data bits, ing_data bits that the antenna repair rerouted, scan_en,
+scan_in[20] and two nets inside the beam pipe) routed without a violation left. eco_ports.tcl found no port
+buffer far from its loads (FLW 972: 0) and no port net in the last route's report. Round 1 added no port
+buffer (FLW 980 for scan_en, scan_in[20] and test_mode); round 2 added one behind scan_en (port_buffer13774),
+whose loads were by then round 1's two fanout buffers within 500 um. FLW 953 is printed for every port that
+eco.tcl visits, also where FLW 980 just before it says that no buffer was added.
+
+Run top-route-8b: sign-off of the ECO's layout, and the drive step
+------------------------------------------------------------------
+
+``signoff run signoff/nprach_top.toml --record`` on that layout (commit ecbb0c2, 8 cores, beside the top's scan
+shift) ended ``SIGNOFF FAIL`` on two checks, with setup +0.103 ns and hold +0.060 ns, and drc, lvs, antenna,
+routing, gate-level simulation, ir and the rest passing::
+
+  fail slew/func/slow_1p08V_125C: 5 pins over; worst fanout13268/A 3.125 ns (at most 2.507), fanout12814/A 3.101 ns (at most 2.507)
+  fail nprach_part: build/signoff/nprach_part/report.json says PASS, but changed since: rtl/top/beam_pipe.sv, rtl/top/nprach_top.sv
+
+The five pins are one net of scan_en's tree. Before the ECO, scan_en drove three fanout buffers along the spine
+(x = 18, 969 and 1,917 um). Round 1's design-rule repair split it behind fanout13696 (sg13g2_buf_2, at the
+west edge) and fanout13697; round 2 added a port buffer behind scan_en and wire13778, an sg13g2_buf_1 at
+x = 93 um, which drove 1.9 mm to fanout12814 and fanout13268 (0.49 pF against its 0.30 pF limit). The rounds'
+repairs time the nets that they make on wire-load models (EST-0027 in both logs), and the last round's nets are
+not timed on an extraction before sign-off. flow/nprach_top/eco_drive.tcl (commit e70d246), the last command of
+the 6_final recipe, reads sign-off's parasitics of the layout that the rounds and eco_ports.tcl wrote, finds
+the pins over the slew limit less 15% or over their capacitance limit, and sizes up the buffer or inverter that
+drives each such net, one size at a time; sizing makes no net, so every net stays timed on the extraction. It
+was seen on a copy of the work folder first, then run with the recipe's commands on build/nprach_top after
+the stamp of the final stage had been written (the stages before it are those of the run above, and it changes
+nothing where no pin is over):
+
+  [INFO FLW-0988] pass 1: 5 pins over the limits (15.0% slew margin): ANTENNA_144/A ANTENNA_150/A fanout12814/A fanout13268/A wire13778/X
+  [INFO FLW-0989] wire13778 sized from sg13g2_buf_1 to sg13g2_buf_2
+  [INFO FLW-0988] pass 2: 0 pins over the limits (15.0% slew margin):
+
+The router then cleared 43 violations in its second iteration, no antenna was left, and ``make top-gds`` wrote
+the GDS. The levels failure is the partition's sign-off run (part-signoff-6), which read the top's RTL for its
+own bench before the beam pipe's change; the partition's sign-off was run again (part-signoff-7).
+
 Run top-route-8 (stopped in global routing)
 -------------------------------------------
 
