@@ -318,3 +318,25 @@ and ``u_noise_est/nf_floor[5]`` into the scan input of ``u_csr/u_regs/core_rdata
 +0.050 ns as its worst hold; the 22 ps between the two on paths of the top alone were not analysed (the sign-off
 tool's capture clock paths carry a derate and clock reconvergence pessimism removal, which this script does not
 set up).
+
+Run flat-7 on part-route-5 and top-route-8b
+-------------------------------------------
+
+``make flat-timing FLAT_DIR=build/flat7`` on the final databases of part-route-5 and of top-route-8b after its
+drive step (commit e70d246), with the partition's parasitics from part-signoff-7 and the top's from its final
+sign-off run, 374 s in all beside that run. ``flat-timing: PASS``:
+
+=====  ======  ========  =======  ============  ============  ===========  ==========
+mode   corner  setup WS  hold WS  across, set.  across, hold  inside, set  inside, hold
+=====  ======  ========  =======  ============  ============  ===========  ==========
+func   slow    0.085     0.231    0.085         0.328         0.201        0.241
+shift  slow    13.973    0.231    14.323        0.328         29.585       0.241
+func   fast    2.467     0.022    2.841         0.051         5.813        0.075
+shift  fast    17.018    0.022    17.079        0.051         35.197       0.075
+=====  ======  ========  =======  ============  ============  ===========  ==========
+
+The worst setup path runs from ``scan_in[4]`` into partition 1's ``u_grid/write_data_q[0]`` (a scan input's
+budget into the partition's first register, +0.085 ns), then ``rpt_ready`` into ``u_report_merge/rpt_data``
+(+0.10 ns); the worst hold is at the top's ``scan_in`` ports into the beam pipe's stage 1 at the fast corner
+(+0.022 ns). Sign-off's own timing of the top reads setup +0.103 ns before the drive step; the 18 ps between
+the two were not analysed.

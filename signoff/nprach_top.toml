@@ -24,6 +24,9 @@ name = "nprach_part"
 # floorplan instead, over each partition (flow/nprach_top/macros.tcl).
 lef = "build/top_flow/nprach_part_flow.lef"
 gds = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds"
+# The partition's own sign-off run, which levels reads; named, since an older run kept under build/signoff
+# was read in its place in the first run of top-route-8b's final layout
+report = "build/signoff/nprach_part/report.json"
 lib = { slow = "build/top_flow/nprach_part_slow.lib", fast = "build/top_flow/nprach_part_fast.lib", typical = "build/top_flow/nprach_part_typ.lib" }
 
 [[mode]]
