@@ -15,18 +15,18 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run of
-2026-12-23 on the layouts of runs part-route-5 and top-route-7 (sign-off runs part-signoff-6 and the top's run
-at commit 03fc47d), with their sizes.
+2026-12-23 (run handoff-2, commit a4f3f89) on the layouts of runs part-route-5 and top-route-8b (sign-off runs
+part-signoff-7 and top-signoff-8b), with their sizes.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size
 ============================================  ===================================================================  ===========
-nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           113.1 MB
+nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           113.6 MB
 nprach_top/nprach_top.lef                     abstract of the top: outline, pins with their layers, obstructions   136.7 kB
 nprach_top/nprach_top_{slow,typ,fast}.lib     timing model, one for each corner, each written in a session of      617 kB each
                                               its own from sign-off's parasitics of that corner
 nprach_top/nprach_top.v                       gate-level netlist after routing (partitions as instances)           10.6 MB
-nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               39.5 MB each
+nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               39.8 MB each
                                               fast_1p32V_m40C
 nprach_top/nprach_top.{func,shift}.sdc        clocks, port budgets and case analysis of each mode                  5 kB, 4 kB
 nprach_part/nprach_part.gds                   the partition's layout, the one that passed its own DRC and LVS      62.5 MB
@@ -122,12 +122,14 @@ ends, 5 um inside the die edge: VDD stripes at y = 40 + 100k um and VSS stripes 
 signals up to Metal5 and carry their grid on TopMetal1, which the top's TopMetal2 stripes join. The budget for
 static IR drop is 3% of the supply for each rail, 2% inside a partition and 1% in the top. Sign-off's static
 analysis, with ideal supplies at the feed points, read 0.20% in the partition (run part-signoff-6, 2.4 mV) and
-0.50% in the top (top-route-7, 6.0 mV at the noise estimator's clock gate), each against its own share.
+0.50% in the top (top-route-7, 6.0 mV at the noise estimator's clock gate), each against its own share; the
+project's split of run ir-split-3 reads 0.22% in the partition and 0.57% in the top (top-route-8b, 6.1 mV).
 
 Clock latency and beam bus
 --------------------------
 
-Mean clock arrival at the port registers, from the clock port, in sign-off's timing of the top (top-route-7):
+Mean clock arrival at the port registers, from the clock port, in sign-off's timing of the top (top-route-7; not
+measured again on top-route-8b, whose clock trees were built by the same scripts):
 
 =========  ==========  ==========  ==========  =======================================
 clock      slow (ns)   typ (ns)    fast (ns)   port registers, skew at slow

@@ -305,7 +305,7 @@ SRAMs.
      - +0.081 at sign-off
      - 0
      - pass (sign-off)
-     - 635,520 (sign-off's cell area)
+     - 635,519 (sign-off's cell area)
      - part_route.rst, signoff.rst
    * - top-route-6
      - nprach_top
@@ -357,7 +357,7 @@ SRAMs.
      - +0.081 at sign-off
      - 0
      - pass (sign-off)
-     - 635,520 (sign-off's cell area)
+     - 635,519 (sign-off's cell area)
      - signoff.rst
    * - top-route-7
      - nprach_top
@@ -527,6 +527,81 @@ SRAMs.
      - both
      - make ci at 4e7d3c0 from a clean checkout with an empty HOME (17 min 1 s, passed); partition mutants pass
        (83.3% by the design's own bench), top mutants open at 24 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
+   * - top-route-8b (ECO, drive step)
+     - nprach_top
+     - make top-gds from the finish with straight guides for unrouted north and south port nets before each
+       detailed route (ecbb0c2): both ECO rounds routed to 0 violations; the drive step sized one buffer on
+       scan_en's tree (e70d246)
+     - +0.25 (ECO's own timing)
+     - 0
+     - +0.06
+     - 
+     - 0 router violations
+     - 
+     - top_route.rst
+   * - top-signoff-8b
+     - nprach_top
+     - three sign-off runs with --record: electrical and levels failed on the first, levels on the second (an
+       old partition run read), SIGNOFF OPEN (mutants only) on the third at a4f3f89
+     - +0.103
+     - 0
+     - +0.060
+     - 
+     - clean (partition black box)
+     - 610,587
+     - signoff.rst, mutants.rst
+   * - part-signoff-7
+     - nprach_part
+     - whole sign-off of part-route-5's layout again with --record (e70d246): SIGNOFF PASS
+     - +0.201
+     - 0
+     - +0.081
+     - 
+     - clean
+     - 635,519
+     - signoff.rst
+   * - scan-shift-5, scan-shift-6
+     - nprach_top
+     - make scan-shift-top on top-route-8b before and after the drive step: all 21 chains PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan_shift.rst
+   * - figures-4, ir-split-3, flat-7
+     - both
+     - flow figures of top-route-8b (stage margins met, layer RC and global-route slack missed), IR split PASS,
+       flat timing PASS
+     - +0.085 (flat-7)
+     - 0
+     - +0.022 (flat-7, fast)
+     - 
+     - 
+     - 
+     - flow_figures.rst, ir_split.rst, flat_timing.rst
+   * - handoff-2
+     - both
+     - make handoff on part-route-5 and top-route-8b (a4f3f89), 1 min 59 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - doc/integration.rst
+   * - ci-trial-13
+     - both
+     - make ci at a4f3f89 from a clean checkout with an empty HOME (23 min 8 s, passed, beside the top's
+       sign-off); partition mutants pass, top mutants open at 24 of 30
      - 
      - 
      - 

@@ -189,3 +189,26 @@ Both bars pass whether or not mutant 27's proof ends (27 of 30 when it is proved
 nprach_part:mutants is out of signoff/pending. The tool notes that at a release only the design's own bench binds
 (the top's bench, through partition 0), and by that bench alone the figure is 80.0% (24 of 30) in this run and
 83.3% in ci-trial-12, where mutant 27's proof ended: the partition still misses the release bar. Survivors: mutants 3, 11, 21 and 27.
+
+Top, sign-off of top-route-8b (run top-signoff-8b)
+--------------------------------------------------
+
+The top's sign-off on its final layout (commit a4f3f89, beside a CI trial) and ci-trial-13 both drew 24 of 30
+caught over all modules (80%; 1 proved equivalent), and the control bar passed. Survivors: 5 (``csr_regs.sv:43``,
+``!core_ack`` inverted), 8 (``sram_256x64.sv:23``, a grid SRAM's ``write_enable_q`` never reset), 14
+(``nprach_top.sv:164``, ``any_occasion`` stuck at 1), 18 (``reset_sync.sv:13``, partition 0's first stage never
+reset), 25 (``clock_gate.sv:11``, the test enable inverted) and 30 (``lane.sv:795``, a constant bit of the gap-step
+operand). Mutant 8 was set aside in the sign-off of top-route-7; here its analysis did not finish.
+
+Checks for three of them were written into the top's bench: the noise estimator's gated clock must not rise
+while the core is idle (for 14 and 25), and each partition's ``smp_ready`` must be low at the third and high at
+the fourth edge after the core reset (for 18). On the unchanged sources ``signoff run ... --only
+lock,design,bench`` refused the bench before any run (the copies of the sources with the three mutants made by
+hand were therefore never simulated): ``fail bench/inside: 7 places where the bench
+reaches inside the design``. The tool's rules forbid a bench to reach inside ``dut``, an extra bench must be of
+the same top, and at the top's ports 14 and 25 change only power and 18 shifts partition 0's release by one
+cycle behind the top's own synchronizer, which the ports do not show. The checks were taken out again. A copy
+of the configuration with ``patience = 16`` was started and stopped after 15 minutes, when its proof command
+lines showed the same ``prlimit --cpu=20`` as at ``patience = 4``: the proofs of 14 and 30 and the set-aside
+analyses of 8 and 25 run into that CPU limit, which ``patience`` does not raise. The row nprach_top:mutants
+stays in signoff/pending at 24 of 30.

@@ -9,6 +9,16 @@ runs/signoff.csv. The top's runs follow at the end. Each failure stands in signo
 Partition
 ---------
 
+Run part-signoff-7
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nprach_part.toml --record`` on the same layout at commit e70d246, run again because the
+partition's run reads the top's RTL for its own bench (nprach_tb through ``dut.u_partK``) and the top's levels
+check refused part-signoff-6 after the beam pipe's change (``changed since: rtl/top/beam_pipe.sv,
+rtl/top/nprach_top.sv``). It ran beside the top's drive step and flow figures and ended ``SIGNOFF PASS
+nprach_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` with the same figures: setup
++0.201 ns, hold +0.081 ns, mutants pass (both bars), DRC with the kit's extra rules and LVS pass.
+
 Run part-signoff-6
 ~~~~~~~~~~~~~~~~~~
 
@@ -223,6 +233,37 @@ their random values when the partition's reset started low. With the RTL fix in 
 ``signoff run signoff/nprach_top.toml --only gatesim`` on the same top netlists of run top-route-4 passed all 24
 items, from random starts too (2 min 38 s); the partition inside runs from its RTL there. The row
 nprach_top:gatesim left signoff/pending.
+
+Top, run top-route-8b
+---------------------
+
+Three whole runs of ``signoff run signoff/nprach_top.toml --record`` on top-route-8b (runs/top_route.rst):
+
+1. On the layout of the two ECO rounds and the port step (commit ecbb0c2), beside the top's scan shift:
+   ``SIGNOFF FAIL nprach_top (not signed off): 27 passed; failed: electrical, levels; open: mutants``. Electrical:
+   five pins of one net of scan_en's tree over the slew limit (3.125 ns against 2.507 ns), which the drive step
+   then sized away; levels: the partition's run part-signoff-6 predates the top's RTL change.
+2. On the final layout (after the drive step, commit e70d246), after part-signoff-7: ``SIGNOFF FAIL ... 28
+   passed; failed: levels``, because levels read part-signoff-6, kept under build/signoff as nprach_part_s6, in
+   place of the new run. The top's configuration now names the partition's report (``report`` under its
+   ``[[macro]]``), and the old runs were moved out of build/signoff.
+3. Run top-signoff-8b, on the same layout at commit a4f3f89, -j 7 beside a CI trial, 2,600 s or so:
+   ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults,
+   record``. It wrote the top's rows of runs/signoff.csv.
+
+=============  ======================================================================================
+check          result on top-route-8b (run top-signoff-8b)
+=============  ======================================================================================
+slack          pass, 39 of 39: setup +0.103 ns, hold +0.060 ns
+electrical     pass, 19 of 19
+clocks         pass, 22 of 22
+drc            pass, 3 of 3, partition black-boxed; the kit's extra rules not run; density not checked
+lvs            pass, 10 of 10, partition black-boxed
+levels         pass (part-signoff-7)
+gatesim        pass, 24 of 24
+mutants        open: 24 of 30 over all modules (80%), control passes (runs/mutants.rst)
+all others     pass, or not applicable
+=============  ======================================================================================
 
 Top, run top-route-7
 --------------------
