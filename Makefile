@@ -37,6 +37,11 @@ PART_REPORTS := $(PART_WORK)/reports/ihp-sg13g2/nprach_part/base
 PART_FLOW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK)
 PART_RTL := $(wildcard rtl/part/*.sv rtl/common/*.sv)
 
+# Threads of the stages that run the detailed router (detailed routing, antenna rounds and the ECO rounds).
+# The other stages keep each config.mk's NUM_CORES of 8. The detailed router takes most of both levels' build
+# time (README, stage times), and at 8 threads make signoff from an empty build/ adds up to over six hours.
+DRT_CORES ?= 14
+
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb $(PART_REPORTS)/3_place_timing.rpt
@@ -105,14 +110,15 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(STAMPS)/part_grt.hash
 	$(PART_FLOW) do-5_1_grt
 
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
-	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PART_FLOW) do-5_2_route NUM_CORES=$(DRT_CORES)
+	$(PART_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Finish, then repair the last timing and electrical misses on the routed database, in two rounds
 # Each round times each corner on the parasitics that sign-off extracts for it. A net that a round splits keeps
 # its old extracted parasitics in that round, so the round misjudges it: in run part-eco-2 a write-data
 # register whose far loads went behind a hold buffer read as met and missed hold by 0.13 ns at sign-off, and
 # a new hold buffer drove 310 fF. The second round reads them extracted.
-ECO_PART = $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+ECO_PART = $(PART_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_part.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
 
 STAMP_part_final := flow/eco.tcl

@@ -111,8 +111,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.hash
 # Detailed route, then antennas on the detailed routes (flow/nprach_top/antenna_drt.tcl), then fill
 STAMP_top_route := flow/nprach_top/antenna_drt.tcl
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
-	$(TOP_FLOW) do-5_2_route
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna
+	$(TOP_FLOW) do-5_2_route NUM_CORES=$(DRT_CORES)
+	$(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Finish, then repair the last timing misses on the routed database, in two rounds, as the partition does
@@ -122,7 +122,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 # buffers that stand far from their loads come out again after it (flow/nprach_top/eco_ports.tcl). Last, on
 # sign-off's extraction of that layout, the drivers of nets over the slew or capacitance limit are sized up
 # (flow/nprach_top/eco_drive.tcl), since the rounds time the nets they make without parasitics.
-ECO_TOP = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
+ECO_TOP = $(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
 STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/eco_route.tcl \
@@ -137,10 +137,10 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	    ECO_SPEF_SLOW=$(BUILD)/so/top_eco_$$round/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(BUILD)/so/top_eco_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
 	done
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_ports.tcl RUN_LOG_NAME_STEM=6_3_eco_ports
+	$(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_ports.tcl RUN_LOG_NAME_STEM=6_3_eco_ports
 	rm -rf $(BUILD)/so/top_eco_drive
 	signoff run signoff/nprach_top.toml --only parasitics --out $(BUILD)/so/top_eco_drive -D top_results=$(TOP_RESULTS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_drive.tcl RUN_LOG_NAME_STEM=6_4_eco_drive \
+	$(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_drive.tcl RUN_LOG_NAME_STEM=6_4_eco_drive \
 	  ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc \
 	  ECO_SPEF_SLOW=$(BUILD)/so/top_eco_drive/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(BUILD)/so/top_eco_drive/parasitics/fast_1p32V_m40C.spef
