@@ -56,7 +56,10 @@ Plan review
      - Global route of ``nprach_top`` with zero overflow in runs top-route-2 to top-route-4 after the pin
        columns were kept clear of the TopMetal1 stripes (run record "Top clock tree and routing"). The
        congestion map itself is not kept in runs/; the routed top's picture (runs/nprach_top_routed.png) shows
-       the spine's wiring.
+       the spine's wiring. In top-route-8b, on the floorplan of the locked die (3.85 x 2.57 mm), the first global
+       route ends with one overflow, on Metal5 (its log, GRT-0096), and the incremental reroutes of the repairs
+       allow overflow; those reroutes are where the ECO's port-net detours came from (run record "Top clock tree
+       and routing"). Still open as a cause.
    * - 5
      - About 189 pins on the south side (reports 66, register port about 75, scan 44, clocks and resets 4) meet
        183 tracks in the 40 um channel mouth. The north side has the same problem.
@@ -65,8 +68,9 @@ Plan review
        at the spine edge, 1.1 mm of wire is counted in the port budgets, and antenna diodes are added. The scan
        pins move to the ends of the spine.
      - Pin sides: ``make floorplan-check-top`` (in ``make ci``) checks every port's side, passing. Port budget
-       slack: still open. The sign-off of run top-route-4 missed setup on the top's own logic (noise_est,
-       -2.08 ns), so the port paths have not yet been seen passing on a signed-off layout.
+       slack: the top's sign-off run top-signoff-8b (top-route-8b) meets setup (+0.103 ns, on ``rpt_ready``
+       into ``report_merge``) and hold (+0.060 ns) on every port path, with the port budgets counted from the
+       registers' mean clock arrival, and flat timing (flat-7) meets them across the partitions' pins.
    * - 6
      - Pass 1 at 2,100 cycles needed three complex multipliers (about 8,400 to 12,000 cells) to save about
        4,000 cycles, against about 40,000 cycles of slack.

@@ -128,20 +128,22 @@ project's split of run ir-split-3 reads 0.22% in the partition and 0.57% in the 
 Clock latency and beam bus
 --------------------------
 
-Mean clock arrival at the port registers, from the clock port, in sign-off's timing of the top (top-route-7; not
-measured again on top-route-8b, whose clock trees were built by the same scripts):
+Mean clock arrival at the port registers, from the clock port, and the spread of those registers about it, as
+the clock check of sign-off run top-signoff-8b (top-route-8b's final layout) printed them; the port budgets of
+constraints/nprach_top.func.sdc count from these means:
 
 =========  ==========  ==========  ==========  =======================================
 clock      slow (ns)   typ (ns)    fast (ns)   port registers, skew at slow
 =========  ==========  ==========  ==========  =======================================
-clk        4.51        2.79        1.85        211 registers, 0.11 ns
-bus_clk    2.93        1.83        1.22        522 registers (beam pipe), 0.15 ns
-reg_clk    1.69        1.03        0.66        69 registers (register port), 0.29 ns
+clk        4.445       2.745       1.821       211 registers, 0.188 ns
+bus_clk    2.816       1.749       1.167       522 registers (beam pipe), 0.049 ns
+reg_clk    1.248       0.782       0.523       69 registers (register port), 0.037 ns
 =========  ==========  ==========  ==========  =======================================
 
-Inside each partition the port registers see ``clk`` 3.16 ns (slow) after the partition's clock pin, and the top's
-tree reaches that pin accordingly. The chip must give each clock a source with its period (9.708, 6.4 and 40 ns)
-and must time the ports against these latencies; its own latency to the clock ports adds to them.
+Inside each partition the port registers see ``clk`` 3.161 ns (slow), 1.953 ns (typ) and 1.293 ns (fast) after the
+partition's clock pin (sign-off run part-signoff-7), and the top's tree reaches that pin accordingly. The chip
+must give each clock a source with its period (9.708, 6.4 and 40 ns) and must time the ports against these
+latencies; its own latency to the clock ports adds to them.
 
 The beam bus crosses the spine from ``beam_in`` at the west end to ``beam_out`` at the east end through four
 register stages of 261 bits on ``bus_clk``, each placed in a region of the spine (flow/nprach_top/spine.tcl; the

@@ -338,5 +338,38 @@ shift  fast    17.018    0.022    17.079        0.051         35.197       0.075
 The worst setup path runs from ``scan_in[4]`` into partition 1's ``u_grid/write_data_q[0]`` (a scan input's
 budget into the partition's first register, +0.085 ns), then ``rpt_ready`` into ``u_report_merge/rpt_data``
 (+0.10 ns); the worst hold is at the top's ``scan_in`` ports into the beam pipe's stage 1 at the fast corner
-(+0.022 ns). Sign-off's own timing of the top reads setup +0.103 ns before the drive step; the 18 ps between
-the two were not analysed.
+(+0.022 ns). Sign-off's own timing of the top reads setup +0.103 ns before the drive step.
+
+The difference between flat-7 and sign-off (analysed on 2026-12-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two worst figures come from different paths. Sign-off's worst setup path at the slow corner is ``rpt_ready``
+into ``u_report_merge/rpt_data[21]``, +0.1029 ns; flat-7 reads the same path as +0.10 ns (its second path), so on
+the top's own paths the two agree. Flat-7's worst path, ``scan_in[4]`` into partition 1's
+``u_grid/write_data_q[0]`` (SCD pin), ends in sign-off at the partition's pin ``u_part1/scan_in[0]``, which is
+timed against the partition's view. Sign-off's timing script of top-signoff-8b (func, slow), run again by hand in
+a scratch folder with one more report through ``scan_in[4]``, reads that path at +0.306 ns:
+
+==========================================  ===============  ===============
+item                                        sign-off (view)  flat-7
+==========================================  ===============  ===============
+arrival at ``u_part1/scan_in[0]``           11.408 ns        11.41 ns
+slew there                                  0.33 ns          (not printed)
+clock at the partition's ``clk`` pin        10.932 ns        about 10.92 ns
+view's setup of ``scan_in[0]`` (scalar)     -1.073 ns        
+pin to SCD, inside the partition            (in the view)    1.70 ns (``hold17903``, a dlygate4sd3, 1.64)
+clock latency inside, pin to the register   (in the view)    3.16 ns
+slack                                       +0.306 ns        +0.085 ns
+==========================================  ===============  ===============
+
+Inside the partition the pin-to-register delay less the register's clock latency and setup gives -0.88 ns
+where the view gives -1.07 ns: the view is 0.19 ns optimistic on this pin. Its setup and hold constraints are
+scalars (build/top_flow/nprach_part_slow.lib), computed by write_timing_model from an SDC without
+``set_driving_cell``, so at an ideal input slew, while the top drives the pin with 0.33 ns of slew into a delay
+cell inside. At the top the view's hold constraints err the safe way (a slower input gives more hold margin),
+and its setup constraints the unsafe way. Flat timing, which reads the partition's netlist and extracted
+parasitics, still meets this path with +0.085 ns (and it is a scan input, which functional mode does not use),
+so nothing fails; the weakness stands: the views do not carry input slew, and a partition input driven slowly
+at the top can read up to about 0.2 ns better in the top's sign-off than flat. Writing the views with a
+``set_input_transition`` of the top's slew was not tried, since it changes the top's timing and needs a new
+top layout and sign-off.

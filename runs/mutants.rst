@@ -212,3 +212,32 @@ of the configuration with ``patience = 16`` was started and stopped after 15 min
 lines showed the same ``prlimit --cpu=20`` as at ``patience = 4``: the proofs of 14 and 30 and the set-aside
 analyses of 8 and 25 run into that CPU limit, which ``patience`` does not raise. The row nprach_top:mutants
 stays in signoff/pending at 24 of 30.
+
+Top, survivors' proofs with a longer limit (diagnosis, session of 2026-12-23)
+----------------------------------------------------------------------------
+
+The tool's prover runs ``yosys-abc`` under ``prlimit --cpu=20`` (its log command lines in
+build/signoff/nprach_top/mutants/proofs/), and the set-aside analysis under a limit of 8 s plus one second per
+megabyte of its model; the configuration's ``patience = 4``, which the tool's help says multiplies every tool's
+time-out, raises neither. To see whether a longer limit would decide the top's survivors, the proof command of
+top-signoff-8b was run by hand on that run's own model (``proofs/proof.blif`` with the mutant's switch set, and
+``proof.aig``) under ``prlimit --cpu=1800``. Nothing from this run is counted or committed; the figures in
+signoff/pending stay those of top-signoff-8b.
+
+=======  ==============================================  ========================================================
+mutant   change                                          by hand, ``prlimit --cpu=1800``
+=======  ==============================================  ========================================================
+14       ``any_occasion`` of noise_est stuck at 1        ``Networks are not equivalent`` in frame 0 after 102 s:
+                                                         the difference reaches the clock gate's enable pin,
+                                                         which the prover compares as a cut-out instance's
+                                                         input, so only the set-aside analysis could replace it
+25       a floor history gate's test enable inverted     ``SATISFIABLE`` at once (6 s), for the same reason
+30       bit 13 of the gap step's zero operand ``b1``    no verdict: ``Reached limit on the number of timeframes
+                                                         (8)``, then stopped by the CPU limit after 30 minutes
+=======  ==============================================  ========================================================
+
+So a patience that raised the prover's limit would not have decided any of the three: mutant 30's proof does not
+end in 90 times the tool's limit, and 14 and 25 differ at a clock gate's pin, which the prover cannot prove
+equivalent at any limit. Mutant 30 is equivalent by inspection of rtl/part/lane.sv and rtl/part/mult_add.sv: in
+the gap step ``mult_swap`` is 0 and ``mult_x_q`` is 0, so ``a1`` is 0 and ``product1_q`` is 0 whatever ``b1``
+holds. No bench can catch it. The set-aside analysis of 8, 14 and 25 was not run with a longer limit.
