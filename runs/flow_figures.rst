@@ -327,3 +327,54 @@ stage              parasitics          WNS (ns)     TNS (ns)
 =================  ==================  ===========  ===========
 
 6_final includes the two ECO rounds, which repaired on sign-off's maximum-RC parasitics.
+
+Cause of the partition's global-route pessimism (diagnosis grt-diag-1)
+----------------------------------------------------------------------
+
+A scratch session on part-route-5's 5_1_grt.odb and 5_route.odb, timed as scripts/flow_figures/stage_timing.tcl
+times them, reproduced both endpoint files exactly (7,785 endpoints) and the figure (worst 0.879 ns, 102
+endpoints beyond 0.3 ns, all read pessimistic by global routing). Its scripts stay outside the repository.
+
+The ten worst endpoints all lie in the lane multipliers (``u_mult`` result and product registers). Timed from
+the same startpoint at both stages, the data path reads 0.76 to 0.85 ns slower at global routing, while wire
+delay differs by under 0.01 ns and the clock paths by under 0.01 ns. The difference is cell delay: each of
+about 43 stages of x1 gates (``nand2_1``, ``nand3_1``) is about 19 ps slower, because the estimate loads it with
+1.5 to 4 fF more than the 3 to 10 fF that extraction finds.
+
+The SPEF that ``estimate_parasitics -global_routing`` writes shows where the load comes from. Gcells are 7.2 um
+(264 x 157), and the estimate joins every pin to the centre of its gcell with a via and a Metal2 wire, and
+neighbouring gcells centre to centre. On the 200 or so nets of the pessimistic paths:
+
+=============================  ============  ============
+item                           estimate      extracted
+=============================  ============  ============
+gcell-to-gcell wire            5,990 um      6,020 um routed
+pin-to-centre wire             2,383 um      none
+capacitance                    1,371 fF      970 fF
+vias                           1,486         1,208
+=============================  ============  ============
+
+So the guides have no detours, the layers agree (Metal2 and Metal3 in both), and the vias carry no capacitance
+in the set-up. About 86% of the excess capacitance is the pin-to-centre wire. Over all 46,518 signal nets the
+estimate reads nets under 5 um at 2.8 times their extracted capacitance, nets of 10 to 20 um at 1.45 times, and
+nets over 100 um within 3%. The multipliers stand out only because their paths are long chains of short nets.
+A smaller error goes the other way: a few long, packed Metal5 and Metal3 nets extract 10 to 27% above the
+layer value, which the pin wires hide today (paths into ``a0_q``, ``a1_q``, ``b0_q`` and ``write_data_q``, up
+to 0.19 ns optimistic).
+
+Timing 5_1_grt.odb on the estimate's SPEF with the pin-to-centre wires scaled, against the extracted 500 worst
+endpoints:
+
+=====================================  ========  ========  ========  =============================
+variant                                mean      95th pct  worst     beyond 0.3 ns (slow / fast)
+=====================================  ========  ========  ========  =============================
+estimate as written                    -0.141    0.463     0.879     102 (102 / 0)
+pin wires removed                      +0.189    0.562     0.747     154 (0 / 154)
+pin wires halved                       +0.026    0.296     0.492     23 (11 / 12)
+Metal2 capacitance halved (set-up)     +0.196    0.650     0.935     142 (0 / 142)
+=====================================  ========  ========  ========  =============================
+
+The set-up's per-layer values are therefore not the cause, and changing them makes the figure worse. The
+cause lies in how the estimator models a pin inside a gcell. Neither the global router's gcell size (no option
+of ``global_route`` sets it) nor a corrected estimate inside the flow's repair was tried, and the top was not
+analysed this way. The row grt_slack stays in signoff/pending with this cause.
