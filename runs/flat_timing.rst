@@ -370,6 +370,18 @@ cell inside. At the top the view's hold constraints err the safe way (a slower i
 and its setup constraints the unsafe way. Flat timing, which reads the partition's netlist and extracted
 parasitics, still meets this path with +0.085 ns (and it is a scan input, which functional mode does not use),
 so nothing fails; the weakness stands: the views do not carry input slew, and a partition input driven slowly
-at the top can read up to about 0.2 ns better in the top's sign-off than flat. Writing the views with a
-``set_input_transition`` of the top's slew was not tried, since it changes the top's timing and needs a new
-top layout and sign-off.
+at the top can read up to about 0.2 ns better in the top's sign-off than flat. To size the effect, the slow view was
+written once more into a scratch folder, with views.tcl on part-route-5's final database and the view SDC plus
+``set_input_transition 0.33`` on the data, configuration and scan inputs. Against the view that the top uses:
+
+==================  ============================  ============================
+constraint          change, median of 262 pins    range
+==================  ============================  ============================
+setup               +0.174 ns (tighter)           0 to +0.175 ns
+hold                -0.159 ns (looser)            -0.159 to 0 ns
+==================  ============================  ============================
+
+``scan_in[0]``'s setup goes from -1.073 to -0.935 ns, which closes 0.14 of the 0.19 ns between the view and flat
+timing on that pin. Views written at the top's real input slews would make the top's sign-off read partition
+inputs as flat timing does, for setup, and would give up hold margin that the top does not need. It was not
+adopted here, because it changes the top's timing and needs a new top layout and sign-off.
