@@ -13,27 +13,34 @@ FIGURES_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 flow-figures: layer-rc grt-slack stage-slack
 
+# Keys of signoff/pending under which a figure's miss may stand
+LAYER_RC_PENDING ?=
+
+# Setup margins of placement, clock tree, global route and detailed route (doc/floorplan.rst, doc/floorplan_top.rst)
+STAGE_MARGINS ?= 0.10 0.30 0.10
+
 # The same figures on the top, timed with the partition's slow view
 flow-figures-top:
 	$(MAKE) --no-print-directory flow-figures RESULTS=$(TOP_RESULTS) FIGURES_WORK=$(BUILD)/flow_figures/nprach_top \
-	  FIGURES_SDC=$(CURDIR)/constraints/nprach_top.func.sdc \
+	  FIGURES_SDC=$(CURDIR)/constraints/nprach_top.func.sdc LAYER_RC_PENDING=layer_rc_top STAGE_MARGINS="0.10 0.15 0.20 0" \
 	  FIGURES_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_VIEWS)/nprach_part_slow.lib"
 
 # Time one stage at a time, because each session takes four threads
 .NOTPARALLEL: flow-figures grt-slack stage-slack
 
 layer-rc: $(FIGURES_WORK)/6_final.endpoints
-	python3 $(FIGURES_SCRIPTS)/layer_rc.py $(FIGURES_WORK)/6_final.wires $(FIGURES_WORK)/6_final.setrc --tolerance 5
+	python3 $(FIGURES_SCRIPTS)/layer_rc.py $(FIGURES_WORK)/6_final.wires $(FIGURES_WORK)/6_final.setrc --tolerance 5 \
+	  --pending "$(LAYER_RC_PENDING)"
 
 # Global route against the detailed route of the same netlist: 5_route.odb is 5_1_grt.odb routed and filled,
 # before any ECO changes a cell.
 grt-slack: $(FIGURES_WORK)/5_1_grt.endpoints $(FIGURES_WORK)/5_route.endpoints
-	python3 $(FIGURES_SCRIPTS)/grt_slack.py $^ --endpoints $(FIGURES_ENDPOINTS) --tolerance 0.3
+	python3 $(FIGURES_SCRIPTS)/grt_slack.py $^ --endpoints $(FIGURES_ENDPOINTS) --tolerance 0.3 --pending grt_slack
 
 FIGURES_STAGES := 3_place 4_cts 5_1_grt 5_route 6_final
 
 stage-slack: $(foreach stage,$(FIGURES_STAGES),$(FIGURES_WORK)/$(stage).endpoints)
-	python3 $(FIGURES_SCRIPTS)/stage_slack.py $^
+	python3 $(FIGURES_SCRIPTS)/stage_slack.py $^ --margins $(STAGE_MARGINS)
 
 # Time each stage with the parasitics it has
 # The databases are no prerequisites, so that a figure never starts the partition flow. Every stage is

@@ -6,6 +6,8 @@ import sys
 
 import numpy as np
 
+from pending import settle
+
 
 def fail(message):
     print(f"grt slack: {message}", file=sys.stderr)
@@ -31,6 +33,7 @@ parser.add_argument("global_route", help="endpoint slacks on global-route parasi
 parser.add_argument("extracted", help="endpoint slacks on extracted parasitics")
 parser.add_argument("--endpoints", type=int, default=500)
 parser.add_argument("--tolerance", type=float, default=0.3, help="target, ns")
+parser.add_argument("--pending", default="", help="the signoff/pending key that may hold a miss")
 args = parser.parse_args()
 
 # Take the worst endpoints of the extracted layout
@@ -64,3 +67,5 @@ print(f"FIGURE grt_slack_worst_ns {spread.max():.3f}{verdict}")
 print(f"FIGURE grt_slack_mean_ns {spread.mean():.3f}")
 print(f"FIGURE grt_slack_p95_ns {np.percentile(spread, 95):.3f}")
 print(f"FIGURE grt_slack_beyond_count {beyond}{verdict}")
+
+settle("grt slack", beyond > 0, args.pending)

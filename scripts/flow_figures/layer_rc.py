@@ -7,6 +7,8 @@ import sys
 
 import numpy as np
 
+from pending import settle
+
 
 def fail(message):
     print(f"layer rc: {message}", file=sys.stderr)
@@ -37,6 +39,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("wires", help="per-net lengths, vias and extracted RC")
 parser.add_argument("setrc", help="layer and via RC of the set-up")
 parser.add_argument("--tolerance", type=float, default=5.0, help="target, percent")
+parser.add_argument("--pending", default="", help="the signoff/pending key that may hold a miss")
 parser.add_argument("--dominant", type=float, default=0.9, help="length share of a single-layer net")
 args = parser.parse_args()
 
@@ -126,3 +129,5 @@ for row in rows:
         print(f"FIGURE layer_{quantity}_ratio_{row[0]} {ratio:.3f}{verdict}")
 verdict = "" if worst <= args.tolerance else " miss"
 print(f"FIGURE layer_rc_worst_percent {worst:.1f}{verdict}")
+
+settle("layer rc", worst > args.tolerance, args.pending)

@@ -12,6 +12,8 @@ def fail(message):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("slacks", nargs="+", help="endpoint slacks of each stage, in flow order")
+parser.add_argument("--margins", nargs="*", type=float, default=[],
+                    help="the most WNS that each stage may lose at the next, for the first stages")
 args = parser.parse_args()
 
 # Sum up each stage
@@ -49,3 +51,16 @@ print()
 for stage, _, _, worst, total in stages:
     print(f"FIGURE stage_wns_{stage}_ns {worst:.3f}")
     print(f"FIGURE stage_tns_{stage}_ns {total:.3f}")
+
+# Judge each loss against its stage's margin
+if len(args.margins) >= len(stages):
+    fail(f"{len(args.margins)} margins for {len(stages) - 1} steps")
+missed = 0
+for (stage, _, _, before, _), (following, _, _, after, _), margin in zip(stages, stages[1:], args.margins):
+    loss = before - after
+    verdict = "met" if loss <= margin + 1e-9 else "MISSED"
+    missed += verdict == "MISSED"
+    print(f"stage slack: {stage} to {following} loses {loss:.3f} ns against a margin of {margin:.3f} ns: {verdict}")
+if args.margins:
+    print("STAGE MARGINS " + ("FAIL" if missed else "PASS"))
+    sys.exit(1 if missed else 0)
