@@ -36,10 +36,19 @@ FIGURES_SDC        constraints/nprach_part.func.sdc                           co
 FIGURES_LIBS       slow standard cells and both SRAMs at 1.08 V, 125 C        slow standard cells and the
                                                                               partition's slow view
 FIGURES_ENDPOINTS  500                                                        500
+LAYER_RC_PENDING   (none)                                                     layer_rc_top
+STAGE_MARGINS      0.10 0.30 0.10                                             0.10 0.15 0.20 0
 =================  =========================================================  =================================
 
+Each figure gives a verdict. layer-rc and grt-slack fail on a miss unless signoff/pending holds a row for it
+(``grt_slack`` at both levels, the key in LAYER_RC_PENDING for the layer RC), and they fail when such a row
+stands over a figure that is met. stage-slack fails when a stage loses more WNS at the next than the margin
+that doc/floorplan.rst and doc/floorplan_top.rst give it. Each verdict was seen to fail once on part-route-5's and
+top-route-8b's endpoint files: grt-slack without its key, layer-rc of the partition with the top's key, and
+stage-slack of the partition with a tree margin of 0.20 ns against its loss of 0.273 ns.
+
 Every figure ends in a line ``FIGURE <key> <value>``, followed by ``miss`` when the value misses its target.
-A missed target still exits with 0. A missing database, SDC, library or rules file, an extraction that fails
+A missing database, SDC, library or rules file, an extraction that fails
 or leaves a routed net without parasitics, a database without a global route, and fewer matched endpoints
 than asked all stop the target with a non-zero exit status. The databases are not make prerequisites, so a figure
 never starts the partition flow, and every stage is timed again on each call. Each session takes four
