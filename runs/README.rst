@@ -609,3 +609,36 @@ SRAMs.
      - 
      - 
      - README.md
+   * - grt-diag-1
+     - nprach_part
+     - diagnosis of the global-route slack on part-route-5's databases, scratch session: the estimate's
+       pin-to-gcell-centre wires load short nets with up to 2.8 times their extracted capacitance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flow_figures.rst
+   * - ci-trial-14
+     - both
+     - make ci at eeeb935 from a clean checkout with an empty HOME (24 min 15 s, passed, beside
+       signoff-trial-1's top build)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
+   * - signoff-trial-1
+     - both
+     - make signoff from a clean clone of 187d715 with an empty build/ (detailed-routing stages at 14
+       threads); every database the same file as part-route-5's and top-route-8b's; partition SIGNOFF PASS, top SIGNOFF OPEN (mutants only), 4 h 56 min to both verdicts
+     - +0.201 / +0.103
+     - 0
+     - +0.081 / +0.060
+     - 
+     - 0
+     - 
+     - signoff.rst

@@ -6,6 +6,42 @@ after its first timing ECO, and on run part-eco-3, the second round of the ECO o
 runs/part_route.rst). The last was started with ``--record`` and wrote the partition's rows of
 runs/signoff.csv. The top's runs follow at the end. Each failure stands in signoff/pending with its figure.
 
+make signoff from a clean checkout (run signoff-trial-1)
+--------------------------------------------------------
+
+``make signoff`` ran from a clean clone of commit 187d715 with an empty build/, in a folder of its own under
+/var/cache, from 15:56 on 2026-12-23, while the build of the earlier runs stayed where it was. That commit
+runs the stages of the detailed router (routing, the antenna rounds and the ECO rounds) at DRT_CORES = 14
+threads and every other stage at the 8 of each config.mk. The clone's parent folder holds no lock, so its
+sign-off runs print ``not applicable: lock``; a release run must start from a checkout beside the lock.
+
+Every database that it built is the same file as the signed-off run's: the partition's 2_floorplan.odb to
+6_final.odb and 6_final.v of part-route-5, and the top's 1_synth.odb to 6_final.odb and 6_final.v of
+top-route-8b, including the drive step that ran by hand before. The GDS files differ only in the date stamps of
+their library and cell records (same size, 2,088 differing bytes in the partition's). The detailed router
+therefore gives the same result at 14 threads as at 8 here, and each iteration's violation count matched the
+old logs (27,619, 16,861, 15,593 and so on in the partition's first route).
+
+================  ===========  =====================================================================
+stage             time         notes
+================  ===========  =====================================================================
+part-gds          5,620 s      detailed routing step 58 min 19 s at 14 threads (82 min 33 s at 8)
+signoff-part      4,321 s      beside the top's build; ``SIGNOFF PASS``, setup +0.201 ns, hold
+                               +0.081 ns, mutants 26 of 30
+own-checks-part   616 s        floorplan check, scan shift, IR split and flow figures, exit status 0
+top-gds           10,311 s     views 3.5 min, synthesis to placement 9, tree 1.5, global route 14.5,
+                               detailed route 69.5 (89 at 8 threads, beside the partition's sign-off),
+                               antenna step 25 (about 60 before), finish 3, ECO rounds 26 and 12,
+                               port step 1, drive step with its extraction 7
+signoff-top       1,831 s      ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants;
+                               not applicable: lock, frozen, rebuilt, faults``; setup +0.10293 ns,
+                               hold +0.060375 ns, mutants 24 of 30 with the same six survivors
+================  ===========  =====================================================================
+
+The two levels to GDS and their sign-off runs took 17,762 s (4 h 56 min) in all, against about 7 h 30 min added
+up from the earlier runs at 8 threads. The top's own checks and the hand-off views followed and are described
+below where they ended before the session's end.
+
 Partition
 ---------
 

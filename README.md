@@ -70,15 +70,21 @@ check), the testbench (twelve runs at both levels, and the partition bench at it
 reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels routed to GDS
 with every sign-off check passing but the top's mutant bar, and the project's own scripts (floorplan, scan
 shift, flat timing, IR split, stage margins and the formal checks of the RTL changes), which pass on the final
-layouts.
+layouts. `make signoff` from a clean checkout rebuilds both signed-off layouts file for file and reaches both
+sign-off verdicts in under five hours (signoff-trial-1).
 
 Open, each in signoff/pending with its figure and cause: the top's mutant bar (24 of 30; the survivors change
-nothing at the top's ports or only power, runs/mutants.rst); the slack after global routing against extraction
-at both levels; the top's layer RC against OpenRCX (one set-up value per layer serves both levels' densities);
-the kit's extra DRC rules at the top. Not yet done: a `make signoff` from an empty build/ that runs whole in one
-session; release 1.0. The top's global routes carry overflow that each incremental reroute allows, which is
-where the port-net detours of top-route-8b came from; the ECO's straight port guides answer its effects, not
-that cause.
+nothing at the top's ports or only power; the tool's proof leaves the equivalent one undecided even at 90 times
+its CPU limit and cannot prove the two power-only ones, runs/mutants.rst); the slack after global routing against extraction at both levels (in the partition the
+global-route estimate joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their
+extracted capacitance, runs/flow_figures.rst); the top's layer RC against OpenRCX (one set-up value per layer
+serves both levels' densities); the kit's extra DRC rules at the top. Release 1.0 has not been made.
+
+Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
+an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a partition input up to about 0.17 ns
+better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.rst); the top's global routes carry
+overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from;
+the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs, contrary to its help.
 
 ## Use
 
@@ -111,18 +117,16 @@ took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 
 simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the two levels side by side
 (ci-trial-10) and 17 min 35 s at f16fdfb (ci-trial-11), these three beside the top's routing or ECO runs on the
 same machine, 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12), and 23 min 8 s at a4f3f89 beside
-the top's sign-off run (ci-trial-13); before the change, 21 min
-39 s at ff291dd on an idle machine (ci-trial-7).
+the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14);
+before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
-Stage times measured in this project's runs, each on this machine at 8 threads: the partition to GDS 115 minutes
-(part-route-5), its sign-off 55 minutes (part-signoff-6; part-signoff-7 took about 80 beside the top's runs);
-the top from synthesis to the start of its detailed route 71 minutes (top-route-7); in top-route-8b the detailed
-route 89 minutes, the antenna step on the detailed routes about 60, the finish with its two ECO rounds and the
-port step 60 and the drive step about 12 with its extraction; the top's sign-off 32 to 40 minutes, its scan shift
-19, flat timing 6, `make handoff` under 2. Added up with the partition's sign-off beside the top's build, as
-scripts/signoff_all.sh runs them, that is about 7 h 30 min, over the six hours that one session allows; no
-`make signoff` from an empty build/ has yet run whole. The drive step of top-route-8b ran with the recipe's
-commands after the final stage's stamp was written, not through make (runs/top_route.rst).
+Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-trial-1, commit 187d715,
+detailed-routing stages at 14 threads and the rest at 8): the partition to GDS 94 minutes, its sign-off 72 and
+own checks 10 beside the top's build, the top to GDS 172 minutes (its detailed route 70, antenna step 25, ECO
+rounds 38) and its sign-off 31, so 4 h 56 min to both levels' verdicts (partition `SIGNOFF PASS`, top
+`SIGNOFF OPEN` on the mutant bar alone). Every database that run built is the same file as part-route-5's and
+top-route-8b's, so make rebuilds the signed-off layouts from committed files (runs/signoff.rst). The earlier
+runs at 8 threads took about 7 h 30 min added up.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
 stamp in build/stamps/ that holds a hash of its committed inputs, so a stage is redone when their content
