@@ -620,6 +620,17 @@ SRAMs.
      - 
      - 
      - flow_figures.rst
+   * - ci-trial-15
+     - both
+     - make ci at bf3bbec from a clean checkout with an empty HOME (21 min 40 s, passed, beside
+       signoff-trial-1's top sign-off and own checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
    * - ci-trial-14
      - both
      - make ci at eeeb935 from a clean checkout with an empty HOME (24 min 15 s, passed, beside

@@ -39,8 +39,11 @@ signoff-top       1,831 s      ``SIGNOFF OPEN nprach_top (not signed off): 29 pa
 ================  ===========  =====================================================================
 
 The two levels to GDS and their sign-off runs took 17,762 s (4 h 56 min) in all, against about 7 h 30 min added
-up from the earlier runs at 8 threads. The top's own checks and the hand-off views followed and are described
-below where they ended before the session's end.
+up from the earlier runs at 8 threads. The top's own checks followed. By 21:31 the floorplan check, four-state
+simulation, scan shift through every chain, IR split and flat timing had passed, and the flow figures had
+printed the layer RC (worst 15.0%, the miss of layer_rc_top); their global-route slack and stage slack, and the
+hand-off views, had not run when the session ended and its runs were stopped. So the trial ran whole up to the
+top's own checks and has no verdict for the top's flow figures or the hand-off.
 
 Partition
 ---------

@@ -71,7 +71,8 @@ reset simulation, constraints by mode, the technology set-up with the kit's corn
 with every sign-off check passing but the top's mutant bar, and the project's own scripts (floorplan, scan
 shift, flat timing, IR split, stage margins and the formal checks of the RTL changes), which pass on the final
 layouts. `make signoff` from a clean checkout rebuilds both signed-off layouts file for file and reaches both
-sign-off verdicts in under five hours (signoff-trial-1).
+sign-off verdicts in under five hours (signoff-trial-1), whose own checks of the top passed up to the flow figures,
+where the session ended.
 
 Open, each in signoff/pending with its figure and cause: the top's mutant bar (24 of 30; the survivors change
 nothing at the top's ports or only power; the tool's proof leaves the equivalent one undecided even at 90 times
@@ -117,7 +118,8 @@ took 73 to 98 s each. Trials from a clean checkout with an empty HOME: 29 min 1 
 simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the two levels side by side
 (ci-trial-10) and 17 min 35 s at f16fdfb (ci-trial-11), these three beside the top's routing or ECO runs on the
 same machine, 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12), and 23 min 8 s at a4f3f89 beside
-the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14);
+the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14) and 21 min 40 s at bf3bbec beside its
+own checks (ci-trial-15);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-trial-1, commit 187d715,
