@@ -1,6 +1,7 @@
 # Sign-off and hand-off
 
-.PHONY: signoff signoff-part signoff-top own-checks-part own-checks-top handoff drc-kit-macros
+.PHONY: signoff signoff-part signoff-top signoff-release-part signoff-release-top own-checks-part own-checks-top \
+  handoff drc-kit-macros
 
 PART_GDS := $(PART_RESULTS)/6_final.gds
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
@@ -13,11 +14,21 @@ HANDOFF := $(BUILD)/handoff
 signoff:
 	scripts/signoff_all.sh
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run (make signoff sets it)
+SIGNOFF_FLAGS ?=
 signoff-part: $(PART_GDS)
-	$(SIGNOFF) run signoff/nprach_part.toml
+	$(SIGNOFF) run signoff/nprach_part.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_GDS) $(TOP_VIEW_FILES)
-	$(SIGNOFF) run signoff/nprach_top.toml
+	$(SIGNOFF) run signoff/nprach_top.toml $(SIGNOFF_FLAGS)
+
+# The release bars, in a folder of their own so that the sign-off runs above stay where the top's levels check
+# and the hand-off read them. An item that stands in signoff/pending fails here.
+signoff-release-part: $(PART_GDS)
+	$(SIGNOFF) run signoff/nprach_part.toml --release --out $(BUILD)/signoff_release/nprach_part
+
+signoff-release-top: $(TOP_GDS) $(TOP_VIEW_FILES)
+	$(SIGNOFF) run signoff/nprach_top.toml --release --out $(BUILD)/signoff_release/nprach_top
 
 # The top's Metal1-pin grid markers against the kit's SRAM outlines, from a top sign-off DRC that reads the
 # partition's layout flat (run top-drc-1). Since sign-off takes the partition as a black box (its own run passed

@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # make signoff: both levels from committed files to sign-off and hand-off, with the time of each stage
 #
-# The partition is built first. Its sign-off and own checks then run beside the top's build, since the top
-# needs only the partition's views and GDS. The top's sign-off, own checks and the hand-off views follow.
+# The partition is built first. Its sign-off, own checks and release run then go beside the top's build, since
+# the top needs only the partition's views and GDS. The top's sign-off follows; then its release run goes beside
+# its own checks and the hand-off views, which read the sign-off's parasitics. The sign-off runs renew
+# runs/signoff.csv (--record); the release runs ('signoff run --release') write to build/signoff_release/, and
+# their verdicts count as the stage's exit status.
 # Every stage runs even when an earlier one fails, where its inputs exist; the script fails at the end if any
 # stage did. Each stage's log and the times are in build/signoff_logs/. Thread counts are pinned in each
 # level's config.mk (flow) and by the sign-off tool.
@@ -20,7 +23,7 @@ step() {
   local start status
   start=$(date +%s)
   echo "signoff: $name started at $(date -u +%H:%M:%S)"
-  make --no-print-directory "$name" > "$logs/$name.log" 2>&1
+  make --no-print-directory "$name" SIGNOFF_FLAGS=--record > "$logs/$name.log" 2>&1
   status=$?
   echo "$name $(( $(date +%s) - start )) s, exit status $status" >> "$times"
   echo "signoff: $name ended after $(( $(date +%s) - start )) s with exit status $status"
@@ -30,13 +33,16 @@ step() {
 
 total_start=$(date +%s)
 if step part-gds; then
-  { step signoff-part; step own-checks-part; } &
+  { step signoff-part; step own-checks-part; step signoff-release-part; } &
   part_checks=$!
   if step top-gds; then
     wait "$part_checks"
     step signoff-top
+    step signoff-release-top &
+    top_release=$!
     step own-checks-top
     step handoff
+    wait "$top_release"
   else
     wait "$part_checks"
   fi
