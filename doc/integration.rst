@@ -14,9 +14,10 @@ in the specification.
 Views
 -----
 
-``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run of
-2026-12-23 (run handoff-2, commit a4f3f89) on the layouts of runs part-route-5 and top-route-8b (sign-off runs
-part-signoff-7 and top-signoff-8b), with their sizes.
+``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
+release 1.0's ``make signoff`` from an empty build/ (run signoff-release-1, commit 3264879, 2026-12-24), with
+their sizes. Its layouts give the sign-off figures of runs part-route-5 and top-route-8b to the last digit, and
+the run handoff-2 (commit a4f3f89) had written files of the same sizes.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size
@@ -34,8 +35,8 @@ nprach_part/nprach_part.lef                   the partition's abstract, Metal1 t
                                               outline, TopMetal1 supply stripes as pins
 nprach_part/nprach_part_{slow,typ,fast}.lib   the partition's timing model per corner (clock-tree-path arcs at     154 kB each
                                               its port registers' mean clock arrival)
-nprach_part/nprach_part.v, _CORNER.spef,      netlist, sign-off's extraction per corner, constraints              13.7 MB,
-nprach_part.{func,shift}.sdc                                                                                       49.9 MB each
+nprach_part/nprach_part.v, _CORNER.spef,      netlist, sign-off's extraction per corner, constraints               13.7 MB,
+nprach_part.{func,shift}.sdc                                                                                        49.9 MB each
 tech/setRC.tcl, layer_rc_corners.tcl          the set-up's layer and via RC, and each layer's slow and fast RC
                                               from the kit's corner extraction rules (flow/tech/corner_rc.py)
 tech/project.mk, make_tracks.tcl,             the cells kept from the optimizer, the routing tracks and the

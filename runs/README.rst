@@ -653,3 +653,38 @@ SRAMs.
      - 0
      - 
      - signoff.rst
+   * - ci-trial-16
+     - both
+     - make ci at 3264879 from a clean checkout with an empty HOME on a new machine (15 min 45 s, passed,
+       beside signoff-release-1's partition build)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
+   * - signoff-release-1
+     - both
+     - release 1.0: make signoff from a clean clone of 3264879 with an empty build/, beside the lock (2 h 43 min
+       in all); partition SIGNOFF PASS, top SIGNOFF OPEN (mutants only); release bars SIGNOFF FAIL at both
+       levels on the mutant bar alone (25 and 24 of 30); own checks and hand-off passed; figures the same as
+       part-route-5's and top-route-8b's
+     - +0.201 / +0.103
+     - 0
+     - +0.081 / +0.060
+     - 
+     - 0
+     - 
+     - signoff.rst
+   * - grt-diag-2
+     - nprach_part
+     - three corrected global-route estimates timed in scratch on signoff-release-1's partition databases:
+       none within 0.3 ns (best 0.492 ns on 23 endpoints)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flow_figures.rst

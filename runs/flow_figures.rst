@@ -191,12 +191,12 @@ flow/tech rebuilds both levels.
 
 Slack after global routing against the detailed route of the same netlist, 500 worst endpoints:
 
-==========  ====================  =============  ============  ==========================
-level       mean (GR - extracted)  95th pct abs  worst abs     beyond 0.3 ns
-==========  ====================  =============  ============  ==========================
-partition   -0.141 ns              0.463 ns      0.879 ns      102
-top         +0.069 ns              0.354 ns      0.719 ns      47
-==========  ====================  =============  ============  ==========================
+==========  =====================  =============  ============  ==========================
+level       mean (GR - extracted)  95th pct abs   worst abs     beyond 0.3 ns
+==========  =====================  =============  ============  ==========================
+partition   -0.141 ns              0.463 ns       0.879 ns      102
+top         +0.069 ns              0.354 ns       0.719 ns      47
+==========  =====================  =============  ============  ==========================
 
 Both miss the 0.3 ns target. In the partition, global routing still reads the lane multipliers' result and
 product registers up to 0.88 ns pessimistic (0.42 ns against 1.30 ns), as on part-route-4 with the other
@@ -387,3 +387,41 @@ The set-up's per-layer values are therefore not the cause, and changing them mak
 cause lies in how the estimator models a pin inside a gcell. Neither the global router's gcell size (no option
 of ``global_route`` sets it) nor a corrected estimate inside the flow's repair was tried, and the top was not
 analysed this way. The row grt_slack stays in signoff/pending with this cause.
+
+Three attempts at a corrected estimate (diagnosis grt-diag-2)
+-------------------------------------------------------------
+
+A scratch session on the partition's 5_1_grt.odb and 5_route.odb of the release run (the same files as
+part-route-5's: the first routing's violation counts 27,619, 16,861, 15,593, 687, 2 and 0 and the figure below
+are the same), timed as scripts/flow_figures/stage_timing.tcl times them, with each variant read as a SPEF
+into the same session. Its scripts stay outside the repository. The extracted side is OpenRCX on 5_route.odb
+(worst +0.47 ns), and each line is grt_slack.py's output at 500 endpoints.
+
+The SPEF that ``estimate_parasitics -global_routing -spef_file`` writes does not time as the estimate itself
+does: its ``*D_NET`` totals hold the estimate's capacitance, but its ``*CAP`` lines leave out the node at the
+far end of each pin's via, 39.2 pF over the 47,857 nets (about 0.8 fF a net). Read back as written, a net of the
+worst path carries 1.81 fF of wire against the estimate's 2.58 fF. With that capacitance put back on the nodes
+that have a resistor but no capacitance line, the read-back SPEF gives the estimate's own figures (the same
+wire capacitance on the nets compared, worst slack +0.22 ns as in the flow's 5_1_grt timing), so the variants
+below start from it.
+
+==========================================================  ========  ========  ===========================
+variant of the global-route estimate                        mean      worst     beyond 0.3 ns
+==========================================================  ========  ========  ===========================
+the estimate (stage_timing.tcl, in the session)             -0.141    0.879     102
+nets with every pin in one gcell (7,623) from the           -0.127    0.791     93
+placement estimate's Steiner trees, the rest as above
+the placement estimate on the same netlist                  +0.209    0.823     171
+the estimate's SPEF as written (pin-via end nodes without   +0.025    0.492     23
+capacitance)
+==========================================================  ========  ========  ===========================
+
+Nets inside one gcell are therefore not the cause: the pin wires of every net are. The placement estimate reads
+0.21 ns optimistic on average and misses on more endpoints. Leaving out the capacitance at the pin-via end
+nodes gives the best figure, 0.49 ns on 23 endpoints (the same as halving the pin wires in grt-diag-1), but it
+is still a miss, and it has no physical basis of its own: it only removes part of the pin wires that the
+estimate draws to each gcell's centre. A fix inside the flow needs an estimate that joins each pin where its
+route passes in the gcell, which OpenROAD's estimator has no setting for; each of these variants changes the
+repairs that the flow makes at global route, so none can stand as the flow's figure without a rebuild of both
+levels. The row grt_slack stays in signoff/pending with the best figure (0.49 ns, 23 endpoints, in scratch) and
+this cause; the flow's own figure is unchanged (0.879 ns, 102 endpoints).

@@ -6,6 +6,69 @@ after its first timing ECO, and on run part-eco-3, the second round of the ECO o
 runs/part_route.rst). The last was started with ``--record`` and wrote the partition's rows of
 runs/signoff.csv. The top's runs follow at the end. Each failure stands in signoff/pending with its figure.
 
+Release 1.0 (run signoff-release-1)
+-----------------------------------
+
+``make signoff`` ran from a clean clone of commit 3264879 with an empty build/, in a checkout whose sign-off
+runs read the locked limits (``PASS lock 2 of 2`` at both levels), from 22:03 on 2026-12-23, on a machine that
+had started this session with no build/ at all. Each stage's time is from build/signoff_logs/times.txt:
+
+=====================  ========  ===============================================================================
+stage                  time      result
+=====================  ========  ===============================================================================
+part-gds               3,163 s   synthesis to GDS; the first routing's violations per iteration were 27,619,
+                                 16,861, 15,593, 687, 2 and 0, as in part-route-5
+signoff-part           1,993 s   beside the top's build: ``SIGNOFF PASS nprach_part: 29 passed; not applicable:
+                                 frozen, rebuilt, levels, faults, record``; setup +0.20105 ns, hold
+                                 +0.080722 ns, mutants 26 of 30 with the partition bench at its own pins
+own-checks-part        188 s     floorplan check, scan shift, IR split (0.218%), flow figures: layer RC within
+                                 4.4%, stage margins met, global-route slack 0.879 ns on 102 endpoints (pending)
+signoff-release-part   840 s     ``SIGNOFF FAIL nprach_part (not signed off): 29 passed; failed: mutants; not
+                                 applicable: frozen, rebuilt, levels, faults``; ``83.333 % (at least 85), 25 of
+                                 30 caught (4 others proved equivalent)``
+top-gds                4,559 s   views, synthesis to GDS, both ECO rounds, port and drive steps
+signoff-top            938 s     ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants; not
+                                 applicable: frozen, rebuilt, faults, record``; setup +0.10293 ns, hold
+                                 +0.060375 ns, mutants 24 of 30 with the same six survivors as top-signoff-8b
+signoff-release-top    1,007 s   beside the top's own checks: ``SIGNOFF FAIL nprach_top (not signed off): 30
+                                 passed; failed: mutants; not applicable: frozen, rebuilt, faults``; ``80 %
+                                 (at least 85), 24 of 30 caught (1 others proved equivalent)``
+own-checks-top         1,060 s   floorplan check, four-state simulation, scan shift through all 21 chains, IR
+                                 split (top 0.566%), flat timing (setup +0.085 ns, hold +0.022 ns), flow
+                                 figures: layer RC 15.0% (pending), global-route slack 0.922 ns on 15
+                                 endpoints (pending), stage margins met
+handoff                50 s      views of both levels in build/handoff (doc/integration.rst)
+total                  9,770 s   2 h 43 min, every stage with exit status 0 but the two release runs
+=====================  ========  ===============================================================================
+
+The figures are those of part-route-5, top-route-8b and their sign-off runs to the last digit, and the sign-off
+runs wrote runs/signoff.csv (``--record``) without changing it. The databases of those runs were not on this
+machine, so the files were not compared byte for byte as in signoff-trial-1; their hashes are below for the next
+comparison. The times are about half of signoff-trial-1's
+on this machine (part-gds 3,163 s against 5,620 s; detailed routing of the partition 27 min against 58).
+
+The release bars differ from the sign-off runs' in one check at each level. At the partition, only the design's
+own bench counts at a release, so mutant 29 (the end-of-capture compare of ``smp_ready``), which the partition
+bench at its own pins catches, survives: 25 of 30. At the top the six survivors are those of every run since
+top-route-8b (runs/mutants.rst), and a release does not read signoff/pending. Every other check passes at both
+levels under the release bars, the kit's extra DRC rules being left out by the tool above 10,000 cells. Release
+1.0 therefore stands on commit 3264879 and is not signed off.
+
+The partition's hand-off Liberty was checked for the trap of several corners in one session (the fast view
+taking the slow corner's clock-to-output): each corner's view is written in a run of its own
+(flow/nprach_top/views.tcl), and the fast view's clock-tree arc and clock-to-output (1.408 ns and 1.599 ns
+at the first index) are well below the slow view's (3.213 ns and 3.681 ns).
+
+SHA-256 of the final files (the first 16 digits):
+
+===============================  ==================  ==================
+file                             partition           top
+===============================  ==================  ==================
+6_final.odb                      01d7fc72acc76c16    f088887112b3d692
+6_final.v                        a0835add9b005518    e39f8832ba65ada2
+6_final.gds                      eb227be3700a710a    9d38a702ecf57770
+===============================  ==================  ==================
+
 make signoff from a clean checkout (run signoff-trial-1)
 --------------------------------------------------------
 

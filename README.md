@@ -13,54 +13,57 @@ The routed top of run top-route-8b, drawn from its final GDS with the partitions
 blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
-The design is **not signed off**: the top's last sign-off run ends `SIGNOFF OPEN`, with every check of the
-sign-off tool passing but the mutant bar (24 of 30 against 26), and release 1.0 has not been made. The
-project's own checks pass on the final layouts of both levels: scan shift through all 21 chains of the top
-(scan-shift-6), flat timing (flat-7), IR split (ir-split-3), and the stage margins of both levels.
+**Release 1.0 is commit 3264879, and the design is not signed off.** Its `make signoff` ran from a clean
+checkout with an empty build/ (run signoff-release-1, 2 h 43 min on this machine): it rebuilt both levels to GDS,
+ran the sign-off tool and the project's own checks on them, built the hand-off views and applied the release
+bars. `signoff run ... --release` ends `SIGNOFF FAIL` at both levels, each on the mutant bar alone: the partition
+catches 25 of 30 mutants by the design's own bench (83.3%) and the top 24 of 30 (80%), against 85% (26). Every
+other check passes under the release bars at both levels; the tool leaves the kit's extra DRC rules out of a
+release above 10,000 cells.
 
-The partition (run part-route-5, rebuilt from an empty build/ at commit 44985b3) ends `SIGNOFF PASS` in its
-sign-off run part-signoff-7 (commit e70d246; run again because its bench reads the top's RTL, which changed):
-DRC with the kit's extra rules, LVS, setup +0.201 ns, hold +0.081 ns, gate-level simulation, antenna, IR and the
-mutant bar (26 of 30 with the partition bench at its own pins). The tool notes that at a release only the
-design's own bench counts, which catches 24 or 25 of 30 (80.0% or 83.3%, as the proof of one lane mutant ends
-or not), so the partition would miss the release bar.
+In the same make, the sign-off runs without the release bars give: the partition `SIGNOFF PASS` (its mutant bar
+at 26 of 30 counts the partition bench at its own pins), and the top `SIGNOFF OPEN` with only the mutant bar
+open, which stands in signoff/pending. The project's own checks pass at both levels: scan shift through all 21
+chains of the top, four-state reset simulation, flat timing, IR split, floorplan checks and stage margins. The
+layer RC at the top and the global-route slack at both levels miss their targets and stand in signoff/pending.
 
-The top (run top-route-8b, the RTL with the beam pipe's test-mode bypass, built by `make top-gds` through
-commits 3b8372d to e70d246; runs/top_route.rst) ends `SIGNOFF OPEN` in its sign-off run top-signoff-8b at
-commit a4f3f89: setup +0.103 ns, hold +0.060 ns, DRC
-(partition as a black box, the kit's extra rules not run), LVS, levels, electrical, clocks, antenna,
-gate-level simulation, IR and the rest pass; only the mutant bar is open. Its first ECO round had stopped on
-three north-edge port nets that the round's reroute detoured over a partition; the ECO scripts now give every
+Release 1.0's layouts give the figures of runs part-route-5 and top-route-8b to their last digit
+(runs/signoff.rst gives each stage's time and the final files' hashes). The partition was first built by
+`make part-gds` at commit 44985b3 and the top through commits 3b8372d to e70d246 (runs/part_route.rst,
+runs/top_route.rst); no later commit changed an input of either layout. The top's ECO scripts give every
 unrouted port net of the north and south edges its straight guide before each detailed route
-(flow/nprach_top/eco_route.tcl), and a last step sizes up the drivers of nets over the slew limit on
-sign-off's extraction (flow/nprach_top/eco_drive.tcl), which the ECO's own repairs, timing their new nets on
-wire-load models, had left (one sg13g2_buf_1 on 1.9 mm of scan_en's tree, 3.125 ns against 2.507 ns).
+(flow/nprach_top/eco_route.tcl), and a last step sizes up the drivers of nets over the slew limit on sign-off's
+extraction (flow/nprach_top/eco_drive.tcl).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+All figures are from run signoff-release-1 (commit 3264879, release 1.0) unless the row names another run.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | part-route-5, 44985b3; top-route-8b, e70d246 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | part-signoff-7, e70d246; top-signoff-8b, a4f3f89 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | part-signoff-7, e70d246; top-signoff-8b, a4f3f89 |
-| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast (across the boundary +0.051 ns, inside +0.075 ns), with port budgets measured on the top's own registers as at sign-off | flat-7 (part-route-5 and top-route-8b) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | sign-off bench, both levels |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-signoff-8b, a4f3f89 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | part-route-5, 44985b3 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in top-route-8b) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | part-signoff-7 |
-| coverage | 90% of lines and branches | passes at both levels | part-signoff-7; top-signoff-8b |
-| mutants | 85% of 30 (26), 70% of 20 in control | partition 26 of 30 (with its extra bench; 24 or 25 by the design's own bench), top 24 of 30 (25 at top-route-7, where one survivor was set aside); control passes at both | part-signoff-7; top-signoff-8b |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.22%, top 0.57% | part-signoff-7; top-signoff-8b; ir-split-3 |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (a trial with them: runs/signoff.rst) | part-signoff-7; top-signoff-8b |
-| antennas | ratio 200 | both levels pass (top: 185 nets repaired on the detailed routes, then each ECO round's) | part-signoff-7; top-signoff-8b |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top misses (worst Metal4 C 15.0%, Metal2 C 8.5%) | figures-3 (partition); figures-4, e70d246 (top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | misses: partition worst 0.88 ns (102 beyond), top 0.92 ns (15 beyond) | figures-3; figures-4 |
-| stage margins | no stage loses more than its margin | both meet; top losses 0.006, -0.097, 0.034 and -0.013 ns against 0.10, 0.15, 0.20 and 0 | figures-3; figures-4 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | scan-shift-6, e70d246 |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-1 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-1 |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-1 |
+| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast (across the boundary +0.051 ns, inside +0.075 ns), with port budgets measured on the top's own registers as at sign-off | signoff-release-1 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | signoff-release-1, sign-off bench at both levels |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-1 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-1 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in release 1.0) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-1 |
+| coverage | 90% of lines and branches | passes at both levels | signoff-release-1 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 25 of 30, top 24 of 30: **miss** at both; control passes at both | signoff-release-1 (`--release`) |
+| mutants, sign-off runs | as above | partition 26 of 30 with its bench at its own pins (passes); top 24 of 30 (open, in signoff/pending) | signoff-release-1 |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.566% | signoff-release-1 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (trials with them: runs/signoff.rst) | signoff-release-1 |
+| antennas | ratio 200 | both levels pass | signoff-release-1 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-1 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (102 beyond), top 0.922 ns (15 beyond) | signoff-release-1 |
+| stage margins | no stage loses more than its margin | both meet; partition losses -0.083, 0.273 and -0.252 ns against 0.10, 0.30 and 0.10; top 0.006, -0.097, 0.034 and -0.013 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-1 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-1 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels.
+recorded sign-off figures of both levels; release 1.0's sign-off runs wrote it again (`--record`) without
+changing it.
 
 ## What is closed and what is open
 
@@ -68,18 +71,20 @@ Closed: specification and interface (doc/), the bit-exact reference model and it
 (frozen; the changes after the freeze are in doc/specification.rst, each with its reason and an equivalence
 check), the testbench (twelve runs at both levels, and the partition bench at its own pins), the four-state
 reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels routed to GDS
-with every sign-off check passing but the top's mutant bar, and the project's own scripts (floorplan, scan
-shift, flat timing, IR split, stage margins and the formal checks of the RTL changes), which pass on the final
-layouts. `make signoff` from a clean checkout rebuilds both signed-off layouts file for file and reaches both
-sign-off verdicts in under five hours (signoff-trial-1), whose own checks of the top passed up to the flow figures,
-where the session ended.
+with every sign-off check passing but the mutant bar, the project's own scripts (floorplan, scan shift, flat
+timing, IR split, stage margins and the formal checks of the RTL changes), which pass on the final layouts, the
+hand-off views (doc/integration.rst), and release 1.0: `make signoff` from a clean checkout with an empty build/
+rebuilt both layouts and ran every stage to its end in 2 h 43 min (signoff-release-1).
 
-Open, each in signoff/pending with its figure and cause: the top's mutant bar (24 of 30; the survivors change
-nothing at the top's ports or only power; the tool's proof leaves the equivalent one undecided even at 90 times
-its CPU limit and cannot prove the two power-only ones, runs/mutants.rst); the slack after global routing against extraction at both levels (in the partition the
-global-route estimate joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their
-extracted capacitance, runs/flow_figures.rst); the top's layer RC against OpenRCX (one set-up value per layer
-serves both levels' densities); the kit's extra DRC rules at the top. Release 1.0 has not been made.
+Open: the mutant bar at both levels under the release bars (partition 25 of 30 by the design's own bench, top
+24 of 30; at the top the survivors change nothing at its ports or only power, the tool's proof leaves the
+equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones,
+runs/mutants.rst; the top's row stands in signoff/pending, while the partition's sign-off run passes with its
+own-pin bench, so its release miss has no row there); the slack after global routing against extraction at both
+levels (the global-route estimate joins every pin to its gcell's centre, which loads short nets with up to 2.8
+times their extracted capacitance; three corrected estimates tried in scratch came no closer than 0.49 ns,
+runs/flow_figures.rst); the top's layer RC against OpenRCX (one set-up value per layer serves both levels'
+densities); the kit's extra DRC rules at the top (DRC_EXTRA_PLACEHOLDER).
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a partition input up to about 0.17 ns
@@ -96,7 +101,7 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
-| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off and own checks beside the top's build, then the top's sign-off, own checks and the hand-off views, with each stage's time in build/signoff_logs/times.txt |
+| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in build/handoff/ |
 | `make part-gds`, `make top-gds` | each level to GDS (the partition's includes the timing ECO) |
 | `make bench`, `make coverage` | the testbench and its line and branch coverage at both levels |
@@ -119,16 +124,18 @@ simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the tw
 (ci-trial-10) and 17 min 35 s at f16fdfb (ci-trial-11), these three beside the top's routing or ECO runs on the
 same machine, 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12), and 23 min 8 s at a4f3f89 beside
 the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14) and 21 min 40 s at bf3bbec beside its
-own checks (ci-trial-15);
+own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine beside release 1.0's partition build
+(ci-trial-16);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
-Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-trial-1, commit 187d715,
-detailed-routing stages at 14 threads and the rest at 8): the partition to GDS 94 minutes, its sign-off 72 and
-own checks 10 beside the top's build, the top to GDS 172 minutes (its detailed route 70, antenna step 25, ECO
-rounds 38) and its sign-off 31, so 4 h 56 min to both levels' verdicts (partition `SIGNOFF PASS`, top
-`SIGNOFF OPEN` on the mutant bar alone). Every database that run built is the same file as part-route-5's and
-top-route-8b's, so make rebuilds the signed-off layouts from committed files (runs/signoff.rst). The earlier
-runs at 8 threads took about 7 h 30 min added up.
+Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
+on this machine; detailed-routing stages at 14 threads and the rest at 8): the partition to GDS 53 minutes, its
+sign-off 33, own checks 3 and release run 14 beside the top's build, the top to GDS 76 minutes, its sign-off 16,
+then its release run (17) beside its own checks (18) and the hand-off (1): 2 h 43 min in all. The same make at
+commit 187d715 on an earlier machine took 4 h 56 min to both verdicts (signoff-trial-1), and every database it
+built was the same file as part-route-5's and top-route-8b's. Those files were not at hand on this machine;
+signoff-release-1 gives the same figures to the last digit and the same router violation counts
+(runs/signoff.rst).
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
 stamp in build/stamps/ that holds a hash of its committed inputs, so a stage is redone when their content
