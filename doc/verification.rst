@@ -73,17 +73,17 @@ Checks beyond the testbench
 Besides the sign-off tool's own checks (coverage, mutants, gate-level simulation, equivalence), the project
 runs the following scripts. Each was seen to fail once on a bad input, as its run record shows.
 
-======================  ==================================================================  =====================
-command                 what it checks                                                      run record
-======================  ==================================================================  =====================
-``make fourstate``      no control output of the top is unknown after reset, in Icarus      runs/fourstate.rst
-``make random-start``   the RTL bench's workload test from six random starts in Verilator   runs/random_start.rst
-                        (registers, memories and the bench's uninitialised variables)
-``make scan-shift-*``   every scan chain shifts its traced length in shift mode, on the     runs/scan_shift.rst
-                        netlists written from the flow's databases
-``make flat-timing``    both levels timed flat in ``func`` and ``shift`` at the slow and    runs/flat_timing.rst
-                        fast corners, each partition copy with its own parasitics
-``make ir-split``       the static drop of each level against its share of the 3% limit     runs/ir_split.rst
-``make flow-figures``   layer RC against OpenRCX, global-route against extracted slack       runs/flow_figures.rst
-``make drc-kit-macros`` every Metal1-pin grid marker of the top's DRC lies inside a kit SRAM  runs/signoff.rst
-======================  ==================================================================  =====================
+=======================  ====================================================================  =====================
+command                  what it checks                                                        run record
+=======================  ====================================================================  =====================
+``make fourstate``       no control output of the top is unknown after reset, in Icarus        runs/fourstate.rst
+``make random-start``    the RTL bench's workload test from six random starts in Verilator     runs/random_start.rst
+                         (registers, memories and the bench's uninitialised variables)
+``make scan-shift-*``    every scan chain shifts its traced length in shift mode, on the       runs/scan_shift.rst
+                         netlists written from the flow's databases
+``make flat-timing``     both levels timed flat in ``func`` and ``shift`` at the slow and      runs/flat_timing.rst
+                         fast corners, each partition copy with its own parasitics
+``make ir-split``        the static drop of each level against its share of the 3% limit       runs/ir_split.rst
+``make flow-figures``    layer RC against OpenRCX, global-route against extracted slack        runs/flow_figures.rst
+``make drc-kit-macros``  every Metal1-pin grid marker of the top's DRC lies inside a kit SRAM  runs/signoff.rst
+=======================  ====================================================================  =====================

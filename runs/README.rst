@@ -688,3 +688,14 @@ SRAMs.
      - 
      - 
      - flow_figures.rst
+   * - grt-diag-3
+     - nprach_top
+     - cause of the top's global-route overflow, read from signoff-release-1's 5_1_grt.odb: two south-edge
+       port pins in the gcell column that straddles partition 3's edge, which has no horizontal capacity
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst

@@ -219,14 +219,14 @@ Run flat-2: routed partition, globally routed top
 clock trees and global route, and the partition of run part-route-3 after its ECO, in 323 s. Both levels were
 timed on estimated parasitics, because the top has no extracted layout yet.
 
-======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
-mode    corner  setup WS  setup TNS  fail   hold WS    hold TNS   fail    across hold  inside hold
-======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
-func    slow    +0.151    0          0      -0.671     -69.23     148     +0.201       -0.023
-shift   slow    +13.469   0          0      -2.828     -364.10    281     +0.201       -0.023
-func    fast    +2.422    0          0      -0.292     -27.88     148     +0.037       -0.070
-shift   fast    +16.625   0          0      -1.274     -162.14    281     +0.037       -0.070
-======  ======  ========  ========  ======  =========  =========  ======  ===========  ==========
+======  ======  ========  =========  ======  =========  =========  ======  ===========  ==========
+mode    corner  setup WS  setup TNS   fail   hold WS    hold TNS   fail    across hold  inside hold
+======  ======  ========  =========  ======  =========  =========  ======  ===========  ==========
+func    slow    +0.151    0           0      -0.671     -69.23     148     +0.201       -0.023
+shift   slow    +13.469   0           0      -2.828     -364.10    281     +0.201       -0.023
+func    fast    +2.422    0           0      -0.292     -27.88     148     +0.037       -0.070
+shift   fast    +16.625   0           0      -1.274     -162.14    281     +0.037       -0.070
+======  ======  ========  =========  ======  =========  =========  ======  ===========  ==========
 
 Setup is met flat in every mode and corner. The hold misses lie in the top's own logic, which had no repair after
 global routing, and not on paths across the partition boundary (+0.201 ns and +0.037 ns). Inside a partition

@@ -20,16 +20,16 @@ Each output is sampled on every rising edge of its own clock. Because the resets
 no falling edge, the synchronizers clear on the first edge, and judging starts on the third edge, while the
 resets are still held. This is earlier than the release, so the outputs are also checked during reset.
 
-===========  ========  =================  ==================================  ========
-output       clock     judged from        condition                           edges
-===========  ========  =================  ==================================  ========
-ing_ready    clk       edge 3 (24.3 ns)   every edge                          598
-rpt_valid    clk       edge 3 (24.3 ns)   every edge                          598
-rpt_data     clk       edge 3 (24.3 ns)   while ``rpt_valid`` is high         0
-csr_ack      reg_clk   edge 3 (100 ns)    every edge                          143
-csr_rdata    reg_clk   edge 3 (100 ns)    while ``csr_ack`` is high on a read 2
-beam_out     bus_clk   edge 3 (16.0 ns)   every edge                          907
-===========  ========  =================  ==================================  ========
+===========  ========  =================  ====================================  ========
+output       clock     judged from        condition                             edges
+===========  ========  =================  ====================================  ========
+ing_ready    clk       edge 3 (24.3 ns)   every edge                            598
+rpt_valid    clk       edge 3 (24.3 ns)   every edge                            598
+rpt_data     clk       edge 3 (24.3 ns)   while ``rpt_valid`` is high           0
+csr_ack      reg_clk   edge 3 (100 ns)    every edge                            143
+csr_rdata    reg_clk   edge 3 (100 ns)    while ``csr_ack`` is high on a read   2
+beam_out     bus_clk   edge 3 (16.0 ns)   every edge                            907
+===========  ========  =================  ====================================  ========
 
 ``scan_out`` is not judged, because the interface gives it no value after reset. It is tied to 0 in the RTL
 until the flow stitches the chains, and the bench prints whether it was known.

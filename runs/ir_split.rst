@@ -69,7 +69,7 @@ database after the clock tree, which spreads that current over the tree's buffer
 Sensitivity to the activity, same databases:
 
 ===========  ===============  ================  ===================  ====================
-activity     partition power  partition worst  top power (total)    top worst (net)
+activity     partition power  partition worst   top power (total)    top worst (net)
 ===========  ===============  ================  ===================  ====================
 0.2          40.5 mW          0.489% (VDD)      213.1 mW             1.537% (VSS)
 0.5          65.4 mW          0.527% (VDD)      364.6 mW             2.023% (VSS)

@@ -200,18 +200,18 @@ runs/random_start.rst), and the technology set-up's layer capacitance is OpenRCX
 (runs/flow_figures.rst). The second ECO round's sign-off folder held files from an earlier session, sign-off
 refused it, and the round was run by hand with the same command; the Makefile now clears the folder first.
 
-========================================  ==========================  ============  ===============
-stage                                     setup WNS / TNS (ns)        hold (ns)     time
-========================================  ==========================  ============  ===============
-placement (3_place), nominal estimate     +0.011 / 0                               about 6 min
-clock tree and repair (4_cts)             +0.121 / 0                               about 1 min
-global route and its repair (5_1_grt)     -0.075 / -0.19                           4 min
-detailed route, antenna repair (5_route)  +0.116 / 0 (extracted)                   62 min
-ECO round 1, at its start (sign-off       -0.34 / -3.08               +0.01        23 min
+========================================  ==========================  =============  ===============
+stage                                     setup WNS / TNS (ns)        hold (ns)      time
+========================================  ==========================  =============  ===============
+placement (3_place), nominal estimate     +0.011 / 0                                 about 6 min
+clock tree and repair (4_cts)             +0.121 / 0                                 about 1 min
+global route and its repair (5_1_grt)     -0.075 / -0.19                             4 min
+detailed route, antenna repair (5_route)  +0.116 / 0 (extracted)                     62 min
+ECO round 1, at its start (sign-off       -0.34 / -3.08               +0.01          23 min
 parasitics), at its end (own view)        +0.11 / 0                   +0.08
-ECO round 2, at its start, at its end     +0.03 / 0, +0.16 / 0        +0.01, +0.08  10 min
+ECO round 2, at its start, at its end     +0.03 / 0, +0.16 / 0        +0.01, +0.08   10 min
 sign-off (slow corner, max RC)            pass at every corner        -0.158
-========================================  ==========================  ============  ===============
+========================================  ==========================  =============  ===============
 
 Detailed routing reached no violation at its fourth iteration. Round 1 added or resized 102 cells (21 buffers
 for 50 design-rule nets, 41 upsized cells for setup, 36 hold buffers) and routed 163 nets again; round 2 changed

@@ -23,6 +23,34 @@ Changes since top-route-1
   detailed route, its incremental global route stopped on congestion (GRT-0232), and the step ended without
   writing its database, after 49 minutes.
 
+Cause of the top's global-route overflow (diagnosis grt-diag-3)
+---------------------------------------------------------------
+
+Read from release 1.0's 5_1_grt.odb (signoff-release-1, the same global route as top-route-8b's), in a scratch
+session whose script stays outside the repository: the congestion markers that the global router stores in the
+database, the route guides of the nets in the marked gcells, and the pins and obstructions around them.
+
+The first global route ends its 60 extra iterations with an overflow of 1 on one horizontal gcell edge
+(``Metal5 ... 1 / 0 / 1``). The markers of every tenth iteration put it in one gcell column, x = 1,944.0 to
+1,951.2 um, moving between y = 0 and 43.2 um, always with ``capacity:0 usage:1``. That column straddles the east
+edge of the south channel: u_part2 ends at x = 1,907.52 um and u_part3 starts at 1,947.36 um, so the channel is
+39.84 um wide, and Metal5 is obstructed over each partition. The south edge puts 41 port pins into the channel,
+at 0.96 um from x = 1,908.86 to 1,945.54 um on Metal2 and Metal4 (csr_wdata[19] to [31], csr_addr, csr_req,
+csr_write, csr_ack, rpt_ready, rpt_valid, rpt_data[0] to [12]); rpt_data[11] and [12] (x = 1,944.38 and
+1,945.34 um) lie in the column that is 4 um inside the channel and 3.8 um over u_part3, which has no horizontal
+capacity left, so their jog into the channel always overflows by one.
+
+The antenna repair's reroute allows congestion (GRT-0232 is passed over with the overflow allowance), and after
+it the database holds 19 markers in one row at y = 432.0 to 439.2 um, x = 1,944.0 to 2,059.2 um: rpt_data[22]'s
+guide runs on Metal5 over u_part3's obstruction from x = 1,936.8 to 2,088.0 um. That is the detour that stopped
+top-route-8b's detailed route and that flow/nprach_top/antenna_drt.tcl and eco_route.tcl now replace by the net's
+straight TopMetal1 guide.
+
+The fix lies in the top's pin placement: no channel pin in a gcell column that a partition covers (x above
+1,943.2 um at the south channel, and likewise at the north channel), the pins that this moves going onto
+TopMetal1 over the partitions as rpt_data[13] and the later bits already are. It changes the top's floorplan and
+every stage after it, so it waits for a rebuild of the top; it was not tried.
+
 Run top-route-8b: detailed route, port-net guides and antennas
 ---------------------------------------------------------------
 
@@ -199,15 +227,15 @@ top placed timing-driven (GPL_TIMING_DRIVEN = 1, as trial top-place-7 below), 8 
 config.mk and rebuilt the top from synthesis; the partition was left as it stood. Placement, the clock tree and
 the global-route step repeated the trial's figures exactly.
 
-==========================================================  ===========================  ============
-stage                                                       setup WNS / TNS (ns), slow   hold (ns)
-==========================================================  ===========================  ============
-global route, before repair                                 -0.25                        +0.01
-global route, after repair and antennas (5_1_grt)           +0.20                        +0.06
+==========================================================  ============================  ============
+stage                                                       setup WNS / TNS (ns), slow    hold (ns)
+==========================================================  ============================  ============
+global route, before repair                                 -0.25                         +0.01
+global route, after repair and antennas (5_1_grt)           +0.20                         +0.06
 sign-off on the routed layout (no ECO)                      -0.397 / -0.49 (3 endpoints)  -0.013 slow, -0.00006 fast
-ECO round 1, flow's own extraction after its route          +0.08                        +0.06
-ECO round 2, sign-off's parasitics before repair            -0.28 (1 endpoint)           +0.06
-==========================================================  ===========================  ============
+ECO round 1, flow's own extraction after its route          +0.08                         +0.06
+ECO round 2, sign-off's parasitics before repair            -0.28 (1 endpoint)            +0.06
+==========================================================  ============================  ============
 
 Detailed routing converged: 26,868 violations after the first pass, 9,714 and 9,275 after the next two, then
 135, 4 and 0, in 45 min 43 s (2,931 s, 8 threads). The spot of top-route-5's stall at x = 2,100 to 2,200 um,
