@@ -699,3 +699,27 @@ SRAMs.
      - 
      - 
      - top_route.rst
+   * - top-route-9
+     - nprach_top
+     - trial, not committed: channel pins kept inside the channel's gcell columns; global route without
+       overflow, detailed route in 6 iterations; sign-off passes all but mutants (record moved); two stage
+       margins missed
+     - +0.154
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 
+     - top_route.rst
+   * - top-drc-extra-2
+     - nprach_top
+     - the kit's extra DRC rules on release 1.0's top, partition black-boxed: extra1 to extra4 clean, extra5 12
+       M4.d markers that the tool does not count (black-box cuts of partition pin shapes), extra0 clean;
+       the tool's drc passes with the extra rules (7,457 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst

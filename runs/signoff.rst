@@ -417,6 +417,26 @@ further. extra0 and extra4 had given no result after over two hours and the run 
 kit's extra rules has no verdict. The main decks (front, back, wells) passed in the same run as in the top's
 sign-off.
 
+Run top-drc-extra-2 repeated it on release 1.0's top (signoff-release-1's GDS), with the same copy of the
+configuration (``name = "nprach_top"``, ``extra_rules = true``, ``--only drc --out build/signoff_extra/nprach_top``),
+started at 00:19 under ``nice -n 19`` beside the release's top sign-off, release run and own checks, then alone.
+Each deck runs flat in one thread. extra1, extra2 and extra3 found nothing (557 s, 463 s and 443 s), extra4
+found nothing in 5,420 s (``Number of DRC errors for maximum rule set: 0``), and extra5 (296 s) found the same 12
+M4.d markers as before. extra0 ended at 02:23 with ``Number of DRC errors for maximum rule set: 0`` after
+6,951 s, and no deck needed more than 2.7 GB. The run ended ``PASS drc 3 of 3 items passed, 7457 s`` (``ran 862
+KLayout rules``, ``drc_violations`` 0; ``black boxes, not checked inside: nprach_part``; density not checked), so
+the sign-off tool counts none of extra5's markers, and the top's DRC with the kit's extra rules passes on release
+1.0's layout. The top's configuration still leaves them out, as the release bars do above 10,000 cells, since
+they add over two hours to every sign-off run of the top; the row drc_extra_top is out of signoff/pending.
+
+The 12 markers, which the tool does not count, are an effect of the black box. In a scratch reading of the merged GDS (the partition's layout
+included; KLayout's Python, Metal4 = 50/0, the script outside the repository), the Metal4 polygon under each of
+four markers read (x = 2,796.38, 1,058.3, 1,187.9 and 2,659.58 um) runs from y = 1,130.495 to 1,131.210 um (or
+the mirror at 1,439.19 to 1,439.905 um) and covers 0.1459 um2, above the rule's 0.144 um2: 0.145 um of it is the
+partition's pin shape inside the partition's outline, which the black box takes away, leaving the top's 0.57 um
+pin stub of 0.114 um2. The other eight markers are the same three positions mirrored in the other partitions
+and were not read one by one.
+
 DRC of run top-route-4
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -48,8 +48,48 @@ straight TopMetal1 guide.
 
 The fix lies in the top's pin placement: no channel pin in a gcell column that a partition covers (x above
 1,943.2 um at the south channel, and likewise at the north channel), the pins that this moves going onto
-TopMetal1 over the partitions as rpt_data[13] and the later bits already are. It changes the top's floorplan and
-every stage after it, so it waits for a rebuild of the top; it was not tried.
+TopMetal1 over the partitions as rpt_data[13] and the later bits already are.
+
+Trial top-route-9: channel pins kept inside the channel's gcell columns
+-----------------------------------------------------------------------
+
+A scratch clone of commit af49204 with one change in flow/nprach_top/pins.tcl: a channel-mouth slot is kept only
+if its pin lies in a 7.2 um gcell column wholly inside the channel (from ceil(channel_left / 7.2) x 7.2 to
+floor(channel_right / 7.2) x 7.2, that is 1,908.0 to 1,944.0 um), so each edge puts 37 pins in the channel
+instead of 39 and the rest on TopMetal1 (``FLW-0874 south: 108 pins on TopMetal1 ..., 37 in the channel
+mouth``). Its build/ was a copy of release 1.0's partition, platform and views, and ``make`` rebuilt the top
+from synthesis to GDS (2,354 s), then ``make signoff-top``, scan-shift-top, flow-figures-top and ir-split ran on
+it. The floorplan check passed. The change was not committed.
+
+==========================================  =====================  =====================
+item                                        release 1.0            top-route-9 (trial)
+==========================================  =====================  =====================
+global route: extra iterations, overflow    60, 1                  1, 0
+antenna repair on the global routes         stopped on GRT-0232    ended, 0 violations
+detailed route: iterations, time            64, 27 min 38 s        6, 14 min 55 s
+antenna nets after detailed routing         0                      1 (0 after the ECO)
+sign-off setup / hold (ns)                  +0.103 / +0.060        +0.154 / +0.061
+sign-off wire length (um)                   3,687,200              3,647,200
+sign-off verdict                            OPEN (mutants)         mutants open, record
+                                                                   fails (excepted
+                                                                   endpoints 6,276
+                                                                   against 6,264)
+global-route slack, worst / beyond 0.3 ns   0.922 / 15             0.631 / 15
+layer RC, worst                             15.0%                  17.9% (Metal2 C)
+stage losses against margins (ns)           0.006, -0.097, 0.034,  0.144, -0.003, 0.221,
+                                            -0.013: met            -0.283: placement to
+                                                                   tree and global to
+                                                                   detailed route missed
+scan shift, IR split                        pass                   pass
+==========================================  =====================  =====================
+
+The pins' move removes the overflow at its cause, the global route no longer needs the overflow allowance, and
+detailed routing converges in six iterations without a port-net detour. Sign-off passes everything it passed
+on release 1.0, with 0.05 ns more setup slack. The trial was not taken into the flow, because two stage losses
+exceed their written margins (0.10 and 0.20 ns) and the layer RC moves further off, and because the change
+would leave the committed flow building another layout than release 1.0's; flat timing, four-state simulation
+and the hand-off were not run on it. The change stands ready for the next rebuild of the top, together with
+the stage margins' cause (placement to tree lost 0.144 ns, not yet read).
 
 Run top-route-8b: detailed route, port-net guides and antennas
 ---------------------------------------------------------------

@@ -54,7 +54,7 @@ All figures are from run signoff-release-1 (commit 3264879, release 1.0) unless 
 | mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 25 of 30, top 24 of 30: **miss** at both; control passes at both | signoff-release-1 (`--release`) |
 | mutants, sign-off runs | as above | partition 26 of 30 with its bench at its own pins (passes); top 24 of 30 (open, in signoff/pending) | signoff-release-1 |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.566% | signoff-release-1 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules (trials with them: runs/signoff.rst) | signoff-release-1 |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-1; top-drc-extra-2 |
 | antennas | ratio 200 | both levels pass | signoff-release-1 |
 | layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-1 (make flow-figures, flow-figures-top) |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (102 beyond), top 0.922 ns (15 beyond) | signoff-release-1 |
@@ -84,12 +84,23 @@ own-pin bench, so its release miss has no row there); the slack after global rou
 levels (the global-route estimate joins every pin to its gcell's centre, which loads short nets with up to 2.8
 times their extracted capacitance; three corrected estimates tried in scratch came no closer than 0.49 ns,
 runs/flow_figures.rst); the top's layer RC against OpenRCX (one set-up value per layer serves both levels'
-densities); the kit's extra DRC rules at the top (DRC_EXTRA_PLACEHOLDER).
+densities).
+
+The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
+10,000 cells, passed in a sign-off drc run of their own on release 1.0's layout with the partition as a black box
+(top-drc-extra-2, 2 h 4 min, runs/signoff.rst).
+
+A trial after the release (top-route-9, not committed) moved two port pins of each edge out of the gcell column
+that a partition half covers: the top's global route then ends without overflow, its detailed route converges in
+six iterations, and sign-off passes everything it passed on release 1.0 with setup +0.154 ns, but two stages lose
+more than their written margins, so the change waits for the next rebuild (runs/top_route.rst).
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a partition input up to about 0.17 ns
 better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.rst); the top's global routes carry
-overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from;
+overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from
+(cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in trial
+top-route-9 only);
 the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs, contrary to its help.
 
 ## Use
