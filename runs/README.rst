@@ -723,3 +723,13 @@ SRAMs.
      - 
      - 
      - signoff.rst
+   * - ci-trial-17
+     - both
+     - make ci at 1228724 from a clean checkout with an empty HOME (8 min 49 s, passed, machine otherwise idle)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md
