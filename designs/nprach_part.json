@@ -31,45 +31,28 @@
     "sync": false
   },
   "bench": {
-    "top": "nprach_tb",
+    "top": "part_tb",
     "files": [
-      "rtl/common/clock_gate.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sync_2ff.sv",
-      "rtl/top/beam_pipe.sv",
-      "rtl/top/csr.sv",
-      "rtl/top/csr_front.sv",
-      "rtl/top/csr_regs.sv",
-      "rtl/top/floor_history.sv",
-      "rtl/top/hop_gen.sv",
-      "rtl/top/ingress.sv",
-      "rtl/top/noise_est.sv",
-      "rtl/top/nprach_top.sv",
-      "rtl/top/occasion_frame.sv",
-      "rtl/top/report_merge.sv",
-      "rtl/top/report_queue.sv",
-      "rtl/top/smp_port.sv",
-      "tb/nprach_tb.sv"
+      "tb/part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=doppler",
-      "+test=full_set",
-      "+test=stalls +seed=1",
-      "+test=stalls +case=workload +seed=4",
-      "+test=reset_core +seed=2",
-      "+test=reset_core +case=full_set +seed=5",
-      "+test=reset_reg +seed=3",
-      "+test=mixed +case=levels",
-      "+test=settings",
-      "+test=mixed +case=back_to_back"
+      "+test=case +case=levels",
+      "+test=case +case=doppler +hop=1",
+      "+test=case +case=full_set",
+      "+test=case +case=mixed",
+      "+test=case +case=back_to_back +hop=3",
+      "+test=stalls +case=mixed +seed=1",
+      "+test=disturb +case=levels +seed=2",
+      "+test=disturb +case=full_set +seed=3",
+      "+test=reset_core +case=full_set +seed=4",
+      "+test=reset_exit +seed=1",
+      "+test=occasion_end +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,14 +2,16 @@ Verification
 ============
 
 The design is checked against a bit-exact reference model (model/) through a self-checking top-level testbench
-(tb/). The model reads nothing from the RTL. It generates stimulus and expected reports from the specification's
-arithmetic into tests/cases/, and the testbench plays them into ``nprach_top`` and compares every report.
+and a partition testbench (tb/). The model reads nothing from the RTL. It generates stimulus and expected reports
+from the specification's arithmetic into tests/cases/. The top-level testbench plays them into ``nprach_top`` and
+compares every report, and the partition testbench plays each hop set's traffic into ``nprach_part`` at its own
+pins.
 
 Test cases
 ----------
 
-Each case is a folder tests/cases/NAME/ with three files of hexadecimal lines, written by
-``python3 model/gen_cases.py``. The first line of each file is the number of entries that follow.
+Each case is a folder tests/cases/NAME/ of files of hexadecimal lines, written by ``python3
+model/gen_cases.py``. The first line of each file is the number of entries that follow.
 
 ==============  ========================================================================================
 file            entries
@@ -18,6 +20,13 @@ regs.hex        register writes to make after reset, in order, as {address[7:0],
                 After a write of CELL_ID (address 0x02), wait until STATUS[0] reads 1 before the next write.
 beats.hex       ingress beats in order, as {3'b0, ing_start[3:0], ing_first, ing_data[63:0]} (18 digits)
 reports.hex     expected reports, 16 digits each: those of hop set 0 in order, then hop sets 1, 2 and 3
+smpK.hex        what the model's ingress and noise estimator give partition K, in order, as
+                {kind[7:0], payload[71:0]} (20 digits). Kind 1 is a word on ``smp_`` with ``smp_start`` in bit
+                65 and ``smp_first`` in bit 64. Kind 2 is the ``HOP_CFG(K)`` value in force at an occasion's
+                start, which comes just ahead of its first word. Kind 3 is the floor F (bits 31:0), which
+                follows the occasion's last word. Kind 4 is an abort by the enable bit.
+detK.hex        the reports of partition K as it sends them, with bits 61:60 zero
+hops.hex        the hopping table h(0) to h(127) of the case's cell identity (2 digits)
 ==============  ========================================================================================
 
 The beats of a case run without gaps in the model's view. The testbench may insert idle cycles and stalls
@@ -66,6 +75,40 @@ settings                            workload      other values in ``HOP_CFG(K)``
                                                   hop set's first occasion to the end of that symbol group,
                                                   which the occasion must not take
 ==================================  ============  ===========================================================
+
+Partition testbench
+-------------------
+
+``tb/part_tb.sv`` is the partition's own testbench, which its sign-off configuration names. It drives
+``nprach_part`` at its pins as the top's units would: words on ``smp_`` under the handshake, ``hop_offset`` from
+the case's table two cycles after ``hop_addr``, the floor as a one-cycle ``nf_valid`` pulse a few cycles after
+an occasion's last word, and the hop set's settings on ``cfg_``. Every report accepted on ``det_`` must equal the
+model's, except for the occasion count of the end-of-occasion report, which must count the occasions completed
+since the partition's own reset. A report that is not accepted must be held unchanged. ``+case=NAME`` chooses the
+case and ``+hop=K`` one hop set of it; by default every hop set of the case is played in turn, with a core reset
+ahead of each. The scan inputs and ``test_mode`` stay low.
+
+==================  =========================================================================================
+test                what it adds to playing the case
+==================  =========================================================================================
+workload, case      nothing (workload plays the workload case and prints ``report_latency_cycles``, from an
+                    occasion's last word to its end-of-occasion report)
+stalls              idle cycles between words with random ``smp_start``, ``smp_first`` and ``smp_data`` while
+                    ``smp_valid`` is low, and ``det_ready`` stalls, some of up to 3,000 cycles
+disturb             as stalls for ``smp_``, and before each occasion that finds the partition idle either words
+                    without ``smp_start`` (dropped), a capture aborted by ``cfg_enable``, or a capture that the
+                    occasion's start word restarts; random settings on ``cfg_`` once the start word is in; the
+                    enable cleared after the last word (the partition must still report); and one floor in
+                    four sent up to 40,000 cycles late
+reset_core          core resets in about half of the occasions, in capture, in processing or among the reports,
+                    with ``det_ready`` stalls; the occasion is then played again from its start
+reset_exit          25 core resets, some during capture: ``smp_ready`` and ``det_valid`` are low in reset, and
+                    ``smp_ready`` is low at the first three rising edges after ``rst_n`` rises and high from the
+                    fourth while idle
+occasion_end        one occasion of one repetition sent as fast as the handshake allows, then words without
+                    ``smp_start``: none may be transferred between the occasion's last word and its
+                    end-of-occasion report, and ``smp_ready`` is high again after it
+==================  =========================================================================================
 
 Checks beyond the testbench
 ---------------------------

@@ -157,8 +157,9 @@ class CaseBuilder:
         beats, largest = self.beats()
         print(f"{self.name}: {len(beats)} beats, largest sample part {largest:.0f}")
 
-        # Run the reference model
-        top = model.NprachTop()
+        # Run the reference model, keeping each partition's pin traffic for the partition bench
+        pins = [[] for _ in range(model.HOP_SETS)]
+        top = model.NprachTop(pins=pins)
         for address, data in regs:
             top.write(address, data)
         streams = [[] for _ in range(model.HOP_SETS)]
@@ -170,6 +171,10 @@ class CaseBuilder:
         model.write_hex_file(folder / "regs.hex", [address << 32 | data for address, data in regs], 10)
         model.write_hex_file(folder / "beats.hex", beats, 18)
         model.write_hex_file(folder / "reports.hex", model.merged_reports(streams), 16)
+        model.write_hex_file(folder / "hops.hex", self.hops, 2)
+        for k in range(model.HOP_SETS):
+            model.write_hex_file(folder / f"smp{k}.hex", pins[k], 20)
+            model.write_hex_file(folder / f"det{k}.hex", [word & ~(3 << 60) for word in streams[k]], 16)
         print(f"{self.name}: {len(regs)} register writes, {sum(map(len, streams))} reports written")
         return self.check(streams)
 

@@ -20,6 +20,13 @@ REG_OCCASIONS = 0x10
 ID_VALUE = 0x4E505201
 HOP_CFG_RESET = 0x0DC00000
 
+# Event kinds at a partition's pins: a word on smp_ (start in bit 65, first in bit 64), the HOP_CFG value taken
+# with a start word, the floor sent once the occasion's last word is in, and an abort by cfg_enable
+PIN_WORD = 1
+PIN_CONFIG = 2
+PIN_FLOOR = 3
+PIN_ABORT = 4
+
 # Framing constants
 HOP_SETS = 4
 CANDIDATES = 12
@@ -415,8 +422,9 @@ class Occasion:
 
 
 class NprachTop:
-    def __init__(self, trace=None):
+    def __init__(self, trace=None, pins=None):
         self.trace = trace
+        self.pins = pins
         self.reset()
 
     def reset(self):
@@ -443,6 +451,7 @@ class NprachTop:
                 if not (self.enable >> k) & 1 and self.occasions[k] is not None:
                     self.occasions[k] = None
                     self.partitions[k].abort()
+                    self.record(k, PIN_ABORT, 0)
         elif address == REG_CELL_ID:
             # Build the table at once, because the cases wait for STATUS[0] before they go on
             self.cell_id = data & 0x1FF
@@ -472,6 +481,12 @@ class NprachTop:
         if REG_OCCASIONS <= address < REG_OCCASIONS + HOP_SETS:
             return self.occasion_count[address - REG_OCCASIONS]
         return 0
+
+    # Partition pins
+
+    def record(self, k, kind, payload):
+        if self.pins is not None:
+            self.pins[k].append(kind << 72 | payload)
 
     # Ingress
 
@@ -515,6 +530,7 @@ class NprachTop:
                     self.occasions[k] = occasion
                     self.partitions[k].start(occasion.exponent, occasion.format, occasion.threshold)
                     self.estimators[k].start()
+                    self.record(k, PIN_CONFIG, cfg & 0xFFFF0017)
 
         # Forward the beat to its hop set
         k, beat = divmod(self.beat_index, HOP_SET_BEATS)
@@ -528,6 +544,7 @@ class NprachTop:
             return reports
         self.partitions[k].store(group, beat, data)
         self.estimators[k].accumulate(data)
+        self.record(k, PIN_WORD, int(occasion.position == 0 and beat == 0) << 65 | int(beat == 0) << 64 | data)
 
         # Close the occasion on its last beat
         if beat == HOP_SET_BEATS - 1 and occasion.position == self.occasion_length(occasion) - 1:
@@ -535,6 +552,7 @@ class NprachTop:
             self.occasion_count[k] = (self.occasion_count[k] + 1) % 65536
             mean, floor = self.estimators[k].finish(occasion.exponent)
             self.floor[k] = floor
+            self.record(k, PIN_FLOOR, floor)
             words, results = self.partitions[k].process(floor, self.hops)
             if self.trace is not None:
                 self.trace(k, self.partitions[k], mean, floor, results)

@@ -2,8 +2,9 @@ Testbench on the RTL
 ====================
 
 ``make bench`` runs the sign-off tool's bench check at both levels (``signoff run ... --only
-lock,design,bench``). The top's configuration runs the bench on ``nprach_top``, and the partition's runs the
-same bench with ``dut.u_part0`` as its instance, so that all four copies are exercised in place.
+lock,design,bench``). The top's configuration runs the bench on ``nprach_top``. Up to release 1.0 the
+partition's ran the same bench with ``dut.u_part0`` as its instance, so that all four copies were exercised in
+place; since run part-bench-8 the partition has a bench of its own at its pins (last section).
 
 Both levels passed all ten runs (workload, mixed, doppler, full_set, two stall runs, two core-reset runs, the
 register-reset run and the levels case)::
@@ -25,3 +26,52 @@ acknowledge raised again after a core reset each gave BENCH FAIL. The model repl
 (``python3 model/nprach_model.py``) fails on a corrupted expected report, and the floating-point check
 (``python3 model/float_check.py --doppler 33``) fails with a Doppler error of -1104 units against its
 tolerance of 207.
+
+Partition bench at its pins (run part-bench-8)
+----------------------------------------------
+
+A release counts only the design's own bench, and the top's bench reaches the partition only through the top's
+ports, so the reset exit and the end of capture, which the partition's sign-off judged with an extra bench, did
+not count there. ``tb/part_tb.sv`` is now the partition's design bench (designs/nprach_part.json), with the two
+tests of the extra bench and ten runs that play the cases at the partition's pins. The reference model records
+what its ingress and noise estimator give each partition (``NprachTop(pins=...)`` in model/nprach_model.py), and
+``python3 model/gen_cases.py`` writes it beside each case as smpK.hex, detK.hex and hops.hex; the case files that
+existed are rewritten byte for byte. The tests are in the verification document, section "Partition testbench".
+
+``signoff run signoff/nprach_part.toml --only design,bench`` (run part-bench-8)::
+
+  PASS  bench        15 of 15 items passed, 10 s
+  figures: bench_report_latency_cycles=43854
+
+============================================  =========  ========  =========  ===========  ==========
+run                                           occasions  words     reports    core resets  cycles
+============================================  =========  ========  =========  ===========  ==========
+test=workload                                 4          12,288    52         0            187,768
+test=case, levels                             14         7,488     182        0            466,810
+test=case, doppler, hop set 1                 1          3,072     13         0            46,945
+test=case, full_set                           32         768       416        0            982,572
+test=case, mixed                              26         4,212     312        0            755,395
+test=case, back_to_back, hop set 3            3          72        39         0            92,129
+test=stalls, mixed, seed 1                    26         4,212     312        0            871,601
+test=disturb, levels, seed 2                  14         7,564     182        0            476,028
+test=disturb, full_set, seed 3                32         940       416        0            1,045,885
+test=reset_core, full_set, seed 4             32         1,168     432        18           1,232,651
+test=reset_exit, seed 1                       25 exits   \-        \-         25           529
+test=occasion_end, seed 1                     1          24        13         0            30,703
+============================================  =========  ========  =========  ===========  ==========
+
+The occasion counts include the partial occasions of the mixed case that a start word restarts. The workload
+run measures 43,854 cycles from a partition's last word to its end-of-occasion report at 128 repetitions, 11
+cycles less than the top's figure from the last beat to the last report on ``rpt_``. Verilator ran the twelve
+runs in 15 s together. Coverage of the partition's RTL by this bench alone (run part-cov-8): 98.9% of lines
+(1,215 of 1,228) and 98.5% of branches (661 of 671); what is left is the test-mode bypass of the reset
+synchronizer, default arms of case statements and a few sweep-control branches. The tool's gate-level
+simulation of all twelve runs on the synthesized and the final netlists of release 1.0's partition, from three
+random starts and from all ones, passed in 222 s (run part-gatesim-8).
+
+The bench was seen to fail on bad input: the tool's mutant run (runs/mutants.rst, run part-mut-8) shows each
+run type failing on mutated RTL. A copy of the levels case with bit 50 of hop set 0's fifth report flipped in
+det0.hex made ``test=case`` end in ``BENCH FAIL`` (``report 4 is 44381cd400001ef2, expected
+443c1cd400001ef2``), and so did a case folder that does not exist (``cannot read
+tests/cases/nonexistent/smp0.hex``).
+

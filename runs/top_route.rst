@@ -594,3 +594,133 @@ Checks on the global-route database
 top's 21 scan chains shift their traced lengths (runs/scan_shift.rst), the top's static drop is 0.61% against
 its 1% share (runs/ir_split.rst), and flat timing meets setup in both modes with hold misses in the top's own
 logic (runs/flat_timing.rst).
+
+Trial top-route-9: stage losses (diagnosis top-diag-9)
+------------------------------------------------------
+
+The stage table was read again from the endpoint files that ``make flow-figures-top`` left in both builds
+(release 1.0 and top-route-9), together with the flow logs 4_1_cts.log and 5_1_grt.log and the written stage
+SDCs. Scratch OpenROAD sessions then timed the same databases, read only, with each build's platform, set-up
+RC and partition slow view, in the order of scripts/flow_figures/stage_timing.tcl, and with the figures' own
+SPEF files for 5_route and 6_final. Their scripts stay outside the repository. They give the figures' worst
+slack at every stage of both builds to the last digit, and they report the worst paths, the clock arrival of
+every register, the guides of the global-route databases and the capacitance of the nets on the worst paths.
+
+At every stage of both builds the worst endpoints are the report registers ``u_report_merge/rpt_data[*]``,
+and the worst path starts at the ``rpt_ready`` input. Its budget of 5.3 ns counts from the clock arrival of
+the register that ``at_mean_arrival`` takes as the mean, and the port then enables all 64 registers through a
+tree of placement buffers. The registers lie across the spine from x = 1,699 to 3,717 um (release 1.0) and
+1,545 to 3,717 um (top-route-9). On these paths the launch takes the reference register's late clock arrival
+(derate 1.05) and the capture the end register's early one (0.95), with no credit for the common clock path,
+so about 0.4 ns of the 4.2 ns clock latency stands between them once the clocks are propagated. The placement
+stage is timed with ideal clocks, and the repair after the tree wins most of it back.
+
+===============  ============================  ============================
+stage            release 1.0                   top-route-9
+===============  ============================  ============================
+3_place          +0.388 rpt_data[60]           +0.474 rpt_data[60]
+4_cts            +0.381 rpt_data[60]           +0.329 rpt_data[5]
+5_1_grt          +0.478 rpt_data[21]           +0.333 rpt_data[60]
+5_route          +0.443 rpt_data[21]           +0.112 rpt_data[60]
+6_final          +0.456 rpt_data[21]           +0.395 rpt_data[29]
+losses (ns)      0.006, -0.097, 0.034, -0.013  0.144, -0.003, 0.221, -0.283
+===============  ============================  ============================
+
+The table gives the worst setup slack in ns and its endpoint (flow-figures endpoint files, slow corner, nominal
+RC). The split of the two missed steps on their worst paths, from the scratch sessions (clock arrivals at the
+reference and end registers, data path from the port after its 5.3 ns budget, all in ns):
+
+==========================  ==================  ==============  ==============  ==============  ==============
+path                        step                slack           reference       capture clock   data path
+                                                                clock (late)    (early)
+==========================  ==================  ==============  ==============  ==============  ==============
+release 1.0, rpt_data[60]   3_place to 4_cts    +0.388, +0.381  0, 4.361        0, 4.078        3.325, 3.060
+top-route-9, rpt_data[5]    3_place to 4_cts    +0.696, +0.329  0, 4.544        0, 4.069        3.041, 2.907
+release 1.0, rpt_data[21]   5_1_grt to 5_route  +0.478, +0.443  4.425, 4.430    4.078, 4.213    2.919, 3.079
+top-route-9, rpt_data[60]   5_1_grt to 5_route  +0.333, +0.112  4.594, 4.708    4.163, 4.265    2.855, 3.053
+==========================  ==================  ==============  ==============  ==============  ==============
+
+Placement to clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra loss of top-route-9 at the tree is the reference register of the port budgets. stage_timing.tcl
+reads the SDC before it estimates or extracts any parasitics, so ``at_mean_arrival`` picks its register on a
+tree without wire load. With the placement estimate added, release 1.0's pick lies 0.072 ns below the mean
+and top-route-9's 0.061 ns above it, and the second is clocked 0.174 ns after the first. Late-derated, that
+is 0.183 ns more launch latency on every ``rpt_ready`` path of top-route-9 (4.544 against 4.361 ns), while
+the report registers are clocked alike in both builds (4.069 and 4.078 ns early). The session on
+top-route-9's 4_cts.odb::
+
+  read_sdc, no parasitics: mean 3.3842 ns, reference u_hop_gen/hop_table[104][2]$_DFFE_PP_/CLK at 3.3879 ns
+  with 4_cts parasitics: mean 4.2661 ns, reference u_noise_est/u_history0/entry3[0]$_DFF_PN1_/CLK at 4.2661 ns
+  the first reference with 4_cts parasitics: 4.3274 ns
+
+Release 1.0's figure took ``u_noise_est/u_history0/entry0[0]`` (4.1532 ns against a mean of 4.2252 ns). The
+flow itself picks after the tree's parasitics are estimated and writes the pin into the stage SDCs
+(``u_ingress/read_ptr`` in release 1.0, ``u_noise_est/u_history2/entry0[14]`` in top-route-9), so the flow's
+repair timed neither figure's reference. That repair (4_1_cts.log) took rpt_data[60] from -0.255 to +0.053 ns
+in release 1.0 with 7 cells upsized, and from -0.145 to +0.145 ns in top-route-9 with 8, in the flow's own
+timing.
+
+Global route to detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here the loss is real. The enable paths read slower after detailed routing in both builds. Timed with the
+reference measured on each stage's own parasitics (table below), the 64 report registers lose 0.072 ns on
+average in release 1.0 (at most 0.182 ns) and 0.107 ns in top-route-9 (at most 0.212 ns). In top-route-9 the
+register that loses most, rpt_data[60], is also the worst after global routing. Its data path grows by
+0.198 ns, mostly on ``u_report_merge/net10137``, where place10138 (sg13g2_buf_8 at x = 2,191 um) drives 7 loads
+to place10137 (x = 3,621 um) over 1,601 um of routed wire, 1,287 um of it on Metal3 as its guides have it,
+with 40 vias and 177 um of Metal1 (5_route.wires). Its wire capacitance reads 0.286 pF on the global-route
+estimate and 0.351 pF extracted. The o21ai_1 in front of the register (``_1000_``) also drives 175 um of
+Metal3 to its D pin, because the placed register stands at x = 3,462 um and its gate at 3,288 um (release
+1.0: 3,717 and 3,666 um). The same path on both databases::
+
+  global route  7  0.3172  0.2079  0.3188  11.6345 v u_report_merge/place10138/X (sg13g2_buf_8)
+                         0.3356  0.1414  11.7758 v u_report_merge/place10137/A (sg13g2_buf_4)
+  extracted     7  0.3817  0.2119  0.3149  11.7227 v u_report_merge/place10138/X (sg13g2_buf_8)
+                         0.5277  0.2543  11.9770 v u_report_merge/place10137/A (sg13g2_buf_4)
+
+The figure's reference (u_hop_gen/hop_table[104][2]) moves with the tree, so the clocks add only 0.012 ns
+and the setup time 0.011 ns. In release 1.0 the data path to rpt_data[21] grew by 0.160 ns on the same kind
+of nets (place10098, an sg13g2_buf_2, driving 7 loads over 538 um of HPWL, from 0.141 to 0.174 pF). Its
+figure's reference sits in the gated history tree of noise_est and moved by 0.005 ns while the capture clock
+moved by 0.135 ns, which hid most of that. At 5_route the next worst endpoint of top-route-9 is rpt_data[5]
+with +0.299 ns, and the ECO after routing repairs rpt_data[60] (+0.469 ns in 6_final).
+
+Pins or flow
+~~~~~~~~~~~~
+
+Neither loss comes from the moved pins. The four pins that changed (csr_wdata[19] and rpt_data[12] at the
+south edge, ing_data[9] and ing_data[47] at the north edge) keep +2.68 ns or more on their worst paths at
+3_place and 5_route, and no port net detours: ``rpt_ready`` stays in the channel (Metal2 at x = 1,932.00 um
+to Metal4 at 1,931.04 um), and its port delay (driving cell and wire) falls at detailed routing from 0.290 to
+0.219 ns. The pin change re-seeded global placement, which moved the report registers and rebuilt the enable
+tree, and that exposed two things in the flow: a figure script that picks the budget reference before any
+wire load, and an enable tree whose long Metal3 branches the global-route estimate reads short. Timed again
+with the SDC read after the parasitics (scratch sessions, the same databases and SPEF files), the stage table
+reads:
+
+===============  ============================  ============================
+stage            release 1.0                   top-route-9
+===============  ============================  ============================
+3_place          +0.388 rpt_data[60]           +0.474 rpt_data[60]
+4_cts            +0.325 rpt_data[60]           +0.394 rpt_data[5]
+5_1_grt          +0.426 rpt_data[21]           +0.429 rpt_data[60]
+5_route          +0.286 rpt_data[21]           +0.217 rpt_data[60]
+6_final          +0.300 rpt_data[21]           +0.502 rpt_data[29]
+losses (ns)      0.062, -0.100, 0.140, -0.014  0.080, -0.035, 0.212, -0.285
+===============  ============================  ============================
+
+Next rebuild
+~~~~~~~~~~~~
+
+scripts/flow_figures/stage_timing.tcl should read the SDC after the parasitics, as the flow's repair after the
+tree does (cts.tcl estimates them before post_cts.tcl reads the constraints). Release 1.0's figures should
+then be taken again, since its global-to-detailed loss reads 0.140 ns that way. Nothing found here stands
+against the pin change. The remaining miss of 0.012 ns at detailed routing is rpt_data[60]'s branch, which
+the repair on the global routes (global_route.tcl, setup margin 0.2 ns) had left at +0.215 ns in the flow's
+own timing (5_1_grt.log). That repair should therefore split or upsize the ``rpt_ready`` enable nets that run
+a millimetre or more on Metal3, for example with a wire-length bound on its ``repair_design``. Neither change
+has been tried, no flow step was run again, and hold, the fast corner and sign-off's own timing of these
+paths were not read.

@@ -10,12 +10,6 @@ synth = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/1_2_yosys.v"
 odb = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.odb"
 gds = "build/nprach_part/results/ihp-sg13g2/nprach_part/base/6_final.gds"
 
-# The partition's own pins: the reset exit edge and the end of capture, which the top's ports cannot show (tb/part_tb.sv)
-[[extra_bench]]
-top = "part_tb"
-files = ["tb/part_tb.sv"]
-plusargs = ["+test=reset_exit +seed=1", "+test=reset_exit +seed=2", "+test=occasion_end +seed=1"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -39,14 +39,6 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Read the constraints
-# The project's SDC propagates the clocks itself once the tree is built. Other SDCs do not, so the
-# clocks are propagated here as well.
-set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
-read_sdc $::env(SDC)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 source $::env(SETRC)
 puts "stage timing: $stage, $parasitics parasitics, $::env(CLOCKS) clocks"
 
@@ -70,6 +62,17 @@ switch $parasitics {
     write_spef $spef
     read_spef $spef
   }
+}
+
+# Read the constraints
+# They come after the parasitics, because the port budgets take the clock arrival of a reference register
+# when the SDC is read, and on a tree without wire load that register is another one (diagnosis top-diag-9).
+# The project's SDC propagates the clocks itself once the tree is built. Other SDCs do not, so the
+# clocks are propagated here as well.
+set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # Write the layer and via RC of the set-up
