@@ -733,3 +733,50 @@ SRAMs.
      - 
      - 
      - README.md
+   * - part-bench-8
+     - nprach_part
+     - the partition's own bench at its pins as the design's bench (tb/part_tb.sv, 12 runs,
+       15 s): all pass; coverage 98.9% of lines and 98.5% of branches (part-cov-8); gate-level simulation of all
+       runs on release 1.0's netlists passes (part-gatesim-8, 222 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - part-mut-8
+     - nprach_part
+     - mutants by the partition's own bench: 27 of 30 (4 equivalent), control 14 of 20; each run's
+       catches on its own (part-mut-8-matrix)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - top-diag-9
+     - nprach_top
+     - diagnosis of trial top-route-9's stage losses: the figure script took the port budgets'
+       reference register before any wire load (tree step), and a long Metal3 branch of the rpt_ready enable tree
+       (route step)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst
+   * - figures-sdc-1
+     - both
+     - stage, global-route and layer RC figures of release 1.0's databases again, with the SDC read after
+       the parasitics: stage margins met at both levels (top losses 0.062, -0.100, 0.140, -0.014 ns); global-route
+       slack 0.879 ns (partition) and 0.922 ns (top) unchanged in their worst endpoint
+     -
+     -
+     -
+     -
+     -
+     -
+     - flow_figures.rst

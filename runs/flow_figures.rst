@@ -425,3 +425,474 @@ route passes in the gcell, which OpenROAD's estimator has no setting for; each o
 repairs that the flow makes at global route, so none can stand as the flow's figure without a rebuild of both
 levels. The row grt_slack stays in signoff/pending with the best figure (0.49 ns, 23 endpoints, in scratch) and
 this cause; the flow's own figure is unchanged (0.879 ns, 102 endpoints).
+
+Layer RC fit between two top layouts (diagnosis rc-diag-1)
+----------------------------------------------------------
+
+The figure's fit (layer_rc.py on each 6_final.wires) was read on two routed layouts of the same top, release 1.0
+and trial top-route-9, which differ only in a port-pin change and hence in placement. Between them the top's
+Metal2 capacitance moves from 0.1327 to 0.1221 fF/um, Metal4 resistance from 0.3910 to 0.4213 ohm/um and TopMetal1
+resistance from 0.0083 to 0.0093 ohm/um. The first two carry a quoted standard error under 1%. A scratch OpenROAD
+session (scripts in /var/cache/nprach-rcdiag, outside the repository) extracted the partition's and both tops'
+6_final.odb as stage_timing.tcl does, with each build's IHP_rcx_patterns.rules at model index 0 and 4 threads. It
+wrote every signal net's cell pins, partition pins and ports, and every extracted segment with its layer, length,
+position, resistance and capacitance. The extraction ran with ``-max_res 0``, so that each segment holds one wire
+shape and the vias before it. Lengths, via counts and capacitance match the flow's .wires files on every net, and
+the figure's capacitance fit comes out the same. Resistance differs by up to 11 ohm on single nets through the
+finer segmentation, and by 0.002% in total.
+
+The fit leaves out where a wire runs. Between the partitions the top has a vertical channel about 40 um wide (x
+from 1907.5 to 1947.4 um), and 77 port nets in release 1.0 and 74 in top-route-9 cross it as one straight wire of
+0.9 to 1.4 mm on Metal2 or Metal4, the layer of their pin. Such a wire extracts at 0.076 to 0.233 fF/um depending
+on whether a neighbour runs on the next track (median 0.089 to 0.110 fF/um by layer and layout), against 0.149 to
+0.164 fF/um for the rest of the wire on those layers. The top's nets average 20 um of Metal2 and 6 um of Metal4,
+so these 0.2% of the nets hold 62% (release 1.0) and 48% (top-route-9) of the sum of squared Metal2 length per
+net, which is what an unweighted least-squares fit weighs, and 71% and 80% of Metal4's. The pin change moved them
+between the two layers:
+
+=======  ===========  =========  ===========  ===========  =========  ===========
+layer    release 1.0  mm         fF/um        top-route-9  mm         fF/um
+=======  ===========  =========  ===========  ===========  =========  ===========
+Metal2   49 wires     54.6       0.1259       31 wires     34.7       0.1079
+Metal4   28 wires     32.3       0.1094       43 wires     48.8       0.1152
+=======  ===========  =========  ===========  ===========  =========  ===========
+
+Fitted without the 774 port nets, Metal4 reads 0.1313 and 0.1310 fF/um on the two layouts. The quoted standard
+errors assume independent residuals around a correct model, but nets in one environment deviate together. Fitted
+separately on the nets left and right of the die centre, release 1.0's Metal4 reads 0.1033 and 0.1247 fF/um, and
+even the partition's Metal5 reads 0.2028 and 0.1763 fF/um, each with a quoted error under 0.002.
+
+Resistance goes astray through the same nets for another reason. OpenRCX gives seven of the channel wires in
+release 1.0 and four in top-route-9 less than 15% of the rules' resistance (``csr_wdata[24]`` has 1,134 um of
+Metal4 at 0.19 ohm, against 499 ohm at 0.44 ohm/um). That takes 3,420 and 1,845 ohm out of the top's fit. An
+extraction with ``-lef_res`` gives the same values on the six nets compared, so the rules' tables are not the
+source, and the cause inside OpenRCX was not traced. TopMetal1 resistance cannot be fitted at all. Of the 141 and
+144 nets on TopMetal1, 127 and 133 are pin wires of more than 1 mm (median 1,140 um) with one TopVia1, so
+TopMetal1 length and TopVia1 count move together, and the fit gives TopVia1 6.28 and 5.50 ohm against the set-up's
+4 ohm. The TopMetal1 segments read 0.0110 ohm/um on both layouts, the rules' value (``Metal 6 RESOVER 0``), so the
+set-up's 0.0082 ohm/um is 25% low, as on top-route-7.
+
+The other suspects explain less:
+
+* OpenRCX puts no capacitance on vias (release 1.0's 79,989 via-only segments hold 0 fF), so the via columns of
+  the fit measure the wire ends next to vias. Their coefficients wander (TopVia1 +4.38 and -2.21 fF, Via1 -0.127
+  and -0.025 fF), and they pull the constant below zero. Without them it comes out at +0.51 and +0.61 fF.
+* Counts of cell pins, partition pins and ports in place of the constant give values without physical sense
+  (-0.64, +0.94 and -4.58 fF a pin on release 1.0) and move Metal2 by 9.1%.
+* Coupling in the spine's buses is real but stable. About two thirds of the top's Metal3 and Metal5 capacitance is
+  coupling (ground alone 0.074 and 0.064 fF/um of 0.215 and 0.201 fF/um), and Metal3 stays within 0.9% between the
+  two layouts in every variant.
+* Pin-access shapes were not separated. The extracted segments cover routed wire only, and their capacitance sums
+  to each net's total.
+
+Capacitance per layer in fF/um, with the largest change between the two top layouts relative to their mean. The
+first and last variants are the figure's own (layer_rc.py), the rest come from the scratch dumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - level
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - change
+   * - figure's fit (lengths, vias, a constant per net)
+     - partition
+     - 0.1411
+     - 0.1925
+     - 0.1245
+     - 0.1951
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1327
+     - 0.2023
+     - 0.1130
+     - 0.2060
+     - 0.1017
+     -
+   * -
+     - top-route-9
+     - 0.1221
+     - 0.2017
+     - 0.1181
+     - 0.1999
+     - 0.1067
+     - 8.3% (Metal2)
+   * - pin counts in place of the constant
+     - partition
+     - 0.1423
+     - 0.1926
+     - 0.1248
+     - 0.1952
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1346
+     - 0.2022
+     - 0.1158
+     - 0.2063
+     - 0.1062
+     -
+   * -
+     - top-route-9
+     - 0.1229
+     - 0.2012
+     - 0.1205
+     - 0.2002
+     - 0.1107
+     - 9.1% (Metal2)
+   * - no via columns
+     - partition
+     - 0.1573
+     - 0.1993
+     - 0.1354
+     - 0.1958
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1419
+     - 0.2107
+     - 0.1215
+     - 0.2059
+     - 0.1058
+     -
+   * -
+     - top-route-9
+     - 0.1372
+     - 0.2093
+     - 0.1238
+     - 0.2000
+     - 0.1047
+     - 3.4% (Metal2)
+   * - figure's fit without port nets
+     - partition
+     - 0.1410
+     - 0.1925
+     - 0.1245
+     - 0.1953
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1597
+     - 0.2031
+     - 0.1313
+     - 0.2078
+     - no wire left
+     -
+   * -
+     - top-route-9
+     - 0.1552
+     - 0.2019
+     - 0.1310
+     - 0.1989
+     - no wire left
+     - 4.4% (Metal5)
+   * - weighted by 1/length
+     - partition
+     - 0.1541
+     - 0.1966
+     - 0.1320
+     - 0.1920
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1529
+     - 0.2089
+     - 0.1294
+     - 0.2034
+     - 0.1046
+     -
+   * -
+     - top-route-9
+     - 0.1497
+     - 0.2085
+     - 0.1268
+     - 0.1969
+     - 0.1046
+     - 3.2% (Metal5)
+   * - weighted by 1/length squared
+     - partition
+     - 0.1598
+     - 0.1970
+     - 0.1386
+     - 0.1870
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1616
+     - 0.2116
+     - 0.1475
+     - 0.1931
+     - 0.1066
+     -
+   * -
+     - top-route-9
+     - 0.1614
+     - 0.2134
+     - 0.1413
+     - 0.1874
+     - 0.1041
+     - 4.3% (Metal4)
+   * - extraction per layer (segment capacitance over segment length)
+     - partition
+     - 0.1640
+     - 0.2015
+     - 0.1431
+     - 0.1884
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1603
+     - 0.2146
+     - 0.1480
+     - 0.2013
+     - 0.1062
+     -
+   * -
+     - top-route-9
+     - 0.1597
+     - 0.2146
+     - 0.1395
+     - 0.1951
+     - 0.1052
+     - 5.9% (Metal4)
+   * - single-layer nets (C single)
+     - partition
+     - 0.1542
+     - 0.2077
+     - 0.1427
+     - 0.2005
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.1442
+     - 0.2152
+     - 0.1239
+     - 0.2090
+     - 0.1071
+     -
+   * -
+     - top-route-9
+     - 0.1418
+     - 0.2146
+     - 0.1308
+     - 0.2012
+     - 0.1062
+     - 5.4% (Metal4)
+
+Resistance per layer in ohm/um, the first variant from layer_rc.py and the others from the scratch dumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - level
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - change
+   * - figure's fit (lengths and vias)
+     - partition
+     - 0.4390
+     - 0.4412
+     - 0.4339
+     - 0.4398
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.4200
+     - 0.4412
+     - 0.3910
+     - 0.4395
+     - 0.0083
+     -
+   * -
+     - top-route-9
+     - 0.4203
+     - 0.4409
+     - 0.4213
+     - 0.4397
+     - 0.0093
+     - 7.5% (Metal4), about 11% (TopMetal1)
+   * - figure's fit without port nets
+     - partition
+     - 0.4398
+     - 0.4412
+     - 0.4337
+     - 0.4399
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.4405
+     - 0.4409
+     - 0.4361
+     - 0.4398
+     - no wire left
+     -
+   * -
+     - top-route-9
+     - 0.4392
+     - 0.4406
+     - 0.4357
+     - 0.4397
+     - no wire left
+     - 0.3% (Metal2)
+   * - median of via-free segments over 5 um
+     - partition
+     - 0.4485
+     - 0.4473
+     - 0.4460
+     - 0.4425
+     - none
+     -
+   * -
+     - release 1.0
+     - 0.4487
+     - 0.4456
+     - 0.4446
+     - 0.4417
+     - 0.0110
+     -
+   * -
+     - top-route-9
+     - 0.4484
+     - 0.4456
+     - 0.4446
+     - 0.4417
+     - 0.0110
+     - 0.1% (Metal2)
+
+The fit weighted by the inverse of each net's length is the best-founded of the fits. A net's departure from the
+layer values grows with its length, and with this weight every micron of wire counts about once instead of the
+longest nets counting with the square of their length. It changes by at most 3.2% between the two top layouts
+(Metal5), its constant per net comes out near zero (-0.024 and -0.053 fF at the top, 0.019 fF on the partition),
+and it lies within 3% of the single-layer nets on Metal3, Metal5 and TopMetal1 on both layouts. On Metal2 and
+Metal4 it lies within about 6% of them, where 36 to 48% and 88 to 89% of the single-layer length is port wire. The
+figure's fit lies 6% below the single-layer nets on Metal3 and up to 14% below on Metal2. The weight still decides
+part of the answer, because short nets carry more capacitance per micron than long ones (weighted by 1/length
+squared, Metal2 reads 0.161 fF/um), and the halves of one die still differ (weighted, release 1.0's Metal4 reads
+0.1144 and 0.1427 fF/um left and right of centre). The extraction's own per-layer capacitance needs no fit and
+agrees between the layouts within 0.4% on Metal2 and Metal3, but it moves 5.9% on Metal4 with the port wires, and
+it carries the capacitance of every wire end, which the fits put into their via columns and constant. For
+resistance, only the port nets' channel wires disturb the fit. Without them, and with the segment median for
+TopMetal1, the layers agree between the layouts within 0.3%.
+
+For the figure this means that its top misses partly measure which layer the port wires took, and so does its pass
+on TopMetal1 resistance (0.987 on release 1.0). On the weighted fit the set-up's values read 0.934 on the
+partition's Metal2, which would then miss, and on the top 0.919 and 0.921 on Metal3, 0.942 and 0.962 on Metal2,
+0.949 and 0.980 on Metal5, 1.005 and 1.025 on Metal4 and 0.962 on TopMetal1. TopMetal1 resistance reads 0.745 on
+the segment median on both layouts.
+
+A set-up of the top's own, taken as the mean of the two layouts on these measures, would hold these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - set-up now
+     - top set-up
+     - over the measure, release 1.0
+     - over the measure, top-route-9
+     - over the figure's fit, release 1.0
+     - over the figure's fit, top-route-9
+   * - Metal2 C (fF/um)
+     - 0.144
+     - 0.151
+     - 0.988
+     - 1.009
+     - 1.138
+     - 1.237
+   * - Metal3 C
+     - 0.192
+     - 0.209
+     - 1.000
+     - 1.002
+     - 1.033
+     - 1.036
+   * - Metal4 C
+     - 0.130
+     - 0.128
+     - 0.989
+     - 1.009
+     - 1.133
+     - 1.084
+   * - Metal5 C
+     - 0.193
+     - 0.200
+     - 0.983
+     - 1.016
+     - 0.971
+     - 1.001
+   * - TopMetal1 C
+     - 0.1006
+     - 0.1046
+     - 1.000
+     - 1.000
+     - 1.029
+     - 0.980
+   * - Metal2 to Metal5 R (ohm/um)
+     - 0.44
+     - 0.44
+     - 0.998 to 1.009
+     - 0.999 to 1.010
+     - 0.997 to 1.125
+     - 0.998 to 1.047
+   * - TopMetal1 R
+     - 0.0082
+     - 0.0110
+     - 1.000
+     - 1.000
+     - 1.324
+     - 1.186
+
+The measure is the weighted fit for capacitance, the fit without port nets for resistance on Metal2 to Metal5, and
+the segment median for TopMetal1 resistance. Such a set-up would be within 1.7% on both top layouts. The figure's
+present fit would still read it as a miss on Metal2 and Metal4 capacitance and TopMetal1 resistance on both
+layouts, and on Metal4 resistance on release 1.0. A top set-up alone therefore does not settle the figure, and the
+fit has to change with it. On the weighted fit one set of values for both levels (0.152, 0.203, 0.129 and 0.198
+fF/um on Metal2 to Metal5) would also lie within 3.3% at the partition and both tops.
+
+Neither layer_rc.py, flow/tech/setRC.tcl nor signoff/pending was changed, and no layout was routed with other
+values, since a change of the set-up changes the flow's repairs and needs a rebuild of the level it serves. The
+OpenRCX fault on the channel wires was not traced, and its effect on the timing of the port paths was not checked.
+
+Stage figures with the constraints read after the parasitics (run figures-sdc-1)
+--------------------------------------------------------------------------------
+
+Diagnosis top-diag-9 (runs/top_route.rst) found that stage_timing.tcl read the SDC before it estimated or
+extracted any parasitics, so that the port budgets, which take the clock arrival of a reference register when the
+SDC is read, took that register on a clock tree without wire load. The script now reads the SDC after the
+parasitics, as the flow's repair after the clock tree does. ``make stage-slack grt-slack layer-rc`` and the same
+for the top were run again on release 1.0's databases (the partition of part-route-5 and the top of
+top-route-8b) with the changed script, into a scratch folder:
+
+==========================================  ==========================  ==========================
+figure                                      release 1.0, as recorded    figures-sdc-1
+==========================================  ==========================  ==========================
+partition stage losses (ns)                 -0.083, 0.273, -0.252       -0.118, 0.262, -0.207
+top stage losses (ns)                       0.006, -0.097, 0.034,       0.062, -0.100, 0.140,
+                                            -0.013                      -0.014
+partition global-route slack, worst         0.879 ns, 102 beyond 0.3    0.879 ns, 106 beyond 0.3
+top global-route slack, worst               0.922 ns, 15 beyond 0.3     0.922 ns, 13 beyond 0.3
+layer RC, worst                             partition 4.4%, top 15.0%   unchanged
+==========================================  ==========================  ==========================
+
+Every stage still meets its margin (partition 0.10, 0.30 and 0.10 ns, top 0.10, 0.15, 0.20 and 0 ns). The top's
+step from global to detailed route now reads 0.140 ns instead of 0.034 ns, which is the real loss on the
+``rpt_ready`` enable tree that top-diag-9 describes.

@@ -214,7 +214,7 @@ analyses of 8 and 25 run into that CPU limit, which ``patience`` does not raise.
 stays in signoff/pending at 24 of 30.
 
 Top, survivors' proofs with a longer limit (diagnosis, session of 2026-12-23)
-----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 The tool's prover runs ``yosys-abc`` under ``prlimit --cpu=20`` (its log command lines in
 build/signoff/nprach_top/mutants/proofs/), and the set-aside analysis under a limit of 8 s plus one second per
@@ -241,3 +241,63 @@ end in 90 times the tool's limit, and 14 and 25 differ at a clock gate's pin, wh
 equivalent at any limit. Mutant 30 is equivalent by inspection of rtl/part/lane.sv and rtl/part/mult_add.sv: in
 the gap step ``mult_swap`` is 0 and ``mult_x_q`` is 0, so ``a1`` is 0 and ``product1_q`` is 0 whatever ``b1``
 holds. No bench can catch it. The set-aside analysis of 8, 14 and 25 was not run with a longer limit.
+
+Partition, its own bench as the design's bench (run part-mut-8)
+---------------------------------------------------------------
+
+At a release only the design's own bench counts, and up to release 1.0 that was the top's bench through
+``dut.u_part0``, which cannot show the reset exit (mutant 7) or the end of capture (mutant 29). The partition's
+design bench is now tb/part_tb.sv at the partition's pins (runs/bench.rst, run part-bench-8), with the two tests
+of the former extra bench among its twelve runs, and the configuration has no extra bench any more. The draw is
+the same as part-route-5's, since no RTL changed.
+
+``signoff run signoff/nprach_part.toml --only mutants`` (run part-mut-8, idle machine but for a gate-level run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - notes
+   * - all modules
+     - 27 of 30 (90%; 4 more proved equivalent, among them mutant 27)
+     - 85%
+     - survivors 3, 11 and 21, as under the top's bench
+   * - control logic
+     - 14 of 20 (70%)
+     - 70%
+     - survivors 90, 91, 94, 99, 103 and 108, as before
+
+A first run without idle-cycle noise on ``smp_`` caught 26 and left mutant 8 (``store_write.sv:117``,
+``accepted`` stuck at 1 in ``accepted && smp_start``), which latches the format from ``smp_start`` while
+``smp_valid`` is low. The top's bench had caught it with its settings test. The stalls and disturb tests now
+drive random ``smp_start``, ``smp_first`` and ``smp_data`` while ``smp_valid`` is low, as the handshake allows,
+and ``test=disturb`` catches it (run part-mut-8). With mutant 27's proof undecided, as in some earlier runs, the
+figure would be 26 of 30 and still meet the bar.
+
+Each of the 50 drawn mutants that the tool did not replace was then run by hand through each of the twelve runs
+(the tool's mutant model, ``bench0/*.sh ... +signoff_mutant=N``, run part-mut-8-matrix), which shows what each run
+catches on its own. No run hung.
+
+============================================  ================  ===============
+run                                           all modules (30)  control (20)
+============================================  ================  ===============
+test=workload                                 25                14
+test=case, levels                             25                14
+test=case, doppler, hop set 1                 25                14
+test=case, full_set                           18                11
+test=case, mixed                              25                14
+test=case, back_to_back, hop set 3            17                11
+test=stalls, mixed, seed 1                    25                14
+test=disturb, levels, seed 2                  26                14
+test=disturb, full_set, seed 3                19                11
+test=reset_core, full_set, seed 4             18                11
+test=reset_exit, seed 1                       1                 0
+test=occasion_end, seed 1                     6                 4
+============================================  ================  ===============
+
+Mutant 7 is caught only by ``test=reset_exit``, mutant 29 only by ``test=occasion_end`` and mutant 8 only by the
+two disturb runs. The survivors stay as described above: the report hand-over flag of ``det_out`` (the interface
+fixes no report cycle), a lane clock gate's test enable (power only; the tool's set-aside analysis did not
+replace it) and bit 0 of lane 0's fold column (flips in the hold cycle between loading and use).
