@@ -15,9 +15,10 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
-release 1.0's ``make signoff`` from an empty build/ (run signoff-release-1, commit 3264879, 2026-12-24), with
+release 1.1's ``make signoff`` from an empty build/ (run signoff-release-2, commit 9ceb5ae, 2026-12-24), with
 their sizes. Its layouts give the sign-off figures of runs part-route-5 and top-route-8b to the last digit, and
-the run handoff-2 (commit a4f3f89) had written files of the same sizes.
+release 1.0's run (signoff-release-1) and the run handoff-2 (commit a4f3f89) had written files of the same
+sizes.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size

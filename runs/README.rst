@@ -780,3 +780,15 @@ SRAMs.
      -
      -
      - flow_figures.rst
+   * - signoff-release-2
+     - both
+     - release 1.1 (commit 9ceb5ae): make signoff from a clean checkout with an empty build/, 2 h 55 min beside
+       another build; partition SIGNOFF PASS in its sign-off and release runs; top SIGNOFF OPEN, release run
+       FAIL on mutants alone (24 of 30); own checks and hand-off pass; the same databases as release 1.0
+     - +0.103
+     - 0
+     - +0.060
+     - 0
+     - 0
+     -
+     - signoff.rst

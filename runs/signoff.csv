@@ -1,5 +1,5 @@
 name,figure,value
-nprach_part,bench_report_latency_cycles,43865
+nprach_part,bench_report_latency_cycles,43854
 nprach_part,cell_area_um2,635519
 nprach_part,core_area_um2,2.13789e+06
 nprach_part,die_area_um2,2.16313e+06
@@ -8,7 +8,7 @@ nprach_part,exceptions,8
 nprach_part,hold_slack_ns,0.080722
 nprach_part,max_delays_ns,49.708
 nprach_part,period_ns,9.708
-nprach_part,power_mw,32.5546
+nprach_part,power_mw,45.1389
 nprach_part,setup_slack_ns,0.201053
 nprach_part,synth_cells,38997
 nprach_part,timed_endpoints,15569
@@ -23,7 +23,7 @@ nprach_top,exceptions,20
 nprach_top,hold_slack_ns,0.060375
 nprach_top,max_delays_ns,56.108
 nprach_top,period_ns,9.708
-nprach_top,power_mw,183.554
+nprach_top,power_mw,233.891
 nprach_top,setup_slack_ns,0.102925
 nprach_top,synth_cells,24885
 nprach_top,timed_endpoints,29303

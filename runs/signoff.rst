@@ -6,6 +6,66 @@ after its first timing ECO, and on run part-eco-3, the second round of the ECO o
 runs/part_route.rst). The last was started with ``--record`` and wrote the partition's rows of
 runs/signoff.csv. The top's runs follow at the end. Each failure stands in signoff/pending with its figure.
 
+Release 1.1 (run signoff-release-2)
+-----------------------------------
+
+Release 1.1 is commit 9ceb5ae (tag release-1.1). It differs from release 1.0 in the partition's design bench,
+which is now its own bench at its pins (runs/bench.rst, run part-bench-8), in the test cases that the model
+writes for it, and in the stage figures' script, which reads the SDC after the parasitics (run figures-sdc-1).
+No input of either layout changed. ``make signoff`` ran from a clean clone beside the lock with an empty build/
+and an empty HOME, from 03:33 on 2026-12-24. From 04:14 a second make of another commit ran on the same machine
+at a lower priority (trial rc-trial-1), so the times below are longer than an idle machine would give:
+
+=====================  ========  ===============================================================================
+stage                  time      result
+=====================  ========  ===============================================================================
+part-gds               2,877 s   synthesis to GDS
+signoff-part           2,291 s   beside the top's build: ``SIGNOFF PASS nprach_part: 29 passed; not applicable:
+                                 frozen, rebuilt, levels, faults, record``; setup +0.20105 ns, hold
+                                 +0.080722 ns; mutants 27 of 30 (4 proved equivalent), control 14 of 20
+own-checks-part        235 s     floorplan check, scan shift (3,476 flip-flops), IR split (0.218%), flow
+                                 figures: layer RC within 4.4%, stage losses -0.118, 0.262 and -0.207 ns (met),
+                                 global-route slack 0.879 ns (pending)
+signoff-release-part   887 s     ``SIGNOFF PASS nprach_part: 30 passed; not applicable: frozen, rebuilt, levels,
+                                 faults``
+top-gds                5,505 s   views, synthesis to GDS, both ECO rounds, port and drive steps
+signoff-top            1,059 s   ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants; not
+                                 applicable: frozen, rebuilt, faults, record``; setup +0.10293 ns, hold
+                                 +0.060375 ns; levels passes on the partition's new run
+signoff-release-top    981 s     ``SIGNOFF FAIL nprach_top (not signed off): 30 passed; failed: mutants; not
+                                 applicable: frozen, rebuilt, faults``; ``80 % (at least 85), 24 of 30 caught
+                                 (1 others proved equivalent)``
+own-checks-top         1,020 s   floorplan check, four-state simulation, scan shift (19,389 flip-flops on 21
+                                 chains), IR split (top 0.565%), flat timing (setup +0.085 ns, hold +0.022 ns),
+                                 flow figures: layer RC 15.0% (pending), global-route slack 0.922 ns on 13
+                                 endpoints (pending), stage losses 0.062, -0.100, 0.140 and -0.014 ns (met)
+handoff                59 s      views of both levels in build/handoff (doc/integration.rst)
+total                  10,520 s  2 h 55 min; every stage ended with exit status 0 but the top's release run
+=====================  ========  ===============================================================================
+
+The partition is signed off: it passes both its sign-off run and the release bars. The top stays open on the
+mutant bar alone, as in release 1.0. The databases and netlists are the same files as release 1.0's (the
+hashes below), and the GDS files differ only in their date records (compared with the date fields of
+BGNLIB and BGNSTR set to zero: partition 8885caad86d39fc9, top fe02871eabe17bd5 for both releases).
+
+Two recorded figures moved (runs/signoff.csv). The partition's report latency is now taken at its pins, 43,854
+cycles from an occasion's last word to its end-of-occasion report, against 43,865 at the top's ports. Its power
+comes from its own bench's workload run, 45.14 mW against 32.55 mW from the top's workload at ``u_part0``,
+because that run sends each hop set's words back to back and plays the four occasions one after the other
+through one partition. The top counts each partition copy with that run's power, so its figure rose from 183.55
+to 233.89 mW. Both are activity figures of compressed workloads and neither has a target. The IR split uses
+its own activity and is unchanged.
+
+SHA-256 of the final files (the first 16 digits):
+
+===============================  ==================  ==================
+file                             partition           top
+===============================  ==================  ==================
+6_final.odb                      01d7fc72acc76c16    f088887112b3d692
+6_final.v                        a0835add9b005518    e39f8832ba65ada2
+6_final.gds                      f46cad820cc8fa02    974cb9cdb8af6f63
+===============================  ==================  ==================
+
 Release 1.0 (run signoff-release-1)
 -----------------------------------
 

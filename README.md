@@ -13,95 +13,100 @@ The routed top of run top-route-8b, drawn from its final GDS with the partitions
 blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
-**Release 1.0 is commit 3264879, and the design is not signed off.** Its `make signoff` ran from a clean
-checkout with an empty build/ (run signoff-release-1, 2 h 43 min on this machine): it rebuilt both levels to GDS,
-ran the sign-off tool and the project's own checks on them, built the hand-off views and applied the release
-bars. `signoff run ... --release` ends `SIGNOFF FAIL` at both levels, each on the mutant bar alone: the partition
-catches 25 of 30 mutants by the design's own bench (83.3%) and the top 24 of 30 (80%), against 85% (26). Every
-other check passes under the release bars at both levels; the tool leaves the kit's extra DRC rules out of a
-release above 10,000 cells.
+**Release 1.1 is commit 9ceb5ae. The partition is signed off; the top, and so the design, is not.** Its
+`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-2, 2 h 55 min on this machine
+beside another build): it rebuilt both levels to GDS, ran the sign-off tool and the project's own checks on them,
+built the hand-off views and applied the release bars. The partition gives `SIGNOFF PASS` in its sign-off run
+and under the release bars (`signoff run ... --release`), with 27 of 30 mutants caught by its own bench at its
+pins. The top gives `SIGNOFF OPEN` in its sign-off run and `SIGNOFF FAIL` under the release bars, each on the
+mutant bar alone: 24 of 30 (80%) against 85% (26). Every other check passes under the release bars at both
+levels; the tool leaves the kit's extra DRC rules out of a release above 10,000 cells.
 
-In the same make, the sign-off runs without the release bars give: the partition `SIGNOFF PASS` (its mutant bar
-at 26 of 30 counts the partition bench at its own pins), and the top `SIGNOFF OPEN` with only the mutant bar
-open, which stands in signoff/pending. The project's own checks pass at both levels: scan shift through all 21
-chains of the top, four-state reset simulation, flat timing, IR split, floorplan checks and stage margins. The
-layer RC at the top and the global-route slack at both levels miss their targets and stand in signoff/pending.
+The project's own checks pass at both levels: scan shift through all 21 chains of the top, four-state reset
+simulation, flat timing, IR split, floorplan checks and stage margins. The layer RC at the top and the
+global-route slack at both levels miss their targets and stand in signoff/pending with the top's mutant bar.
 
-Release 1.0's layouts give the figures of runs part-route-5 and top-route-8b to their last digit
-(runs/signoff.rst gives each stage's time and the final files' hashes). The partition was first built by
-`make part-gds` at commit 44985b3 and the top through commits 3b8372d to e70d246 (runs/part_route.rst,
-runs/top_route.rst); no later commit changed an input of either layout. The top's ECO scripts give every
-unrouted port net of the north and south edges its straight guide before each detailed route
-(flow/nprach_top/eco_route.tcl), and a last step sizes up the drivers of nets over the slew limit on sign-off's
-extraction (flow/nprach_top/eco_drive.tcl).
+Release 1.1 differs from release 1.0 (commit 3264879, run signoff-release-1) in the partition's design bench, in
+the test cases written for it and in the stage figures' script; no input of either layout changed, and both
+releases built the same databases (runs/signoff.rst gives each stage's time and the files' hashes). Those
+layouts give the figures of runs part-route-5 and top-route-8b to their last digit. The partition was first built
+by `make part-gds` at commit 44985b3 and the top through commits 3b8372d to e70d246 (runs/part_route.rst,
+runs/top_route.rst). The top's ECO scripts give every unrouted port net of the north and south edges its straight
+guide before each detailed route (flow/nprach_top/eco_route.tcl), and a last step sizes up the drivers of nets
+over the slew limit on sign-off's extraction (flow/nprach_top/eco_drive.tcl).
 
 ## Targets and results
 
-All figures are from run signoff-release-1 (commit 3264879, release 1.0) unless the row names another run.
+All figures are from run signoff-release-2 (commit 9ceb5ae, release 1.1) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-1 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-1 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-1 |
-| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast (across the boundary +0.051 ns, inside +0.075 ns), with port budgets measured on the top's own registers as at sign-off | signoff-release-1 (make flat-timing) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles | signoff-release-1, sign-off bench at both levels |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-1 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-1 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in release 1.0) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-1 |
-| coverage | 90% of lines and branches | passes at both levels | signoff-release-1 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 25 of 30, top 24 of 30: **miss** at both; control passes at both | signoff-release-1 (`--release`) |
-| mutants, sign-off runs | as above | partition 26 of 30 with its bench at its own pins (passes); top 24 of 30 (open, in signoff/pending) | signoff-release-1 |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.566% | signoff-release-1 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-1; top-drc-extra-2 |
-| antennas | ratio 200 | both levels pass | signoff-release-1 |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-1 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (102 beyond), top 0.922 ns (15 beyond) | signoff-release-1 |
-| stage margins | no stage loses more than its margin | both meet; partition losses -0.083, 0.273 and -0.252 ns against 0.10, 0.30 and 0.10; top 0.006, -0.097, 0.034 and -0.013 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-1 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-1 (make scan-shift-top) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-2 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-2 |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-2 |
+| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast, with port budgets measured on the top's own registers as at sign-off | signoff-release-2 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-2, sign-off bench of each level |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-2 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-2 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 and 1.1) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-2 |
+| coverage | 90% of lines and branches | passes at both levels; the partition's own bench reaches 98.9% and 98.5% | signoff-release-2; part-cov-8 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 (passes); top 24 of 30 (**miss**); control passes at both | signoff-release-2 (`--release`) |
+| mutants, sign-off runs | as above | partition 27 of 30 (passes); top 24 of 30 (open, in signoff/pending) | signoff-release-2 |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.565% | signoff-release-2 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-2; top-drc-extra-2 (release 1.0's top, the same layout) |
+| antennas | ratio 200 | both levels pass | signoff-release-2 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-2 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.922 ns (13 beyond) | signoff-release-2 |
+| stage margins | no stage loses more than its margin | both meet; partition losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10; top 0.062, -0.100, 0.140 and -0.014 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-2 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-2 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels; release 1.0's sign-off runs wrote it again (`--record`) without
-changing it.
+recorded sign-off figures of both levels, as release 1.1's sign-off runs wrote them (`--record`). Against release
+1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
+(45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
+233.9 mW; neither figure has a target (runs/signoff.rst).
 
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), the bit-exact reference model and its cases, the RTL of both levels
 (frozen; the changes after the freeze are in doc/specification.rst, each with its reason and an equivalence
-check), the testbench (twelve runs at both levels, and the partition bench at its own pins), the four-state
-reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels routed to GDS
-with every sign-off check passing but the mutant bar, the project's own scripts (floorplan, scan shift, flat
-timing, IR split, stage margins and the formal checks of the RTL changes), which pass on the final layouts, the
-hand-off views (doc/integration.rst), and release 1.0: `make signoff` from a clean checkout with an empty build/
-rebuilt both layouts and ran every stage to its end in 2 h 43 min (signoff-release-1).
+check), the testbenches (twelve runs at the top, and the partition's own bench of twelve runs at its pins), the
+four-state reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels
+routed to GDS, the partition signed off under the release bars, the top with every sign-off check passing but the
+mutant bar, the project's own scripts (floorplan, scan shift, flat timing, IR split, stage margins and the formal
+checks of the RTL changes), which pass on the final layouts, the hand-off views (doc/integration.rst), and
+releases 1.0 and 1.1, each a `make signoff` from a clean checkout with an empty build/ that rebuilt both layouts
+and ran every stage to its end (signoff-release-1 and signoff-release-2).
 
-Open: the mutant bar at both levels under the release bars (partition 25 of 30 by the design's own bench, top
-24 of 30; at the top the survivors change nothing at its ports or only power, the tool's proof leaves the
-equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones,
-runs/mutants.rst; the top's row stands in signoff/pending, while the partition's sign-off run passes with its
-own-pin bench, so its release miss has no row there); the slack after global routing against extraction at both
-levels (the global-route estimate joins every pin to its gcell's centre, which loads short nets with up to 2.8
-times their extracted capacitance; three corrected estimates tried in scratch came no closer than 0.49 ns,
-runs/flow_figures.rst); the top's layer RC against OpenRCX (one set-up value per layer serves both levels'
-densities).
+Open: the top's mutant bar (24 of 30; the survivors change nothing at its ports or only power, the tool's proof
+leaves the equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones,
+runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
+joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance;
+three corrected estimates tried in scratch came no closer than 0.49 ns, runs/flow_figures.rst); the top's layer
+RC against OpenRCX. For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the top's
+hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit weighted
+by the inverse of each net's length is stable, and one set of values on it serves both levels within 3.3%. Each
+stands in signoff/pending.
 
 The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
-10,000 cells, passed in a sign-off drc run of their own on release 1.0's layout with the partition as a black box
-(top-drc-extra-2, 2 h 4 min, runs/signoff.rst).
+10,000 cells, passed in a sign-off drc run of their own on the top's layout with the partition as a black box
+(top-drc-extra-2 on release 1.0, whose layout release 1.1 builds again, 2 h 4 min, runs/signoff.rst).
 
-A trial after the release (top-route-9, not committed) moved two port pins of each edge out of the gcell column
-that a partition half covers: the top's global route then ends without overflow, its detailed route converges in
-six iterations, and sign-off passes everything it passed on release 1.0 with setup +0.154 ns, but two stages lose
-more than their written margins, so the change waits for the next rebuild (runs/top_route.rst).
+A trial after release 1.0 (top-route-9, not committed) moved two port pins of each edge out of the gcell column
+that a partition half covers: the top's global route then ends without overflow and its detailed route
+converges in six iterations. Its two stage misses came from the stage figure's script, which took the port
+budgets' reference register before any wire load, and from one long branch of the ``rpt_ready`` enable tree
+(diagnosis top-diag-9, runs/top_route.rst); the script is fixed in release 1.1.
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a partition input up to about 0.17 ns
 better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.rst); the top's global routes carry
 overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from
 (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in trial
-top-route-9 only);
-the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs, contrary to its help.
+top-route-9 only); OpenRCX gives some of the top's channel wires a tenth of the rules' resistance (rc-diag-1,
+cause not traced); the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs, contrary
+to its help.
 
 ## Use
 
@@ -140,13 +145,12 @@ own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine be
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
-on this machine; detailed-routing stages at 14 threads and the rest at 8): the partition to GDS 53 minutes, its
-sign-off 33, own checks 3 and release run 14 beside the top's build, the top to GDS 76 minutes, its sign-off 16,
-then its release run (17) beside its own checks (18) and the hand-off (1): 2 h 43 min in all. The same make at
-commit 187d715 on an earlier machine took 4 h 56 min to both verdicts (signoff-trial-1), and every database it
-built was the same file as part-route-5's and top-route-8b's. Those files were not at hand on this machine;
-signoff-release-1 gives the same figures to the last digit and the same router violation counts
-(runs/signoff.rst).
+on this machine with nothing else running; detailed-routing stages at 14 threads and the rest at 8): the
+partition to GDS 53 minutes, its sign-off 33, own checks 3 and release run 14 beside the top's build, the top to
+GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks (18) and the hand-off (1): 2 h
+43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and built the same
+databases. The same make at commit 187d715 on an earlier machine took 4 h 56 min to both verdicts
+(signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
 stamp in build/stamps/ that holds a hash of its committed inputs, so a stage is redone when their content
