@@ -792,3 +792,37 @@ SRAMs.
      - 0
      -
      - signoff.rst
+   * - rc-diag-1
+     - both
+     - diagnosis of the layer RC fit on two top layouts: the channel's long port wires carry the
+       unweighted fit; a fit weighted by 1/length is stable within 3.2%
+     -
+     -
+     -
+     -
+     -
+     -
+     - flow_figures.rst
+   * - rc-trial-1
+     - both
+     - trial, branch rc-trial (f42589f): one layer RC set on the weighted fit and the channel pin fix,
+       make signoff from a clean clone; layer RC met at both levels (top 3.3%), partition sign-off and release pass
+       (+0.344 ns) but its tree step misses its margin; the top fails setup on the rpt_ready enable tree
+     - -0.456
+     -
+     -
+     - 0
+     - 0
+     -
+     - flow_figures.rst
+   * - ci-trial-18
+     - both
+     - make ci at 5b4bc49 from a clean checkout with an empty HOME (10 min 21 s, passed, beside the
+       trial's top build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

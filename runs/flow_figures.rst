@@ -896,3 +896,73 @@ layer RC, worst                             partition 4.4%, top 15.0%   unchange
 Every stage still meets its margin (partition 0.10, 0.30 and 0.10 ns, top 0.10, 0.15, 0.20 and 0 ns). The top's
 step from global to detailed route now reads 0.140 ns instead of 0.034 ns, which is the real loss on the
 ``rpt_ready`` enable tree that top-diag-9 describes.
+
+One set-up for both levels on the weighted fit (trial rc-trial-1)
+-----------------------------------------------------------------
+
+Branch rc-trial (commit f42589f, not on main) puts diagnosis rc-diag-1 into the flow: the set-up takes 0.152,
+0.203, 0.129 and 0.198 fF/um on Metal2 to Metal5 and 0.011 ohm/um and 0.1046 fF/um on TopMetal1
+(flow/tech/setRC.tcl), the ECO reads the set-up instead of the partition's earlier fit (flow/eco.tcl), the
+figure fits capacitance with each net weighted by the inverse of its length and resistance without the nets that
+have a port (a port column in the .wires file), and the top's channel pins stay inside whole tiles as in trial
+top-route-9. The placement estimate (``set_wire_rc``) was left as it was. ``make signoff`` ran from a clean clone
+of that commit with an empty build/, at a lower priority beside release 1.1's make.
+
+Layer RC on the partition (own-checks-part of the trial):
+
+=======  ==========  ===========  ========  ==========  ===========  ========
+layer    R set-up    R OpenRCX    ratio     C set-up    C OpenRCX    ratio
+=======  ==========  ===========  ========  ==========  ===========  ========
+Metal2   0.4400      0.4468       0.985     0.1520      0.1550       0.980
+Metal3   0.4400      0.4429       0.993     0.2030      0.1972       1.029
+Metal4   0.4400      0.4329       1.016     0.1290      0.1299       0.993
+Metal5   0.4400      0.4397       1.001     0.1980      0.1908       1.038
+=======  ==========  ===========  ========  ==========  ===========  ========
+
+The partition's layer RC is within 3.8%, and its sign-off passes with more setup slack than release 1.1
+(+0.344 against +0.201 ns; hold +0.080 ns), as does its release run. But two of its own figures got worse,
+because placement and the clock tree still time with the unchanged placement estimate while global routing now
+reads the larger layer capacitance:
+
+==========================  ====================  ====================
+figure                      release 1.1           rc-trial-1
+==========================  ====================  ====================
+stage WNS 3_place, 4_cts    +0.405, +0.523 ns     +0.405, +0.523 ns
+stage WNS 5_1_grt           +0.261 ns             +0.130 ns
+stage WNS 5_route, 6_final  +0.468, +0.518 ns     +0.671, +0.672 ns
+tree to global route loss   0.262 ns (met)        0.393 ns, margin 0.30 (**missed**)
+global-route slack, worst   0.879 ns, 106 beyond  1.041 ns, 228 beyond
+==========================  ====================  ====================
+
+The global-route estimate reads the larger capacitance on the wires from each pin to its gcell's centre, so it
+is more pessimistic than before (grt-diag-1), the repair on the global routes buffers more, and the routed
+partition ends faster. The stage margin of the tree step is missed, so the partition's own checks fail in this
+trial, and the change was not taken into main.
+
+At the top the same make (flow figures taken into a scratch folder from the trial's databases, and the trial's
+sign-off run of the top):
+
+==========================  ====================================  ====================================
+figure                      release 1.1                           rc-trial-1
+==========================  ====================================  ====================================
+layer RC, worst             15.0% (Metal4 C, unweighted fit)      3.3% (Metal4 C 0.967), every layer met
+global-route slack, worst   0.922 ns, 13 beyond                   0.521 ns, 13 beyond
+global-route overflow       1 (GRT-0232 in the antenna reroute)   0
+stage WNS, 3_place to       +0.388, +0.325, +0.426, +0.286,       +0.291, +0.383, +0.437, +0.247,
+6_final                     +0.300 ns                             -0.238 ns
+stage losses                0.062, -0.100, 0.140, -0.014 (met)    -0.092, -0.054, 0.189, 0.486 (last
+                                                                  step **missed**)
+sign-off setup, slow        +0.103 ns                             -0.456 ns on 5 endpoints (**fails**)
+==========================  ====================================  ====================================
+
+The top's layer RC, the one figure that release 1.1 misses by far, is met with the new set-up and figure, and
+its global-route slack comes closer (0.521 ns), with no overflow and a detailed route of five iterations. But the
+top fails sign-off on setup: ``fail setup/func/slow_1p08V_125C: -0.45624 ns (at least 0), rpt_ready to
+u_report_merge/rpt_data[51]$_DFFE_PP_/D; 5 of 11500 endpoints miss, by 1.92 ns in all``. These are the
+``rpt_ready`` enable paths that diagnosis top-diag-9 found (one enable fanned out through a buffer tree to 64
+report registers across about 2 mm of the spine). The second ECO round started at -1.44 ns on them (6_2_eco_2.log)
+and buffered them to +0.16 ns by its own timing, and sign-off still reads -0.456 ns. The trial's make was not
+waited for after the top's sign-off. So the next attempt needs the enable tree fixed at its structure (the
+report registers' enable from a register placed beside them, or the registers kept together), the placement
+estimate raised with the layer values, and the tree step's margin checked again, before the set-up change can
+go into main. The row layer_rc_top stays in signoff/pending with release 1.1's figure.

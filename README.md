@@ -86,8 +86,11 @@ joins every pin to its gcell's centre, which loads short nets with up to 2.8 tim
 three corrected estimates tried in scratch came no closer than 0.49 ns, runs/flow_figures.rst); the top's layer
 RC against OpenRCX. For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the top's
 hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit weighted
-by the inverse of each net's length is stable, and one set of values on it serves both levels within 3.3%. Each
-stands in signoff/pending.
+by the inverse of each net's length is stable, and one set of values on it serves both levels within 3.3%. Trial
+rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that figure: the
+layer RC is met at both levels (top 3.3%), but the top fails sign-off setup by 0.456 ns on the ``rpt_ready``
+enable tree to the report registers, and the partition's clock-tree step loses more than its margin
+(runs/flow_figures.rst). Each open item stands in signoff/pending.
 
 The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
 10,000 cells, passed in a sign-off drc run of their own on the top's layout with the partition as a black box
@@ -141,7 +144,8 @@ simulations one after the other (ci-trial-9), 24 min 27 s at 5df71d1 with the tw
 same machine, 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12), and 23 min 8 s at a4f3f89 beside
 the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14) and 21 min 40 s at bf3bbec beside its
 own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine beside release 1.0's partition build
-(ci-trial-16), and 8 min 49 s at 1228724 on the same machine with nothing else running (ci-trial-17);
+(ci-trial-16), 8 min 49 s at 1228724 on the same machine with nothing else running (ci-trial-17), and 10 min
+21 s at 5b4bc49 beside a top build (ci-trial-18, with the partition's own bench);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
