@@ -961,8 +961,9 @@ top fails sign-off on setup: ``fail setup/func/slow_1p08V_125C: -0.45624 ns (at 
 u_report_merge/rpt_data[51]$_DFFE_PP_/D; 5 of 11500 endpoints miss, by 1.92 ns in all``. These are the
 ``rpt_ready`` enable paths that diagnosis top-diag-9 found (one enable fanned out through a buffer tree to 64
 report registers across about 2 mm of the spine). The second ECO round started at -1.44 ns on them (6_2_eco_2.log)
-and buffered them to +0.16 ns by its own timing, and sign-off still reads -0.456 ns. The trial's make was not
-waited for after the top's sign-off. So the next attempt needs the enable tree fixed at its structure (the
+and buffered them to +0.16 ns by its own timing, and sign-off still reads -0.456 ns. The top's sign-off run
+ended ``SIGNOFF FAIL nprach_top (not signed off): 28 passed; failed: slack; open: mutants``, with DRC and LVS
+passing. The trial's make was stopped during the top's own checks that followed. So the next attempt needs the enable tree fixed at its structure (the
 report registers' enable from a register placed beside them, or the registers kept together), the placement
 estimate raised with the layer values, and the tree step's margin checked again, before the set-up change can
 go into main. The row layer_rc_top stays in signoff/pending with release 1.1's figure.
