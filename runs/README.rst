@@ -826,3 +826,13 @@ SRAMs.
      -
      -
      - README.md
+   * - ci-trial-19
+     - both
+     - make ci at 889eda9 from a clean checkout with an empty HOME (10 min 9 s, passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

@@ -145,7 +145,8 @@ same machine, 17 min 1 s at 4e7d3c0 on an otherwise idle machine (ci-trial-12), 
 the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-trial-1's top build (ci-trial-14) and 21 min 40 s at bf3bbec beside its
 own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine beside release 1.0's partition build
 (ci-trial-16), 8 min 49 s at 1228724 on the same machine with nothing else running (ci-trial-17), and 10 min
-21 s at 5b4bc49 beside a top build (ci-trial-18, with the partition's own bench);
+21 s at 5b4bc49 beside a top build (ci-trial-18, with the partition's own bench) and 10 min 9 s at 889eda9 on an
+otherwise idle machine (ci-trial-19);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
