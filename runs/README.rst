@@ -836,3 +836,27 @@ SRAMs.
      -
      -
      - README.md
+   * - top-place-10
+     - nprach_top
+     - scratch placement of candidate 1.2's report pins and report fence on release 1.1's partition views and
+       set-up: report registers from x = 1,775 to 2,123 um, every rpt_ready path +1.45 ns after placement
+     - +0.397
+     - 0
+     - -1.698
+     - not routed
+     - not routed
+     - not kept
+     - top_place.rst
+   * - rc-trial-2
+     - both
+     - candidate 1.2 (branch cand-1.2, 77f2186): rc-trial-1's layer RC set, placement estimate 0.1813 fF/um,
+       report pins in the middle and fence report_out; make signoff from a clean clone, 2 h 32 min. Top setup
+       +0.158 ns (rpt_ready fixed), but clock slew 286.8 ps on 2 reg_clk pins (typ) and levels fail; partition
+       setup +0.310 ns but port skew 0.523 ns against 0.5 (9 of 223 port registers) and layer RC 5.7%
+     - +0.158
+     -
+     - +0.064
+     -
+     -
+     - not kept
+     - top_place.rst

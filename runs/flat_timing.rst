@@ -385,3 +385,34 @@ hold                -0.159 ns (looser)            -0.159 to 0 ns
 timing on that pin. Views written at the top's real input slews would make the top's sign-off read partition
 inputs as flat timing does, for setup, and would give up hold margin that the top does not need. It was not
 adopted here, because it changes the top's timing and needs a new top layout and sign-off.
+
+Probe views-corner-1: the partition's views on nominal parasitics
+-----------------------------------------------------------------
+
+Each partition view is written in a session of its own corner (flow/nprach_top/views.tcl, ``CORNERS`` set to that
+corner alone), so the fast view does not take the slow corner's clock-to-output: release 1.1's fast view gives
+``det_data[0]`` 1.546 ns at the first index against 3.565 ns in its slow view. But every corner's session reads
+the same parasitics, the flow's 6_final.spef, which the flow's final report extracts with the platform's
+nominal rules, while sign-off extracts the partition once per corner. The probe wrote the fast and slow views
+again in a scratch folder from release 1.1's partition database (signoff-release-2), with a copy of views.tcl
+that reads sign-off's SPEF of the corner (build/signoff/nprach_part/parasitics/CORNER.spef) instead, and
+compared the first table value of every arc (679 arcs in each view):
+
+====================  =====  ================================  ================================
+arc type              arcs   fast view, sign-off SPEF minus    slow view, sign-off SPEF minus
+                             nominal (ns): mean, min, max      nominal (ns): mean, min, max
+====================  =====  ================================  ================================
+rising_edge (output)  150    -0.026, -0.048, -0.022            +0.063, +0.055, +0.116
+setup_rising          263    +0.006, -0.128, +0.028            -0.015, -0.056, +0.319
+hold_rising           262    -0.006, -0.028, +0.056            +0.017, -0.142, +0.055
+clock_tree_path       4      -0.022, -0.023, -0.021            +0.053, +0.050, +0.057
+====================  =====  ================================  ================================
+
+So the views that the top's flow and its sign-off read give the partition's outputs about 0.06 ns too early
+at the slow corner (setup at the top optimistic by up to 0.116 ns on paths from a partition output) and about
+0.026 ns too late at the fast corner (hold optimistic by up to 0.048 ns), less the shift of the clock-tree arcs
+that the top's tree balances to. The largest constraint changes are on ``scan_en``. Flat timing, which reads
+sign-off's SPEF of each corner at both levels, is the check that covers these paths, and it met setup and hold
+in release 1.1 (flat-7: +0.085 and +0.022 ns). This is listed as a weakness: the views should be written from
+each corner's sign-off parasitics, which the make order allows only once the partition's sign-off has extracted
+them. No view in the flow was changed, and the top was not timed again with the probe's views.

@@ -76,3 +76,62 @@ stages are fenced at 0, 1/3, 2/3 and 1 of the spine.
 The top's checks after global placement (``make top-gpl-check``) fail on 16 unconstrained endpoints,
 ``scan_out[0..15]``: the partitions' scan outputs are tied to 0 in the RTL until their chains are stitched, so the
 partition views have no arc to them. The top's own chains (16 to 20) are stitched after global placement.
+
+Report pins and report fence (scratch placement top-place-10)
+-------------------------------------------------------------
+
+Trial rc-trial-1 failed sign-off setup by 0.456 ns on the ``rpt_ready`` enable paths into the 64 report
+registers (runs/flow_figures.rst). Read on that trial's placed database (3_place.odb, scratch session), the
+registers stood from x = 1,469 to 3,717 um along the spine's lowest rows, although their pins spanned only
+1,933 to 2,611 um and their data registers ``next_data`` 1,946 to 2,765 um: ``rpt_data[57]`` to ``[63]`` were
+placed at 3,504 to 3,717 um, up to 1.1 mm from both. Global placement had pushed these registers, which have
+only their data, their pin and the enable, along the crowded south edge of the spine. The report pins stood at
+the east end of the south list and so spread over 680 um east of the channel.
+
+Candidate 1.2 changes two things in the floorplan. pins.tcl puts the report pins in the middle of the south
+list, with ``rpt_ready`` and ``rpt_valid`` between ``rpt_data[31]`` and ``rpt_data[32]``, so that they take the
+channel mouth and the nearest TopMetal1 tracks, and the register port's pins stand on either side. spine.tcl puts
+the 65 report registers in an exclusive fence, ``report_out``, on the six lowest spine rows at the die centre,
+removed after global placement like the beam stages' fences.
+
+The scratch placement top-place-10 took a clone of the candidate with release 1.1's set-up (flow/tech/setRC.tcl
+and flow/eco.tcl as on main) and a copy of release 1.1's build (signoff-release-2), so that only the top's
+floorplan and placement ran again on the same synthesis and partition views. Its floorplan log::
+
+  [INFO FLW-0867] report_out: 65 registers in x = 1738.08 to 2117.28 um, y = 1141.56 to 1164.24 um
+  [INFO FLW-0874] north: 34 pins on TopMetal1 from x = 1720.58 to 2149.22 um, 37 in the channel mouth
+  [INFO FLW-0874] south: 108 pins on TopMetal1 from x = 1285.10 to 2612.06 um, 37 in the channel mouth
+
+After detailed placement the report registers stand from x = 1,775 to 2,123 um and their pins from 1,720 to
+2,139 um (``rpt_ready`` at 1,925 um). ``make top-timing`` and a scratch ``report_checks -from rpt_ready`` on
+3_place.odb (slow corner, placement parasitics, ideal clocks)::
+
+  worst slack max 0.397
+  worst slack min -1.698
+  u_report_merge/rpt_data[57]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    9.04    7.59    1.45 (MET)
+  rpt_ready (in) 5.599, input3091/X 5.820, _0579_/Y 6.005, _0580_/Y 6.269, place10018/X 6.750,
+  place10016/X 7.209, _1003_/X 7.589 (data arrival, ns)
+
+Every ``rpt_ready`` path meets by 1.45 ns after placement, where release 1.0 had +0.388 ns on ``rpt_data[60]``
+(diagnosis top-diag-9), and the worst setup endpoint is now ``u_hop_gen/hop_offset[8]`` at +0.397 ns. Hold at
+placement is timed with ideal clocks and is repaired after the tree, as in every earlier run. The clock tree,
+routing and sign-off of these changes are those of candidate 1.2's make signoff (runs/signoff.rst).
+
+Candidate 1.2's make signoff (run rc-trial-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean clone of branch cand-1.2 (commit 77f2186) with an empty build/ from 09:37 on
+2026-12-24 and ended after 9,120 s with every stage but the two GDS builds failing (build/signoff_logs/times.txt
+of that build). The lines read from its logs:
+
+* partition: ``SIGNOFF FAIL nprach_part (not signed off): 28 passed; failed: clocks``, setup +0.31009 ns, hold
+  +0.080593 ns; ``fail port_skew/func/slow_1p08V_125C/clk: 0.52324 ns (at most 0.5), smp_data_q[1]$_DFF_P_/CLK
+  at 3.74, mean 3.217; 9 of 223 port registers over``; own checks: ``layer_rc_worst_percent 5.7 miss``
+  (``layer_c_ratio_Metal5 1.044``).
+* top: ``SIGNOFF FAIL nprach_top (not signed off): 27 passed; failed: clocks, levels; open: mutants``, setup
+  +0.15813 ns (rc-trial-1: -0.456 ns on the rpt_ready paths), hold +0.063637 ns; ``fail
+  slew/func/typ_1p20V_25C: 286.8 ps (at most 150), u_csr/u_front/hold_wdata[27]$_DFFE_PP_/CLK; 2 of 5485 pins
+  over``; levels fails because the partition's run failed.
+
+The report fence cured the top's setup miss. The new failures (the partition's port skew, a reg_clk leaf slew at
+the top, the partition's layer RC at 5.7%) were not analysed in this session, and the candidate was not merged.
