@@ -860,3 +860,40 @@ SRAMs.
      -
      - not kept
      - top_place.rst
+   * - clock-diag-1
+     - both
+     - diagnosis of rc-trial-2 on its databases: the plain register tree late against the mean (+0.52 ns),
+       a 1.75 mm reg_clk leaf wire behind the far-register buffer, Metal4 C 0.943 and 0.930 of OpenRCX; the
+       port balance step tried on rc-trial-2's 4_cts.odb
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - top_place.rst
+   * - rc-trial-3
+     - both
+     - make signoff of 3a9c809 (port balance, far-clock repeaters, Metal4 C 0.138), 1 h 36 min: partition setup
+       +0.169 ns, port skew 0.512 ns on scan chain 0's first flip-flop (an SRAM-skewed write register), Metal5 C
+       1.053; the top stopped at global route on EST-0005 after the antenna repair converged
+     - +0.169
+     -
+     - +0.082
+     -
+     -
+     - not kept
+     - top_place.rst
+   * - rc-trial-4
+     - both
+     - candidate 1.2's make signoff (e30e96e, then a5fa6b2 for the top), 2 h 48 min: partition SIGNOFF PASS and
+       release PASS (setup +0.195 ns, port skew 0.366 ns); top SIGNOFF OPEN on mutants (24 of 30), setup
+       +0.211 ns, hold +0.060 ns; own figures: layer RC misses at both levels on Metal4 (5.9%, 12.0%), stage
+       margins missed at both; not merged
+     - +0.211
+     - 0
+     - +0.060
+     -
+     - clean
+     - not kept
+     - signoff.rst

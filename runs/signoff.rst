@@ -6,6 +6,80 @@ after its first timing ECO, and on run part-eco-3, the second round of the ECO o
 runs/part_route.rst). The last was started with ``--record`` and wrote the partition's rows of
 runs/signoff.csv. The top's runs follow at the end. Each failure stands in signoff/pending with its figure.
 
+Candidate 1.2's make signoff (run rc-trial-4, not released)
+-----------------------------------------------------------
+
+Candidate 1.2 is branch cand-1.2; it is not merged and no release stands on it. Against release 1.1 it changes the technology
+set-up's layer RC (one set on a fit weighted by 1/length, Metal4 C 0.138 fF/um, TopMetal1 values, placement
+estimate 0.1820 fF/um), the top's report pins (the middle of the south edge) and a fence for its report
+registers, the partition's port balance after the tree and its scan chains' ends (flip-flops on the plain clock
+that drive no SRAM), repeaters to the top's far clock registers, and the top's global-route step after an antenna
+repair that leaves no routes (runs/top_place.rst: rc-trial-2, clock-diag-1, rc-trial-3). The RTL is unchanged.
+
+``make signoff`` ran from a clean clone beside the lock with an empty build/ and an empty HOME, from 16:12 on
+2026-12-24, at commit e30e96e. At 16:50, before the top's flow started, the clone was moved on to commit a5fa6b2,
+which changes flow/nprach_top/global_route.tcl alone, so the partition was built from the same inputs as at
+a5fa6b2 and the top from a5fa6b2. A make ci ran beside it from 16:53 to 17:15 (ci-trial-20). Each stage's time
+is from build/signoff_logs/times.txt:
+
+=====================  ========  ===============================================================================
+stage                  time      result
+=====================  ========  ===============================================================================
+part-gds               3,269 s   synthesis to GDS; ``FLW-0997 port balance: 1 delay buffers taken out``
+signoff-part           2,348 s   beside the top's build: ``SIGNOFF PASS nprach_part: 29 passed; not applicable:
+                                 frozen, rebuilt, levels, faults, record``; setup +0.195422 ns, hold
+                                 +0.064231 ns; port skew 0.36558 ns (at most 0.5, 219 port registers); mutants
+                                 27 of 30 (4 proved equivalent), control 14 of 20
+own-checks-part        171 s     exit status 2: floorplan check, scan shift and IR split (0.220%) pass; flow
+                                 figures stop on ``layer rc: FAIL, missed with no row in signoff/pending``
+                                 (Metal4 C 1.059)
+signoff-release-part   776 s     ``SIGNOFF PASS nprach_part: 30 passed; not applicable: frozen, rebuilt, levels,
+                                 faults``
+top-gds                4,744 s   views, synthesis to GDS, both ECO rounds, port and drive steps; the antenna
+                                 repair on the global routes ended with routes (no FLW-1004)
+signoff-top            963 s     ``SIGNOFF OPEN nprach_top (not signed off): 29 passed; open: mutants; not
+                                 applicable: frozen, rebuilt, faults, record``; setup +0.210767 ns, hold
+                                 +0.060332 ns, clock slew 88.764 ps, levels passes on the partition's run
+signoff-release-top    1,004 s   ``SIGNOFF FAIL nprach_top (not signed off): 30 passed; failed: mutants; not
+                                 applicable: frozen, rebuilt, faults``; ``80 % (at least 85), 24 of 30 caught
+                                 (1 others proved equivalent)``
+own-checks-top         1,036 s   exit status 2: floorplan check, four-state simulation, scan shift (21 chains),
+                                 IR split (top 0.550%), flat timing (func setup +0.195 ns slow, hold +0.030 ns
+                                 fast) pass; flow figures stop on ``layer rc: FAIL, missed with no row in
+                                 signoff/pending`` (Metal4 C 1.120)
+handoff                56 s      exit status 2: ``stage slack: cannot read .../nprach_top/3_place.endpoints``,
+                                 since the top's flow figures had stopped before the stage table
+total                  10,068 s  2 h 48 min, beside a make ci for 22 minutes
+=====================  ========  ===============================================================================
+
+After the make, the misses were written into signoff/pending with their figures (layer_rc_part, layer_rc_top,
+stage_margins_part, stage_margins_top; the stage table can now leave a miss to a row, as the layer RC and the
+global-route slack could), and on the same build ``make own-checks-part``, ``make flow-figures-top``, ``make
+stage-slack`` and ``make handoff`` were run again from the clone at those commits. They end with exit status 0:
+each figure either meets or stands in a row (runs/flow_figures.rst). The release runs and the sign-off runs were
+not repeated; they read none of these rows but the top's mutants.
+
+The candidate's partition passes its sign-off run and the release bars, and its top stays open on the mutant bar
+alone with the same six survivors (runs/mutants.rst): the same sign-off standing as release 1.1. The top's setup
+rose from +0.103 to +0.211 ns and the partition's port skew fell from 0.424 to 0.366 ns; the power figures moved
+with the layouts (partition 45.62 mW, top 235.87 mW). But the project's own figures are worse than release 1.1's:
+the top's layer RC misses at 12.0% (15.0% in release 1.1) and the partition's now misses too (5.9%, against
+4.4%), both on Metal4, whose few nets give a fitted value that moves by 5 to 12% between layouts; and the stage
+margins, which release 1.1 met at both levels, are missed at the partition's tree-to-global-route step (0.583
+against 0.30 ns) and at three steps of the top. The candidate was therefore not merged, and release 1.1 stays
+the project's release. Its sign-off runs wrote the clone's runs/signoff.csv; main's file keeps release 1.1's
+figures.
+
+SHA-256 of the final files (the first 16 digits):
+
+===============================  ==================  ==================
+file                             partition           top
+===============================  ==================  ==================
+6_final.odb                      2d291454518645d7    0d208dd69cd4602e
+6_final.v                        e89bc29ea4fdd6dc    e6b0886539fdcf36
+6_final.gds                      e19868e0d2e0476d    f65d93ae9be430fc
+===============================  ==================  ==================
+
 Release 1.1 (run signoff-release-2)
 -----------------------------------
 

@@ -127,11 +127,133 @@ of that build). The lines read from its logs:
 * partition: ``SIGNOFF FAIL nprach_part (not signed off): 28 passed; failed: clocks``, setup +0.31009 ns, hold
   +0.080593 ns; ``fail port_skew/func/slow_1p08V_125C/clk: 0.52324 ns (at most 0.5), smp_data_q[1]$_DFF_P_/CLK
   at 3.74, mean 3.217; 9 of 223 port registers over``; own checks: ``layer_rc_worst_percent 5.7 miss``
-  (``layer_c_ratio_Metal5 1.044``).
+  (``layer_c_ratio_Metal4 0.943 miss``; an earlier version of this record named Metal5's 1.044, which is
+  inside 5%). The top's own checks miss the layer RC on Metal4 too (``layer_c_ratio_Metal4 0.930 miss``,
+  ``layer_rc_worst_percent 7.0 miss``), and the hand-off stops because the partition's stage figures were not
+  made.
 * top: ``SIGNOFF FAIL nprach_top (not signed off): 27 passed; failed: clocks, levels; open: mutants``, setup
   +0.15813 ns (rc-trial-1: -0.456 ns on the rpt_ready paths), hold +0.063637 ns; ``fail
   slew/func/typ_1p20V_25C: 286.8 ps (at most 150), u_csr/u_front/hold_wdata[27]$_DFFE_PP_/CLK; 2 of 5485 pins
   over``; levels fails because the partition's run failed.
 
-The report fence cured the top's setup miss. The new failures (the partition's port skew, a reg_clk leaf slew at
-the top, the partition's layer RC at 5.7%) were not analysed in this session, and the candidate was not merged.
+The report fence cured the top's setup miss. The candidate was not merged; its failures are read in diagnosis
+clock-diag-1 below.
+
+Diagnosis clock-diag-1: rc-trial-2's clock and layer RC failures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch OpenROAD sessions on rc-trial-2's databases (4_cts.odb on placement parasitics, 6_final.odb on
+sign-off's slow SPEF) and on release 1.1's (signoff-release-2). The port registers are the endpoints of paths
+from the data inputs and the startpoints of paths to the outputs (223 in both builds, the count sign-off gives);
+each one's arrival is taken midway between early and late at the slow corner, against the mean over all
+registers from the SDC helper that the constraints source. This reproduces sign-off's figure to the last digit
+(rc-trial-2: +0.523 ns on smp_data_q[6], mean 3.2167 ns).
+
+Partition port skew. 219 of the 223 port registers are on the plain register tree (clk_regs, 777 sinks of about
+3,500), which the tree builder feeds through a chain of 16 delay buffers (delaybuf_81 to delaybuf_96, each
+about 0.1 ns at the slow corner). The other four are lane registers at the scan chains' ends, on a lane's gated
+tree. The spread runs from one to the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build, stage
+     - latest port register
+     - earliest port register
+   * - release 1.1, 4_cts (placement parasitics)
+     - +0.465 (smp_data_q[43])
+     - -0.405 (lane 1 magnitude[24])
+   * - release 1.1, 6_final (sign-off SPEF)
+     - +0.424
+     - -0.390
+   * - rc-trial-2, 4_cts
+     - +0.508 (smp_data_q[8])
+     - -0.473 (lane 1 pending_half[10])
+   * - rc-trial-2, 6_final
+     - +0.523 (smp_data_q[6])
+     - -0.496 (lane 1 magnitude[23])
+
+Release 1.1 passed by 0.076 ns on the same shape; the changed placement of rc-trial-2 took the plain tree's
+smp_data leaf (clkbuf_leaf_146_clk_regs, 8 registers on the south edge at y = 7.56 um, behind a level-5 buffer
+that drives 0.21 pF) 0.1 ns later. The spread itself (1.02 ns) is wider than the two-sided limit allows, so
+moving only the late side or only the mean cannot pass; taking a delay buffer out of the chain does both, since
+the plain tree's port registers come earlier by about 0.08 ns and the mean, a fifth of whose registers are on
+that tree, by about 0.02 ns, which brings the lane registers closer. Tried on rc-trial-2's 4_cts.odb with the
+new step flow/nprach_part/port_balance.tcl (two corners loaded, as in the flow)::
+
+  [INFO FLW-0994] port registers: 223, latest smp_data_q[1]$_DFF_P_/CLK at +0.508 ns from the mean, earliest at -0.473 ns
+  [INFO FLW-0996] took out delaybuf_96_clk: latest smp_data_q[1]$_DFF_P_/CLK at +0.439 ns, earliest at -0.447 ns
+  [INFO FLW-0996] took out delaybuf_95_clk: latest g_lane[1].u_lane/u_grid/write_data_q[0]$_DFF_P_/CLK at +0.447 ns, earliest at -0.422 ns
+  [INFO FLW-0997] port balance: 2 delay buffers taken out
+
+After two buffers the latest is a grid SRAM's write register, which the SRAM skew clocks 0.8 ns after its SRAM
+(+0.396 ns in rc-trial-2's 4_cts, +0.359 ns at sign-off) and which no delay buffer moves. In the flow the step
+runs after the tree and before the SRAM skew, and the repair after the tree sees the new arrivals.
+
+Top clock slew. The two pins over the limit are on the leaf net clknet_4_15_0_reg_clk, driven by
+clkbuf_4_15_0_reg_clk at x = 1,947 um. flow/nprach_top/clock_far.tcl buffered its two far registers
+(u_csr/u_front/hold_addr[5] and [7] at x = 3,700 um) at their centre, but the wire to that buffer still runs
+1.75 mm along the spine, with hold_wdata[27] and hold_wdata[8] near its start; at about 0.44 ohm/um and
+0.18 fF/um that wire alone has an RC near 120 ps, which gives the 286.8 ps read at the typical corner whatever
+drives it. Release 1.1 had no register that far from its leaf buffer (FLW-0896 "clock nets with far registers
+buffered: 0"). The step now places repeaters evenly on the line from the leaf buffer to the far buffer, one per
+further 600 um; on rc-trial-2's 4_cts.odb it places three (x = 3,264, 2,826 and 2,389 um, in the spine). The
+far registers are clocked four buffers later; reg_clk's port-skew limit is 1.2 ns, and hold_addr[7] stood at
++0.474 ns in rc-trial-2.
+
+Layer RC. The miss is Metal4's capacitance at both levels: OpenRCX reads 0.1369 fF/um in the partition (90 nets)
+and 0.1387 fF/um in the top (60 nets) against the set-up's 0.129. The set-up now takes their mean, 0.138 fF/um,
+and the placement estimate, the length-weighted mean of the layer values, moves from 0.1813 to 0.1820 fF/um.
+Every other layer is within 4.4% at both levels on rc-trial-2.
+
+These three changes are commit 3a9c809 on branch cand-1.2; its make signoff is run rc-trial-3.
+
+Candidate 1.2's second make signoff (run rc-trial-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean clone of commit 3a9c809 (clock-diag-1's three changes) with an empty build/, from
+15:08 on 2026-12-24; it ended after 5,759 s with these lines (build/signoff_logs of that build):
+
+* partition (part-gds 2,944 s): the port balance step took four delay buffers out after the tree::
+
+    [INFO FLW-0994] port registers: 223, latest smp_data_q[9]$_DFF_P_/CLK at +0.535 ns from the mean, earliest at -0.373 ns
+    [INFO FLW-0996] took out delaybuf_93_clk: latest smp_data_q[9]$_DFF_P_/CLK at +0.263 ns, earliest at -0.272 ns
+    [INFO FLW-0997] port balance: 4 delay buffers taken out
+
+  ``SIGNOFF FAIL nprach_part (not signed off): 28 passed; failed: clocks``, setup +0.16918 ns, hold
+  +0.081795 ns, power 45.713 mW; ``fail port_skew/func/slow_1p08V_125C/clk: 0.51216 ns (at most 0.5),
+  g_lane[1].u_lane/u_grid/write_data_q[0]$_DFF_P_/CLK at 3.666, mean 3.154; 1 of 223 port registers over``.
+  The plain tree's port registers now stand at +0.12 ns and the lane registers at -0.416 ns (scratch
+  measurement as in clock-diag-1). The one register over is the first flip-flop of scan chain 0: in the func
+  mode scan_in[0] is a data port, the chain began at a grid SRAM's write register, and the SRAM skew clocks that
+  register 0.8 ns after its SRAM, so it did not move with the tree and the mean moved away from it. The four lane
+  registers at -0.4 ns are the chains' last flip-flops. Own checks: ``layer_c_ratio_Metal5 1.053 miss``,
+  ``layer_rc_worst_percent 5.3 miss`` (Metal4 now within 5%).
+* top (top-gds 785 s): global routing stopped after its antenna repair converged::
+
+    [INFO GRT-0012] Found 0 antenna violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+  In every earlier run the repair had stopped on GRT-0232 or left a few violations, and the step's own
+  incremental route followed. A scratch rerun of the step on the same 4_cts.odb, which printed
+  ``grt::have_routes`` after the repair (0) and after an incremental route of the changed nets (1), went on to
+  ``worst slack max 0.22``, ``worst slack min 0.06`` on the global routes; no far clock register was buffered in
+  this placement (``FLW-0999 clock nets with far registers buffered: 0``).
+
+The scan chains now start and end at flip-flops on the plain clock that drive no SRAM (flow/nprach_part/chains.tcl,
+commit e30e96e), and the global-route step routes the changed nets again when the antenna repair leaves no routes
+(commit a5fa6b2). Run rc-trial-4 is their make signoff.
+
+Run rc-trial-4, the make signoff of those commits, is recorded in runs/signoff.rst ("Candidate 1.2's make
+signoff"). The scan chains now end on the plain tree (``FLW-1003 scan chain 0: ends at
+u_store2/read_data\[47\]$_DFF_P_ and smp_data_q\[50\]$_DFF_P_, moved from places 218 and 654``), so every
+port register is on that tree, and the port balance step stopped after one delay buffer::
+
+  [INFO FLW-0994] port registers: 219, latest smp_data_q[46]$_DFF_P_/CLK at +0.539 ns from the mean, earliest at +0.344 ns
+  [INFO FLW-0996] took out delaybuf_96_clk: latest smp_data_q[46]$_DFF_P_/CLK at +0.471 ns, earliest at +0.276 ns
+  [WARNING FLW-0998] the earliest port register moved earlier too; the step stops
+
+Its guard stopped it whenever the earliest port register moved earlier, which was meant for a register below
+the mean; here all stood above it. Sign-off read port skew 0.36558 ns all the same (smp_data_q[7] at 3.544 ns,
+mean 3.178), since the routed tree came out 0.1 ns earlier than the placement estimate, as in rc-trial-3. A
+guard on the largest deviation either side of the mean would have taken out more; it is not in the candidate.

@@ -92,6 +92,19 @@ layer RC is met at both levels (top 3.3%), but the top fails sign-off setup by 0
 enable tree to the report registers, and the partition's clock-tree step loses more than its margin
 (runs/flow_figures.rst). Each open item stands in signoff/pending.
 
+Candidate 1.2 (branch cand-1.2, not merged) adds to that set a fence for the report registers with the report
+pins in the middle of the south edge, a step after the partition's tree that brings its port registers towards
+the mean clock arrival, scan chains that start and end on the plain clock, repeaters to the top's far clock
+registers, Metal4 capacitance at 0.138 fF/um, and a global-route step that survives an antenna repair ending with
+no routes (runs/top_place.rst: rc-trial-2, clock-diag-1, rc-trial-3). Its clean `make signoff` (run rc-trial-4,
+2 h 48 min, runs/signoff.rst) gives the same sign-off standing as release 1.1: the partition passes its sign-off
+and release runs, and the top is open on the mutant bar alone, with setup +0.211 ns (release 1.1: +0.103 ns). But
+the project's own figures are worse: the layer RC misses at both levels on Metal4 (partition 5.9%, top 12.0%), a
+layer with under a hundred nets whose fitted value moved by 5 to 12% between two layouts of one set-up, and the
+stage margins, met in release 1.1, are missed at both levels (the partition's tree-to-global-route step by the
+global-route estimate's known pessimism, the top's first three steps with positive slack throughout). So release
+1.1 stays the release, and the candidate's misses stand in its own signoff/pending.
+
 The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
 10,000 cells, passed in a sign-off drc run of their own on the top's layout with the partition as a black box
 (top-drc-extra-2 on release 1.0, whose layout release 1.1 builds again, 2 h 4 min, runs/signoff.rst).
