@@ -836,6 +836,28 @@ SRAMs.
      -
      -
      - README.md
+   * - ci-trial-20
+     - both
+     - make ci at 8f421a9 (branch cand-1.2) from a clean checkout with an empty HOME, at low priority beside run
+       rc-trial-4 (21 min 52 s, passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
+   * - ci-trial-21
+     - both
+     - make ci at 564e054 (main) from a clean checkout with an empty HOME (10 min 6 s, passed, machine otherwise
+       idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
    * - top-place-10
      - nprach_top
      - scratch placement of candidate 1.2's report pins and report fence on release 1.1's partition views and

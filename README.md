@@ -159,7 +159,8 @@ the top's sign-off run (ci-trial-13), 24 min 15 s at eeeb935 beside signoff-tria
 own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine beside release 1.0's partition build
 (ci-trial-16), 8 min 49 s at 1228724 on the same machine with nothing else running (ci-trial-17), and 10 min
 21 s at 5b4bc49 beside a top build (ci-trial-18, with the partition's own bench) and 10 min 9 s at 889eda9 on an
-otherwise idle machine (ci-trial-19);
+otherwise idle machine (ci-trial-19), 21 min 52 s at 8f421a9 on branch cand-1.2 at low priority beside that branch's
+make signoff (ci-trial-20), and 10 min 6 s at 564e054 on an otherwise idle machine (ci-trial-21);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
