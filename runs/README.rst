@@ -919,3 +919,25 @@ SRAMs.
      - clean
      - not kept
      - signoff.rst
+   * - grt-diag-3
+     - nprach_part
+     - global route of release 1.1's 5_1_grt.odb again in scratch, with the gcell grid set to 3.6 um beforehand:
+       the router restores its 7.2 um grid, global-route slack worst 0.879 ns, 108 endpoints beyond 0.3 ns
+     - +0.26
+     -
+     -
+     -
+     - not routed
+     - not kept
+     - flow_figures.rst
+   * - mut5-read-1
+     - nprach_top
+     - bench trial in scratch, a STATUS read raised before the first beat: passes on the RTL and on mutant 5,
+       so it does not catch the mutant; not committed
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - mutants.rst

@@ -301,3 +301,32 @@ Mutant 7 is caught only by ``test=reset_exit``, mutant 29 only by ``test=occasio
 two disturb runs. The survivors stay as described above: the report hand-over flag of ``det_out`` (the interface
 fixes no report cycle), a lane clock gate's test enable (power only; the tool's set-aside analysis did not
 replace it) and bit 0 of lane 0's fold column (flips in the hold cycle between loading and use).
+
+Top, mutant 5 against a read-timing check (scratch mut5-read-1, session of 2026-12-24)
+--------------------------------------------------------------------------------------
+
+Mutant 5 inverts ``!core_ack`` in ``access = request_seen && !core_ack`` (rtl/top/csr_regs.sv:43). The access then
+starts one ``clk`` cycle later, with ``core_ack`` high, and repeats in every cycle until ``request_seen`` falls.
+The rule in doc/specification.rst ("an access that was acknowledged is never repeated") cannot be seen at the
+ports for the accesses it repeats: every writable field is written with the same held data, a repeated write of
+``CELL_ID`` restarts the table build with the same cell identity, and a read captures ``core_rdata`` again. What
+the ports can show is timing. A read takes its value at least nine ``clk`` cycles later (in the trace below),
+and the hopping table is ready about as many cycles later. Neither is specified to the cycle, since the
+interface gives "about eight ``reg_clk`` cycles" for an access and "about 3,000 ``clk`` cycles" for the table.
+
+A check was tried in a scratch copy of tb/nprach_tb.sv: in the plain runs, raise a read of STATUS, offer the
+case's first beat only two ``reg_clk`` cycles (80 ns) after ``csr_req`` rose, and expect STATUS from before the
+beat (0x00000F01). It passed on the RTL (``signoff run ... --only lock,design,bench``, 17 of 17 items) and on a
+scratch copy of the sources with mutant 5 written in by hand, so it does not catch the mutant. A trace of the
+mutant's workload run (scratch only, since the tool refuses a bench that reaches inside ``dut``) shows why: the
+repeated reads end when ``request_seen`` falls, about 18 ``clk`` cycles after ``csr_req`` rose, but the hop set's
+occasion bit rises about 25 cycles after the beat is first offered, so both designs read the value from before
+the beat. A check that catches the mutant needs the cycle at which a read takes its value and the cycle at which
+STATUS follows a beat, both stated in the interface document, which states neither. The trial was not committed
+and the bench is unchanged.
+
+Of the other five survivors at the top, none changes the top's ports in any run (see the sections above): 8 only
+changes a grid SRAM's write enable while ``A_MEN`` is low, 14 and 25 keep a clock gate open (power only), 18
+releases partition 0 one cycle before the top's core leaves reset, which no register or port can show since the
+core's register file and ingress are still in reset then, and 30 changes an operand that is multiplied by zero.
+So 25 of 30 is the most that a bench at the top's ports can catch in this draw, against the bar of 26.
