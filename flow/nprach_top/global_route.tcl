@@ -58,6 +58,17 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 40} message]} {
   global_route -start_incremental
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
 }
+# Route the repaired nets again when the repair leaves no routes
+# A repair that ends with no violation left also drops the global routes, and the estimate below then stops on
+# EST-0005 (trials rc-trial-3 and views-trial-1).
+if {![grt::have_routes]} {
+  utl::info FLW 1004 "no global routes after the antenna repair; routing the changed nets again"
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
+  if {![grt::have_routes]} {
+    utl::error FLW 1005 "still no global routes after the incremental route"
+  }
+}
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
