@@ -941,3 +941,16 @@ SRAMs.
      -
      - not kept
      - mutants.rst
+   * - views-trial-1
+     - both
+     - make signoff of branch cand-views (partition views on the set-up's corner parasitics, global-route fix) on a
+       copy of release 1.1's build/, 1 h 34 min from the second start: partition as release 1.1; top SIGNOFF OPEN
+       on mutants (24 of 30), setup +0.125 ns, hold +0.062 ns, flat timing +0.143 and +0.062 ns; the top misses
+       two stage margins and layer RC (26.7%); not merged
+     - +0.125
+     - 0
+     - +0.062
+     -
+     - clean
+     - not kept
+     - signoff.rst

@@ -416,3 +416,52 @@ sign-off's SPEF of each corner at both levels, is the check that covers these pa
 in release 1.1 (flat-7: +0.085 and +0.022 ns). This is listed as a weakness: the views should be written from
 each corner's sign-off parasitics, which the make order allows only once the partition's sign-off has extracted
 them. No view in the flow was changed, and the top was not timed again with the probe's views.
+
+Views on corner parasitics (branch cand-views, run views-trial-1)
+-----------------------------------------------------------------
+
+On branch cand-views (commit 82e57ce), the slow and fast views read the final SPEF scaled to their corner.
+flow/nprach_top/views.tcl there copies
+6_final.spef with its capacitance and resistance units set to the set-up's corner ratios of Metal2 to Metal5, as
+flow/tech/corner_rc.py derives them from the kit's maximum and minimum extraction rules and writes them into
+layer_rc_corners.tcl (slow: capacitance x 1.1136, resistance x 1.1705; fast: x 0.8855 and x 0.8295). The typical
+view keeps the nominal SPEF. Sign-off scales capacitance alone (x 1.12 and x 0.88), so the slow view is now a
+little slower than sign-off's own extraction of the partition, and the fast view a little faster. The kit's
+maximum and minimum rules were not used for an extraction of their own: the nominal file among them
+(ihp-sg13g2.nom.magic.rules) gave 1,256 pF on the partition's final database, against 430 pF from
+IHP_rcx_patterns.rules that the flow and sign-off use, so only their ratios are taken.
+
+On release 1.1's partition database, against the views that release 1.1's top read (first table value of each
+arc, 340 arcs in each view):
+
+====================  =====  ==============================  ==============================
+arc type              arcs   slow view, new minus old (ns)   fast view, new minus old (ns)
+                             mean, min, max                  mean, min, max
+====================  =====  ==============================  ==============================
+rising_edge (output)  75     +0.073, +0.064, +0.125          -0.036, -0.062, -0.032
+setup_rising          132    -0.021, -0.078, +0.288          +0.013, -0.112, +0.047
+hold_rising           131    +0.023, -0.134, +0.078          -0.014, -0.047, +0.047
+clock_tree_path       2      +0.066                          -0.033
+====================  =====  ==============================  ==============================
+
+The clock-tree-path arcs, to which the top's tree balances, move with the outputs, so a partition output seen
+from the top's registers moves by +0.007 ns on average at the slow corner and -0.003 ns at the fast corner, and
+by up to +0.06 and -0.03 ns.
+
+The new steps were seen to stop on bad inputs. With the ratio lines taken out of a scratch copy of
+layer_rc_corners.tcl, the slow view stopped with ``[ERROR FLW-0838] no placement-estimate ratios of the slow
+corner``. With a scratch SPEF whose unit read ``*C_UNIT 1 FF``, the fast view stopped with ``[ERROR FLW-0839]
+... has no capacitance unit of 1 PF or no resistance unit of 1 OHM``. Both runs ended with exit status 2.
+
+The top built on these views (run views-trial-1, runs/signoff.rst) times better at both corners. Flat timing of
+that layout, which reads sign-off's SPEF of each corner at both levels, gives:
+
+=======================  ==================================  ==================================
+flat timing, func        release 1.1 (signoff-release-2)     views-trial-1
+=======================  ==================================  ==================================
+setup, slow corner       +0.085 ns                           +0.143 ns
+hold, fast corner        +0.022 ns                           +0.062 ns
+=======================  ==================================  ==================================
+
+The branch is not merged, because its top misses two of the stage margins that release 1.1 meets (runs/signoff.rst),
+so main's views still read the nominal SPEF at every corner and the weakness above stands in main.

@@ -105,6 +105,16 @@ stage margins, met in release 1.1, are missed at both levels (the partition's tr
 global-route estimate's known pessimism, the top's first three steps with positive slack throughout). So release
 1.1 stays the release, and the candidate's misses stand in its own signoff/pending.
 
+Branch cand-views writes the partition's slow and fast views from its extraction scaled by the set-up's corner
+ratios, where release 1.1's views read the nominal extraction at every corner (probe views-corner-1). Its
+`make signoff` (run views-trial-1, on a copy of release 1.1's build/, so the partition was reused) gives the same
+sign-off standing with more margin at the top: setup +0.125 ns at sign-off, and flat timing +0.143 ns setup and
++0.062 ns hold. But the top misses two stage margins that release 1.1 meets, and its layer RC misses by 26.7%, so
+the branch is not merged (runs/signoff.rst, runs/flat_timing.rst). Its first start stopped at the top's global
+route on a latent fault of release 1.1's flow, an antenna repair that ends with no global routes. The fix is now in
+main. It acts only when the repair leaves no routes, which release 1.1's run did not meet, so it should leave
+release 1.1's layouts unchanged (not rebuilt to show it).
+
 The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
 10,000 cells, passed in a sign-off drc run of their own on the top's layout with the partition as a black box
 (top-drc-extra-2 on release 1.0, whose layout release 1.1 builds again, 2 h 4 min, runs/signoff.rst).
