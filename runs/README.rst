@@ -954,3 +954,13 @@ SRAMs.
      - clean
      - not kept
      - signoff.rst
+   * - ci-trial-22
+     - both
+     - make ci at 9a1edf4 (main, with the global-route fix) from a clean checkout with an empty HOME (9 min 48 s,
+       passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     - README.md
