@@ -963,4 +963,5 @@ SRAMs.
      -
      -
      -
+     -
      - README.md
