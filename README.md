@@ -80,8 +80,9 @@ releases 1.0 and 1.1, each a `make signoff` from a clean checkout with an empty 
 and ran every stage to its end (signoff-release-1 and signoff-release-2).
 
 Open: the top's mutant bar (24 of 30; the survivors change nothing at its ports or only power, the tool's proof
-leaves the equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones,
-runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
+leaves the equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones;
+only the repeated register access shows at the ports at all, and a read-timing check tried in scratch did not
+catch it, so 25 is the most a bench at the top's ports can reach in this draw, runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
 joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance;
 three corrected estimates tried in scratch came no closer than 0.49 ns, runs/flow_figures.rst); the top's layer
 RC against OpenRCX. For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the top's
