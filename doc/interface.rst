@@ -76,7 +76,10 @@ The port is a four-phase handshake on ``reg_clk``.
    is high.
 3. The master lowers ``csr_req``, and the design then lowers ``csr_ack``.
 
-An access takes about eight ``reg_clk`` cycles. When requests meet:
+An access takes about eight ``reg_clk`` cycles. The design performs it once, at the third rising edge of ``clk``
+after the rising edge of ``reg_clk`` at which it first sees ``csr_req`` high: a write takes effect at that edge,
+and a read returns the register's value from just before it. A value that changes at that edge or later is not
+returned, even while ``csr_ack`` has not yet risen. When requests meet:
 
 * Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
   access is performed once after the core reset ends, so a write lands in the reset register file.
@@ -117,7 +120,9 @@ address  name            access  reset        fields
 =======  ==============  ======  ===========  ==================================================================
 
 Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is
-low meanwhile. Occasions that run while the table is being built use a partial table, so you should write
+low meanwhile. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
+first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
+ingress holds no other beat at that transfer. Occasions that run while the table is being built use a partial table, so you should write
 ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
 word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
 
@@ -158,6 +163,9 @@ outcome is left free, the bench accepts either order.
    * - core reset in mid occasion or mid beat
      - every unit returns to reset; ingress drops beats until the next ``ing_first``; a register access in flight follows the register-port rules above
      - ``test=reset_core`` (two runs)
+   * - register read while the register changes (``STATUS`` as an occasion starts)
+     - the value from just before the third ``clk`` edge after the ``reg_clk`` edge that first sees ``csr_req``; a change at that edge or later is not returned
+     - the plain runs (``test=workload``, ``mixed``, ``doppler``, ``full_set``, ``mixed +case=levels``, ``mixed +case=back_to_back``): the first occasion's first beat is taken at the second ``clk`` edge after that ``reg_clk`` edge, so its ``STATUS`` bit rises at the read's own edge and must read 0, and 1 in the next read
    * - register reset during an access
      - ``csr_ack`` falls; the access may or may not have been performed; no other register changes
      - ``test=reset_reg``

@@ -60,8 +60,10 @@ the ``FLOOR`` and ``OCCASIONS`` registers.
 ==================================  ============  ===========================================================
 test                                default case  what it adds
 ==================================  ============  ===========================================================
-workload, mixed, doppler, full_set  same name     nothing, the case is played without stalls (workload also
-                                                  prints ``report_latency_cycles``)
+workload, mixed, doppler, full_set  same name     the case is played without stalls (workload also prints
+                                                  ``report_latency_cycles``); a read of ``STATUS`` whose
+                                                  access edge meets the rise of the first occasion's bit,
+                                                  which must read 0 (interface, "Register port")
 stalls                              full_set      occasions cut short by the enable bits and by repeated
                                                   starts, then the whole case with ingress gaps, report
                                                   stalls, one long report stall and a bus reset

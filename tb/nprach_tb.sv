@@ -1111,10 +1111,72 @@ module nprach_tb;
 
   // Tests
 
+  // Read timing (interface, "Register port" and "Registers"): an access is performed at the third rising edge of
+  // clk after the reg_clk edge that first samples csr_req high, and a read returns the value from just before that
+  // edge; STATUS bit 4 + K rises at the first clk edge after the transfer of hop set K's first beat of an
+  // occasion, when ingress holds no other beat. Play the case up to the first occasion's first beat, raise a read
+  // of STATUS, and offer that beat so that it is transferred at the second clk edge after the sampling reg_clk
+  // edge. The bit then rises at the read's own edge, so the read must return 0, and the next read 1. A read that
+  // took its value one edge later, or an access repeated while csr_req is high, returns 1. Returns the index of
+  // the next beat to play.
+  task automatic check_read_timing(output int next_beat);
+    logic [31:0] status;
+    logic [3:0] started;
+    int k;
+    int first;
+    longint unsigned planned;
+    next_beat = 1;
+    started = 4'h0;
+    foreach (group_start[i]) begin
+      started = beat_file[group_start[i]][68:65] & reg_expect[ADDR_ENABLE][3:0];
+      if (started != 4'h0) begin
+        first = group_start[i];
+        break;
+      end
+    end
+    if (started == 4'h0) begin
+      fail("read timing: the case starts no occasion");
+      return;
+    end
+    k = 0;
+    while (!started[k]) k++;
+    first = first + 6 * k;
+    if (first > beat_count) begin
+      fail($sformatf("read timing: the case has no beat %0d for hop set %0d", first, k));
+      return;
+    end
+    if (first > 1) play_beats(1, first - 1);
+    repeat (8) @(posedge clk);
+
+    // Raise the read, find the edge that samples it, and offer the beat at the second clk edge after it
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    csr_raise(1'b0, ADDR_STATUS, 32'h0);
+    @(posedge reg_clk);
+    #0.5;
+    planned = cycle + 2;
+    start_play(first, first);
+    wait (!play_busy);
+    #(DRIVE_NS);
+    if (cycle != planned) fail($sformatf("read timing: the first beat was taken at cycle %0d, not %0d", cycle, planned));
+    csr_complete(status);
+    if (status[4 + k] !== 1'b0)
+      fail($sformatf("read timing: STATUS reads 0x%08h with bit %0d set, from after the third clk edge of the read",
+                     status, 4 + k));
+    reg_read(ADDR_STATUS, status);
+    if (status[4 + k] !== 1'b1)
+      fail($sformatf("read timing: STATUS reads 0x%08h with bit %0d clear in the occasion of hop set %0d", status,
+                     4 + k, k));
+    note($sformatf("read timing: hop set %0d's first beat taken at cycle %0d", k, planned));
+    next_beat = first + 1;
+  endtask
+
   task automatic run_plain();
+    int next_beat;
     load_case(case_name);
     program_case_registers();
-    play_beats(1, beat_count);
+    check_read_timing(next_beat);
+    play_beats(next_beat, beat_count);
     finish_traffic();
     if (test_name == "workload") report_latency();
   endtask
