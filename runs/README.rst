@@ -965,3 +965,15 @@ SRAMs.
      -
      -
      - README.md
+   * - mut5-read-2
+     - nprach_top
+     - sign-off tool's bench, coverage and mutant checks on main at d58eca7 (--only, own --out): the bench's
+       read-timing check in the plain runs catches mutant 5 (repeated register access); 25 of 30 caught (83.3%,
+       bar 85%), the same draw as the releases; seen to fail in scratch on mutant 5 and on an access one edge late
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - mutants.rst

@@ -330,3 +330,46 @@ changes a grid SRAM's write enable while ``A_MEN`` is low, 14 and 25 keep a cloc
 releases partition 0 one cycle before the top's core leaves reset, which no register or port can show since the
 core's register file and ingress are still in reset then, and 30 changes an operand that is multiplied by zero.
 So 25 of 30 is the most that a bench at the top's ports can catch in this draw, against the bar of 26.
+
+Top, mutant 5 caught by a read-timing check (run mut5-read-2, session of 2026-12-24)
+------------------------------------------------------------------------------------
+
+The interface document now states the two cycles that mut5-read-1 found missing (doc/interface.rst, "Register
+port" and "Registers"): the design performs an access once, at the third rising edge of ``clk`` after the rising
+edge of ``reg_clk`` at which it first sees ``csr_req`` high, and a read returns the value from just before that
+edge; ``STATUS`` bit 4 + K rises at the first ``clk`` edge after the transfer of hop set K's first beat of an
+occasion, when ingress holds no other beat. Both were read from a trace of the RTL in a scratch copy of the bench
+with a probe into ``dut`` (``test=workload``: the read at 25 ns after the sampling ``reg_clk`` edge, the third
+``clk`` edge, and ``csr_rdata`` loaded 120 ns after it; the occasion bits of hop sets 0, 2, 1 and 3 one cycle
+after beats 0, 12, 6 and 18 of their groups). The probe stayed in scratch.
+
+tb/nprach_tb.sv (commit d58eca7) adds the check to every plain run (``workload``, ``mixed``, ``doppler``,
+``full_set``, ``mixed +case=levels`` and ``mixed +case=back_to_back``): it plays the case up to the first
+occasion's first beat, raises a read of ``STATUS``, and offers that beat so that it is transferred at the second
+``clk`` edge after the sampling ``reg_clk`` edge. The bit then rises at the read's own edge, so the read must
+return 0 and the next read 1. Mutant 5 repeats the read in every cycle until the acknowledge reaches the register
+port, so ``csr_rdata`` takes a value from about ten edges later, with the bit set.
+
+Runs in scratch, each of the six plain runs built by Verilator as the sign-off tool builds the bench
+(/var/cache scratch, not kept):
+
+==============================================================  ==========================================
+sources                                                         result in each of the six plain runs
+==============================================================  ==========================================
+RTL of main                                                     ``BENCH PASS``
+mutant 5 written in by hand (``request_seen && core_ack``)      ``BENCH FAIL``: ``read timing: STATUS reads
+                                                                0x00000f11 with bit 4 set`` (bit 4 + K of
+                                                                the run's first hop set)
+access one ``clk`` edge later (a register on ``request_seen``)  ``BENCH FAIL`` (``workload`` and ``mixed``
+                                                                run), the same line
+RTL of main, seeds 2 to 30 (``workload``, ``doppler``,          87 of 87 ``BENCH PASS``
+``mixed +case=back_to_back``)
+==============================================================  ==========================================
+
+The sign-off tool on main at d58eca7 (``signoff run signoff/nprach_top.toml --only lock,design,bench`` and
+``--only mutants,coverage``, each with its own ``--out``; run mut5-read-2): bench 17 of 17 items in 42 s,
+coverage passes, and the mutant draw is the same set of 30 as in top-signoff-8b and the releases, with 25 of 30
+caught (83.3%, bar 85%; 1 proved equivalent) and the control bar passed. Mutant 5 is caught; the survivors are 8,
+14, 18, 25 and 30, none of which changes the top's ports (section above). So the top now catches the most that a
+bench at its ports can in this draw, one short of the bar, and the row nprach_top:mutants stays in
+signoff/pending with 25 of 30.
