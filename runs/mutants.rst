@@ -373,3 +373,24 @@ caught (83.3%, bar 85%; 1 proved equivalent) and the control bar passed. Mutant 
 14, 18, 25 and 30, none of which changes the top's ports (section above). So the top now catches the most that a
 bench at its ports can in this draw, one short of the bar, and the row nprach_top:mutants stays in
 signoff/pending with 25 of 30.
+
+The set-aside analysis of the top's survivors was then run by hand with longer CPU limits (diagnosis, scratch):
+its models (``proofs/spread8.blif`` and the others, which the tool deletes at the end of its run) were copied
+while a second run of the same check was going (``--only mutants``, its own ``--out``, the same 25 of 30), and
+the tool's command line (``prlimit --cpu=34 ... yosys-abc ... pdr``) was repeated with other limits:
+
+=======  ==========================================  ===================================================
+mutant   ``--cpu=136`` (``patience = 4`` applied)     ``--cpu=3600``
+=======  ==========================================  ===================================================
+8        no verdict, frame 17                        no verdict: still at frame 17 after 3,615 s, with
+                                                     the clause counts of its last frames still growing
+14       no verdict, frame 31                        not run
+18       ``Output 1 of miter "spread" was asserted   not run
+         in frame 2`` (the mutant shows, so it is
+         not set aside)
+25       no verdict, frame 19                        not run
+30       no verdict, frame 148                       not run
+=======  ==========================================  ===================================================
+
+So even if ``patience`` raised this limit as the tool's help says, mutant 8 would not be set aside at any limit
+that a run can spend; the row stays as it is and needs no 'tool:' reason.
