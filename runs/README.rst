@@ -977,3 +977,26 @@ SRAMs.
      -
      - not kept
      - mutants.rst
+   * - mut8-spread-1
+     - nprach_top
+     - diagnosis in scratch: the sign-off tool's set-aside analysis of the top's survivors repeated by hand with
+       longer CPU limits; mutant 8 undecided after 3,615 s, 14, 25 and 30 undecided at 136 s, 18 differs in frame
+       2; no limit would set one aside
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - mutants.rst
+   * - ci-trial-23
+     - both
+     - make ci at aed8a6e (main with the read-timing check) from a clean checkout with an empty HOME (23 min 43 s,
+       passed, at nice 10 beside the partition build of release 1.2's make signoff); top mutants 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

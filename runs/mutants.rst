@@ -374,7 +374,7 @@ caught (83.3%, bar 85%; 1 proved equivalent) and the control bar passed. Mutant 
 bench at its ports can in this draw, one short of the bar, and the row nprach_top:mutants stays in
 signoff/pending with 25 of 30.
 
-The set-aside analysis of the top's survivors was then run by hand with longer CPU limits (diagnosis, scratch):
+The set-aside analysis of the top's survivors was then run by hand with longer CPU limits (diagnosis mut8-spread-1, scratch):
 its models (``proofs/spread8.blif`` and the others, which the tool deletes at the end of its run) were copied
 while a second run of the same check was going (``--only mutants``, its own ``--out``, the same 25 of 30), and
 the tool's command line (``prlimit --cpu=34 ... yosys-abc ... pdr``) was repeated with other limits:
