@@ -16,7 +16,8 @@ Views
 
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
 release 1.1's ``make signoff`` from an empty build/ (run signoff-release-2, commit 9ceb5ae, 2026-12-24), with
-their sizes. Its layouts give the sign-off figures of runs part-route-5 and top-route-8b to the last digit, and
+their sizes. Release 1.2's run (signoff-release-3, commit d58eca7, 2026-12-25) wrote the same files, which differ
+only in their date fields. Its layouts give the sign-off figures of runs part-route-5 and top-route-8b to the last digit, and
 release 1.0's run (signoff-release-1) and the run handoff-2 (commit a4f3f89) had written files of the same
 sizes.
 

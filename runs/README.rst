@@ -1000,3 +1000,16 @@ SRAMs.
      -
      -
      - README.md
+   * - signoff-release-3
+     - both
+     - release 1.2: make signoff from a clean checkout of d58eca7 with an empty build/ and an empty HOME (2 h 54
+       min): partition SIGNOFF PASS in its sign-off and release runs; top SIGNOFF OPEN on mutants alone (25 of
+       30), release run FAIL on mutants alone; own checks pass but the pending layer RC and global-route slack;
+       both layouts equal release 1.1's (the same hashes)
+     - +0.103
+     - 0
+     - +0.060
+     -
+     - clean
+     - not kept
+     - signoff.rst

@@ -23,7 +23,7 @@ nprach_top,exceptions,20
 nprach_top,hold_slack_ns,0.060375
 nprach_top,max_delays_ns,56.108
 nprach_top,period_ns,9.708
-nprach_top,power_mw,233.891
+nprach_top,power_mw,233.894
 nprach_top,setup_slack_ns,0.102925
 nprach_top,synth_cells,24885
 nprach_top,timed_endpoints,29303
