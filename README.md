@@ -13,22 +13,26 @@ The routed top of run top-route-8b, drawn from its final GDS with the partitions
 blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
-**Release 1.1 is commit 9ceb5ae. The partition is signed off; the top, and so the design, is not.** Its
-`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-2, 2 h 55 min on this machine
-beside another build): it rebuilt both levels to GDS, ran the sign-off tool and the project's own checks on them,
-built the hand-off views and applied the release bars. The partition gives `SIGNOFF PASS` in its sign-off run
-and under the release bars (`signoff run ... --release`), with 27 of 30 mutants caught by its own bench at its
+**Release 1.2 is commit d58eca7. The partition is signed off; the top, and so the design, is not.** Its
+`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-3, 2 h 54 min on this machine
+beside a CI run at first): it rebuilt both levels to GDS, ran the sign-off tool and the project's own checks on
+them, built the hand-off views and applied the release bars. The partition gives `SIGNOFF PASS` in its sign-off
+run and under the release bars (`signoff run ... --release`), with 27 of 30 mutants caught by its own bench at its
 pins. The top gives `SIGNOFF OPEN` in its sign-off run and `SIGNOFF FAIL` under the release bars, each on the
-mutant bar alone: 24 of 30 (80%) against 85% (26). Every other check passes under the release bars at both
+mutant bar alone: 25 of 30 (83.3%) against 85% (26). Every other check passes under the release bars at both
 levels; the tool leaves the kit's extra DRC rules out of a release above 10,000 cells.
 
 The project's own checks pass at both levels: scan shift through all 21 chains of the top, four-state reset
 simulation, flat timing, IR split, floorplan checks and stage margins. The layer RC at the top and the
 global-route slack at both levels miss their targets and stand in signoff/pending with the top's mutant bar.
 
-Release 1.1 differs from release 1.0 (commit 3264879, run signoff-release-1) in the partition's design bench, in
-the test cases written for it and in the stage figures' script; no input of either layout changed, and both
-releases built the same databases (runs/signoff.rst gives each stage's time and the files' hashes). Those
+Release 1.2 differs from release 1.1 (commit 9ceb5ae, run signoff-release-2) in the top bench, which now checks
+the cycle at which a register read takes its value and so catches the repeated register access (mutant 5, run
+mut5-read-2), and in the top's global-route step for an antenna repair that leaves no routes, which did not act:
+both releases built the same databases and hand-off files. Release 1.1 differed from release 1.0 (commit
+3264879, run signoff-release-1) in the partition's design bench, in the test cases written for it and in the
+stage figures' script, and built the same databases too (runs/signoff.rst gives each stage's time and the
+files' hashes). Those
 layouts give the figures of runs part-route-5 and top-route-8b to their last digit. The partition was first built
 by `make part-gds` at commit 44985b3 and the top through commits 3b8372d to e70d246 (runs/part_route.rst,
 runs/top_route.rst). The top's ECO scripts give every unrouted port net of the north and south edges its straight
@@ -37,32 +41,33 @@ over the slew limit on sign-off's extraction (flow/nprach_top/eco_drive.tcl).
 
 ## Targets and results
 
-All figures are from run signoff-release-2 (commit 9ceb5ae, release 1.1) unless the row names another run.
+All figures are from run signoff-release-3 (commit d58eca7, release 1.2) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-2 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-2 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-2 |
-| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast, with port budgets measured on the top's own registers as at sign-off | signoff-release-2 (make flat-timing) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-2, sign-off bench of each level |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-2 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-2 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 and 1.1) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-2 |
-| coverage | 90% of lines and branches | passes at both levels; the partition's own bench reaches 98.9% and 98.5% | signoff-release-2; part-cov-8 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 (passes); top 24 of 30 (**miss**); control passes at both | signoff-release-2 (`--release`) |
-| mutants, sign-off runs | as above | partition 27 of 30 (passes); top 24 of 30 (open, in signoff/pending) | signoff-release-2 |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.565% | signoff-release-2 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-2; top-drc-extra-2 (release 1.0's top, the same layout) |
-| antennas | ratio 200 | both levels pass | signoff-release-2 |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-2 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.922 ns (13 beyond) | signoff-release-2 |
-| stage margins | no stage loses more than its margin | both meet; partition losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10; top 0.062, -0.100, 0.140 and -0.014 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-2 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-2 (make scan-shift-top) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-3 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-3 |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-3 |
+| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast, with port budgets measured on the top's own registers as at sign-off | signoff-release-3 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-3, sign-off bench of each level |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-3 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-3 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.2) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-3 |
+| coverage | 90% of lines and branches | passes at both levels; the partition's own bench reaches 98.9% and 98.5% | signoff-release-3; part-cov-8 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 (passes); top 25 of 30 (**miss**); control passes at both | signoff-release-3 (`--release`) |
+| mutants, sign-off runs | as above | partition 27 of 30 (passes); top 25 of 30 (open, in signoff/pending) | signoff-release-3 |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.565% | signoff-release-3 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-3; top-drc-extra-2 (release 1.0's top, the same layout) |
+| antennas | ratio 200 | both levels pass | signoff-release-3 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-3 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.922 ns (13 beyond) | signoff-release-3 |
+| stage margins | no stage loses more than its margin | both meet; partition losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10; top 0.062, -0.100, 0.140 and -0.014 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-3 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-3 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels, as release 1.1's sign-off runs wrote them (`--record`). Against release
+recorded sign-off figures of both levels, as release 1.2's sign-off runs wrote them (`--record`); against release
+1.1 only the top's power moved, by 0.003 mW, from the bench's workload activity. Against release
 1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
 (45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
 233.9 mW; neither figure has a target (runs/signoff.rst).
@@ -76,13 +81,14 @@ four-state reset simulation, constraints by mode, the technology set-up with the
 routed to GDS, the partition signed off under the release bars, the top with every sign-off check passing but the
 mutant bar, the project's own scripts (floorplan, scan shift, flat timing, IR split, stage margins and the formal
 checks of the RTL changes), which pass on the final layouts, the hand-off views (doc/integration.rst), and
-releases 1.0 and 1.1, each a `make signoff` from a clean checkout with an empty build/ that rebuilt both layouts
-and ran every stage to its end (signoff-release-1 and signoff-release-2).
+releases 1.0, 1.1 and 1.2, each a `make signoff` from a clean checkout with an empty build/ that rebuilt both
+layouts and ran every stage to its end (signoff-release-1 to signoff-release-3).
 
-Open: the top's mutant bar (24 of 30; the survivors change nothing at its ports or only power, the tool's proof
-leaves the equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones;
-only the repeated register access shows at the ports at all, and a read-timing check tried in scratch did not
-catch it, so 25 is the most a bench at the top's ports can reach in this draw, runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
+Open: the top's mutant bar (25 of 30 against 26; the bench's read-timing check catches the repeated register
+access, and the five survivors change nothing at the top's ports or only power; the tool's proof leaves the
+equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones, and its
+set-aside analysis of the grid SRAM's unreset write enable had no verdict after an hour of CPU by hand, so 25 is
+the most a bench at the top's ports can reach in this draw, runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
 joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance;
 three corrected estimates tried in scratch came no closer than 0.49 ns, runs/flow_figures.rst); the top's layer
 RC against OpenRCX. For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the top's
@@ -103,8 +109,8 @@ and release runs, and the top is open on the mutant bar alone, with setup +0.211
 the project's own figures are worse: the layer RC misses at both levels on Metal4 (partition 5.9%, top 12.0%), a
 layer with under a hundred nets whose fitted value moved by 5 to 12% between two layouts of one set-up, and the
 stage margins, met in release 1.1, are missed at both levels (the partition's tree-to-global-route step by the
-global-route estimate's known pessimism, the top's first three steps with positive slack throughout). So release
-1.1 stays the release, and the candidate's misses stand in its own signoff/pending.
+global-route estimate's known pessimism, the top's first three steps with positive slack throughout). So the
+candidate was not merged, and its misses stand in its own signoff/pending.
 
 Branch cand-views writes the partition's slow and fast views from its extraction scaled by the set-up's corner
 ratios, where release 1.1's views read the nominal extraction at every corner (probe views-corner-1). Its
@@ -113,8 +119,8 @@ sign-off standing with more margin at the top: setup +0.125 ns at sign-off, and 
 +0.062 ns hold. But the top misses two stage margins that release 1.1 meets, and its layer RC misses by 26.7%, so
 the branch is not merged (runs/signoff.rst, runs/flat_timing.rst). Its first start stopped at the top's global
 route on a latent fault of release 1.1's flow, an antenna repair that ends with no global routes. The fix is now in
-main. It acts only when the repair leaves no routes, which release 1.1's run did not meet, so it should leave
-release 1.1's layouts unchanged (not rebuilt to show it).
+main and in release 1.2. It acts only when the repair leaves no routes, which release 1.1's inputs do not meet,
+and release 1.2's make built release 1.1's layouts again, file for file (signoff-release-3).
 
 The kit's extra DRC rules at the top, which the top's configuration leaves out as the release bars do above
 10,000 cells, passed in a sign-off drc run of their own on the top's layout with the partition as a black box
@@ -132,8 +138,10 @@ better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.r
 overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from
 (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in trial
 top-route-9 only); OpenRCX gives some of the top's channel wires a tenth of the rules' resistance (rc-diag-1,
-cause not traced); the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs, contrary
-to its help.
+cause not traced); the partition's slow and fast views are written from its nominal extraction (probe
+views-corner-1; fixed on branch cand-views only); the sign-off tool's `patience` does not raise the CPU limit of
+its mutant proofs, contrary to its help, though no longer limit tried by hand replaced a survivor of the top
+(mut8-spread-1).
 
 ## Use
 
@@ -171,15 +179,17 @@ own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine be
 (ci-trial-16), 8 min 49 s at 1228724 on the same machine with nothing else running (ci-trial-17), and 10 min
 21 s at 5b4bc49 beside a top build (ci-trial-18, with the partition's own bench) and 10 min 9 s at 889eda9 on an
 otherwise idle machine (ci-trial-19), 21 min 52 s at 8f421a9 on branch cand-1.2 at low priority beside that branch's
-make signoff (ci-trial-20), and 10 min 6 s at 564e054 on an otherwise idle machine (ci-trial-21);
+make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (ci-trial-21), 9 min 48 s at
+9a1edf4 idle (ci-trial-22), and 23 min 43 s at aed8a6e at nice 10 beside release 1.2's partition build
+(ci-trial-23);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
 on this machine with nothing else running; detailed-routing stages at 14 threads and the rest at 8): the
 partition to GDS 53 minutes, its sign-off 33, own checks 3 and release run 14 beside the top's build, the top to
 GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks (18) and the hand-off (1): 2 h
-43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and built the same
-databases. The same make at commit 187d715 on an earlier machine took 4 h 56 min to both verdicts
+43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and release 1.2's
+(signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same make at commit 187d715 on an earlier machine took 4 h 56 min to both verdicts
 (signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
