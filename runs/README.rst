@@ -1013,3 +1013,14 @@ SRAMs.
      - clean
      - not kept
      - signoff.rst
+   * - ci-trial-24
+     - both
+     - make ci at 0aca722 (main with release 1.2's records) from a clean checkout with an empty HOME (9 min 28 s,
+       passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
