@@ -1024,3 +1024,38 @@ SRAMs.
      -
      -
      - README.md
+   * - ci-trial-25
+     - both
+     - make ci at d2b722e from a clean checkout with an empty HOME on a replaced machine (11 min 12 s, passed,
+       beside signoff-repro-1's partition build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
+   * - signoff-repro-1
+     - both
+     - make signoff of d2b722e (release 1.2's inputs) from a clean checkout with an empty build/ on a replaced
+       machine (2 h 47 min): every verdict and figure as in signoff-release-3, and the final databases,
+       netlists and GDS files equal to release 1.2's
+     - +0.103
+     - 0
+     - +0.060
+     -
+     - clean
+     - not kept
+     - signoff.rst
+   * - rc-diag-2
+     - top
+     - diagnosis: seven port nets whose long pin wire OpenRCX extracts without its resistance (up to 499 ohm
+       lost), in the sign-off's SPEF too; with it added, their paths lose 24 to 26 ps and keep 3.49 ns or more,
+       and the top's setup slack stays +0.1029 ns
+     - +0.103
+     - 0
+     -
+     -
+     -
+     - not kept
+     - flow_figures.rst

@@ -14,13 +14,15 @@ blocks are the partitions' 20 SRAMs): four mirrored copies of the partition arou
 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
 
 **Release 1.2 is commit d58eca7. The partition is signed off; the top, and so the design, is not.** Its
-`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-3, 2 h 54 min on this machine
+`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-3, 2 h 54 min on the machine then in use
 beside a CI run at first): it rebuilt both levels to GDS, ran the sign-off tool and the project's own checks on
 them, built the hand-off views and applied the release bars. The partition gives `SIGNOFF PASS` in its sign-off
 run and under the release bars (`signoff run ... --release`), with 27 of 30 mutants caught by its own bench at its
 pins. The top gives `SIGNOFF OPEN` in its sign-off run and `SIGNOFF FAIL` under the release bars, each on the
 mutant bar alone: 25 of 30 (83.3%) against 85% (26). Every other check passes under the release bars at both
-levels; the tool leaves the kit's extra DRC rules out of a release above 10,000 cells.
+levels; the tool leaves the kit's extra DRC rules out of a release above 10,000 cells. On a replaced machine
+the same make from a clean checkout (run signoff-repro-1, 2 h 47 min) rebuilt release 1.2's databases, netlists
+and GDS files file for file, with the same verdicts and figures.
 
 The project's own checks pass at both levels: scan shift through all 21 chains of the top, four-state reset
 simulation, flat timing, IR split, floorplan checks and stage margins. The layer RC at the top and the
@@ -137,8 +139,10 @@ an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a part
 better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.rst); the top's global routes carry
 overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from
 (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in trial
-top-route-9 only); OpenRCX gives some of the top's channel wires a tenth of the rules' resistance (rc-diag-1,
-cause not traced); the partition's slow and fast views are written from its nominal extraction (probe
+top-route-9 only); OpenRCX extracts seven of the top's 1.1 to 1.2 mm channel pin wires with almost none of
+their resistance (up to 499 ohm missing), in the sign-off tool's parasitics too; with that resistance added, their
+paths lose 24 to 26 ps and keep at least 3.49 ns of slack, and the top's worst setup slack stays +0.103 ns, but the
+cause was not traced (rc-diag-1, rc-diag-2); the partition's slow and fast views are written from its nominal extraction (probe
 views-corner-1; fixed on branch cand-views only); the sign-off tool's `patience` does not raise the CPU limit of
 its mutant proofs, contrary to its help, though no longer limit tried by hand replaced a survivor of the top
 (mut8-spread-1).
@@ -181,16 +185,18 @@ own checks (ci-trial-15), and 15 min 45 s at 3264879 on a new, faster machine be
 otherwise idle machine (ci-trial-19), 21 min 52 s at 8f421a9 on branch cand-1.2 at low priority beside that branch's
 make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (ci-trial-21), 9 min 48 s at
 9a1edf4 idle (ci-trial-22), 23 min 43 s at aed8a6e at nice 10 beside release 1.2's partition build
-(ci-trial-23), and 9 min 28 s at 0aca722 idle (ci-trial-24);
+(ci-trial-23), 9 min 28 s at 0aca722 idle (ci-trial-24), and 11 min 12 s at d2b722e on a replaced machine
+beside a partition build (ci-trial-25);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
-on this machine with nothing else running; detailed-routing stages at 14 threads and the rest at 8): the
+on the machine then in use, with nothing else running; detailed-routing stages at 14 threads and the rest at 8): the
 partition to GDS 53 minutes, its sign-off 33, own checks 3 and release run 14 beside the top's build, the top to
 GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks (18) and the hand-off (1): 2 h
 43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and release 1.2's
-(signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same make at commit 187d715 on an earlier machine took 4 h 56 min to both verdicts
-(signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
+(signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same
+make of release 1.2's inputs on a replaced machine took 2 h 47 min (signoff-repro-1). At commit 187d715 on an
+earlier machine it took 4 h 56 min to both verdicts (signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
 stamp in build/stamps/ that holds a hash of its committed inputs, so a stage is redone when their content
