@@ -17,9 +17,10 @@ Views
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
 release 1.1's ``make signoff`` from an empty build/ (run signoff-release-2, commit 9ceb5ae, 2026-12-24), with
 their sizes. Release 1.2's run (signoff-release-3, commit d58eca7, 2026-12-25) wrote the same files, which differ
-only in their date fields. Its layouts give the sign-off figures of runs part-route-5 and top-route-8b to the last digit, and
-release 1.0's run (signoff-release-1) and the run handoff-2 (commit a4f3f89) had written files of the same
-sizes.
+only in their date fields, and the make of release 1.2's inputs on a replaced machine (signoff-repro-1) wrote them
+again (runs/signoff.rst lists their hashes). Its layouts give the sign-off figures of runs part-route-5 and
+top-route-8b to the last digit, and release 1.0's run (signoff-release-1) and the run handoff-2 (commit a4f3f89)
+had written files of the same sizes.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size
@@ -50,6 +51,16 @@ The top's flow reads another copy of the partition's abstract (build/top_flow/np
 only to Metal4, with Metal5 obstructed over each partition in the top's floorplan; that copy is a flow file and
 is not handed off. The top's Liberty times the partitions by their own views, so its slack leaves out paths
 inside a partition; flat timing needs the netlists and SPEF of both levels (``make flat-timing``).
+
+Three limits of these views are known. In the top's SPEF, seven input pin wires of 1.1 to 1.2 mm in the channel
+between the west and east partitions carry almost none of their wire resistance (``csr_addr[0]``,
+``csr_wdata[20]``, ``csr_wdata[21]``, ``csr_wdata[24]``, ``csr_wdata[26]``, ``csr_wdata[27]`` and
+``ing_data[11]``, up to 499 ohm missing each), because OpenRCX drops it, and the top's Liberty is written from
+that SPEF. With the resistance added, these inputs lose 24 to 26 ps of setup and keep at least 3.49 ns
+(diagnosis rc-diag-2, runs/flow_figures.rst), so you can leave them as they are or add 30 ps to their input
+delays. The partition's slow and fast models are written from its nominal extraction, and their setup and hold
+constraints are taken at an ideal input slew. Both affect only the top's own timing of the partitions, which flat
+timing checks.
 
 Clocks and resets
 -----------------
