@@ -1059,3 +1059,13 @@ SRAMs.
      -
      - not kept
      - flow_figures.rst
+   * - ci-trial-26
+     - both
+     - make ci at 65a9ae4 from a clean checkout with an empty HOME (8 min 22 s, passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
