@@ -1069,3 +1069,13 @@ SRAMs.
      -
      -
      - README.md
+   * - ci-trial-27
+     - both
+     - make ci at 732bc05 from a clean checkout with an empty HOME (8 min 38 s, passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

@@ -186,7 +186,8 @@ otherwise idle machine (ci-trial-19), 21 min 52 s at 8f421a9 on branch cand-1.2 
 make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (ci-trial-21), 9 min 48 s at
 9a1edf4 idle (ci-trial-22), 23 min 43 s at aed8a6e at nice 10 beside release 1.2's partition build
 (ci-trial-23), 9 min 28 s at 0aca722 idle (ci-trial-24), 11 min 12 s at d2b722e on a replaced machine
-beside a partition build (ci-trial-25), and 8 min 22 s at 65a9ae4 idle (ci-trial-26);
+beside a partition build (ci-trial-25), 8 min 22 s at 65a9ae4 idle (ci-trial-26), and 8 min 38 s at 732bc05
+idle (ci-trial-27);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
