@@ -7,15 +7,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate the nets that the ECO changes with the capacitance fitted to OpenRCX
-# The technology set-up gives Metal5 less than half the extracted capacitance and Metal2 and Metal4 about a
-# fifth too much (runs/flow_figures.rst, run part-route-2). With those values the ECO of run part-route-3
-# closed setup to +0.10 ns by its own estimate and sign-off then read -0.21 ns, and its hold buffers read
-# +0.05 ns and -0.12 ns. The fitted values serve only here, since the flow's stages are tuned to the set-up.
-set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.44E-04
-set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.92E-04
-set_layer_rc -layer Metal4 -resistance 4.40E-04 -capacitance 1.30E-04
-set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 1.93E-04
+# Estimate the nets that the ECO changes with the set-up's layer RC
+# setRC.tcl sets the nominal values and then each corner's own (layer_rc_corners.tcl), so repair sees the slow
+# corner's wires for setup and the fast corner's for hold. A set_layer_rc without -corner here would set every
+# corner to the nominal values. The log shows every layer's values at both corners as the ECO uses them.
+report_layer_rc -corner slow
+report_layer_rc -corner fast
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
