@@ -30,8 +30,9 @@ module nprach_tb;
   localparam int SKID_BEATS = 4;
   localparam int MERGE_SLACK = 4;
 
-  // csr_ack may still rise while the core reset crosses into reg_clk, so it is judged from the fourth edge on.
-  localparam int CSR_GRACE_EDGES = 4;
+  // csr_ack must not rise while rst_n is low, and must be low from the second reg_clk edge after rst_n falls
+  // (interface, "Register port").
+  localparam int CSR_GRACE_EDGES = 2;
 
   // The bus reset synchronizer delays the refill, so data may first appear up to nine edges after the release.
   localparam int BEAM_REFILL_LIMIT = 9;
@@ -274,6 +275,13 @@ module nprach_tb;
   bit reports_complete = 1'b0;
   bit progress_lost = 1'b0;
 
+  // Traffic of the bench's own making, whose reports are counted but not compared (the enable sweep)
+  bit free_reports = 1'b0;
+  int free_ends [4];
+  logic [3:0] free_count [4];
+  longint unsigned free_last_cycle [4];
+  logic [68:0] free_last_beat [4];
+
   function automatic int outstanding(int k);
     return REPORTS_PER_OCCASION * completed[k] - received[k];
   endfunction
@@ -298,6 +306,10 @@ module nprach_tb;
     int reps;
     beats_accepted++;
     last_progress = cycle;
+    if (free_reports) begin
+      for (int k = 0; k < 4; k++) if (word[68:0] == free_last_beat[k]) free_last_cycle[k] = cycle;
+      return;
+    end
 
     // Count beats taken behind a start that must be held
     for (int k = 0; k < 4; k++) begin
@@ -357,6 +369,13 @@ module nprach_tb;
     int k = int'(word[61:60]);
     reports_accepted++;
     last_progress = cycle;
+    if (free_reports) begin
+      if (word[63:62] == 2'b10) begin
+        free_ends[k]++;
+        free_count[k] = word[35:32];
+      end
+      return;
+    end
     if (received[k] >= expected[k].size()) begin
       fail($sformatf("unexpected report %016h (%s)", word, describe_report(word)));
     end else if (word !== expected[k][received[k]]) begin
@@ -416,9 +435,12 @@ module nprach_tb;
   always @(posedge rst_n) core_release_seen = 1'b1;
   always @(negedge rst_n) report_waiting = 1'b0;
 
+  real last_clk_time = 0.0;
+
   always @(posedge clk) begin : core_monitor
     bit first_edge;
     cycle++;
+    last_clk_time = $realtime;
 
     // Stop a run that hangs
     if (cycle - last_progress > PROGRESS_LIMIT || cycle > MAX_CYCLES) begin
@@ -560,8 +582,9 @@ module nprach_tb;
       reg_reset_edges = 0;
       reg_reset_settle = 0;
       if (!rst_n) begin
+        if (core_reset_reg_edges >= 1 && csr_ack && !csr_prev_ack) fail("csr_ack rose during the core reset");
         core_reset_reg_edges++;
-        if (core_reset_reg_edges >= CSR_GRACE_EDGES && csr_ack) fail("csr_ack is high during the core reset");
+        if (core_reset_reg_edges > CSR_GRACE_EDGES && csr_ack) fail("csr_ack is high during the core reset");
       end else begin
         core_reset_reg_edges = 0;
       end
@@ -1171,12 +1194,213 @@ module nprach_tb;
     next_beat = first + 1;
   endtask
 
+  // Count of clk edges up to a time ahead, from the last clk edge and the clock period
+  function automatic longint unsigned clk_edges_by(real at_ns);
+    return cycle + longint'($floor((at_ns - last_clk_time) / clk_period_ns));
+  endfunction
+
+  // Raise a write after the next reg_clk edge and return the clk edge W at which the design performs it: the
+  // third after the reg_clk edge that first samples csr_req (interface, "Register port").
+  task automatic raise_write_at(logic [7:0] addr, logic [31:0] data, output longint unsigned w_edge);
+    longint unsigned planned;
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    csr_raise(1'b1, addr, data);
+    planned = clk_edges_by($realtime - DRIVE_NS + REG_PERIOD_NS);
+    @(posedge reg_clk);
+    #0.1;
+    if (cycle != planned) fail($sformatf("edge planning: %0d clk edges counted at the sampling edge, %0d planned", cycle, planned));
+    w_edge = cycle + 3;
+  endtask
+
+  // ENABLE cleared around the last beat of an occasion (specification, "Partition control"; interface, "Register
+  // port"). Each trial sends one occasion of one repetition on every hop set and performs the write of ENABLE = 0
+  // at a planned clk edge W. Hop set K's last beat (beat 6K + 5 of the fourth symbol group) is transferred at
+  // W + d + 6K or a cycle later, for d = -7 to -1 over the trials, so that the last beats fall from W - 7 to W + 18,
+  // hop set 0's at W - 7 to W - 1 and hop set 1's from W on. OCCASIONS(K)
+  // must count an occasion exactly when hop set K reports it, with the count of OCCASIONS(K) in its
+  // end-of-occasion report; an occasion whose last beat is transferred at W - 1 or earlier is complete, and one
+  // transferred at W or later is not.
+  task automatic sweep_enable_end();
+    localparam int GROUP_BEATS = 24;
+    localparam int WAIT_CYCLES = 34000;
+    int last [4];
+    logic [31:0] count_before [4];
+    logic [31:0] after;
+    logic [31:0] status;
+    int ends_before [4];
+    longint unsigned e_edge;
+    longint unsigned w_edge;
+    longint unsigned target;
+    int offset;
+    int counted;
+    int reported;
+    string edge_name;
+    real e_time;
+
+    note("enable sweep: occasions of one repetition with ENABLE cleared around their last beats");
+    for (int i = 1; i <= 4 * GROUP_BEATS; i++)
+      beat_file[i] = {3'b000, i == 1 ? 4'hF : 4'h0, (i - 1) % GROUP_BEATS == 0, random_next(STREAM_INGRESS),
+                      random_next(STREAM_INGRESS)};
+    for (int k = 0; k < 4; k++) begin
+      last[k] = 3 * GROUP_BEATS + 6 * k + 6;
+      free_last_beat[k] = beat_file[last[k]][68:0];
+      free_ends[k] = 0;
+    end
+    free_reports = 1'b1;
+    reg_write(ADDR_CELL_ID, random_value(ADDR_CELL_ID, 32'h0, 32'h0));
+    wait_table_ready();
+    for (int k = 0; k < 4; k++) reg_write(ADDR_HOP_CFG + 8'(k), HOP_CFG_RESET);
+
+    for (int d = -7; d <= -1; d++) begin
+      reg_write(ADDR_ENABLE, 32'hF);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(ADDR_OCCASIONS + 8'(k), count_before[k]);
+        ends_before[k] = free_ends[k];
+        free_last_cycle[k] = 0;
+      end
+      play_beats(1, last[0] - 1);
+      repeat (8) @(posedge clk);
+
+      // Plan the reg_clk edge that samples the request three periods ahead, and so W
+      @(posedge reg_clk);
+      e_time = $realtime + 3.0 * REG_PERIOD_NS;
+      e_edge = clk_edges_by(e_time);
+      target = e_edge + 3 + longint'(d);
+      fork
+        begin
+          while (cycle < target - 2) begin
+            @(posedge clk);
+            #0.1;
+          end
+          #0.4;
+          start_play(last[0], 4 * GROUP_BEATS);
+          wait (!play_busy);
+        end
+        begin
+          #(2.0 * REG_PERIOD_NS);
+          raise_write_at(ADDR_ENABLE, 32'h0, w_edge);
+          if (w_edge != e_edge + 3) fail("enable sweep: the write's edge is not the planned one");
+          csr_complete(after);
+          reg_expect[ADDR_ENABLE] = 32'h0;
+        end
+      join
+
+      // Let every counted occasion report, then compare
+      repeat (WAIT_CYCLES) @(posedge clk);
+      do reg_read(ADDR_STATUS, status); while (status[11:8] != 4'hF && cycle - last_progress < REPORT_TIMEOUT);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(ADDR_OCCASIONS + 8'(k), after);
+        offset = int'(longint'(free_last_cycle[k]) - longint'(w_edge));
+        counted = int'(after) - int'(count_before[k]);
+        reported = free_ends[k] - ends_before[k];
+        edge_name = offset < 0 ? $sformatf("W-%0d", -offset) : $sformatf("W+%0d", offset);
+        note($sformatf("enable sweep: hop set %0d, last beat at %s: %0d counted, %0d reported", k, edge_name, counted,
+                       reported));
+        if (free_last_cycle[k] == 0) fail($sformatf("enable sweep: hop set %0d's last beat was not transferred", k));
+        else if (counted != reported)
+          fail($sformatf("enable sweep: hop set %0d, last beat at %s: OCCASIONS counts %0d, but %0d end-of-occasion reports came",
+                         k, edge_name, counted, reported));
+        else if (offset < 0 && counted != 1)
+          fail($sformatf("enable sweep: hop set %0d's occasion, complete before ENABLE was cleared at W, was counted %0d times", k, counted));
+        else if (offset >= 0 && counted != 0)
+          fail($sformatf("enable sweep: hop set %0d's occasion, whose last beat came at or after W, was counted", k));
+        if (reported > 0 && free_count[k] !== after[3:0])
+          fail($sformatf("enable sweep: hop set %0d's end-of-occasion report counts %0d, OCCASIONS reads %0d", k,
+                         free_count[k], after));
+      end
+    end
+    free_reports = 1'b0;
+
+    // Clear the counters for the case that follows
+    core_assert();
+    repeat (random_range(STREAM_TEST, 20, 60)) @(posedge clk);
+    core_release();
+    wait (!probe_active);
+  endtask
+
+  // Core resets between a write's edge and its acknowledge (interface, "Register port"). The core performs the
+  // write at W, and rst_n falls two to five clk edges later, before csr_ack has risen, for 20 to 60 clk cycles or
+  // for about one reg_clk period, with csr_req held high. csr_ack must stay low while rst_n is low (the monitor
+  // judges it), and the write must be performed once after the reset, so that the register reads its value.
+  task automatic sweep_reset_after_write();
+    localparam int TRIALS = 40;
+    logic [7:0] target;
+    logic [31:0] value;
+    logic [31:0] unused;
+    longint unsigned w_edge;
+    longint unsigned reset_edge;
+    int late = 0;
+    note("core resets between a write's edge and its acknowledge");
+    for (int i = 0; i < TRIALS; i++) begin
+      target = random_rw_address(ADDR_CELL_ID);
+      value = random_value(target, reset_value(target), reg_expect[target]);
+      raise_write_at(target, value, w_edge);
+      reset_edge = w_edge + longint'(random_range(STREAM_TEST, 1, 4));
+      while (cycle < reset_edge) begin
+        @(posedge clk);
+        #0.1;
+      end
+      #(random_real(STREAM_TEST, 0.5, clk_period_ns - 0.5));
+      if (csr_ack) begin
+        late++;
+        csr_complete(unused);
+        reg_expect[target] = value;
+        continue;
+      end
+      core_assert();
+      if (i % 4 == 3) #(REG_PERIOD_NS / 2.0);
+      else repeat (random_range(STREAM_TEST, 20, 60)) @(posedge clk);
+      core_release();
+      csr_complete(unused);
+      wait (!probe_active);
+      reg_expect[target] = value;
+      repeat (4) @(posedge reg_clk);
+      reg_check(target, value, $sformatf("write of 0x%02h performed before a core reset that came ahead of its acknowledge", target));
+      check_rw_registers("after a core reset between a write and its acknowledge");
+    end
+    if (late > TRIALS / 4) fail($sformatf("%0d of %0d writes were acknowledged before the planned reset", late, TRIALS));
+  endtask
+
+  // CELL_ID written while occasions are in processing (interface, "Registers"). 50 cycles after the case's last
+  // beat, with every occasion captured under the case's cell identity A, ENABLE = 0 and then CELL_ID = B are
+  // written, as the interface asks for a change of cell. The occasions must report as under A (finish_traffic
+  // compares them with the model), and the new table must be ready in the usual time. A write of CELL_ID = A
+  // again while those occasions still read A's table must wait for them: STATUS[0] stays low until every report
+  // has come, and rises after.
+  task automatic change_cell_in_processing();
+    logic [31:0] cell_a = reg_expect[ADDR_CELL_ID];
+    logic [31:0] status;
+    longint unsigned waited_from;
+    repeat (50) @(posedge clk);
+    reg_write(ADDR_ENABLE, 32'h0);
+    reg_write(ADDR_CELL_ID, random_value(ADDR_CELL_ID, cell_a, 32'h0));
+    note($sformatf("cell change: CELL_ID 0x%03h written after the last beat, in processing", reg_expect[ADDR_CELL_ID]));
+    wait_table_ready();
+    if (reports_complete) begin
+      fail("cell change: the occasions had reported before the second write of CELL_ID");
+      return;
+    end
+    reg_write(ADDR_CELL_ID, cell_a);
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (status[0] && !reports_complete)
+        fail("cell change: STATUS[0] rose while occasions still read the table of the cell identity before");
+    end while (!status[0] && !reports_complete && !progress_lost);
+    waited_from = cycle;
+    while (!status[0] && cycle - waited_from < TABLE_TIMEOUT) reg_read(ADDR_STATUS, status);
+    if (!status[0]) fail("cell change: hopping table not ready after the occasions reported");
+    else note($sformatf("cell change: table of CELL_ID 0x%03h ready %0d cycles after the last report", cell_a,
+                        cycle - waited_from));
+  endtask
+
   task automatic run_plain();
     int next_beat;
     load_case(case_name);
     program_case_registers();
     check_read_timing(next_beat);
     play_beats(next_beat, beat_count);
+    if (test_name == "workload") change_cell_in_processing();
     finish_traffic();
     if (test_name == "workload") report_latency();
   endtask
@@ -1197,6 +1421,7 @@ module nprach_tb;
 
   task automatic run_stalls();
     logic [31:0] enable;
+    sweep_enable_end();
     load_case(case_name);
     program_case_registers();
     enable = reg_expect[ADDR_ENABLE];
@@ -1398,6 +1623,8 @@ module nprach_tb;
                           point, random_range(STREAM_TEST, 0, 3));
       end
     end
+
+    sweep_reset_after_write();
 
     // Raise a write while the core is in reset
     note("register write during a core reset");

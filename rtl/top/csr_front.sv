@@ -18,16 +18,22 @@ module csr_front (
   input  logic [31:0] core_rdata
 );
 
+  logic up_rst_n;
   logic core_up;
   logic ack_seen;
   logic done;
   logic start;
   logic finish;
 
-  // synchronize the core reset and the acknowledge
+  // Synchronize the core reset and the acknowledge. The core reset resets
+  // its synchronizer too, so that core_up falls as the core reset begins,
+  // however short it is, and rises two reg_clk edges after both resets end.
+  // No access then finishes on an acknowledge that the reset is wiping.
+  assign up_rst_n = reg_rst_n && core_rst_n;
+
   sync_2ff #(.WIDTH(1)) u_sync_core (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
+    .rst_n    (up_rst_n),
     .async_in (core_rst_n),
     .sync_out (core_up)
   );
@@ -40,7 +46,9 @@ module csr_front (
   );
 
   // Start no request while the core still shows the old acknowledge. After a
-  // register reset core_up stays low until ack_seen is valid again.
+  // register reset core_up stays low until ack_seen is valid again. An access
+  // is done once csr_ack has been high at an edge, so that done and the
+  // master agree when core_up falls close to the edge of finish.
   assign start  = csr_req && !done && !request && !ack_seen && core_up;
   assign finish = request && ack_seen && core_up;
 
@@ -59,11 +67,11 @@ module csr_front (
 
       if (!csr_req) begin
         done <= 1'b0;
-      end else if (finish) begin
+      end else if (csr_ack) begin
         done <= 1'b1;
       end
 
-      csr_ack <= csr_req && core_up && (done || finish);
+      csr_ack <= csr_req && core_up && (done || csr_ack || finish);
     end
   end
 
@@ -77,9 +85,10 @@ module csr_front (
     end
   end
 
-  // take the read data with the acknowledge
+  // Take the read data with the acknowledge. The load leaves out core_up,
+  // which may fall at any time: the core holds core_rdata through its reset.
   always_ff @(posedge reg_clk) begin
-    if (finish) begin
+    if (request && ack_seen) begin
       csr_rdata <= core_rdata;
     end
   end

@@ -5,6 +5,8 @@ module hop_gen (
   input  logic        rst_n,
   input  logic        build,
   input  logic [8:0]  cell_id,
+  input  logic [3:0]  occasion_start,
+  input  logic [3:0]  part_busy,
   output logic        table_ready,
   input  logic [27:0] hop_addr,
   output logic [15:0] hop_offset
@@ -20,8 +22,15 @@ module hop_gen (
   logic [6:0]   hop_index;
   logic [3:0]   residue;
   logic [3:0]   hop;
-  logic [3:0]   hop_table [1:127];
+  logic [3:0]   table0 [1:127];
+  logic [3:0]   table1 [1:127];
   logic [27:0]  addr_q;
+
+  logic         active;
+  logic [3:0]   bound;
+  logic         pending;
+  logic         blocked;
+  logic         begin_build;
 
   logic         chip;
   logic [3:0]   weight;
@@ -60,6 +69,31 @@ module hop_gen (
 
   assign hop_done = building && warmup_left == '0 && bit_index == 4'd9;
 
+  // Keep two tables. A build writes the bank that does not hold the last
+  // complete table (active), and a partition reads the bank that was
+  // complete when its occasion started, until it is idle again. A write of
+  // CELL_ID while such an occasion still holds the other bank waits for it.
+  assign blocked     = |(part_busy & (bound ^ {4{active}}));
+  assign begin_build = (build || pending) && !blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      bound   <= '0;
+    end else begin
+      if (build && blocked) begin
+        pending <= 1'b1;
+      end else if (begin_build) begin
+        pending <= 1'b0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (occasion_start[k]) begin
+          bound[k] <= active;
+        end
+      end
+    end
+  end
+
   // run the shift registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +106,8 @@ module hop_gen (
       hop_index   <= '0;
       residue     <= '0;
       hop         <= '0;
-    end else if (build) begin
+      active      <= 1'b0;
+    end else if (begin_build) begin
       building    <= 1'b1;
       table_ready <= 1'b0;
       warmup_left <= WARMUP_STEPS;
@@ -82,24 +117,31 @@ module hop_gen (
       hop_index   <= '0;
       residue     <= '0;
       hop         <= '0;
-    end else if (building) begin
-      x1 <= {x1[3] ^ x1[0], x1[30:1]};
-      x2 <= {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
+    end else begin
+      if (building) begin
+        x1 <= {x1[3] ^ x1[0], x1[30:1]};
+        x2 <= {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
 
-      if (warmup_left != '0) begin
-        warmup_left <= warmup_left - 11'd1;
-      end else if (bit_index == 4'd9) begin
-        bit_index <= '0;
-        hop_index <= hop_index + 7'd1;
-        residue   <= '0;
-        hop       <= hop_next;
-        if (hop_index == 7'd127) begin
-          building    <= 1'b0;
-          table_ready <= 1'b1;
+        if (warmup_left != '0) begin
+          warmup_left <= warmup_left - 11'd1;
+        end else if (bit_index == 4'd9) begin
+          bit_index <= '0;
+          hop_index <= hop_index + 7'd1;
+          residue   <= '0;
+          hop       <= hop_next;
+          if (hop_index == 7'd127) begin
+            building    <= 1'b0;
+            table_ready <= 1'b1;
+            active      <= !active;
+          end
+        end else begin
+          bit_index <= bit_index + 4'd1;
+          residue   <= residue_next;
         end
-      end else begin
-        bit_index <= bit_index + 4'd1;
-        residue   <= residue_next;
+      end
+      // STATUS[0] falls at a write of CELL_ID that waits for its bank
+      if (build) begin
+        table_ready <= 1'b0;
       end
     end
   end
@@ -108,12 +150,19 @@ module hop_gen (
   // tells when the table is complete, so it takes no reset.
   always_ff @(posedge clk) begin
     if (hop_done && hop_index != '0) begin
-      hop_table[hop_index] <= hop_next;
+      if (active) begin
+        table0[hop_index] <= hop_next;
+      end else begin
+        table1[hop_index] <= hop_next;
+      end
     end
   end
 
-  function automatic logic [3:0] table_read(input logic [6:0] addr);
-    return addr == '0 ? 4'd0 : hop_table[addr];
+  function automatic logic [3:0] table_read(input logic bank, input logic [6:0] addr);
+    if (addr == '0) begin
+      return 4'd0;
+    end
+    return bank ? table1[addr] : table0[addr];
   endfunction
 
   // register the partition addresses on entry
@@ -130,10 +179,10 @@ module hop_gen (
     if (!rst_n) begin
       hop_offset <= '0;
     end else begin
-      hop_offset[3:0]   <= table_read(addr_q[6:0]);
-      hop_offset[7:4]   <= table_read(addr_q[13:7]);
-      hop_offset[11:8]  <= table_read(addr_q[20:14]);
-      hop_offset[15:12] <= table_read(addr_q[27:21]);
+      hop_offset[3:0]   <= table_read(bound[0], addr_q[6:0]);
+      hop_offset[7:4]   <= table_read(bound[1], addr_q[13:7]);
+      hop_offset[11:8]  <= table_read(bound[2], addr_q[20:14]);
+      hop_offset[15:12] <= table_read(bound[3], addr_q[27:21]);
     end
   end
 

@@ -17,6 +17,9 @@ module ingress (
   output logic [3:0]   smp_first,
   output logic [3:0]   smp_start,
   output logic [3:0]   part_ready,
+  output logic [3:0]   part_enable,
+  output logic [3:0]   occasion_start,
+  output logic [3:0]   part_busy,
   output logic [3:0]   occasion,
   output logic [63:0]  occasions,
   output logic         sample_valid,
@@ -58,6 +61,7 @@ module ingress (
   logic [3:0]  forward;
   logic [3:0]  stall;
   logic [3:0]  complete;
+  logic [3:0]  finishing;
   logic [11:0] occasion_reps;
   logic        sample_word0;
   logic [3:0]  last_pending;
@@ -153,6 +157,13 @@ module ingress (
     end
   end
 
+  // Each partition's enable stays high from the take of its occasion's last
+  // beat until the last word is delivered.
+  assign part_enable = enable | finishing;
+
+  // tell the hopping table when an occasion starts
+  assign occasion_start = {4{take}} & here & starting;
+
   // frame each hop set
   occasion_frame u_frame0 (
     .clk           (clk),
@@ -171,6 +182,8 @@ module ingress (
     .forward       (forward[0]),
     .stall         (stall[0]),
     .complete      (complete[0]),
+    .finishing     (finishing[0]),
+    .busy          (part_busy[0]),
     .occasion_reps (occasion_reps[2:0]),
     .occasion      (occasion[0]),
     .occasions     (occasions[15:0])
@@ -193,6 +206,8 @@ module ingress (
     .forward       (forward[1]),
     .stall         (stall[1]),
     .complete      (complete[1]),
+    .finishing     (finishing[1]),
+    .busy          (part_busy[1]),
     .occasion_reps (occasion_reps[5:3]),
     .occasion      (occasion[1]),
     .occasions     (occasions[31:16])
@@ -215,6 +230,8 @@ module ingress (
     .forward       (forward[2]),
     .stall         (stall[2]),
     .complete      (complete[2]),
+    .finishing     (finishing[2]),
+    .busy          (part_busy[2]),
     .occasion_reps (occasion_reps[8:6]),
     .occasion      (occasion[2]),
     .occasions     (occasions[47:32])
@@ -237,6 +254,8 @@ module ingress (
     .forward       (forward[3]),
     .stall         (stall[3]),
     .complete      (complete[3]),
+    .finishing     (finishing[3]),
+    .busy          (part_busy[3]),
     .occasion_reps (occasion_reps[11:9]),
     .occasion      (occasion[3]),
     .occasions     (occasions[63:48])
@@ -277,7 +296,6 @@ module ingress (
   smp_port u_port0 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .enable       (enable[0]),
     .load         (sample_valid && sample_hop == 2'd0),
     .sample_data  (sample_data),
     .sample_word0 (sample_word0),
@@ -295,7 +313,6 @@ module ingress (
   smp_port u_port1 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .enable       (enable[1]),
     .load         (sample_valid && sample_hop == 2'd1),
     .sample_data  (sample_data),
     .sample_word0 (sample_word0),
@@ -313,7 +330,6 @@ module ingress (
   smp_port u_port2 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .enable       (enable[2]),
     .load         (sample_valid && sample_hop == 2'd2),
     .sample_data  (sample_data),
     .sample_word0 (sample_word0),
@@ -331,7 +347,6 @@ module ingress (
   smp_port u_port3 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .enable       (enable[3]),
     .load         (sample_valid && sample_hop == 2'd3),
     .sample_data  (sample_data),
     .sample_word0 (sample_word0),

@@ -43,6 +43,9 @@ module nprach_top (
   logic         table_ready;
 
   logic [3:0]   part_ready;
+  logic [3:0]   part_enable;
+  logic [3:0]   occasion_start;
+  logic [3:0]   part_busy;
   logic [3:0]   occasion;
   logic [63:0]  occasions;
   logic         sample_valid;
@@ -121,40 +124,45 @@ module nprach_top (
   );
 
   ingress u_ingress (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .ing_valid    (ing_valid),
-    .ing_ready    (ing_ready),
-    .ing_data     (ing_data),
-    .ing_first    (ing_first),
-    .ing_start    (ing_start),
-    .enable       (enable),
-    .reps         (reps),
-    .gap_groups   (gap_groups),
-    .smp_ready    (smp_ready),
-    .smp_valid    (smp_valid),
-    .smp_data     (smp_data),
-    .smp_first    (smp_first),
-    .smp_start    (smp_start),
-    .part_ready   (part_ready),
-    .occasion     (occasion),
-    .occasions    (occasions),
-    .sample_valid (sample_valid),
-    .sample_hop   (sample_hop),
-    .sample_data  (sample_data),
-    .sample_first (sample_first),
-    .sample_last  (sample_last),
-    .sample_reps  (sample_reps)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ing_valid      (ing_valid),
+    .ing_ready      (ing_ready),
+    .ing_data       (ing_data),
+    .ing_first      (ing_first),
+    .ing_start      (ing_start),
+    .enable         (enable),
+    .reps           (reps),
+    .gap_groups     (gap_groups),
+    .smp_ready      (smp_ready),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .smp_first      (smp_first),
+    .smp_start      (smp_start),
+    .part_ready     (part_ready),
+    .part_enable    (part_enable),
+    .occasion_start (occasion_start),
+    .part_busy      (part_busy),
+    .occasion       (occasion),
+    .occasions      (occasions),
+    .sample_valid   (sample_valid),
+    .sample_hop     (sample_hop),
+    .sample_data    (sample_data),
+    .sample_first   (sample_first),
+    .sample_last    (sample_last),
+    .sample_reps    (sample_reps)
   );
 
   hop_gen u_hop_gen (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .build       (cell_id_written),
-    .cell_id     (cell_id),
-    .table_ready (table_ready),
-    .hop_addr    (hop_addr),
-    .hop_offset  (hop_offset)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .build          (cell_id_written),
+    .cell_id        (cell_id),
+    .occasion_start (occasion_start),
+    .part_busy      (part_busy),
+    .table_ready    (table_ready),
+    .hop_addr       (hop_addr),
+    .hop_offset     (hop_offset)
   );
 
   noise_est u_noise_est (
@@ -192,7 +200,9 @@ module nprach_top (
   );
 
   // Delay the configuration by two cycles like the samples, so that a
-  // partition takes at smp_start the values that ingress framed with.
+  // partition takes at smp_start the values that ingress framed with. The
+  // enable is ingress's, which stays high until an occasion counted
+  // complete has delivered its last word.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_enable_stage    <= '0;
@@ -204,7 +214,7 @@ module nprach_top (
       cfg_format          <= '0;
       cfg_threshold       <= '0;
     end else begin
-      cfg_enable_stage    <= enable;
+      cfg_enable_stage    <= part_enable;
       cfg_reps_stage      <= reps;
       cfg_format_stage    <= format;
       cfg_threshold_stage <= threshold;

@@ -17,6 +17,8 @@ module occasion_frame (
   output logic        forward,
   output logic        stall,
   output logic        complete,
+  output logic        finishing,
+  output logic        busy,
   output logic [2:0]  occasion_reps,
   output logic        occasion,
   output logic [15:0] occasions
@@ -40,11 +42,20 @@ module occasion_frame (
   // so a new occasion waits until the word is taken and the low level seen.
   assign idle = part_ready && !wait_busy && !last_pending;
 
-  // decode the beat at the head of ingress
+  // The occasion is complete when ingress takes its last beat: it is counted
+  // then, and its last word must still reach the partition. Keep the
+  // partition's enable high from that take until the word is delivered,
+  // since the partition leaves capture when its enable falls.
+  assign finishing = completed || last_pending;
+
+  // Decode the beat at the head of ingress. The occasion's last beat goes on
+  // without waiting for part_ready, since smp_port holds its word until the
+  // partition takes it: a write performed after its transfer then cannot
+  // reach it.
   assign group_end     = beat_word == 3'd5;
   assign starting      = enable && beat_start && beat_word == 3'd0;
   assign forward       = enable && (starting || (occasion && !in_gap));
-  assign stall         = forward && !(starting ? idle : part_ready);
+  assign stall         = forward && !complete && !(starting ? idle : part_ready);
   assign complete      = forward && !starting && group_end && groups_left == '0;
   assign occasion_reps = starting ? reps : latched_reps;
 
@@ -130,10 +141,22 @@ module occasion_frame (
       wait_busy <= 1'b0;
     end else if (enable && beat_take && complete) begin
       wait_busy <= 1'b1;
-    end else if (!enable || !part_ready) begin
+    end else if (!part_ready) begin
       wait_busy <= 1'b0;
     end else if (delivered) begin
       wait_busy <= 1'b1;
+    end
+  end
+
+  // The partition reads the hopping table until it has reported and shows
+  // idle again. Mark the occasion from its start until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (beat_take && starting) begin
+      busy <= 1'b1;
+    end else if (!occasion && idle) begin
+      busy <= 1'b0;
     end
   end
 

@@ -3,7 +3,6 @@
 module smp_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
   input  logic        load,
   input  logic [63:0] sample_data,
   input  logic        sample_word0,
@@ -24,6 +23,8 @@ module smp_port (
   // The partition may lower smp_ready before the last word of an occasion,
   // so hold that word until part_ready shows it was taken. Repeat it three
   // cycles apart, which cannot lock to a ready that toggles every cycle.
+  // Ingress has counted the occasion as it took the last beat, so the word
+  // is sent even when the enable bit is cleared meanwhile.
   assign delivered = last_shown && part_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +36,7 @@ module smp_port (
       last_shown   <= 1'b0;
       retry        <= 1'b0;
     end else begin
-      smp_valid  <= load || (retry && last_pending && enable);
+      smp_valid  <= load || (retry && last_pending);
       last_shown <= smp_valid && last_pending;
       retry      <= last_shown && !part_ready;
 
@@ -43,7 +44,7 @@ module smp_port (
         smp_first    <= sample_word0;
         smp_start    <= sample_first;
         last_pending <= sample_last;
-      end else if (delivered || !enable) begin
+      end else if (delivered) begin
         last_pending <= 1'b0;
       end
     end
