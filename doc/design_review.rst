@@ -84,11 +84,13 @@ Plan review
        the core could not tell a lost acknowledge from an acknowledged request. An access was then repeated, or the
        port hung.
      - High
-     - The core reset is synchronized into ``reg_clk``. While it is asserted, the request is withdrawn and
+     - The core reset resets the front end's synchronizer of it, so that the front end sees it at once, and is
+       released into ``reg_clk`` through that synchronizer. While it is asserted, the request is withdrawn and
        ``csr_ack`` is held low. An access that was not acknowledged is performed once after the reset, and an
        acknowledged access is not repeated.
      - Bench run ``test=reset_reg`` (core and register resets during writes and reads at 28 points of the
-       handshake each) and the two ``test=reset_core`` runs, passing.
+       handshake each, and 40 core resets between a write's edge and its acknowledge) and the two
+       ``test=reset_core`` runs, passing.
    * - 8
      - A register reset 0.2 ns before the core's capture edge cleared the held address and data while the core
        was writing them, and a register that was not addressed changed. A core reset did the same to read data

@@ -197,7 +197,9 @@ Known limits
 * The GAP register must match the framing of the front end during the 40 ms gap. With a wrong value, repetitions
   64 to 127 of a 128-repetition occasion are taken from the wrong symbol groups. One GAP value serves all four
   hop sets.
-* A write of CELL_ID while a hop set is enabled lets its occasions use a partial hopping table.
+* An occasion that starts while the hopping table is being built reads the table before the write of CELL_ID,
+  which after a core reset is no table. A write of CELL_ID while an occasion that started before the last table
+  was complete is still in processing waits for that occasion's reports, with STATUS[0] low.
 * A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
   completed since the reset.
 * When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not

@@ -53,8 +53,11 @@ When requests meet:
 * ``ing_start[K]`` during an occasion of hop set K: the occasion starts again at repetition 0, and what was
   captured is discarded.
 * ``ing_start[K]`` for a disabled hop set: ignored.
-* The enable bit of hop set K cleared during its occasion: the occasion ends, nothing is reported, and the next
-  ``ing_start[K]`` after the bit is set again starts a new one.
+* The enable bit of hop set K cleared during its occasion, by a write performed at ``clk`` edge W (see "Register
+  port"): if the occasion's last beat is transferred at W or later, the occasion ends, nothing is reported or
+  counted, and the next ``ing_start[K]`` after the bit is set again starts a new one. If the last beat was
+  transferred before W while ingress held no other beat, the occasion is complete: ``OCCASIONS(K)`` counts it, the
+  noise floor takes its mean, and it is reported.
 * ``ing_start`` without ``ing_first``: ignored.
 
 Report transfers
@@ -82,7 +85,8 @@ and a read returns the register's value from just before it. A value that change
 returned, even while ``csr_ack`` has not yet risen. When requests meet:
 
 * Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
-  access is performed once after the core reset ends, so a write lands in the reset register file.
+  access is performed once after the core reset ends, so a write lands in the reset register file. This holds
+  also for a write that the core performed just before the reset began.
 * Core reset after ``csr_ack`` has risen: ``csr_ack`` is held low during the reset and rises again after it, as
   long as ``csr_req`` is still high. The access is not repeated.
 * Register reset during an access: ``csr_ack`` falls, and the access may or may not have been performed. No
@@ -108,8 +112,8 @@ address  name            access  reset        fields
 =======  ==============  ======  ===========  ==================================================================
 0x00     ID              RO      0x4E505201   design identity and version
 0x01     ENABLE          RW      0x0          3:0 hop set enable, bit K for hop set K
-0x02     CELL_ID         RW      0x0          8:0 cell identity (c_init). A write starts building the hopping
-                                              table.
+0x02     CELL_ID         RW      0x0          8:0 cell identity (c_init). A write starts building a hopping
+                                              table beside the one in use.
 0x03     STATUS          RO      0x0          0 hopping table ready, 7:4 hop set K in an occasion (bit 4 + K),
                                               11:8 smp_ready of partition K (bit 8 + K)
 0x04     GAP             RW      0x0          5:0 symbol groups dropped after repetition 63 of a 128-repetition
@@ -120,10 +124,14 @@ address  name            access  reset        fields
 =======  ==============  ======  ===========  ==================================================================
 
 Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is
-low meanwhile. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
+low meanwhile. The build fills a second table beside the one in use, and an occasion reads the table that was
+complete when it started until it has been reported, so a write of ``CELL_ID`` leaves the occasions in capture or
+in processing as they are. A write made while an occasion that started before the last table was complete is still
+in processing waits until that occasion has been reported, with ``STATUS[0]`` low, and the build then takes its
+usual time. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
 first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
-ingress holds no other beat at that transfer. Occasions that run while the table is being built use a partial table, so you should write
-``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
+ingress holds no other beat at that transfer. An occasion that starts while a table is being built reads the one
+before it, which after a core reset is no table, so you should write ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
 word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
 
 Requests that meet
@@ -146,20 +154,23 @@ outcome is left free, the bench accepts either order.
      - the occasion starts again at repetition 0
      - ``test=stalls``
    * - enable bit cleared during an occasion
-     - the occasion ends, nothing is reported
-     - ``test=stalls``
+     - the occasion ends, and nothing is reported or counted, unless its last beat was transferred before the write's edge W: the occasion is then complete, counted and reported
+     - ``test=stalls`` (both runs): the write's edge W from seven cycles after to 18 cycles before the last beats of four occasions of one repetition, one cycle apart across the trials
    * - ``HOP_CFG`` written during an occasion
      - the occasion keeps the settings of its first word; the new ones take effect at the next occasion
      - ``test=settings``
    * - ``CELL_ID`` written while occasions run
-     - occasions during the build of about 3,000 cycles use a partial table; software writes ``CELL_ID`` with every hop set disabled
-     - none: the bench writes ``CELL_ID`` only with every hop set disabled
+     - an occasion reads the table that was complete when it started until it is reported; a write while an occasion still reads the table before the last one waits for it; an occasion that starts during a build reads the table before it
+     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then the first ``CELL_ID`` again while the occasions are in processing, which must wait for their reports
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
      - every run
    * - report stall (``rpt_ready`` low)
      - ``rpt_valid`` and ``rpt_data`` are held, and no report is lost or reordered within its hop set; a start beat for a partition that still holds reports waits, as above
      - ``test=stalls`` (30,000 cycles), ``test=stalls +case=workload``
+   * - core reset during a register access
+     - ``csr_ack`` stays low during the reset; an access that was not acknowledged is performed once after it, and one that was is not repeated
+     - ``test=reset_reg`` (28 points of the handshake for writes and for reads, and 40 resets between a write's edge and its acknowledge), ``test=reset_core``
    * - core reset in mid occasion or mid beat
      - every unit returns to reset; ingress drops beats until the next ``ing_first``; a register access in flight follows the register-port rules above
      - ``test=reset_core`` (two runs)
@@ -208,9 +219,10 @@ scan_out          out    4      chain outputs
 
 A word is transferred on ``smp_`` in a cycle in which ``smp_valid`` and ``smp_ready`` are both high at the pins,
 and a report on ``det_`` in a cycle with ``det_valid`` and ``det_ready`` both high. Both ends register their
-pins, so the top sends a word only while it has seen ``smp_ready`` high. The partition keeps ``smp_ready`` high
-while it captures, except ahead of the last word of an occasion, where it drops ``smp_ready`` so that no word is
-in flight when capture ends. The top holds that last word and sends it again until it has been taken. Once the
+pins, so the top sends a word only while it has seen ``smp_ready`` high, apart from the last word of an occasion.
+The partition keeps ``smp_ready`` high while it captures, except ahead of the last word of an occasion, where it
+drops ``smp_ready`` so that no word is in flight when capture ends. The top holds that last word and sends it again
+until it has been taken, whatever the hop set's enable bit, and keeps ``cfg_enable`` high until then. Once the
 occasion's last word has been transferred, no word is transferred until the end-of-occasion report has been
 accepted; the partition's own bench checks this with a sender that sends in every cycle in which it sees
 ``smp_ready`` high (``+test=occasion_end``).

@@ -353,7 +353,8 @@ unit          job
 ============  ==============================================================================================
 ingress       skid buffer, beat counter, occasion framing per hop set, gap drop, demultiplexing to the four
               ``smp_`` ports
-hop_gen       Gold sequence from the cell identity, table h(0..127), four registered read ports
+hop_gen       Gold sequence from the cell identity, two tables h(0..127) (one in use, one for a build), four
+              registered read ports, each on the table that was complete when its occasion started
 noise_est     power of each hop set's forwarded samples, mean per occasion, floor over eight occasions
 report_merge  round-robin merge of the four ``det_`` streams onto ``rpt_``, with the hop set number
 csr           register port front end on ``reg_clk``, handshake crossing, register file on ``clk``
@@ -374,8 +375,12 @@ plus the dropped gap groups for R = 128.
   occasion normally finds its partition idle, because a symbol group lasts at least 1.4 ms (144,200 cycles). The
   hold only matters when the report link has stalled a partition for longer than that, and it then stalls the
   whole link until partition K has reported.
-* A beat inside an occasion is forwarded when ``smp_ready`` of its partition is high, and otherwise waits.
-* Clearing a hop set's enable bit ends its occasion at once, in ingress and in the partition.
+* A beat inside an occasion is forwarded when ``smp_ready`` of its partition is high, and otherwise waits. The
+  occasion's last beat is forwarded at once, and its ``smp_`` port holds the word until the partition takes it.
+* Clearing a hop set's enable bit ends its occasion at once, in ingress and in the partition, unless ingress has
+  taken the occasion's last beat. The occasion is then complete: ingress counts it, the noise estimator takes its
+  mean, and ingress keeps the partition's ``cfg_enable`` high until the last word has been transferred, so that the
+  partition processes and reports it.
 
 Clocks, resets and modes
 ------------------------
@@ -394,8 +399,9 @@ synchronizes ``rst_n`` again locally.
 
 Core reset alone (``rst_n``). Ingress, the partitions, hop_gen, noise_est, report_merge and the register file
 return to their reset state, and the hopping table must be built again by a write of ``CELL_ID``. ``ing_ready`` and
-``rpt_valid`` are low while the core is in reset. The register port front end sees the core reset through its own
-synchronizer, holds ``csr_ack`` low and withdraws its request to the core. An access that was requested but not
+``rpt_valid`` are low while the core is in reset. The core reset also resets the register port front end's
+synchronizer of it, so that the front end sees the reset at once and its release two ``reg_clk`` edges late: it
+holds ``csr_ack`` low and withdraws its request to the core. An access that was requested but not
 acknowledged is performed once after the core reset ends, and an access that was acknowledged is never repeated.
 
 Bus reset alone (``bus_rst_n``). The four stages of ``beam_pipe`` clear, and ``beam_out`` is zero until data

@@ -55,7 +55,8 @@ Tests
 The testbench runs one test per simulation, and you choose it with ``+test=NAME``. ``+case=NAME`` replaces the
 test's default case, and ``+seed=N`` sets the random stalls, gaps and reset points. Every test first checks the
 register map and reset values. It then plays its case and compares every report, the framing of the occasions and
-the ``FLOOR`` and ``OCCASIONS`` registers.
+the ``FLOOR`` and ``OCCASIONS`` registers. In every run the register-port monitor fails if ``csr_ack`` rises while
+``rst_n`` is low, or is high at the third ``reg_clk`` edge of a core reset or later.
 
 ==================================  ============  ===========================================================
 test                                default case  what it adds
@@ -63,16 +64,28 @@ test                                default case  what it adds
 workload, mixed, doppler, full_set  same name     the case is played without stalls (workload also prints
                                                   ``report_latency_cycles``); a read of ``STATUS`` whose
                                                   access edge meets the rise of the first occasion's bit,
-                                                  which must read 0 (interface, "Register port")
-stalls                              full_set      occasions cut short by the enable bits and by repeated
-                                                  starts, then the whole case with ingress gaps, report
-                                                  stalls, one long report stall and a bus reset
+                                                  which must read 0 (interface, "Register port"). Workload
+                                                  writes ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after
+                                                  the last beat, and the first ``CELL_ID`` again once that
+                                                  table is ready: the reports must stay the case's, and
+                                                  ``STATUS[0]`` low until they have all come
+stalls                              full_set      a sweep of ``ENABLE`` = 0 writes whose edge W falls from
+                                                  seven cycles after to 18 before the last beats of four
+                                                  one-repetition occasions: ``OCCASIONS(K)`` must count an
+                                                  occasion exactly when it is reported, with its count in
+                                                  the end-of-occasion report, and count it when its last
+                                                  beat came before W; then occasions cut short by the enable
+                                                  bits and by repeated starts, then the whole case with
+                                                  ingress gaps, report stalls, one long report stall and a
+                                                  bus reset
 reset_core                          workload      a core reset in mid-beat with a register write pending,
                                                   and one in pass 2 of a hop set's occasion, before the case
                                                   is replayed
 reset_reg                           doppler       register and core resets at every point of the register
-                                                  handshake, then the case with register resets and a bus
-                                                  reset in its traffic
+                                                  handshake; 40 core resets between a write's edge and its
+                                                  acknowledge, after which the register must read the
+                                                  written value; then the case with register resets and a
+                                                  bus reset in its traffic
 settings                            workload      other values in ``HOP_CFG(K)`` from the first word of each
                                                   hop set's first occasion to the end of that symbol group,
                                                   which the occasion must not take
