@@ -108,7 +108,7 @@ Plan review
        the pending word is forwarded to a read of the same word, and only the updated half is written through
        ``A_BM``.
      - Bench runs ``test=workload``, ``test=doppler`` and the levels case against the model, passing. Back-to-back
-       hits on one word occur in every occasion with R >= 32, and these cases contain them.
+       hits on one word occur in every occasion with R >= 16, and these cases contain them.
    * - 10
      - A core reset while the front end held beat 7 left the beat counter shifted by 7 for good.
      - Medium
@@ -180,7 +180,7 @@ A second review of the plan found four more cases. The specification now settles
      - A stalled report link let the next occasion meet a busy partition, and two parts of the plan gave
        conflicting rules for this case.
      - Medium
-     - Beats outside an occasion are dropped. Only an ``ing_start`` beat of an enabled hop set is held until its
+     - Beats outside an occasion are dropped. Only an ``ing_start`` beat of an enabled hop set is held inside ingress until its
        partition is ready.
      - Bench run ``test=stalls`` with a report stall of 30,000 cycles, in which a start waited 55,693 cycles and
        nothing was lost, passing.

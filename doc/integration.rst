@@ -80,13 +80,14 @@ A clock must therefore be running when its reset is released.
 
 The resets are independent and can be released in any order. The recommended order is as follows.
 
-1. Release ``bus_rst_n`` when the beam bus is needed. ``beam_out`` is zero until data has passed four
-   ``bus_clk`` edges after the release.
+1. Release ``bus_rst_n`` when the beam bus is needed. ``beam_out`` is zero through the sixth rising edge of
+   ``bus_clk`` after the release and equals ``beam_in`` four edges earlier from the seventh: ``beam_in`` is taken
+   from the third edge after the release on.
 2. Release ``reg_rst_n`` and ``rst_n``, in either order. A register access made while the core is still in
    reset waits and is performed once after the release.
 3. Program the registers as described below.
-4. Let the front end mark occasions with ``ing_start``. ``ing_ready`` is low during the core reset and in the
-   first cycle after it, and ingress drops beats until the next ``ing_first``.
+4. Let the front end mark occasions with ``ing_start``. ``ing_ready`` is low during the core reset and rises at
+   the third rising edge of ``clk`` after ``rst_n`` rises, and ingress drops beats until the next ``ing_first``.
 
 In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1, all clocks run with a 40 ns period, and the reset
 synchronizers are bypassed so that the reset ports reach the flip-flops. The 21 scan chains are listed below.

@@ -44,14 +44,18 @@ Ingress transfers
 
 A beat is transferred on a rising edge of ``clk`` with ``ing_valid`` and ``ing_ready`` both high. ``ing_data``,
 ``ing_first`` and ``ing_start`` must be stable while ``ing_valid`` is high and ``ing_ready`` low. ``ing_ready``
-is low during the core reset and in the first cycle after it.
+is low during the core reset and rises at the third rising edge of ``clk`` after ``rst_n`` rises. Apart from a
+start beat that waits for a busy partition and the core reset, ``ing_ready`` is low for at most four cycles at a
+time.
 
 When requests meet:
 
-* ``ing_start[K]`` for a hop set whose partition is still processing or reporting: the beat is held (``ing_ready``
-  low) until partition K is idle. All hop sets wait with it.
-* ``ing_start[K]`` during an occasion of hop set K: the occasion starts again at repetition 0, and what was
-  captured is discarded.
+* ``ing_start[K]`` for a hop set whose partition is still processing or reporting: ingress takes the beat and at
+  most one beat behind it, then holds ``ing_ready`` low until partition K is idle. All hop sets wait with it. The
+  occasion starts when the beat leaves ingress, and takes the enable bits and ``HOP_CFG``, and raises its
+  ``STATUS`` bit, then.
+* ``ing_start[K]`` during an occasion of hop set K, its gap groups included: the occasion starts again at
+  repetition 0, and what was captured is discarded.
 * ``ing_start[K]`` for a disabled hop set: ignored.
 * The enable bit of hop set K cleared during its occasion, by a write performed at ``clk`` edge W (see "Register
   port"): if the occasion's last beat is transferred at W or later, the occasion ends, nothing is reported or
@@ -82,15 +86,19 @@ The port is a four-phase handshake on ``reg_clk``.
 An access takes about eight ``reg_clk`` cycles. The design performs it once, at the third rising edge of ``clk``
 after the rising edge of ``reg_clk`` at which it first sees ``csr_req`` high: a write takes effect at that edge,
 and a read returns the register's value from just before it. A value that changes at that edge or later is not
-returned, even while ``csr_ack`` has not yet risen. When requests meet:
+returned, even while ``csr_ack`` has not yet risen. A write of ``ENABLE`` or ``HOP_CFG(K)`` performed at edge W
+applies to every beat transferred at W or later, and to no beat transferred before W while ingress held no other
+beat. A write of ``GAP`` at W applies from the beat transferred at W - 1. An occasion takes ``HOP_CFG(K)`` with hop
+set K's first beat (beat 6K). When requests meet:
 
 * Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
   access is performed once after the core reset ends, so a write lands in the reset register file. This holds
   also for a write that the core performed just before the reset began.
-* Core reset after ``csr_ack`` has risen: ``csr_ack`` is held low during the reset and rises again after it, as
-  long as ``csr_req`` is still high. The access is not repeated.
+* Core reset after ``csr_ack`` has risen: ``csr_ack`` falls within two rising edges of ``reg_clk`` after ``rst_n``
+  falls, is held low during the reset and rises again after it, as long as ``csr_req`` is still high. The access
+  is not repeated.
 * Register reset during an access: ``csr_ack`` falls, and the access may or may not have been performed. No
-  other register changes.
+  other register changes. ``csr_req`` is low while ``reg_rst_n`` is low (the master shares the register reset).
 * Register access during a core reset: it waits, as above.
 * Register write and the hardware on one register: a hardware update and a software write of the same field in
   one cycle is not possible, since every writable field is written by software only.
@@ -98,8 +106,10 @@ returned, even while ``csr_ack`` has not yet risen. When requests meet:
 Beam bus
 ~~~~~~~~
 
-``beam_out`` equals ``beam_in`` four ``bus_clk`` rising edges earlier. ``beam_out`` is zero during the bus reset
-and until four edges after it.
+``beam_out`` equals ``beam_in`` four ``bus_clk`` rising edges earlier. ``beam_out`` is zero during the bus reset.
+The stages leave reset through the two-stage reset synchronizer, so ``beam_out`` is zero through the sixth rising
+edge of ``bus_clk`` after the release and equals ``beam_in`` four edges earlier from the seventh: ``beam_in`` is
+taken from the third edge after the release on.
 
 Registers
 ---------
@@ -117,7 +127,7 @@ address  name            access  reset        fields
 0x03     STATUS          RO      0x0          0 hopping table ready, 7:4 hop set K in an occasion (bit 4 + K),
                                               11:8 smp_ready of partition K (bit 8 + K)
 0x04     GAP             RW      0x0          5:0 symbol groups dropped after repetition 63 of a 128-repetition
-                                              occasion
+                                              occasion, taken by the occasion as its group 255 ends
 0x08+K   HOP_CFG(K)      RW      0x0DC00000   2:0 REPS (e, R = 2^e), 4 FORMAT (0 or 1), 31:16 THRESHOLD T
 0x0C+K   FLOOR(K)        RO      0x0          noise floor F last sent to partition K
 0x10+K   OCCASIONS(K)    RO      0x0          15:0 occasions of hop set K completed by ingress, modulo 65536
@@ -130,7 +140,9 @@ in processing as they are. A write made while an occasion that started before th
 in processing waits until that occasion has been reported, with ``STATUS[0]`` low, and the build then takes its
 usual time. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
 first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
-ingress holds no other beat at that transfer. An occasion that starts while a table is being built reads the one
+ingress holds no other beat at that transfer and no start beat waits for a busy partition, and falls at the first
+rising edge of ``clk`` after the transfer of the occasion's last beat, on the same condition. ``FLOOR(K)`` and
+``OCCASIONS(K)`` take an occasion within 128 ``clk`` cycles after the transfer of its last beat. An occasion that starts while a table is being built reads the one
 before it, which after a core reset is no table, so you should write ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
 word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
 
@@ -148,7 +160,7 @@ outcome is left free, the bench accepts either order.
      - outcome
      - bench run
    * - start beat for a hop set whose partition is still processing or reporting
-     - the beat is held (``ing_ready`` low) until the partition is idle; all hop sets wait with it
+     - ingress takes the beat and at most one beat behind it, then holds ``ing_ready`` low until the partition is idle; all hop sets wait with it; the occasion starts when the beat leaves ingress
      - ``test=mixed +case=back_to_back``, ``test=stalls``
    * - start beat during an occasion of the same hop set
      - the occasion starts again at repetition 0
@@ -181,7 +193,7 @@ outcome is left free, the bench accepts either order.
      - ``csr_ack`` falls; the access may or may not have been performed; no other register changes
      - ``test=reset_reg``
    * - bus reset during beam traffic
-     - ``beam_out`` clears at once and is zero until four ``bus_clk`` edges after the release; nothing else is affected
+     - ``beam_out`` clears at once and is zero through the sixth ``bus_clk`` edge after the release; nothing else is affected
      - ``test=stalls``, ``test=reset_core``, ``test=reset_reg``
 
 Partition ports

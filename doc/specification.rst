@@ -131,7 +131,7 @@ starts with the symbol group that carries ``ing_start[K]``. Formats 0 and 1 inse
 repetitions, so an occasion of 128 repetitions has a gap between repetitions 63 and 64. The front end keeps its
 symbol-group framing through the gap, and ingress drops the ``GAP`` symbol groups that follow group 255 of such an
 occasion (register ``GAP``, set to the number of groups that the front end sends during the gap). Gap groups are not
-part of the occasion: they are not stored and not counted by the noise-floor estimator.
+stored and not counted by the noise-floor estimator.
 
 The gap enters the arithmetic in two places. Pass 1 leaves out the product between repetitions 63 and 64, and the
 derotator of pass 2 advances its phase by the Doppler step times the gap's length before repetition 64. The gap is
@@ -207,7 +207,7 @@ The shift sf keeps the grid from overflowing for inputs of magnitude up to 2^15,
 
 The grid SRAM word at address (d >> 1) x 32 + t holds G(d, t) with d even in bits 31:0 and d odd in bits
 63:32 (each point with I in its low 16 bits). The storage position of a point is (word address) x 2 + (d mod 2).
-Symbol groups 0 and 1 (and 2 and 3) of one repetition land on the same word whenever R >= 32, two cycles apart.
+Symbol groups 0 and 1 (and 2 and 3) of one repetition land on the same word whenever R >= 16, two cycles apart.
 
 Transform
 ~~~~~~~~~
@@ -232,11 +232,11 @@ The peak is the point with the largest power P = I^2 + Q^2 (32 bits, unsigned). 
 storage position wins. The report gives its delay index bitrev4(dp) and frequency index bitrev5(tp), P and D.
 
 The noise floor F (32 bits) comes from the top for the occasion. The candidate is detected when
-(P << S) > T x F, where T is the hop set's 16-bit threshold and S = 24 - e for e < 3 and S = 18 + e for e >= 3.
+(P << S) > T x F, compared at full width, where T is the hop set's 16-bit threshold and S = 24 - e for e < 3 and S = 18 + e for e >= 3.
 S scales F to the expected noise power of one grid point, so T is that power ratio in units of 1/256. The reset
 value of T is 3520 (a ratio of 13.75). Because the peak is the largest of 512 points, this gives about 0.1%
-false reports per candidate for noise alone at every repetition count (a ratio of 8.31 would give 0.1% for a
-single point, and 3% to 15% per candidate).
+false reports per candidate for noise alone at every repetition count (one complex Gaussian point exceeds 8.31
+times its mean power with probability e^-8.31, about 0.025%, and the largest of 512 such points with about 12%).
 
 Noise floor
 ~~~~~~~~~~~
@@ -367,11 +367,12 @@ Ingress framing
 
 ``ing_first`` marks beat 0 of a symbol group and reloads the beat counter. After a core reset, ingress drops beats
 until the next ``ing_first``. ``ing_start[K]``, valid with ``ing_first``, starts an occasion of hop set K if its
-enable bit is set; otherwise it is ignored. Each hop set is framed on its own. Its occasion lasts 4R symbol groups,
+enable bit is set when ingress takes that beat; otherwise it is ignored. Each hop set is framed on its own. Its occasion lasts 4R symbol groups,
 plus the dropped gap groups for R = 128.
 
 * A beat of a hop set that is disabled or outside its occasion is accepted and dropped.
-* A beat with ``ing_start[K]`` for an enabled hop set K is held until partition K shows ``smp_ready``. The next
+* A beat with ``ing_start[K]`` for an enabled hop set K is held inside ingress until partition K shows
+  ``smp_ready``. The next
   occasion normally finds its partition idle, because a symbol group lasts at least 1.4 ms (144,200 cycles). The
   hold only matters when the report link has stalled a partition for longer than that, and it then stalls the
   whole link until partition K has reported.
@@ -393,6 +394,8 @@ bus_clk      156.25 MHz  6.4      beam_pipe
 reg_clk      25 MHz      40       register port front end
 ===========  ==========  =======  ===================================================================
 
+Each clock runs within 2% of its frequency in the table.
+
 The three clocks are asynchronous. Each has an active-low reset (``rst_n``, ``bus_rst_n``, ``reg_rst_n``),
 asserted asynchronously and released through a two-stage reset synchronizer in its domain. Each partition
 synchronizes ``rst_n`` again locally.
@@ -404,8 +407,10 @@ synchronizer of it, so that the front end sees the reset at once and its release
 holds ``csr_ack`` low and withdraws its request to the core. An access that was requested but not
 acknowledged is performed once after the core reset ends, and an access that was acknowledged is never repeated.
 
-Bus reset alone (``bus_rst_n``). The four stages of ``beam_pipe`` clear, and ``beam_out`` is zero until data
-has passed four ``bus_clk`` edges after the release. Nothing else is affected.
+Bus reset alone (``bus_rst_n``). The four stages of ``beam_pipe`` clear. They leave reset through the two-stage
+reset synchronizer, so ``beam_out`` is zero through the sixth rising edge of ``bus_clk`` after the release and
+equals ``beam_in`` four edges earlier from the seventh: ``beam_in`` is taken from the third edge after the release
+on. Nothing else is affected.
 
 Register reset alone (``reg_rst_n``). The front end clears its request and acknowledge flags, and ``csr_ack`` is
 low. An access in flight may or may not have been performed by the core, and the master must repeat it. The
