@@ -84,6 +84,13 @@ from = ["u_csr.u_front.request", "u_csr.u_regs.core_ack", "u_rst_core.stage2"]
 reason = "register-port handshake (interface specification, Register port): request into clk, core_ack back into reg_clk, and the released core reset into reg_clk, so that the port answers only once the core is out of reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage2"]
+to = ["u_csr.u_front.u_sync_core.stage1", "u_csr.u_front.u_sync_core.sync_out"]
+modes = ["func"]
+reason = "the core reset, released on clk, also resets the register port's synchroniser of it, so that core_up and csr_ack fall as the core reset begins; the two stages release it on reg_clk (interface specification, Register port)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_csr.u_front.hold_addr", "u_csr.u_front.hold_write", "u_csr.u_front.hold_wdata"]
 reason = "csr_front loads them when it raises request and holds them until the acknowledge; csr_regs reads them only once request has passed its synchroniser"
