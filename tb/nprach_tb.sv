@@ -1364,11 +1364,12 @@ module nprach_tb;
 
   // CELL_ID written while occasions are in processing (interface, "Registers"). 50 cycles after the case's last
   // beat, with every occasion captured under the case's cell identity A, ENABLE = 0 and then CELL_ID = B are
-  // written, as the interface asks for a change of cell. The occasions must report as under A (finish_traffic
-  // compares them with the model), and the new table must be ready in the usual time. A write of CELL_ID = A
-  // again while those occasions still read A's table must wait for them: STATUS[0] stays low until every report
-  // has come, and rises after.
+  // written, as the interface asks for a change of cell. The new table must be ready in the usual time while the
+  // occasions are still in processing, and they must report as under A (finish_traffic compares them with the
+  // model). A start beat for hop set 0, offered once the table is ready, must wait in ingress until every
+  // occasion has reported: STATUS bit 4 stays low until then and rises after.
   task automatic change_cell_in_processing();
+    localparam int START_LIMIT = 200;
     logic [31:0] cell_a = reg_expect[ADDR_CELL_ID];
     logic [31:0] status;
     longint unsigned waited_from;
@@ -1378,20 +1379,29 @@ module nprach_tb;
     note($sformatf("cell change: CELL_ID 0x%03h written after the last beat, in processing", reg_expect[ADDR_CELL_ID]));
     wait_table_ready();
     if (reports_complete) begin
-      fail("cell change: the occasions had reported before the second write of CELL_ID");
+      fail("cell change: the occasions had reported before the new table was ready");
       return;
     end
-    reg_write(ADDR_CELL_ID, cell_a);
+
+    // Offer a start beat for hop set 0 while the occasions still read the table in use
+    reg_write(ADDR_ENABLE, 32'h1);
+    beat_file[beat_count + 1] = {3'b000, 4'h1, 1'b1, random_next(STREAM_INGRESS), random_next(STREAM_INGRESS)};
+    play_beats(beat_count + 1, beat_count + 1);
     do begin
       reg_read(ADDR_STATUS, status);
-      if (status[0] && !reports_complete)
-        fail("cell change: STATUS[0] rose while occasions still read the table of the cell identity before");
-    end while (!status[0] && !reports_complete && !progress_lost);
+      if (status[4] && !reports_complete)
+        fail("cell change: an occasion started on the new table while occasions still read the table in use");
+    end while (!status[4] && !reports_complete && !progress_lost);
     waited_from = cycle;
-    while (!status[0] && cycle - waited_from < TABLE_TIMEOUT) reg_read(ADDR_STATUS, status);
-    if (!status[0]) fail("cell change: hopping table not ready after the occasions reported");
-    else note($sformatf("cell change: table of CELL_ID 0x%03h ready %0d cycles after the last report", cell_a,
+    while (!status[4] && cycle - waited_from < START_LIMIT) reg_read(ADDR_STATUS, status);
+    if (!status[4]) fail("cell change: the waiting start beat did not start its occasion after the last report");
+    else note($sformatf("cell change: the start beat waited until the last report, and its occasion started within %0d cycles",
                         cycle - waited_from));
+
+    // End that occasion, which the case does not hold
+    reg_write(ADDR_ENABLE, 32'h0);
+    occasion_active[0] = 1'b0;
+    start_held[0] = 1'b0;
   endtask
 
   task automatic run_plain();

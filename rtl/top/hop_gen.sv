@@ -3,11 +3,12 @@
 module hop_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        build,
   input  logic [8:0]  cell_id,
-  input  logic [3:0]  occasion_start,
   input  logic [3:0]  part_busy,
   output logic        table_ready,
+  output logic        table_wait,
   input  logic [27:0] hop_addr,
   output logic [15:0] hop_offset
 );
@@ -22,15 +23,13 @@ module hop_gen (
   logic [6:0]   hop_index;
   logic [3:0]   residue;
   logic [3:0]   hop;
-  logic [3:0]   table0 [1:127];
-  logic [3:0]   table1 [1:127];
+  logic [3:0]   next_table [1:127];
+  logic [3:0]   hop_table [1:127];
   logic [27:0]  addr_q;
-
-  logic         active;
-  logic [3:0]   bound;
-  logic         pending;
-  logic         blocked;
-  logic         begin_build;
+  logic         copy;
+  logic         store;
+  logic         build_clk;
+  logic         table_clk;
 
   logic         chip;
   logic [3:0]   weight;
@@ -69,36 +68,19 @@ module hop_gen (
 
   assign hop_done = building && warmup_left == '0 && bit_index == 4'd9;
 
-  // Keep two tables. A build writes the bank that does not hold the last
-  // complete table (active), and a partition reads the bank that was
-  // complete when its occasion started, until it is idle again. A write of
-  // CELL_ID while such an occasion still holds the other bank waits for it.
-  assign blocked     = |(part_busy & (bound ^ {4{active}}));
-  assign begin_build = (build || pending) && !blocked;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-      bound   <= '0;
-    end else begin
-      if (build && blocked) begin
-        pending <= 1'b1;
-      end else if (begin_build) begin
-        pending <= 1'b0;
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (occasion_start[k]) begin
-          bound[k] <= active;
-        end
-      end
-    end
-  end
+  // Build into a second table and copy it into the one in use once no
+  // partition is in an occasion, since an occasion reads the table in use
+  // from its start to its reports. Until the copy, table_wait holds every
+  // start beat in ingress.
+  assign store      = hop_done && hop_index != '0;
+  assign copy       = table_wait && !(|part_busy);
 
   // run the shift registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       building    <= 1'b0;
       table_ready <= 1'b0;
+      table_wait  <= 1'b0;
       warmup_left <= '0;
       x1          <= '0;
       x2          <= '0;
@@ -106,10 +88,10 @@ module hop_gen (
       hop_index   <= '0;
       residue     <= '0;
       hop         <= '0;
-      active      <= 1'b0;
-    end else if (begin_build) begin
+    end else if (build) begin
       building    <= 1'b1;
       table_ready <= 1'b0;
+      table_wait  <= 1'b0;
       warmup_left <= WARMUP_STEPS;
       x1          <= 31'd1;
       x2          <= {22'd0, cell_id};
@@ -118,6 +100,9 @@ module hop_gen (
       residue     <= '0;
       hop         <= '0;
     end else begin
+      if (copy) begin
+        table_wait <= 1'b0;
+      end
       if (building) begin
         x1 <= {x1[3] ^ x1[0], x1[30:1]};
         x2 <= {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
@@ -132,37 +117,49 @@ module hop_gen (
           if (hop_index == 7'd127) begin
             building    <= 1'b0;
             table_ready <= 1'b1;
-            active      <= !active;
+            table_wait  <= 1'b1;
           end
         end else begin
           bit_index <= bit_index + 4'd1;
           residue   <= residue_next;
         end
       end
-      // STATUS[0] falls at a write of CELL_ID that waits for its bank
-      if (build) begin
-        table_ready <= 1'b0;
-      end
     end
   end
 
-  // Store h(1) to h(127). h(0) is always 0 and has no entry, and STATUS[0]
-  // tells when the table is complete, so it takes no reset.
-  always_ff @(posedge clk) begin
-    if (hop_done && hop_index != '0) begin
-      if (active) begin
-        table0[hop_index] <= hop_next;
-      end else begin
-        table1[hop_index] <= hop_next;
-      end
+  // Shift h(1) to h(127) into the second table, h(1) first, so that each
+  // lands at its index. h(0) is always 0 and has no entry, and STATUS[0]
+  // tells when the table is complete, so neither table takes a reset. Both
+  // sit behind clock gates, which saves the enable of every entry.
+  clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    for (int i = 1; i < 127; i++) begin
+      next_table[i] <= next_table[i + 1];
+    end
+    next_table[127] <= hop_next;
+  end
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int i = 1; i <= 127; i++) begin
+      hop_table[i] <= next_table[i];
     end
   end
 
-  function automatic logic [3:0] table_read(input logic bank, input logic [6:0] addr);
-    if (addr == '0) begin
-      return 4'd0;
-    end
-    return bank ? table1[addr] : table0[addr];
+  function automatic logic [3:0] table_read(input logic [6:0] addr);
+    return addr == '0 ? 4'd0 : hop_table[addr];
   endfunction
 
   // register the partition addresses on entry
@@ -179,10 +176,10 @@ module hop_gen (
     if (!rst_n) begin
       hop_offset <= '0;
     end else begin
-      hop_offset[3:0]   <= table_read(bound[0], addr_q[6:0]);
-      hop_offset[7:4]   <= table_read(bound[1], addr_q[13:7]);
-      hop_offset[11:8]  <= table_read(bound[2], addr_q[20:14]);
-      hop_offset[15:12] <= table_read(bound[3], addr_q[27:21]);
+      hop_offset[3:0]   <= table_read(addr_q[6:0]);
+      hop_offset[7:4]   <= table_read(addr_q[13:7]);
+      hop_offset[11:8]  <= table_read(addr_q[20:14]);
+      hop_offset[15:12] <= table_read(addr_q[27:21]);
     end
   end
 

@@ -11,6 +11,7 @@ module ingress (
   input  logic [3:0]   enable,
   input  logic [11:0]  reps,
   input  logic [5:0]   gap_groups,
+  input  logic         table_wait,
   input  logic [3:0]   smp_ready,
   output logic [3:0]   smp_valid,
   output logic [255:0] smp_data,
@@ -18,7 +19,6 @@ module ingress (
   output logic [3:0]   smp_start,
   output logic [3:0]   part_ready,
   output logic [3:0]   part_enable,
-  output logic [3:0]   occasion_start,
   output logic [3:0]   part_busy,
   output logic [3:0]   occasion,
   output logic [63:0]  occasions,
@@ -118,8 +118,9 @@ module ingress (
   assign here[3] = live && beat_hop[1:0] == 2'd3;
 
   // Hold the beat that signals a start until every partition it starts is
-  // idle. The whole link waits with it.
-  assign start_hold = beat_first && |(beat_start & enable & ~idle);
+  // idle, and while a new hopping table waits for the occasions that read
+  // the one in use. The whole link waits with it.
+  assign start_hold = beat_first && |(beat_start & enable & (~idle | {4{table_wait}}));
 
   assign take = head_valid && !start_hold && !(|(here & stall));
 
@@ -160,9 +161,6 @@ module ingress (
   // Each partition's enable stays high from the take of its occasion's last
   // beat until the last word is delivered.
   assign part_enable = enable | finishing;
-
-  // tell the hopping table when an occasion starts
-  assign occasion_start = {4{take}} & here & starting;
 
   // frame each hop set
   occasion_frame u_frame0 (

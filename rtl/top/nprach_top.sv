@@ -44,7 +44,7 @@ module nprach_top (
 
   logic [3:0]   part_ready;
   logic [3:0]   part_enable;
-  logic [3:0]   occasion_start;
+  logic         table_wait;
   logic [3:0]   part_busy;
   logic [3:0]   occasion;
   logic [63:0]  occasions;
@@ -134,6 +134,7 @@ module nprach_top (
     .enable         (enable),
     .reps           (reps),
     .gap_groups     (gap_groups),
+    .table_wait     (table_wait),
     .smp_ready      (smp_ready),
     .smp_valid      (smp_valid),
     .smp_data       (smp_data),
@@ -141,7 +142,6 @@ module nprach_top (
     .smp_start      (smp_start),
     .part_ready     (part_ready),
     .part_enable    (part_enable),
-    .occasion_start (occasion_start),
     .part_busy      (part_busy),
     .occasion       (occasion),
     .occasions      (occasions),
@@ -154,15 +154,16 @@ module nprach_top (
   );
 
   hop_gen u_hop_gen (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .build          (cell_id_written),
-    .cell_id        (cell_id),
-    .occasion_start (occasion_start),
-    .part_busy      (part_busy),
-    .table_ready    (table_ready),
-    .hop_addr       (hop_addr),
-    .hop_offset     (hop_offset)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .build       (cell_id_written),
+    .cell_id     (cell_id),
+    .part_busy   (part_busy),
+    .table_ready (table_ready),
+    .table_wait  (table_wait),
+    .hop_addr    (hop_addr),
+    .hop_offset  (hop_offset)
   );
 
   noise_est u_noise_est (
