@@ -199,8 +199,8 @@ Known limits
   64 to 127 of a 128-repetition occasion are taken from the wrong symbol groups. One GAP value serves all four
   hop sets.
 * An occasion that starts while the hopping table is being built reads the table before the write of CELL_ID,
-  which after a core reset is no table. A write of CELL_ID while an occasion that started before the last table
-  was complete is still in processing waits for that occasion's reports, with STATUS[0] low.
+  which after a core reset is no table. Once STATUS[0] has risen on the new table, a start beat waits in ingress,
+  and holds the link, until no partition is in an occasion of the table before.
 * A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
   completed since the reset.
 * When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not

@@ -45,8 +45,8 @@ Ingress transfers
 A beat is transferred on a rising edge of ``clk`` with ``ing_valid`` and ``ing_ready`` both high. ``ing_data``,
 ``ing_first`` and ``ing_start`` must be stable while ``ing_valid`` is high and ``ing_ready`` low. ``ing_ready``
 is low during the core reset and rises at the third rising edge of ``clk`` after ``rst_n`` rises. Apart from a
-start beat that waits for a busy partition and the core reset, ``ing_ready`` is low for at most four cycles at a
-time.
+start beat that waits for a busy partition or for a new hopping table, and the core reset, ``ing_ready`` is low
+for at most four cycles at a time.
 
 When requests meet:
 
@@ -54,6 +54,9 @@ When requests meet:
   most one beat behind it, then holds ``ing_ready`` low until partition K is idle. All hop sets wait with it. The
   occasion starts when the beat leaves ingress, and takes the enable bits and ``HOP_CFG``, and raises its
   ``STATUS`` bit, then.
+* ``ing_start[K]`` for an enabled hop set once ``STATUS[0]`` has risen on a new hopping table, while a partition
+  is still in an occasion of the table before: the beat waits in ingress in the same way, until no partition is in
+  an occasion (see "Registers").
 * ``ing_start[K]`` during an occasion of hop set K, its gap groups included: the occasion starts again at
   repetition 0, and what was captured is discarded.
 * ``ing_start[K]`` for a disabled hop set: ignored.
@@ -134,13 +137,13 @@ address  name            access  reset        fields
 =======  ==============  ======  ===========  ==================================================================
 
 Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is
-low meanwhile. The build fills a second table beside the one in use, and an occasion reads the table that was
-complete when it started until it has been reported, so a write of ``CELL_ID`` leaves the occasions in capture or
-in processing as they are. A write made while an occasion that started before the last table was complete is still
-in processing waits until that occasion has been reported, with ``STATUS[0]`` low, and the build then takes its
-usual time. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
+low meanwhile. The build fills a second table beside the one in use, which takes it over at the first cycle in
+which no partition is in an occasion: an occasion reads the table in use from its start to its reports, so a write
+of ``CELL_ID`` leaves the occasions in capture or in processing as they are. From the rise of ``STATUS[0]`` until
+that cycle, every start beat waits in ingress as for a busy partition. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
 first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
-ingress holds no other beat at that transfer and no start beat waits for a busy partition, and falls at the first
+ingress holds no other beat at that transfer and no start beat waits (for a busy partition or a new table), and
+falls at the first
 rising edge of ``clk`` after the transfer of the occasion's last beat, on the same condition. ``FLOOR(K)`` and
 ``OCCASIONS(K)`` take an occasion within 128 ``clk`` cycles after the transfer of its last beat. An occasion that starts while a table is being built reads the one
 before it, which after a core reset is no table, so you should write ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
@@ -160,7 +163,7 @@ outcome is left free, the bench accepts either order.
      - outcome
      - bench run
    * - start beat for a hop set whose partition is still processing or reporting
-     - ingress takes the beat and at most one beat behind it, then holds ``ing_ready`` low until the partition is idle; all hop sets wait with it; the occasion starts when the beat leaves ingress
+     - ingress takes the beat and at most one beat behind it, then holds ``ing_ready`` low until the partition is idle; all hop sets wait with it; the occasion starts when the beat leaves ingress; a start beat waits in the same way for a new hopping table (row on ``CELL_ID`` below)
      - ``test=mixed +case=back_to_back``, ``test=stalls``
    * - start beat during an occasion of the same hop set
      - the occasion starts again at repetition 0
@@ -172,8 +175,8 @@ outcome is left free, the bench accepts either order.
      - the occasion keeps the settings of its first word; the new ones take effect at the next occasion
      - ``test=settings``
    * - ``CELL_ID`` written while occasions run
-     - an occasion reads the table that was complete when it started until it is reported; a write while an occasion still reads the table before the last one waits for it; an occasion that starts during a build reads the table before it
-     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then the first ``CELL_ID`` again while the occasions are in processing, which must wait for their reports
+     - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion, and from the rise of ``STATUS[0]`` until then a start beat waits in ingress; an occasion that starts during a build reads the table before it
+     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
      - every run

@@ -353,8 +353,8 @@ unit          job
 ============  ==============================================================================================
 ingress       skid buffer, beat counter, occasion framing per hop set, gap drop, demultiplexing to the four
               ``smp_`` ports
-hop_gen       Gold sequence from the cell identity, two tables h(0..127) (one in use, one for a build), four
-              registered read ports, each on the table that was complete when its occasion started
+hop_gen       Gold sequence from the cell identity, table h(0..127) with four registered read ports, and a
+              second table that a build fills, copied into the first once no partition is in an occasion
 noise_est     power of each hop set's forwarded samples, mean per occasion, floor over eight occasions
 report_merge  round-robin merge of the four ``det_`` streams onto ``rpt_``, with the hop set number
 csr           register port front end on ``reg_clk``, handshake crossing, register file on ``clk``
@@ -372,7 +372,7 @@ plus the dropped gap groups for R = 128.
 
 * A beat of a hop set that is disabled or outside its occasion is accepted and dropped.
 * A beat with ``ing_start[K]`` for an enabled hop set K is held inside ingress until partition K shows
-  ``smp_ready``. The next
+  ``smp_ready``, and while a new hopping table waits for the occasions that read the one in use. The next
   occasion normally finds its partition idle, because a symbol group lasts at least 1.4 ms (144,200 cycles). The
   hold only matters when the report link has stalled a partition for longer than that, and it then stalls the
   whole link until partition K has reported.

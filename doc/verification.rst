@@ -66,9 +66,10 @@ workload, mixed, doppler, full_set  same name     the case is played without sta
                                                   access edge meets the rise of the first occasion's bit,
                                                   which must read 0 (interface, "Register port"). Workload
                                                   writes ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after
-                                                  the last beat, and the first ``CELL_ID`` again once that
-                                                  table is ready: the reports must stay the case's, and
-                                                  ``STATUS[0]`` low until they have all come
+                                                  the last beat, and once that table is ready offers a start
+                                                  beat for hop set 0: the reports must stay the case's, and
+                                                  ``STATUS`` bit 4 low until they have all come and high
+                                                  within 200 cycles after
 stalls                              full_set      a sweep of ``ENABLE`` = 0 writes whose edge W falls from
                                                   seven cycles after to 18 before the last beats of four
                                                   one-repetition occasions: ``OCCASIONS(K)`` must count an
