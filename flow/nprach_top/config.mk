@@ -68,6 +68,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # and its magnitudes-to-parts adder paths missed setup by 1.6 ns after repair (run top-route-6); placed
 # timing-driven from the same floorplan, the top met setup at placement with +0.47 ns (trial top-place-7,
 # runs/top_route.rst).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62

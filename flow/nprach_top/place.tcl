@@ -1,5 +1,8 @@
 # After global placement
 
+# Free the beam bus reset, which pre_place.tcl held out of global placement's repairs
+unset_dont_touch [get_nets bus_rst_sync_n]
+
 # Stitch the top's own chains
 source $::env(FLOW_SCRIPTS)/chains.tcl
 

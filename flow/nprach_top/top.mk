@@ -62,7 +62,7 @@ STAMP_top_floorplan := $(addprefix flow/nprach_top/,scan.tcl macros.tcl spine.tc
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMPS)/top_floorplan.hash
 	$(TOP_FLOW) do-floorplan
 
-STAMP_top_gp := flow/nprach_top/place.tcl flow/nprach_top/chains.tcl
+STAMP_top_gp := flow/nprach_top/pre_place.tcl flow/nprach_top/place.tcl flow/nprach_top/chains.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top_gp.hash
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
