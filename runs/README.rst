@@ -1079,3 +1079,38 @@ SRAMs.
      -
      -
      - README.md
+   * - rtl-mend-1
+     - top
+     - the top's bench on the RTL before and after the three mends (ENABLE after the last beat, core reset
+       ahead of an acknowledge, CELL_ID in processing): each new test fails before (stalls, reset_reg,
+       workload) and all twelve runs pass after
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst
+   * - top-place-10
+     - top
+     - placement of the mended RTL from the partition's placed views: two read tables 53.3% utilization (FAIL);
+       the copied table 48.4%, global placement stopped on RSZ-2008 at bus_rst_sync_n twice; with that net held
+       out of its repairs, placed
+     - +0.217
+     - 0
+     - +0.059
+     -
+     - not routed
+     - not kept
+     - top_place.rst
+   * - top-mut-13
+     - top
+     - mutants on the mended RTL: 26 of 30 over all modules, 15 of 20 in control (the bar is met; the pending
+       row goes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

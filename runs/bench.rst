@@ -27,6 +27,41 @@ acknowledge raised again after a core reset each gave BENCH FAIL. The model repl
 (``python3 model/float_check.py --doppler 33``) fails with a Doppler error of -1104 units against its
 tolerance of 207.
 
+Top bench after the three RTL mends (run rtl-mend-1)
+----------------------------------------------------
+
+Three top-level defects were mended in the RTL (commits 4357057 and 353477f), each with a new test in the top's
+bench (verification document, "Tests"): the stalls runs open with a sweep of ``ENABLE`` = 0 writes around the last
+beats of four one-repetition occasions, reset_reg adds 40 core resets between a write's edge and its acknowledge,
+the register-port monitor fails on ``csr_ack`` rising while ``rst_n`` is low, and workload writes ``ENABLE`` = 0
+and a new ``CELL_ID`` 50 cycles after the case's last beat and then offers a start beat. The same bench was built
+in Verilator with the bench tool's flags on the RTL before the mends (commit fcf0e94) and after them, and the three
+runs were read::
+
+  before the mends
+  stalls seed 1    ERROR enable sweep: hop set 0, last beat at W-5: OCCASIONS counts 1, but 0 end-of-occasion reports came
+                   (and at W-4, W-3 and W-2; W-7 and W-6 counted and reported; BENCH FAIL)
+  reset_reg seed 3 ERROR csr_ack rose during the core reset (20 errors, BENCH FAIL)
+  workload         ERROR hop set 0 report 0 is 404c11bb00000179, expected 407880c70000018d
+                   (every candidate report of the four occasions differs; BENCH FAIL)
+
+  after the mends
+  stalls seed 1    enable sweep: hop set 0, last beat at W-7 ... W-1: 1 counted, 1 reported
+                   enable sweep: hop set 1, last beat at W-1: 1 counted, 1 reported; W+0 ... W+5: 0 counted, 0 reported
+                   (hop sets 2 and 3 at W+5 to W+18: 0 and 0; BENCH PASS)
+  reset_reg seed 3 40 core resets between a write's edge and its acknowledge, each write read back (BENCH PASS)
+  workload         hopping table ready within 2901 cycles (the new CELL_ID, occasions in processing)
+                   the start beat waited until the last report, and its occasion started within 33 cycles
+                   FIGURE report_latency_cycles 43865 (BENCH PASS)
+
+``make bench-top`` on commit 353477f::
+
+  PASS  bench        17 of 17 items passed, 105 s
+  figures: bench_report_latency_cycles=43865
+
+The twelve runs took 35.6 s together in Verilator on a machine loaded with a partition build, a mutant run and a
+placement (load 27 on 15 cores). The report latency is unchanged: the mends do not touch the partition.
+
 Partition bench at its pins (run part-bench-8)
 ----------------------------------------------
 

@@ -394,3 +394,23 @@ mutant   ``--cpu=136`` (``patience = 4`` applied)     ``--cpu=3600``
 
 So even if ``patience`` raised this limit as the tool's help says, mutant 8 would not be set aside at any limit
 that a run can spend; the row stays as it is and needs no 'tool:' reason.
+
+Top, after the three RTL mends (run top-mut-13)
+-----------------------------------------------
+
+``make mutants-top`` on commit 353477f, whose bench adds the enable sweep, the resets between a write's edge
+and its acknowledge, the register monitor's rule on ``csr_ack`` during a core reset and the change of cell in
+processing (runs/bench.rst, run rtl-mend-1)::
+
+  PASS  mutants      2 of 2 items passed, 494 s
+        note: survivor 15 (all): rtl/top/nprach_top.sv:173: u_ingress.u_frame1.occasion stuck at 1 in '|occasion', in the logic of u_noise_est.any_occasion
+        note: survivor 19 (all): rtl/common/reset_sync.sv:13: u_part0.u_reset_sync.stage1 is never reset
+        note: survivor 25 (all): rtl/common/clock_gate.sv:11: u_noise_est.u_history0.u_clock_gate.test_enable inverted at pin SCE of u_part3.g_lane[1].u_lane_gate.u_cell
+        note: survivor 30 (all): rtl/part/lane.sv:795: bit 13 of a constant inverted in 'if (state == GAP) begin', in the logic of u_part1.g_lane[1].u_lane.u_mult.b1
+
+26 of 30 over all modules and 15 of 20 in control, with signoff/pending already without the top's mutant row
+(the run before, on the two-table RTL of commit 4357057, failed only on that row: ``nothing fails under the
+pending row nprach_top:mutants: remove the row``). The survivors are four of release 1.2's five: power only (15
+and 25), one cycle's earlier release inside partition 0 (19), and a constant bit whose product is zero either way
+(30). Release 1.2's fifth, the grid SRAM's write enable without reset, is not among them; the tool set aside nine
+mutants by rule, each changing only a RAM's idle pins, unused reads, the order of words or scan mode.

@@ -257,3 +257,39 @@ Its guard stopped it whenever the earliest port register moved earlier, which wa
 the mean; here all stood above it. Sign-off read port skew 0.36558 ns all the same (smp_data_q[7] at 3.544 ns,
 mean 3.178), since the routed tree came out 0.1 ns earlier than the placement estimate, as in rc-trial-3. A
 guard on the largest deviation either side of the mean would have taken out more; it is not in the candidate.
+
+Placement of the mended RTL (run top-place-10)
+----------------------------------------------
+
+The top's RTL mends after release 1.2 (ENABLE after the last beat, the core reset ahead of an
+acknowledge, CELL_ID in processing; runs/bench.rst, run rtl-mend-1) were placed as CI places them, from the
+partition's placed views (``make top-place PART_VIEW_STAGE=3_place``), before the full build.
+
+* Two read tables (commit 4357057): the floorplan step needed more spine than there is, and the floorplan check
+  failed::
+
+    [INFO FLW-0862] 32203 cells of 606251 um2 need 327.64 um of rows at 48%, halos 0.00 um
+    [WARNING FLW-0863] spine rows are 32.80 um short of the target utilization
+    check utilization: FAIL (53.3% of 1136573 um2 free rows, target 48% within 3 points)
+
+  Release 1.2's top had 27,840 cells of 542,419 um2 (47.7%). Every read port muxed over both tables: hop_gen
+  alone, synthesized by Yosys and ABC on the slow library, came to 133,366 um2 against 71,855 before the mends.
+  The die is at the locked maximum area, so the table was made smaller instead: commit 353477f builds into a
+  second table and copies it into the one that the ports read (85,325 um2 for hop_gen alone).
+* The copied table (commit 353477f): ``check utilization: pass (48.4% of 1136573 um2 free rows, target 48% within
+  3 points)``, but timing-driven global placement stopped twice at the same point::
+
+    [CRITICAL RSZ-2008] buffering pin u_rst_bus/_7_/Y: wire step options empty
+
+  ``u_rst_bus/_7_`` drives ``bus_rst_sync_n``, the bus reset synchronizer's output to the 261 registers of the
+  first beam stage and the stages' release registers (266 loads), which the RTL mends do not touch. Commit 654846c
+  holds that net out of global placement's repairs (flow/nprach_top/pre_place.tcl, ``set_dont_touch``) and frees
+  it after (flow/nprach_top/place.tcl).
+* With that hold: placed, ``worst slack max 0.217``, ``tns max 0.000``, ``worst slack min 0.059``
+  (3_place_timing.rpt, placement parasitics), and ``FLOORPLAN CHECK PASS`` with every check as in release 1.2 but
+  the utilization (48.4%).
+
+The top's crossings on this placed netlist, copied as the final one into a scratch folder (``signoff run
+signoff/nprach_top.toml --only crossings -D top_results=...``): ``PASS crossings 10 of 10 items passed``, with the
+new reset entry for the core reset into csr_front's synchronizer; the same check on the synthesized netlist of
+the two-table RTL had found that crossing unlisted.
