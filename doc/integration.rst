@@ -201,6 +201,9 @@ Known limits
 * An occasion that starts while the hopping table is being built reads the table before the write of CELL_ID,
   which after a core reset is no table. Once STATUS[0] has risen on the new table, a start beat waits in ingress,
   and holds the link, until no partition is in an occasion of the table before.
+* A write of GAP performed at the clk edge right after the take of the last beat of group 255 of a 128-repetition
+  occasion reaches the occasion's count of gap groups but not its decision to enter the gap. A new value of 0 over
+  an old one above 0 then drops 64 symbol groups. Write GAP with the hop sets disabled.
 * A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
   completed since the reset.
 * When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not

@@ -91,8 +91,9 @@ after the rising edge of ``reg_clk`` at which it first sees ``csr_req`` high: a 
 and a read returns the register's value from just before it. A value that changes at that edge or later is not
 returned, even while ``csr_ack`` has not yet risen. A write of ``ENABLE`` or ``HOP_CFG(K)`` performed at edge W
 applies to every beat transferred at W or later, and to no beat transferred before W while ingress held no other
-beat. A write of ``GAP`` at W applies from the beat transferred at W - 1. An occasion takes ``HOP_CFG(K)`` with hop
-set K's first beat (beat 6K). When requests meet:
+beat. A write of ``GAP`` at W applies to every beat transferred at W or later and to no beat transferred before
+W - 1; the end of group 255 at a beat transferred at W - 1 takes the old value to enter the gap and the new one to
+count it. An occasion takes ``HOP_CFG(K)`` with hop set K's first beat (beat 6K). When requests meet:
 
 * Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
   access is performed once after the core reset ends, so a write lands in the reset register file. This holds
