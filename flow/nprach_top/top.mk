@@ -121,12 +121,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 # converge; on run top-route-7 sign-off read -0.40 ns on 3 endpoints and hold -0.013 ns on 3. The ECO's port
 # buffers that stand far from their loads come out again after it (flow/nprach_top/eco_ports.tcl). Last, on
 # sign-off's extraction of that layout, the drivers of nets over the slew or capacitance limit are sized up
-# (flow/nprach_top/eco_drive.tcl), since the rounds time the nets they make without parasitics.
+# (flow/nprach_top/eco_drive.tcl), since the rounds time the nets they make without parasitics. Then, in two
+# rounds on sign-off's extraction, a buffer goes beside each weak gate that drives a long wire on a path below
+# +0.10 ns, and beside the loads of each input port that still meets logic (flow/nprach_top/eco_setup.tcl).
 ECO_TOP = $(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
 STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/eco_route.tcl \
-  flow/nprach_top/eco_drive.tcl
+  flow/nprach_top/eco_drive.tcl flow/nprach_top/eco_setup.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
 	for round in 1 2; do \
@@ -144,6 +146,16 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	  ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc \
 	  ECO_SPEF_SLOW=$(BUILD)/so/top_eco_drive/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(BUILD)/so/top_eco_drive/parasitics/fast_1p32V_m40C.spef
+	for round in 1 2; do \
+	  limits=""; [ $$round = 2 ] && limits="ECO_SETUP_DELAY=0.25 ECO_SETUP_CAP=20"; \
+	  rm -rf $(BUILD)/so/top_eco_setup_$$round && \
+	  signoff run signoff/nprach_top.toml --only parasitics --out $(BUILD)/so/top_eco_setup_$$round \
+	    -D top_results=$(TOP_RESULTS) && \
+	  $(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_setup.tcl \
+	    RUN_LOG_NAME_STEM=6_5_eco_setup_$$round ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc $$limits \
+	    ECO_SPEF_SLOW=$(BUILD)/so/top_eco_setup_$$round/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(BUILD)/so/top_eco_setup_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
+	done
 
 # Merge the partition's layout into the top's
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
