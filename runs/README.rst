@@ -1114,3 +1114,39 @@ SRAMs.
      -
      -
      - mutants.rst
+   * - ci-trial-28
+     - both
+     - make ci at eadcefc from a clean checkout with an empty HOME (29 min 30 s, passed, at nice 10 beside
+       signoff-release-4's partition sign-off and top build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
+   * - eco-setup-1
+     - top
+     - diagnosis and scratch passes of the setup ECO stage on the first final layout of release 1.3: sign-off
+       -0.227 ns before, -0.069 ns after pass 1 (11 buffers), +0.146 ns setup and +0.059 ns hold after pass 2
+       (8 more)
+     - +0.146
+     - 0
+     - +0.059
+     -
+     - clean
+     - not kept
+     - top_route.rst
+   * - signoff-release-4
+     - both
+     - release 1.3 (9de74d2): make signoff in the working build/ after make part-gds; partition SIGNOFF PASS
+       in its sign-off and release runs (its layout is release 1.2's); top SIGNOFF PASS in both (mutants 26 of
+       30); own checks: flat timing -0.251 ns on 1 endpoint and the top's global-to-detailed stage loss 0.528
+       ns miss, with the layer RC (21.8%) and global-route slack (1.196 ns), all in signoff/pending
+     - +0.154
+     - 0
+     - +0.059
+     -
+     - clean
+     - not kept
+     - signoff.rst

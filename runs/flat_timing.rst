@@ -465,3 +465,27 @@ hold, fast corner        +0.022 ns                           +0.062 ns
 
 The branch is not merged, because its top misses two of the stage margins that release 1.1 meets (runs/signoff.rst),
 so main's views still read the nominal SPEF at every corner and the weakness above stands in main.
+
+Release 1.3 (run signoff-release-4)
+-----------------------------------
+
+``make flat-timing`` inside the top's own checks of release 1.3's make signoff (211 s), on the partition's final
+database (release 1.2's, file for file) and the top's, with each level's sign-off parasitics. ``flat-timing:
+FAIL``:
+
+=====  ======  ========  =======  ============  ============  ===========  ==========
+mode   corner  setup WS  hold WS  across, set.  across, hold  inside, set  inside, hold
+=====  ======  ========  =======  ============  ============  ===========  ==========
+func   slow    -0.251    0.218    -0.251        0.300         0.201        0.241
+shift  slow    13.987    0.218    13.987        0.300         29.585       0.241
+func   fast    2.452     0.042    2.752         0.045         5.813        0.074
+shift  fast    16.990    0.042    16.990        0.045         35.197       0.074
+=====  ======  ========  =======  ============  ============  ===========  ==========
+
+The one failing endpoint is flat-7's worst path: ``scan_in[4]`` into partition 1's
+``g_lane[1].u_lane/u_grid/write_data_q[0]`` at its scan-data pin, behind the partition's hold delay cell
+``hold17903`` (2.19 ns). The port budgets of ``clk`` now count from ``u_hop_gen/next_table[0][348]``, whose clock
+arrives at 5.10 ns behind the clock gate of the hopping table's build buffer, where flat-7's counted from
+``u_noise_est/u_history0/entry2[27]``; so the input's external delay ends later, and the path reads 0.336 ns
+worse than in flat-7. The top's sign-off times the path at the partition's pin against its view and passes. The
+miss stands in signoff/pending (flat_timing_top); no change was tried.
