@@ -9,97 +9,100 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed top](runs/nprach_top_routed.png)
 
-The routed top of run top-route-8b, drawn from its final GDS with the partitions' layouts merged (the yellow
-blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a die of
-3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run part-route-5).
+The routed top of release 1.3 (run signoff-release-4), drawn from its final GDS with the partitions' layouts
+merged (the yellow blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um
+spine in a die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (its layout is
+that of run part-route-5 in every release).
 
-**Release 1.2 is commit d58eca7. The partition is signed off; the top, and so the design, is not.** Its
-`make signoff` ran from a clean checkout with an empty build/ (run signoff-release-3, 2 h 54 min on the machine then in use
-beside a CI run at first): it rebuilt both levels to GDS, ran the sign-off tool and the project's own checks on
-them, built the hand-off views and applied the release bars. The partition gives `SIGNOFF PASS` in its sign-off
-run and under the release bars (`signoff run ... --release`), with 27 of 30 mutants caught by its own bench at its
-pins. The top gives `SIGNOFF OPEN` in its sign-off run and `SIGNOFF FAIL` under the release bars, each on the
-mutant bar alone: 25 of 30 (83.3%) against 85% (26). Every other check passes under the release bars at both
-levels; the tool leaves the kit's extra DRC rules out of a release above 10,000 cells. On a replaced machine
-the same make from a clean checkout (run signoff-repro-1, 2 h 47 min) rebuilt release 1.2's databases, netlists
-and GDS files file for file, with the same verdicts and figures.
+**Release 1.3 is commit 9de74d2. Both levels are signed off: each gives `SIGNOFF PASS` in its sign-off run and
+under the release bars (`signoff run ... --release`).** Its `make signoff` (run signoff-release-4) ran in the
+working build/, after `make part-gds` had built the partition there from the same inputs: it built the top to
+GDS, ran the sign-off tool and the project's own checks on both levels, built the hand-off views and applied the
+release bars, in 1 h 25 min (a first make, stopped after the top's sign-off, had shown the misses that the last
+ECO stage now repairs; runs/signoff.rst). The partition catches 27 of 30 mutants and 14 of 20 in control, the top
+26 of 30 and 15 of 20. The tool leaves the kit's extra DRC rules out of a release above 10,000 cells.
 
-The project's own checks pass at both levels: scan shift through all 21 chains of the top, four-state reset
-simulation, flat timing, IR split, floorplan checks and stage margins. The layer RC at the top and the
-global-route slack at both levels miss their targets and stand in signoff/pending with the top's mutant bar.
+`make signoff` still exits 1, on two of the project's own checks at the top, which stand in signoff/pending with
+the two flow figures that missed before: flat timing reads -0.251 ns on one endpoint in the functional mode at
+the slow corner, a scan input into partition 1's scan-data pin that sign-off times at the partition's pin and
+passes; and the top's step from global to detailed routing loses 0.528 ns against its margin of 0.20 ns, on the
+noise estimator's adders, which placement spread over 1.8 mm of the spine. The other own checks pass: scan shift
+through all 21 chains of the top, four-state reset simulation, IR split, floorplan checks, and flat hold.
 
-Release 1.2 differs from release 1.1 (commit 9ceb5ae, run signoff-release-2) in the top bench, which now checks
-the cycle at which a register read takes its value and so catches the repeated register access (mutant 5, run
-mut5-read-2), and in the top's global-route step for an antenna repair that leaves no routes, which did not act:
-both releases built the same databases and hand-off files. Release 1.1 differed from release 1.0 (commit
-3264879, run signoff-release-1) in the partition's design bench, in the test cases written for it and in the
-stage figures' script, and built the same databases too (runs/signoff.rst gives each stage's time and the
-files' hashes). Those
-layouts give the figures of runs part-route-5 and top-route-8b to their last digit. The partition was first built
-by `make part-gds` at commit 44985b3 and the top through commits 3b8372d to e70d246 (runs/part_route.rst,
-runs/top_route.rst). The top's ECO scripts give every unrouted port net of the north and south edges its straight
-guide before each detailed route (flow/nprach_top/eco_route.tcl), and a last step sizes up the drivers of nets
-over the slew limit on sign-off's extraction (flow/nprach_top/eco_drive.tcl).
+Release 1.3 differs from release 1.2 (commit d58eca7, run signoff-release-3) in the top's RTL, where three
+defects are mended, each with a test in the top's bench that fails on release 1.2's RTL (runs/bench.rst, run
+rtl-mend-1): an occasion whose last beat came just before a write of ENABLE = 0 was counted but never reported;
+a register write performed just before a core reset was acknowledged during the reset and lost; and a write of
+CELL_ID overwrote the hopping table of occasions still in processing (the build now fills a second table, which
+is copied in once no partition is in an occasion). In the flow, the ECO keeps the set-up's slow and fast layer RC
+(its four layer values without a corner had set every corner to the nominal ones), the top's global placement
+holds the beam bus reset out of its repairs, on which it had stopped (run top-place-10), and a last ECO stage in
+two rounds buffers weak gates on the remaining setup paths and a scan input that drove a register directly
+(flow/nprach_top/eco_setup.tcl, diagnosis eco-setup-1). The partition's layout, netlist and database are release
+1.2's, file for file. Releases 1.0 to 1.2 (commits 3264879, 9ceb5ae and d58eca7, runs signoff-release-1 to -3)
+each ran `make signoff` from a clean checkout with an empty build/ and built the same layouts; the partition was
+first built by `make part-gds` at commit 44985b3 and their top through commits 3b8372d to e70d246
+(runs/part_route.rst, runs/top_route.rst). No ECO script or patch became unneeded with the new layout: every
+one runs in the flow.
 
 ## Targets and results
 
-All figures are from run signoff-release-3 (commit d58eca7, release 1.2) unless the row names another run.
+All figures are from run signoff-release-4 (commit 9de74d2, release 1.3) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-3 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.103 ns | signoff-release-3 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.060 ns | signoff-release-3 |
-| flat timing across the hierarchy | no negative slack | setup +0.085 ns; hold +0.022 ns at fast, with port budgets measured on the top's own registers as at sign-off | signoff-release-3 (make flat-timing) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-3, sign-off bench of each level |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-3 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-3 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.2) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-3 |
-| coverage | 90% of lines and branches | passes at both levels; the partition's own bench reaches 98.9% and 98.5% | signoff-release-3; part-cov-8 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 (passes); top 25 of 30 (**miss**); control passes at both | signoff-release-3 (`--release`) |
-| mutants, sign-off runs | as above | partition 27 of 30 (passes); top 25 of 30 (open, in signoff/pending) | signoff-release-3 |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.565% | signoff-release-3 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules; the top's DRC with them passes too | signoff-release-3; top-drc-extra-2 (release 1.0's top, the same layout) |
-| antennas | ratio 200 | both levels pass | signoff-release-3 |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal4 C 15.0%, Metal2 C 8.5%) | signoff-release-3 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.922 ns (13 beyond) | signoff-release-3 |
-| stage margins | no stage loses more than its margin | both meet; partition losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10; top 0.062, -0.100, 0.140 and -0.014 ns against 0.10, 0.15, 0.20 and 0 | signoff-release-3 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-3 (make scan-shift-top) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-4 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.154 ns | signoff-release-4 |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.059 ns | signoff-release-4 |
+| flat timing across the hierarchy | no negative slack | setup **-0.251 ns** on 1 endpoint (func, slow: scan_in[4] into partition 1's scan-data pin; pending); hold +0.042 ns at fast; port budgets measured on the top's own registers as at sign-off | signoff-release-4 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-4, sign-off bench of each level |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-4 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-4 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.3) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-4 |
+| top utilization | 48% at the top (floorplan) | 48.4% (release 1.2: 47.7%) | top-place-10; floorplan-check-top in signoff-release-4 |
+| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-release-4 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 15 of 20; all pass | signoff-release-4 (`--release`) |
+| mutants, sign-off runs | as above | as above | signoff-release-4 |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.537% | signoff-release-4 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-release-4; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run on release 1.3's |
+| antennas | ratio 200 | both levels pass | signoff-release-4 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal2 C 21.8%, Metal4 R 21.2% and C 20.7%; pending) | signoff-release-4 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 1.196 ns (114 beyond); pending | signoff-release-4 |
+| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10); top **misses** global to detailed route, 0.528 ns against 0.20 (the others 0.087, 0.037 and -0.662 against 0.10, 0.15 and 0; pending) | signoff-release-4 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-4 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels, as release 1.2's sign-off runs wrote them (`--record`); against release
-1.1 only the top's power moved, by 0.003 mW, from the bench's workload activity. Against release
-1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
+recorded sign-off figures of both levels, as release 1.3's sign-off runs wrote them (`--record`); against release
+1.2 only the top's moved (setup, hold, cells, area, wire length, endpoints, and power from 233.9 to 231.7 mW).
+Against release 1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
 (45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
 233.9 mW; neither figure has a target (runs/signoff.rst).
 
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), the bit-exact reference model and its cases, the RTL of both levels
-(frozen; the changes after the freeze are in doc/specification.rst, each with its reason and an equivalence
-check), the testbenches (twelve runs at the top, and the partition's own bench of twelve runs at its pins), the
+(frozen; the changes after the freeze are in doc/specification.rst or in the commits that mend defects, each with
+its test), the testbenches (twelve runs at the top, and the partition's own bench of twelve runs at its pins), the
 four-state reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels
-routed to GDS, the partition signed off under the release bars, the top with every sign-off check passing but the
-mutant bar, the project's own scripts (floorplan, scan shift, flat timing, IR split, stage margins and the formal
-checks of the RTL changes), which pass on the final layouts, the hand-off views (doc/integration.rst), and
-releases 1.0, 1.1 and 1.2, each a `make signoff` from a clean checkout with an empty build/ that rebuilt both
-layouts and ran every stage to its end (signoff-release-1 to signoff-release-3).
+routed to GDS and signed off under the release bars, the project's scan shift, floorplan, IR split and formal
+checks, which pass on the final layouts, the hand-off views (doc/integration.rst), and releases 1.0 to 1.3.
 
-Open: the top's mutant bar (25 of 30 against 26; the bench's read-timing check catches the repeated register
-access, and the five survivors change nothing at the top's ports or only power; the tool's proof leaves the
-equivalent one undecided even at 90 times its CPU limit and cannot prove the two power-only ones, and its
-set-aside analysis of the grid SRAM's unreset write enable had no verdict after an hour of CPU by hand, so 25 is
-the most a bench at the top's ports can reach in this draw, runs/mutants.rst); the slack after global routing against extraction at both levels (the global-route estimate
-joins every pin to its gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance;
-three corrected estimates tried in scratch came no closer than 0.49 ns, runs/flow_figures.rst); the top's layer
-RC against OpenRCX. For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the top's
-hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit weighted
-by the inverse of each net's length is stable, and one set of values on it serves both levels within 3.3%. Trial
-rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that figure: the
-layer RC is met at both levels (top 3.3%), but the top fails sign-off setup by 0.456 ns on the ``rpt_ready``
-enable tree to the report registers, and the partition's clock-tree step loses more than its margin
-(runs/flow_figures.rst). Each open item stands in signoff/pending.
+Open, each in signoff/pending with its figure: the top's flat setup on one scan-data endpoint (-0.251 ns; the
+port budgets of `clk` now count from a register behind the clock gate of the hopping table's build buffer, whose
+clock arrives later than release 1.2's reference; runs/flat_timing.rst); the top's stage margin from global to
+detailed routing (0.528 ns against 0.20 ns, on the noise estimator's adders); the slack after global routing
+against extraction at both levels (the global-route estimate joins every pin to its gcell's centre, which loads
+short nets with up to 2.8 times their extracted capacitance; three corrected estimates tried in scratch came no
+closer than 0.49 ns at the partition, runs/flow_figures.rst; at the top the same adders lead); the top's layer RC
+against OpenRCX (21.8%). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
+top's hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit
+weighted by the inverse of each net's length is stable, and one set of values on it serves both levels within
+3.3%. Trial rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that
+figure: the layer RC is met at both levels (top 3.3%), but the top fails sign-off setup by 0.456 ns on the
+``rpt_ready`` enable tree to the report registers, and the partition's clock-tree step loses more than its margin
+(runs/flow_figures.rst). A placement region that keeps the noise estimator together, which the stage miss and the
+global-route slack at the top point to, was not tried.
 
 Candidate 1.2 (branch cand-1.2, not merged) adds to that set a fence for the report registers with the report
 pins in the middle of the south edge, a step after the partition's tree that brings its port registers towards
@@ -135,17 +138,20 @@ budgets' reference register before any wire load, and from one long branch of th
 (diagnosis top-diag-9, runs/top_route.rst); the script is fixed in release 1.1.
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
-an ideal input slew, so at 0.33 ns of input slew the top's sign-off reads a partition input up to about 0.17 ns
-better in setup than flat timing does (flat-7 still meets it, runs/flat_timing.rst); the top's global routes carry
-overflow that each incremental reroute allows, which is where the port-net detours of top-route-8b came from
-(cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in trial
-top-route-9 only); OpenRCX extracts seven of the top's 1.1 to 1.2 mm channel pin wires with almost none of
-their resistance (up to 499 ohm missing), in the sign-off tool's parasitics too; with that resistance added, their
-paths lose 24 to 26 ps and keep at least 3.49 ns of slack, and the top's worst setup slack stays +0.103 ns, but the
-cause was not traced (rc-diag-1, rc-diag-2); the partition's slow and fast views are written from its nominal extraction (probe
-views-corner-1; fixed on branch cand-views only); the sign-off tool's `patience` does not raise the CPU limit of
-its mutant proofs, contrary to its help, though no longer limit tried by hand replaced a survivor of the top
-(mut8-spread-1).
+an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (the
+flat miss above is on such an input); the top's global routes carry overflow that each incremental reroute
+allows (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in
+trial top-route-9 only); OpenRCX extracts seven of release 1.2's 1.1 to 1.2 mm channel pin wires with almost none
+of their resistance (up to 499 ohm missing), in the sign-off tool's parasitics too, and the cause was not traced
+(rc-diag-1, rc-diag-2; release 1.3's top was not read for it); the partition's slow and fast views are written
+from its nominal extraction (probe views-corner-1; fixed on branch cand-views only); a write of GAP performed at
+the clk edge right after the take of group 255's last beat enters the gap on the old value and counts it on the
+new one, so a new value of 0 over one above 0 drops 64 symbol groups (read off the RTL; integration notes, "Known
+limits"); csr_front's core_up falls asynchronously with the core reset and feeds the request and acknowledge
+registers, so a core reset that begins within a register's setup window of a reg_clk edge can leave csr_ack
+metastable for that cycle (done follows csr_ack, so the front end and the master agree once it resolves; found by
+reasoning, not simulated); the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs,
+contrary to its help (mut8-spread-1; no pending row rests on it now).
 
 ## Use
 
@@ -187,7 +193,8 @@ make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (
 9a1edf4 idle (ci-trial-22), 23 min 43 s at aed8a6e at nice 10 beside release 1.2's partition build
 (ci-trial-23), 9 min 28 s at 0aca722 idle (ci-trial-24), 11 min 12 s at d2b722e on a replaced machine
 beside a partition build (ci-trial-25), 8 min 22 s at 65a9ae4 idle (ci-trial-26), and 8 min 38 s at 732bc05
-idle (ci-trial-27);
+idle (ci-trial-27), and 29 min 30 s at eadcefc at nice 10 beside release 1.3's partition sign-off and top build
+(ci-trial-28);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
@@ -196,7 +203,8 @@ partition to GDS 53 minutes, its sign-off 33, own checks 3 and release run 14 be
 GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks (18) and the hand-off (1): 2 h
 43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and release 1.2's
 (signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same
-make of release 1.2's inputs on a replaced machine took 2 h 47 min (signoff-repro-1). At commit 187d715 on an
+make of release 1.2's inputs on a replaced machine took 2 h 47 min (signoff-repro-1). Release 1.3's second make
+(signoff-release-4), in a build/ that held the partition and the top up to its final stage, took 1 h 25 min. At commit 187d715 on an
 earlier machine it took 4 h 56 min to both verdicts (signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
