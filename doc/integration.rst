@@ -15,22 +15,19 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
-release 1.1's ``make signoff`` from an empty build/ (run signoff-release-2, commit 9ceb5ae, 2026-12-24), with
-their sizes. Release 1.2's run (signoff-release-3, commit d58eca7, 2026-12-25) wrote the same files, which differ
-only in their date fields, and the make of release 1.2's inputs on a replaced machine (signoff-repro-1) wrote them
-again (runs/signoff.rst lists their hashes). Its layouts give the sign-off figures of runs part-route-5 and
-top-route-8b to the last digit, and release 1.0's run (signoff-release-1) and the run handoff-2 (commit a4f3f89)
-had written files of the same sizes.
+release 1.3's ``make signoff`` (run signoff-release-4, commit 9de74d2, 2026-12-25), with their sizes. The
+partition's files are those of releases 1.0 to 1.2 but for their dates, since its layout is theirs (run
+part-route-5); the top's are new, from its layout with the mended RTL.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size
 ============================================  ===================================================================  ===========
-nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           113.6 MB
-nprach_top/nprach_top.lef                     abstract of the top: outline, pins with their layers, obstructions   136.7 kB
+nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           116.2 MB
+nprach_top/nprach_top.lef                     abstract of the top: outline, pins with their layers, obstructions   136.9 kB
 nprach_top/nprach_top_{slow,typ,fast}.lib     timing model, one for each corner, each written in a session of      617 kB each
                                               its own from sign-off's parasitics of that corner
-nprach_top/nprach_top.v                       gate-level netlist after routing (partitions as instances)           10.6 MB
-nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               39.8 MB each
+nprach_top/nprach_top.v                       gate-level netlist after routing (partitions as instances)           10.7 MB
+nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               42.6 MB each
                                               fast_1p32V_m40C
 nprach_top/nprach_top.{func,shift}.sdc        clocks, port budgets and case analysis of each mode                  5 kB, 4 kB
 nprach_part/nprach_part.gds                   the partition's layout, the one that passed its own DRC and LVS      62.5 MB
@@ -52,13 +49,13 @@ only to Metal4, with Metal5 obstructed over each partition in the top's floorpla
 is not handed off. The top's Liberty times the partitions by their own views, so its slack leaves out paths
 inside a partition; flat timing needs the netlists and SPEF of both levels (``make flat-timing``).
 
-Three limits of these views are known. In the top's SPEF, seven input pin wires of 1.1 to 1.2 mm in the channel
+Three limits of these views are known. In release 1.2's top SPEF, seven input pin wires of 1.1 to 1.2 mm in the channel
 between the west and east partitions carry almost none of their wire resistance (``csr_addr[0]``,
 ``csr_wdata[20]``, ``csr_wdata[21]``, ``csr_wdata[24]``, ``csr_wdata[26]``, ``csr_wdata[27]`` and
 ``ing_data[11]``, up to 499 ohm missing each), because OpenRCX drops it, and the top's Liberty is written from
 that SPEF. With the resistance added, these inputs lose 24 to 26 ps of setup and keep at least 3.49 ns
 (diagnosis rc-diag-2, runs/flow_figures.rst), so you can leave them as they are or add 30 ps to their input
-delays. The partition's slow and fast models are written from its nominal extraction, and their setup and hold
+delays. Release 1.3's top SPEF was not read for these wires. The partition's slow and fast models are written from its nominal extraction, and their setup and hold
 constraints are taken at an ideal input slew. Both affect only the top's own timing of the partitions, which flat
 timing checks.
 
