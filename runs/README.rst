@@ -1150,3 +1150,14 @@ SRAMs.
      - clean
      - not kept
      - signoff.rst
+   * - ci-trial-29
+     - both
+     - make ci at 9052a76 (release 1.3's records) from a clean checkout with an empty HOME (9 min 48 s, passed,
+       machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

@@ -194,7 +194,7 @@ make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (
 (ci-trial-23), 9 min 28 s at 0aca722 idle (ci-trial-24), 11 min 12 s at d2b722e on a replaced machine
 beside a partition build (ci-trial-25), 8 min 22 s at 65a9ae4 idle (ci-trial-26), and 8 min 38 s at 732bc05
 idle (ci-trial-27), and 29 min 30 s at eadcefc at nice 10 beside release 1.3's partition sign-off and top build
-(ci-trial-28);
+(ci-trial-28), and 9 min 48 s at 9052a76 idle (ci-trial-29);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
