@@ -118,9 +118,12 @@ module ingress (
   assign here[3] = live && beat_hop[1:0] == 2'd3;
 
   // Hold the beat that signals a start until every partition it starts is
-  // idle, and while a new hopping table waits for the occasions that read
-  // the one in use. The whole link waits with it.
-  assign start_hold = beat_first && |(beat_start & enable & (~idle | {4{table_wait}}));
+  // idle. The whole link waits with it. While a new hopping table waits for
+  // the occasions that read the one in use, hold it too, but only while no
+  // hop set is in capture: those occasions then end without another beat.
+  // With one in capture the beat goes on, since that occasion needs the
+  // beats behind it, and its occasion reads the table in use.
+  assign start_hold = beat_first && |(beat_start & enable & (~idle | {4{table_wait && !(|occasion)}}));
 
   assign take = head_valid && !start_hold && !(|(here & stall));
 

@@ -27,6 +27,7 @@ module occasion_frame (
   logic       in_gap;
   logic [8:0] groups_left;
   logic [5:0] gap_left;
+  logic [5:0] gap_taken;
   logic [2:0] latched_reps;
   logic       wait_busy;
   logic       group_end;
@@ -109,6 +110,16 @@ module occasion_frame (
     end
   end
 
+  // Keep the gap length that the take of group 255's last beat saw, so that
+  // the decision to enter the gap and its count use one value of GAP.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_taken <= '0;
+    end else begin
+      gap_taken <= gap_groups;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       groups_left <= '0;
@@ -122,7 +133,7 @@ module occasion_frame (
       end
 
       if (load_gap) begin
-        gap_left <= gap_groups;
+        gap_left <= gap_taken;
       end else if (count_gap) begin
         gap_left <= gap_left - 6'd1;
       end
