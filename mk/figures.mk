@@ -5,6 +5,7 @@ FIGURES_WORK ?= $(BUILD)/flow_figures/nprach_part
 FIGURES_SDC ?= $(CURDIR)/constraints/nprach_part.func.sdc
 FIGURES_ENDPOINTS ?= 500
 FIGURES_SCRIPTS := $(CURDIR)/scripts/flow_figures
+FIGURES_SETRC ?= $(PLATFORM_DIR)/setRC.tcl
 FIGURES_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -22,7 +23,7 @@ STAGE_MARGINS ?= 0.10 0.30 0.10
 # The same figures on the top, timed with the partition's slow view
 flow-figures-top:
 	$(MAKE) --no-print-directory flow-figures RESULTS=$(TOP_RESULTS) FIGURES_WORK=$(BUILD)/flow_figures/nprach_top \
-	  FIGURES_SDC=$(CURDIR)/constraints/nprach_top.func.sdc LAYER_RC_PENDING=layer_rc_top STAGE_MARGINS="0.10 0.15 0.20 0" \
+	  FIGURES_SDC=$(CURDIR)/constraints/nprach_top.func.sdc LAYER_RC_PENDING=layer_rc_top STAGE_MARGINS="0.10 0.15 0.20 0" FIGURES_SETRC=$(TOP_PLATFORM_DIR)/setRC.tcl \
 	  FIGURES_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_VIEWS)/nprach_part_slow.lib"
 
 # Time one stage at a time, because each session takes four threads
@@ -59,7 +60,7 @@ $(FIGURES_WORK)/6_final.endpoints: STAGE_CLOCKS := propagated
 $(FIGURES_WORK)/%.endpoints: figures-force
 	@mkdir -p $(FIGURES_WORK)
 	@echo "flow figures: timing $(RESULTS)/$*.odb"
-	@ODB=$(RESULTS)/$*.odb SDC=$(FIGURES_SDC) LIBS="$(FIGURES_LIBS)" SETRC=$(PLATFORM_DIR)/setRC.tcl \
+	@ODB=$(RESULTS)/$*.odb SDC=$(FIGURES_SDC) LIBS="$(FIGURES_LIBS)" SETRC=$(FIGURES_SETRC) \
 	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules PARASITICS=$(STAGE_PARASITICS) CLOCKS=$(STAGE_CLOCKS) \
 	  OUTPUT=$@ openroad -no_init -exit $(FIGURES_SCRIPTS)/stage_timing.tcl > $(FIGURES_WORK)/$*.log 2>&1 \
 	  || { tail -n 5 $(FIGURES_WORK)/$*.log; exit 1; }

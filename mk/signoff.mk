@@ -85,6 +85,8 @@ handoff: $(PART_GDS) $(TOP_GDS) $(TOP_VIEW_FILES)
 	rm $(HANDOFF)/nprach_top/views.sdc
 	cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/layer_rc_corners.tcl $(PLATFORM_DIR)/make_tracks.tcl \
 	  $(PLATFORM_DIR)/fastroute.tcl flow/tech/project.mk $(HANDOFF)/tech/
+	cp $(TOP_PLATFORM_DIR)/setRC.tcl $(HANDOFF)/tech/setRC_top.tcl
+	cp $(TOP_PLATFORM_DIR)/layer_rc_corners.tcl $(HANDOFF)/tech/layer_rc_corners_top.tcl
 	for level in nprach_part nprach_top; do \
 	  test ! -f $(BUILD)/flow_figures/$$level/6_final.endpoints || \
 	    python3 scripts/flow_figures/stage_slack.py $(foreach stage,$(FIGURES_STAGES),$(BUILD)/flow_figures/$$level/$(stage).endpoints) \

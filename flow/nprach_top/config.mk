@@ -4,7 +4,8 @@ export PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/nprach_top
 
 export PLATFORM = ihp-sg13g2
-export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+# The top's platform folder differs from the partition's in its layer RC alone (flow/nprach_top/setRC.tcl).
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform_top/ihp-sg13g2
 export DESIGN_NAME = nprach_top
 export DESIGN_NICKNAME = nprach_top
 

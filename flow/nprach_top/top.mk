@@ -40,6 +40,22 @@ $(TOP_VIEWS)/nprach_part_flow.lef: $(TOP_VIEWS)/nprach_part.lef
 $(TOP_VIEWS)/nprach_part_%.lib: $(PART_VIEW_ODB) $(TOP_VIEWS)/views.sdc $(STAMPS)/views.hash
 	$(VIEW_FLOW) run CORNERS=$* VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_$*
 
+# Top platform
+# The top reads the platform from a folder of its own, whose layer RC is the top's (flow/nprach_top/setRC.tcl)
+# and whose other files link to the platform's.
+TOP_PLATFORM_DIR := $(BUILD)/platform_top/ihp-sg13g2
+STAMP_top_platform := flow/nprach_top/setRC.tcl flow/tech/corner_rc.py
+$(TOP_PLATFORM_DIR)/config.mk: $(PLATFORM_DIR)/config.mk $(STAMPS)/top_platform.hash
+	rm -rf $(TOP_PLATFORM_DIR)
+	mkdir -p $(TOP_PLATFORM_DIR)
+	for file in $(PLATFORM_DIR)/*; do \
+	  case $$(basename $$file) in setRC.tcl|layer_rc_corners.tcl|config.mk) ;; *) ln -s $$file $(TOP_PLATFORM_DIR)/ ;; esac; \
+	done
+	cp flow/nprach_top/setRC.tcl $(TOP_PLATFORM_DIR)/setRC.tcl
+	python3 flow/tech/corner_rc.py $(TOP_PLATFORM_DIR)/setRC.tcl $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx \
+	  $(TOP_PLATFORM_DIR)/layer_rc_corners.tcl
+	cp $(PLATFORM_DIR)/config.mk $(TOP_PLATFORM_DIR)/config.mk
+
 # Top flow
 TOP_CONFIG := $(CURDIR)/flow/nprach_top/config.mk
 TOP_WORK := $(BUILD)/nprach_top
@@ -53,8 +69,8 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
-STAMP_top_synth := flow/nprach_top/config.mk $(sort $(TOP_RTL)) $(TOP_SDC)
-$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_DIR)/config.mk $(TOP_VIEW_FILES) $(STAMPS)/top_synth.hash
+STAMP_top_synth := flow/nprach_top/config.mk $(sort $(TOP_RTL)) $(TOP_SDC) constraints/nprach_top.flow.sdc
+$(TOP_RESULTS)/1_synth.odb: $(TOP_PLATFORM_DIR)/config.mk $(TOP_VIEW_FILES) $(STAMPS)/top_synth.hash
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) synth
 
@@ -89,7 +105,7 @@ top-picture: $(TOP_WORK)/placed.png
 
 $(TOP_WORK)/placed.png: $(TOP_RESULTS)/3_place.odb flow/nprach_top/picture.py
 	$(TOP_FLOW) 3_place.odb.def
-	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd platform=$(PLATFORM_DIR) -rd views=$(TOP_VIEWS) \
+	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd platform=$(TOP_PLATFORM_DIR) -rd views=$(TOP_VIEWS) \
 	  -rd image=$@ -r flow/nprach_top/picture.py
 
 # Clock tree, routing and layout
