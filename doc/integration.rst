@@ -196,11 +196,10 @@ Known limits
   64 to 127 of a 128-repetition occasion are taken from the wrong symbol groups. One GAP value serves all four
   hop sets.
 * An occasion that starts while the hopping table is being built reads the table before the write of CELL_ID,
-  which after a core reset is no table. Once STATUS[0] has risen on the new table, a start beat waits in ingress,
-  and holds the link, until no partition is in an occasion of the table before.
-* A write of GAP performed at the clk edge right after the take of the last beat of group 255 of a 128-repetition
-  occasion reaches the occasion's count of gap groups but not its decision to enter the gap. A new value of 0 over
-  an old one above 0 then drops 64 symbol groups. Write GAP with the hop sets disabled.
+  which after a core reset is no table. Once STATUS[0] has risen on the new table, an occasion that starts while
+  a hop set is in capture still reads the table before, and the new table takes over only at the first cycle in
+  which no partition is in an occasion. While occasions follow one another without a break, that cycle does not
+  come, so leave a break after a write of CELL_ID.
 * A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
   completed since the reset.
 * When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not

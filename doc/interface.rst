@@ -55,8 +55,9 @@ When requests meet:
   occasion starts when the beat leaves ingress, and takes the enable bits and ``HOP_CFG``, and raises its
   ``STATUS`` bit, then.
 * ``ing_start[K]`` for an enabled hop set once ``STATUS[0]`` has risen on a new hopping table, while a partition
-  is still in an occasion of the table before: the beat waits in ingress in the same way, until no partition is in
-  an occasion (see "Registers").
+  is still in an occasion of the table before: with no hop set in capture (``STATUS[7:4]`` = 0), the beat waits in
+  ingress in the same way, until no partition is in an occasion. With a hop set in capture, the beat goes on and
+  its occasion reads the table before (see "Registers").
 * ``ing_start[K]`` during an occasion of hop set K, its gap groups included: the occasion starts again at
   repetition 0, and what was captured is discarded.
 * ``ing_start[K]`` for a disabled hop set: ignored.
@@ -89,11 +90,9 @@ The port is a four-phase handshake on ``reg_clk``.
 An access takes about eight ``reg_clk`` cycles. The design performs it once, at the third rising edge of ``clk``
 after the rising edge of ``reg_clk`` at which it first sees ``csr_req`` high: a write takes effect at that edge,
 and a read returns the register's value from just before it. A value that changes at that edge or later is not
-returned, even while ``csr_ack`` has not yet risen. A write of ``ENABLE`` or ``HOP_CFG(K)`` performed at edge W
-applies to every beat transferred at W or later, and to no beat transferred before W while ingress held no other
-beat. A write of ``GAP`` at W applies to every beat transferred at W or later and to no beat transferred before
-W - 1; the end of group 255 at a beat transferred at W - 1 takes the old value to enter the gap and the new one to
-count it. An occasion takes ``HOP_CFG(K)`` with hop set K's first beat (beat 6K). When requests meet:
+returned, even while ``csr_ack`` has not yet risen. A write of ``ENABLE``, ``HOP_CFG(K)`` or ``GAP`` performed at
+edge W applies to every beat transferred at W or later, and to no beat transferred before W while ingress held no
+other beat. An occasion takes ``HOP_CFG(K)`` with hop set K's first beat (beat 6K). When requests meet:
 
 * Core reset during an access that is not yet acknowledged: ``csr_ack`` stays low during the reset, and the
   access is performed once after the core reset ends, so a write lands in the reset register file. This holds
@@ -141,7 +140,10 @@ Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``C
 low meanwhile. The build fills a second table beside the one in use, which takes it over at the first cycle in
 which no partition is in an occasion: an occasion reads the table in use from its start to its reports, so a write
 of ``CELL_ID`` leaves the occasions in capture or in processing as they are. From the rise of ``STATUS[0]`` until
-that cycle, every start beat waits in ingress as for a busy partition. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
+that cycle, a start beat waits in ingress as for a busy partition while no hop set is in capture. A start beat
+that comes while a hop set is in capture goes on, because that occasion needs the beats behind it, and the
+occasion it starts reads the table before. The new table then takes over only once no partition is in an
+occasion, so you should leave a break between occasions after a write of ``CELL_ID``. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
 first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
 ingress holds no other beat at that transfer and no start beat waits (for a busy partition or a new table), and
 falls at the first
@@ -164,7 +166,7 @@ outcome is left free, the bench accepts either order.
      - outcome
      - bench run
    * - start beat for a hop set whose partition is still processing or reporting
-     - ingress takes the beat and at most one beat behind it, then holds ``ing_ready`` low until the partition is idle; all hop sets wait with it; the occasion starts when the beat leaves ingress; a start beat waits in the same way for a new hopping table (row on ``CELL_ID`` below)
+     - ingress takes the beat and at most one beat behind it, then holds ``ing_ready`` low until the partition is idle; all hop sets wait with it; the occasion starts when the beat leaves ingress; a start beat can wait in the same way for a new hopping table (row on ``CELL_ID`` below)
      - ``test=mixed +case=back_to_back``, ``test=stalls``
    * - start beat during an occasion of the same hop set
      - the occasion starts again at repetition 0
@@ -176,7 +178,7 @@ outcome is left free, the bench accepts either order.
      - the occasion keeps the settings of its first word; the new ones take effect at the next occasion
      - ``test=settings``
    * - ``CELL_ID`` written while occasions run
-     - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion, and from the rise of ``STATUS[0]`` until then a start beat waits in ingress; an occasion that starts during a build reads the table before it
+     - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion; from the rise of ``STATUS[0]`` until then a start beat waits in ingress while no hop set is in capture, and one that meets an occasion in capture goes on and its occasion reads the table in use; an occasion that starts during a build reads the table before it
      - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order

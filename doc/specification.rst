@@ -367,12 +367,13 @@ Ingress framing
 
 ``ing_first`` marks beat 0 of a symbol group and reloads the beat counter. After a core reset, ingress drops beats
 until the next ``ing_first``. ``ing_start[K]``, valid with ``ing_first``, starts an occasion of hop set K if its
-enable bit is set when ingress takes that beat; otherwise it is ignored. Each hop set is framed on its own. Its occasion lasts 4R symbol groups,
+enable bit is set when that beat leaves ingress; otherwise it is ignored. Each hop set is framed on its own. Its occasion lasts 4R symbol groups,
 plus the dropped gap groups for R = 128.
 
 * A beat of a hop set that is disabled or outside its occasion is accepted and dropped.
 * A beat with ``ing_start[K]`` for an enabled hop set K is held inside ingress until partition K shows
-  ``smp_ready``, and while a new hopping table waits for the occasions that read the one in use. The next
+  ``smp_ready``. While a new hopping table waits for the occasions that read the one in use, the beat is also
+  held, but only while no hop set is in capture, since an occasion in capture needs the beats behind it. The next
   occasion normally finds its partition idle, because a symbol group lasts at least 1.4 ms (144,200 cycles). The
   hold only matters when the report link has stalled a partition for longer than that, and it then stalls the
   whole link until partition K has reported.
@@ -422,8 +423,11 @@ Modes. In ``func`` the clocks run at their periods. In ``shift``, ``scan_en`` an
 clock runs at 40 ns, and the reset synchronizers are bypassed so that the reset ports reach the flip-flops.
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, one for pass 1 (``diff_corr``), one
 for each lane, one for ``noise_est`` and, behind it, one for each of the four floor histories (open while the
-history rotates or takes a new mean), with the test enable tied to ``scan_en``. Every gate is open while its
-core reset is asserted, so that the gated registers see clock edges during the reset. A simulator that starts
+history rotates or takes a new mean), and two in ``hop_gen``, in front of the build's shift register and of the
+hopping table in use, with the test enable tied to ``scan_en``. Every gate in front of registers with a reset is
+open while its core reset is asserted, so that the gated registers see clock edges during the reset. The two
+gates of ``hop_gen`` are closed during the reset, because the tables take no reset and ``STATUS[0]`` tells when a
+table is complete. A simulator that starts
 with the reset already low sees no falling edge on it, and only those clock edges then clear the registers.
 
 Memories and timing-critical paths
