@@ -70,8 +70,8 @@ module hop_gen (
 
   // Build into a second table and copy it into the one in use once no
   // partition is in an occasion, since an occasion reads the table in use
-  // from its start to its reports. Until the copy, table_wait holds every
-  // start beat in ingress.
+  // from its start to its reports. Until the copy, table_wait holds a start
+  // beat in ingress while no hop set is in capture.
   assign store      = hop_done && hop_index != '0;
   assign copy       = table_wait && !(|part_busy);
 
