@@ -177,7 +177,7 @@ outcome is left free, the bench accepts either order.
      - ``test=settings``
    * - ``CELL_ID`` written while occasions run
      - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion, and from the rise of ``STATUS[0]`` until then a start beat waits in ingress; an occasion that starts during a build reads the table before it
-     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report
+     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report. ``test=mixed``: a new ``CELL_ID`` six symbol groups into an occasion of hop set 1, then, once the new table is ready, a start beat for the idle hop set 0, which must go on and start its occasion while hop set 1 is in capture, and every report must stay that of the old table
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
      - every run

@@ -69,7 +69,12 @@ workload, mixed, doppler, full_set  same name     the case is played without sta
                                                   the last beat, and once that table is ready offers a start
                                                   beat for hop set 0: the reports must stay the case's, and
                                                   ``STATUS`` bit 4 low until they have all come and high
-                                                  within 200 cycles after
+                                                  within 200 cycles after. Mixed writes a new ``CELL_ID``
+                                                  six symbol groups into an occasion of hop set 1, and once
+                                                  that table is ready starts the idle hop set 0 on the next
+                                                  group. The link must go on and hop set 0's occasion must
+                                                  start (its enable bit then ends it), while every report
+                                                  stays that of the case's ``CELL_ID``
 stalls                              full_set      a sweep of ``ENABLE`` = 0 writes whose edge W falls from
                                                   seven cycles after to 18 before the last beats of four
                                                   one-repetition occasions: ``OCCASIONS(K)`` must count an
@@ -87,9 +92,15 @@ reset_reg                           doppler       register and core resets at ev
                                                   acknowledge, after which the register must read the
                                                   written value; then the case with register resets and a
                                                   bus reset in its traffic
-settings                            workload      other values in ``HOP_CFG(K)`` from the first word of each
-                                                  hop set's first occasion to the end of that symbol group,
-                                                  which the occasion must not take
+settings                            workload      a sweep of ``GAP`` = 0 writes whose edge W falls from three
+                                                  cycles after to one before the transfer of group 255's
+                                                  last beat, in an occasion of 128 repetitions with
+                                                  ``GAP`` = 14. The occasion must drop 14 groups when that
+                                                  beat came before W and none otherwise, as ``STATUS`` bit 4
+                                                  and ``OCCASIONS(0)`` show. Then other values in
+                                                  ``HOP_CFG(K)`` from the first word of each hop set's first
+                                                  occasion to the end of that symbol group, which the
+                                                  occasion must not take
 ==================================  ============  ===========================================================
 
 Partition testbench

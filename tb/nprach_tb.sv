@@ -1213,6 +1213,38 @@ module nprach_tb;
     w_edge = cycle + 3;
   endtask
 
+  // Raise a write and return its edge W as above, and transfer beat FIRST at W + OFFSET, playing on to beat LAST.
+  // Call it with ingress empty, since a beat that has to wait is transferred later than planned.
+  task automatic write_at_beat(logic [7:0] addr, logic [31:0] data, int first, int last, int offset,
+                               output longint unsigned w_edge);
+    longint unsigned e_edge;
+    longint unsigned target;
+    logic [31:0] unused;
+
+    // Plan the reg_clk edge that samples the request three periods ahead, and so W
+    @(posedge reg_clk);
+    e_edge = clk_edges_by($realtime + 3.0 * REG_PERIOD_NS);
+    target = e_edge + 3 + longint'(offset);
+    fork
+      begin
+        while (cycle < target - 2) begin
+          @(posedge clk);
+          #0.1;
+        end
+        #0.4;
+        start_play(first, last);
+        wait (!play_busy);
+      end
+      begin
+        #(2.0 * REG_PERIOD_NS);
+        raise_write_at(addr, data, w_edge);
+        if (w_edge != e_edge + 3) fail($sformatf("edge planning: the write of 0x%02h is not performed at the planned edge", addr));
+        csr_complete(unused);
+        if (is_rw(addr)) reg_expect[addr] = data & rw_mask(addr);
+      end
+    join
+  endtask
+
   // ENABLE cleared around the last beat of an occasion (specification, "Partition control"; interface, "Register
   // port"). Each trial sends one occasion of one repetition on every hop set and performs the write of ENABLE = 0
   // at a planned clk edge W. Hop set K's last beat (beat 6K + 5 of the fourth symbol group) is transferred at
@@ -1229,14 +1261,11 @@ module nprach_tb;
     logic [31:0] after;
     logic [31:0] status;
     int ends_before [4];
-    longint unsigned e_edge;
     longint unsigned w_edge;
-    longint unsigned target;
     int offset;
     int counted;
     int reported;
     string edge_name;
-    real e_time;
 
     note("enable sweep: occasions of one repetition with ENABLE cleared around their last beats");
     for (int i = 1; i <= 4 * GROUP_BEATS; i++)
@@ -1262,29 +1291,8 @@ module nprach_tb;
       play_beats(1, last[0] - 1);
       repeat (8) @(posedge clk);
 
-      // Plan the reg_clk edge that samples the request three periods ahead, and so W
-      @(posedge reg_clk);
-      e_time = $realtime + 3.0 * REG_PERIOD_NS;
-      e_edge = clk_edges_by(e_time);
-      target = e_edge + 3 + longint'(d);
-      fork
-        begin
-          while (cycle < target - 2) begin
-            @(posedge clk);
-            #0.1;
-          end
-          #0.4;
-          start_play(last[0], 4 * GROUP_BEATS);
-          wait (!play_busy);
-        end
-        begin
-          #(2.0 * REG_PERIOD_NS);
-          raise_write_at(ADDR_ENABLE, 32'h0, w_edge);
-          if (w_edge != e_edge + 3) fail("enable sweep: the write's edge is not the planned one");
-          csr_complete(after);
-          reg_expect[ADDR_ENABLE] = 32'h0;
-        end
-      join
+      // Clear ENABLE at W
+      write_at_beat(ADDR_ENABLE, 32'h0, last[0], 4 * GROUP_BEATS, d, w_edge);
 
       // Let every counted occasion report, then compare
       repeat (WAIT_CYCLES) @(posedge clk);
@@ -1317,6 +1325,83 @@ module nprach_tb;
     repeat (random_range(STREAM_TEST, 20, 60)) @(posedge clk);
     core_release();
     wait (!probe_active);
+  endtask
+
+  // GAP written as group 255 of a 128-repetition occasion ends (interface, "Register port" and "Registers"). Each
+  // trial sends hop set 0 one occasion with GAP = 14 and performs a write of GAP = 0 at a planned clk edge W, with
+  // the hop set's last beat of group 255 transferred at W + d and ingress otherwise empty, for d = -3 to 1. The
+  // occasion must drop 14 groups when that beat came before W and none when it came at W or later, so STATUS bit 4
+  // must fall, and OCCASIONS(0) count one, at the end of group 525 or group 511.
+  task automatic sweep_gap_take();
+    localparam int GROUP_BEATS = 24;
+    localparam int DATA_GROUPS = 512;
+    localparam int GAP_OLD = 14;
+    localparam int GAP_LIMIT = 64;
+    localparam logic [31:0] HOP_CFG_128 = 32'h0DC0_0007;
+    int take_beat = 255 * GROUP_BEATS + 6;
+    logic [31:0] status;
+    logic [31:0] count;
+    longint unsigned w_edge;
+    int offset;
+    int groups;
+    int dropped;
+    int expect_dropped;
+    string edge_name;
+
+    note("gap sweep: occasions of 128 repetitions with GAP = 14 written to 0 as group 255 ends");
+    for (int i = 1; i <= (DATA_GROUPS + GAP_LIMIT + 1) * GROUP_BEATS; i++)
+      beat_file[i] = {3'b000, i == 1 ? 4'h1 : 4'h0, (i - 1) % GROUP_BEATS == 0, random_next(STREAM_INGRESS),
+                      random_next(STREAM_INGRESS)};
+    free_last_beat[0] = beat_file[take_beat][68:0];
+    free_reports = 1'b1;
+
+    for (int d = -3; d <= 1; d++) begin
+      reg_write(ADDR_HOP_CFG, HOP_CFG_128);
+      reg_write(ADDR_GAP, GAP_OLD);
+      reg_write(ADDR_ENABLE, 32'h1);
+      free_last_cycle[0] = 0;
+      play_beats(1, take_beat - 1);
+      repeat (8) @(posedge clk);
+
+      // Write GAP = 0 at W
+      write_at_beat(ADDR_GAP, 32'h0, take_beat, DATA_GROUPS * GROUP_BEATS, d, w_edge);
+      offset = int'(longint'(free_last_cycle[0]) - longint'(w_edge));
+      edge_name = offset < 0 ? $sformatf("W-%0d", -offset) : $sformatf("W+%0d", offset);
+      expect_dropped = offset < 0 ? GAP_OLD : 0;
+
+      // Find the occasion's end
+      groups = DATA_GROUPS;
+      reg_read(ADDR_STATUS, status);
+      while (status[4] && groups <= DATA_GROUPS + GAP_LIMIT) begin
+        play_beats(groups * GROUP_BEATS + 1, (groups + 1) * GROUP_BEATS);
+        groups++;
+        reg_read(ADDR_STATUS, status);
+      end
+      dropped = groups - DATA_GROUPS;
+      reg_read(ADDR_OCCASIONS, count);
+      note($sformatf("gap sweep: last beat of group 255 at %s: the occasion ended after %0d groups, %0d dropped, OCCASIONS(0) %0d",
+                     edge_name, groups, dropped, count));
+      if (free_last_cycle[0] == 0)
+        fail("gap sweep: the last beat of group 255 was not transferred");
+      else if (offset != d)
+        fail($sformatf("gap sweep: the last beat of group 255 was transferred at %s, not at the planned edge", edge_name));
+      else if (status[4])
+        fail($sformatf("gap sweep: last beat of group 255 at %s: hop set 0 is still in its occasion after %0d groups",
+                       edge_name, groups));
+      else if (count != 1)
+        fail($sformatf("gap sweep: last beat of group 255 at %s: OCCASIONS(0) reads %0d after the occasion ended",
+                       edge_name, count));
+      else if (dropped != expect_dropped)
+        fail($sformatf("gap sweep: last beat of group 255 at %s: the occasion dropped %0d groups, expected %0d (GAP %0d before W, 0 from W)",
+                       edge_name, dropped, expect_dropped, GAP_OLD));
+
+      // Reset the core rather than wait about 40,000 cycles for the partition to report.
+      core_assert();
+      repeat (random_range(STREAM_TEST, 20, 60)) @(posedge clk);
+      core_release();
+      wait (!probe_active);
+    end
+    free_reports = 1'b0;
   endtask
 
   // Core resets between a write's edge and its acknowledge (interface, "Register port"). The core performs the
@@ -1404,11 +1489,74 @@ module nprach_tb;
     start_held[0] = 1'b0;
   endtask
 
+  // CELL_ID written while an occasion is in capture (interface, "Registers"). In the mixed case hop set 1 starts an
+  // occasion of 8 repetitions after hop set 0's last one, while hop set 2's occasion of 128 repetitions runs on to
+  // the end of the case. Six symbol groups into hop set 1's occasion a new CELL_ID is written, and once STATUS[0]
+  // reads 1 the next symbol group carries a start for the idle hop set 0. That start beat must go on, since the
+  // occasions in capture need the beats behind it, and start hop set 0's occasion, which its enable bit then ends.
+  // Hop set 2 keeps a partition in an occasion up to the case's end, so the new table cannot take over, and every
+  // report must still be the case's. Returns the index of the next beat to play.
+  task automatic change_cell_in_capture(inout int next_beat);
+    localparam int GROUPS_IN = 6;
+    logic [31:0] cell_a = reg_expect[ADDR_CELL_ID];
+    logic [31:0] enable = reg_expect[ADDR_ENABLE];
+    logic [31:0] status;
+    int last_zero = -1;
+    int capture = -1;
+    int start_group;
+    int start_beat;
+
+    // Find hop set 1's occasion
+    foreach (group_start[g]) if (beat_file[group_start[g]][65]) last_zero = g;
+    foreach (group_start[g]) if (capture < 0 && g > last_zero && beat_file[group_start[g]][66]) capture = g;
+    if (capture < 0 || capture + GROUPS_IN + 1 >= group_start.size() || enable[1:0] != 2'b11) begin
+      fail("cell change in capture: the case has no occasion of hop set 1 after hop set 0's last, with both enabled");
+      return;
+    end
+    start_group = capture + GROUPS_IN;
+    start_beat = group_start[start_group];
+
+    // Play into that occasion
+    play_beats(next_beat, start_beat - 1);
+    reg_read(ADDR_STATUS, status);
+    if (!status[5] || status[4] || !status[8] || outstanding(0) > 0)
+      fail($sformatf("cell change in capture: STATUS reads 0x%08h, not hop set 1 in capture with hop set 0 idle", status));
+
+    // Write a new CELL_ID
+    reg_write(ADDR_CELL_ID, random_value(ADDR_CELL_ID, cell_a, 32'h0));
+    note($sformatf("cell change in capture: CELL_ID 0x%03h written in group %0d of hop set 1's occasion",
+                   reg_expect[ADDR_CELL_ID], GROUPS_IN));
+    wait_table_ready();
+
+    // Start hop set 0's occasion
+    beat_file[start_beat][65] = 1'b1;
+    start_play(start_beat, group_start[start_group + 1] - 1);
+    wait (!play_busy || progress_lost);
+    if (play_busy) begin
+      fail($sformatf("cell change in capture: ingress has taken no beat for %0d cycles, from beat %0d, %0d beats behind the start beat for hop set 0",
+                     cycle - last_progress, play_next, play_next - start_beat));
+      finish_run();
+    end
+
+    // Check and end it
+    reg_read(ADDR_STATUS, status);
+    if (!status[4] || !status[5])
+      fail($sformatf("cell change in capture: STATUS reads 0x%08h after the start beat, not hop sets 0 and 1 in occasions", status));
+    else
+      note("cell change in capture: the start beat for hop set 0 went on and started its occasion");
+    reg_write(ADDR_ENABLE, enable & ~32'h1);
+    occasion_active[0] = 1'b0;
+    start_held[0] = 1'b0;
+    reg_write(ADDR_ENABLE, enable);
+    next_beat = group_start[start_group + 1];
+  endtask
+
   task automatic run_plain();
     int next_beat;
     load_case(case_name);
     program_case_registers();
     check_read_timing(next_beat);
+    if (test_name == "mixed" && case_name == "mixed") change_cell_in_capture(next_beat);
     play_beats(next_beat, beat_count);
     if (test_name == "workload") change_cell_in_processing();
     finish_traffic();
@@ -1480,6 +1628,7 @@ module nprach_tb;
     int played = 0;
     int next;
 
+    sweep_gap_take();
     load_case(case_name);
     program_case_registers();
 
