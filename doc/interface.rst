@@ -177,9 +177,12 @@ outcome is left free, the bench accepts either order.
    * - ``HOP_CFG`` written during an occasion
      - the occasion keeps the settings of its first word; the new ones take effect at the next occasion
      - ``test=settings``
+   * - ``GAP`` written as group 255 of a 128-repetition occasion ends
+     - the occasion drops the old number of groups if that group's last beat was transferred before the write's edge W while ingress held no other beat, and the new number if it was transferred at W or later
+     - ``test=settings``: ``GAP`` = 14, then ``GAP`` = 0 written at W from three cycles after to one before that beat, one cycle apart across the trials
    * - ``CELL_ID`` written while occasions run
      - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion; from the rise of ``STATUS[0]`` until then a start beat waits in ingress while no hop set is in capture, and one that meets an occasion in capture goes on and its occasion reads the table in use; an occasion that starts during a build reads the table before it
-     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report
+     - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report. ``test=mixed``: a new ``CELL_ID`` six symbol groups into an occasion of hop set 1, then, once the new table is ready, a start beat for the idle hop set 0, which must go on and start its occasion while hop set 1 is in capture, and every report must stay that of the old table
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
      - every run
