@@ -1161,3 +1161,15 @@ SRAMs.
      -
      -
      - README.md
+   * - rtl-mend-2
+     - top
+     - the top's bench on the RTL before and after the mends of the CELL_ID hold and the GAP take: each new test
+       fails before (mixed: ing_ready low for good; settings: 64 groups dropped at W - 1) and all twelve runs
+       pass after
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench.rst

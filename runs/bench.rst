@@ -27,6 +27,43 @@ acknowledge raised again after a core reset each gave BENCH FAIL. The model repl
 (``python3 model/float_check.py --doppler 33``) fails with a Doppler error of -1104 units against its
 tolerance of 207.
 
+Top bench after the CELL_ID hold and GAP take mends (run rtl-mend-2)
+--------------------------------------------------------------------
+
+Two top-level defects were mended in the RTL (commit 284aab4). Ingress held every start beat for an enabled hop
+set from the rise of ``STATUS[0]`` on a new hopping table until no partition was in an occasion, and an
+occasion in capture needs the beats behind that start beat, so the hold and the copy of the table waited on each
+other. The hold now applies only while no hop set is in capture. ``occasion_frame`` decided to enter the gap from
+the live ``GAP`` at the take of group 255's last beat and loaded its count from ``GAP`` one edge later, and now
+loads a copy registered at the decision's edge. Two tests were added to the top's bench (commit 64fd303,
+verification document, "Tests"): ``change_cell_in_capture`` in the mixed run and ``sweep_gap_take`` at the start
+of the settings run. ``signoff run signoff/nprach_top.toml --only lock,design,bench`` on the RTL before the mends
+(rtl/top/ingress.sv and occasion_frame.sv of commit 19e96fc with the new bench) and after them::
+
+  before the mends (BENCH FAIL in mixed and settings, 15 of 17 items)
+  mixed     cell change in capture: CELL_ID 0x0e2 written in group 6 of hop set 1's occasion
+            ERROR ingress stalled for 65 cycles on beat 2650 with no start held for a busy partition
+            ERROR cell change in capture: ingress has taken no beat for 120000 cycles, from beat 2650,
+                  2 beats behind the start beat for hop set 0
+  settings  gap sweep: last beat of group 255 at W-1: the occasion ended after 576 groups, 64 dropped
+            ERROR gap sweep: last beat of group 255 at W-1: the occasion dropped 64 groups, expected 14
+            (W-3 and W-2: 14 dropped; W+0 and W+1: 0 dropped)
+
+  after the mends (BENCH PASS, 17 of 17 items)
+  mixed     cell change in capture: the start beat for hop set 0 went on and started its occasion
+  settings  gap sweep: last beat of group 255 at W-1: the occasion ended after 526 groups, 14 dropped
+            gap sweep: last beat of group 255 at W+0: the occasion ended after 512 groups, 0 dropped
+            (W-3 and W-2: 14; W+1: 0)
+
+The new checks inside the two tests (the planned beat edge, ``OCCASIONS(0)`` = 1, an occasion still running, the
+STATUS check after the start beat) were each made to fail once in a scratch copy of the bench that was not
+committed. The mixed test leaves the new ``CELL_ID`` written, since hop set 2's 128-repetition occasion keeps a
+partition busy to the end of the case, so the take-over itself is not observed, and every later report is checked
+against the case's own table. The GAP sweep covers a new value of 0 over 14 with ingress otherwise empty, at W - 3
+to W + 1, without a hopping table and without comparing reports. The settings run's simulated time grew from 633
+to 1,260 us; the twelve runs took 44 s together before the tests on an idle machine, and 59 s with them beside a
+top build (58 s without them on the same load).
+
 Top bench after the three RTL mends (run rtl-mend-1)
 ----------------------------------------------------
 
