@@ -100,7 +100,12 @@ settings                            workload      a sweep of ``GAP`` = 0 writes 
                                                   and ``OCCASIONS(0)`` show. Then other values in
                                                   ``HOP_CFG(K)`` from the first word of each hop set's first
                                                   occasion to the end of that symbol group, which the
-                                                  occasion must not take
+                                                  occasion must not take. Other values also stand there from
+                                                  the hop set's first beat in the group before, and the
+                                                  case's are written back at the edge that transfers the
+                                                  start beat, so the occasion must take the case's repetition
+                                                  count with that beat and not the one of the hop set's last
+                                                  beat before it
 ==================================  ============  ===========================================================
 
 Partition testbench

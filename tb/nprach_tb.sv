@@ -270,6 +270,7 @@ module nprach_tb;
   bit start_held [4];
   int beats_past_start [4];
   longint unsigned beats_accepted = 0;
+  longint unsigned last_beat_cycle = 0;
   longint unsigned reports_accepted = 0;
   int longest_hold = 0;
   bit reports_complete = 1'b0;
@@ -300,11 +301,17 @@ module nprach_tb;
     reports_complete = all_reports_in();
   endfunction
 
+  // Last symbol group of hop set K's occasion, from the settings in force
+  function automatic int last_group_of(int k);
+    int reps = int'(reg_expect[ADDR_HOP_CFG + k][2:0]);
+    return (4 << reps) - 1 + (reps == 7 ? int'(reg_expect[ADDR_GAP][5:0]) : 0);
+  endfunction
+
   function automatic void track_beat(logic [71:0] word);
     logic first = word[64];
     logic [3:0] start = word[68:65];
-    int reps;
     beats_accepted++;
+    last_beat_cycle = cycle;
     last_progress = cycle;
     if (free_reports) begin
       for (int k = 0; k < 4; k++) if (word[68:0] == free_last_beat[k]) free_last_cycle[k] = cycle;
@@ -332,14 +339,22 @@ module nprach_tb;
             start_held[k] = 1'b1;
             beats_past_start[k] = 0;
           end
-          reps = int'(reg_expect[ADDR_HOP_CFG + k][2:0]);
           occasion_active[k] = 1'b1;
           occasion_group[k] = 0;
-          occasion_last_group[k] = (4 << reps) - 1 + (reps == 7 ? int'(reg_expect[ADDR_GAP][5:0]) : 0);
+          occasion_last_group[k] = last_group_of(k);
         end
       end
     end else if (group_open) begin
       beat_in_group++;
+    end
+
+    // Take HOP_CFG(K) again at hop set K's first beat (beat 6K), where the design takes it, since a write
+    // performed between the group's first beat and that beat applies to the occasion.
+    if (group_open) begin
+      for (int k = 1; k < 4; k++) begin
+        if (occasion_active[k] && occasion_group[k] == 0 && beat_in_group == 6 * k)
+          occasion_last_group[k] = last_group_of(k);
+      end
     end
 
     // Close occasions at their last beat
@@ -1617,45 +1632,78 @@ module nprach_tb;
     return {~value[31:16], 11'h0, ~value[4], 1'b0, 3'(value[2:0] + 3'd3)};
   endfunction
 
-  // Write other settings to HOP_CFG(K) while the first word of each hop set's first occasion waits at its
-  // partition, and write them back at the end of that symbol group. The occasions must keep the settings
-  // of their first words.
+  // Write other settings to HOP_CFG(K) from hop set K's first beat in the group before its first occasion, and
+  // the case's back at the edge W that transfers the occasion's start beat (beat 6K). Then write other settings
+  // again while the first word waits at its partition, and the case's back at the end of that symbol group. The
+  // occasions must run with the case's settings throughout.
   task automatic run_settings();
+    int prime_at [4];
     int alter_at [4];
     int restore_at [4];
     logic [31:0] saved [4];
+    longint unsigned w_edge;
     int group;
     int played = 0;
     int next;
+    int timed;
 
     sweep_gap_take();
     load_case(case_name);
     program_case_registers();
 
-    // Find the first word of each hop set's first occasion
+    // Find the first word of each hop set's first occasion and the hop set's first beat in the group before
     for (int k = 0; k < 4; k++) begin
+      prime_at[k] = 0;
       alter_at[k] = 0;
       restore_at[k] = 0;
       for (group = 0; group < group_start.size(); group++)
         if (beat_file[group_start[group]][65 + k] && reg_expect[ADDR_ENABLE][k]) break;
       if (group < group_start.size()) begin
+        prime_at[k] = group > 0 ? group_start[group - 1] + 6 * k : 0;
         alter_at[k] = group_start[group] + 6 * k;
         restore_at[k] = group + 1 < group_start.size() ? group_start[group + 1] - 1 : beat_count;
       end
     end
 
-    // Play up to each change in turn
     while (played < beat_count) begin
-      next = beat_count;
-      for (int k = 0; k < 4; k++) begin
-        if (alter_at[k] > played && alter_at[k] < next) next = alter_at[k];
-        if (restore_at[k] > played && restore_at[k] < next) next = restore_at[k];
+
+      // Find a start beat next whose settings were changed in the group before
+      timed = -1;
+      for (int k = 0; k < 4; k++) if (prime_at[k] != 0 && alter_at[k] == played + 1) timed = k;
+
+      // Restore the case's settings at the edge that transfers that beat. The model takes the value first,
+      // since the beat is tracked at W and the write completes some cycles later.
+      if (timed >= 0) begin
+        reg_expect[ADDR_HOP_CFG + timed] = saved[timed];
+        write_at_beat(ADDR_HOP_CFG + 8'(timed), saved[timed], played + 1, played + 1, 0, w_edge);
+        played++;
+        if (last_beat_cycle != w_edge)
+          fail($sformatf("settings: hop set %0d's start beat was transferred at cycle %0d, not at the restoring write's edge %0d",
+                         timed, last_beat_cycle, w_edge));
+        else
+          note($sformatf("hop set %0d: HOP_CFG restored at the edge that transferred its start beat", timed));
+      end else begin
+
+        // Play up to the next change
+        next = beat_count;
+        for (int k = 0; k < 4; k++) begin
+          if (prime_at[k] > played && prime_at[k] < next) next = prime_at[k];
+          if (prime_at[k] != 0 && alter_at[k] - 1 > played && alter_at[k] - 1 < next) next = alter_at[k] - 1;
+          if (alter_at[k] > played && alter_at[k] < next) next = alter_at[k];
+          if (restore_at[k] > played && restore_at[k] < next) next = restore_at[k];
+        end
+        play_beats(played + 1, next);
+        played = next;
       end
-      play_beats(played + 1, next);
-      played = next;
 
       // Change or restore the settings while the link is idle
       for (int k = 0; k < 4; k++) begin
+        if (prime_at[k] == played && prime_at[k] != 0) begin
+          saved[k] = reg_expect[ADDR_HOP_CFG + k];
+          reg_write(ADDR_HOP_CFG + 8'(k), altered_settings(saved[k]));
+          note($sformatf("hop set %0d: HOP_CFG changed from 0x%08h to 0x%08h in the group before its occasion",
+                         k, saved[k], reg_expect[ADDR_HOP_CFG + k]));
+        end
         if (alter_at[k] == played) begin
           saved[k] = reg_expect[ADDR_HOP_CFG + k];
           reg_write(ADDR_HOP_CFG + 8'(k), altered_settings(saved[k]));
