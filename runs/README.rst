@@ -1173,3 +1173,14 @@ SRAMs.
      -
      -
      - bench.rst
+   * - top-mut-14
+     - top
+     - mutants with the settings run restoring HOP_CFG(K) at the start beat's edge, which catches mutant 105
+       (26 of 30 over all modules, 16 of 20 in control), and the bench's twelve runs passing
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

@@ -414,3 +414,66 @@ pending row nprach_top:mutants: remove the row``). The survivors are four of rel
 and 25), one cycle's earlier release inside partition 0 (19), and a constant bit whose product is zero either way
 (30). Release 1.2's fifth, the grid SRAM's write enable without reset, is not among them; the tool set aside nine
 mutants by rule, each changing only a RAM's idle pins, unused reads, the order of words or scan mode.
+
+Top, mutant 105 answered (run top-mut-14)
+-----------------------------------------
+
+Mutant 105 of the control draw survived the top's mutant check on commit 82c5643::
+
+  105,control,survived,,"rtl/top/occasion_frame.sv:76: u_ingress.u_frame1.starting inverted as the condition of
+  'if (starting) begin', in the logic of u_ingress.u_frame1.latched_reps"
+
+``occasion_frame`` loads its group count one cycle after the take of the start beat, from ``latched_reps``.
+Under the mutant that register takes ``reps`` at every other take of hop set 1's beats and keeps its value at
+the start beat, so the count comes from ``HOP_CFG(1)`` as it stood at the hop set's last beat before the start.
+No run of the bench changed the repetition count between those two beats, so the mutant could not show.
+
+The settings run (commit edfd359, verification document, "Tests") now writes other settings to ``HOP_CFG(K)``
+from hop set K's first beat in the group before its first occasion, and writes the case's value back with
+``write_at_beat`` at an edge W that transfers the occasion's start beat (beat 6K). The write rule makes the
+occasion take the case's value, so its reports must stay the case's. The bench fails if the start beat is not
+transferred at W. Its tracking of occasions now takes ``HOP_CFG(K)`` at beat 6K, as the interface document
+states, and no longer at the group's first beat. The change after the first word is kept as it was. The settings
+run grew by 2.8 us of simulated time, to 1,265.6 us.
+
+``signoff run signoff/nprach_top.toml --only mutants --out ...`` on that commit::
+
+  PASS  mutants      2 of 2 items passed, 434 s
+        note: survivor 15 (all): rtl/top/nprach_top.sv:173: u_ingress.u_frame1.occasion stuck at 1 in '|occasion', ...
+        note: survivor 19 (all): rtl/common/reset_sync.sv:13: u_part0.u_reset_sync.stage1 is never reset
+        note: survivor 25 (all): rtl/common/clock_gate.sv:11: u_noise_est.u_history0.u_clock_gate.test_enable inverted ...
+        note: survivor 30 (all): rtl/part/lane.sv:795: bit 13 of a constant inverted in 'if (state == GAP) begin', ...
+        note: survivor 93 (control): rtl/part/lane.sv:873: 'tau == 10'd0' stuck at 1, in the logic of u_part0.g_lane[0].u_lane.u_grid.enable
+        note: survivor 96 (control): rtl/top/hop_gen.sv:79: u_hop_gen.bit_index is never reset
+        note: survivor 104 (control): rtl/part/part_ctrl.sv:93: bit 1 of 'settle + 3'd1' inverted, ...
+        note: survivor 110 (control): rtl/part/lane.sv:608: u_part3.g_lane[1].u_lane.final_mode stuck at 1 in ...
+
+The report gives 26 of 30 over all modules (86.7%, bar 85%) and 16 of 20 in control (80%, bar 70%), with one
+mutant proved equivalent in each draw and nine set aside by rule and redrawn. Mutant 105 is caught by
+``test=settings``, whose repeated run (``mutants/runs/105.log.cmd``) ends::
+
+  2406090.3 ns  ERROR hop set 1: 0 of 13 reports arrived
+  2426763.9 ns  ERROR FLOOR(1): register 0x0d reads 0x0004683e, expected 0x00811f4d
+  BENCH FAIL
+
+The occasion ran 16 groups with the altered count while hop set 1's partition expected 512, so the partition
+never reported. The other seven survivors are unchanged. Mutants 22 and 29 were judged hung in the first run of
+the check on the new bench and caught in this one, and both count as caught either way.
+
+``--only lock,design,bench`` on the same commit passes, with lock not applicable in a worktree without
+``../shared/lock``::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        17 of 17 items passed, 64 s
+  figures: bench_report_latency_cycles=43865
+
+The mutant was also written into a scratch copy of ``occasion_frame.sv`` for ``u_frame1`` only, and the bench
+was built in Verilator with the tool's flags. The settings run of main's bench passes on it, and the new
+settings run fails with the same two errors. A scratch copy of the bench that transferred the start beat one
+cycle after W failed on the new edge check for each hop set (``settings: hop set 0's start beat was transferred
+at cycle 71142, not at the restoring write's edge 71141``). Neither copy was committed.
+
+The same mutant written into all four frames is already caught by the GAP sweep at the start of the settings
+run, since hop set 0's first start after each core reset has no earlier beat. Only the workload case's
+first occasions are changed this way, with ``GAP`` left as it is. Without the new tracking at beat 6K the bench
+still passes on the RTL and only logs the capture of hop sets 1 to 3 too early.
