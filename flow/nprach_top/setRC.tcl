@@ -1,16 +1,15 @@
 # Top layer parasitics for estimation
 
 # Set per-layer RC
-# These are the partition's values (flow/tech/setRC.tcl) with Metal2 to Metal5 scaled to OpenRCX's fit on the
-# routed top. On release 1.3's top (run signoff-release-4, 32,959 signal nets) the fit read, against the
-# partition's values, Metal2 capacitance x 1.218, Metal3 x 0.932, Metal4 x 1.207 with resistance x 1.212, and
-# Metal5 x 0.935, where the partition's own fit lies within 5%. With the partition's values, global routing read
-# the top's noise-estimator and ingress paths up to 1.2 ns faster than the detailed route did.
+# Metal2 to Metal5 take the mean of OpenRCX's least-squares fits on two routed tops, release 1.3's (run
+# signoff-release-4) and commit 82f0f5f's (trial top-rc-1), which agree within 3.5% on every value. The
+# spine's wiring gives Metal3 and Metal5 about 7% more capacitance than the partition's fit, and Metal2 and
+# Metal4 about 18% less. Metal1, TopMetal1 and the vias keep the partition's values (flow/tech/setRC.tcl).
 set_layer_rc -layer Metal1 -resistance 8.44E-04 -capacitance 1.07E-04
-set_layer_rc -layer Metal2 -resistance 4.40E-04 -capacitance 1.754E-04
-set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 1.789E-04
-set_layer_rc -layer Metal4 -resistance 5.333E-04 -capacitance 1.569E-04
-set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 1.805E-04
+set_layer_rc -layer Metal2 -resistance 4.10E-04 -capacitance 1.175E-04
+set_layer_rc -layer Metal3 -resistance 4.40E-04 -capacitance 2.057E-04
+set_layer_rc -layer Metal4 -resistance 3.80E-04 -capacitance 1.075E-04
+set_layer_rc -layer Metal5 -resistance 4.40E-04 -capacitance 2.031E-04
 set_layer_rc -layer TopMetal1 -resistance 8.20E-06 -capacitance 1.006E-04
 
 # Set vias
@@ -22,8 +21,9 @@ set_layer_rc -via TopVia1 -resistance 4.0E-3
 set_layer_rc -via TopVia2 -resistance 2.2E-3
 
 # Set placement estimates
-# The signal estimate is the partition's scaled by the mean of the four layers' factors (C x 1.073, R x 1.053).
-set_wire_rc -signal -resistance 6.32E-04 -capacitance 1.857E-04
+# The signal estimate is the four layers' values weighted by the top's routed length on each (Metal3 44%,
+# Metal5 33%, Metal2 18%, Metal4 5%), with resistance raised for the vias as in the partition's set-up.
+set_wire_rc -signal -resistance 5.89E-04 -capacitance 1.844E-04
 set_wire_rc -clock -resistance 6.0E-04 -capacitance 1.44812E-04
 
 # Set the slow and fast corners
