@@ -188,9 +188,9 @@ Repair reads the corners that sign-off reads. The technology set-up gives every 
 its nominal resistance and capacitance and, for the slow and fast corners, the kit's maximum and minimum
 interconnect (flow/tech/corner_rc.py: capacitance times 1.11 and 0.86 to 0.90, resistance times 1.17 and
 0.83, from the kit's OpenRCX rules). The top reads the platform from a folder of its own
-(build/platform_top), whose set-up (flow/nprach_top/setRC.tcl) scales Metal2 to Metal5 to OpenRCX's fit on
-release 1.3's routed top: the spine's denser wiring gave Metal2 and Metal4 about 20% more capacitance than the
-partition's fit. Until commit 023420a the top scaled the slow corner's capacitance by a fitted 1.29 instead. The global-route step repairs design rules with 20% margins and setup to a margin of
+(build/platform_top), whose set-up (flow/nprach_top/setRC.tcl) takes Metal2 to Metal5 from OpenRCX's fits on two
+routed tops: the spine's wiring gives Metal3 and Metal5 about 7% more capacitance than the partition's fit, and
+Metal2 and Metal4 about 18% less. Until commit 023420a the top scaled the slow corner's capacitance by a fitted 1.29 instead. The global-route step repairs design rules with 20% margins and setup to a margin of
 0.2 ns, routes the changes incrementally, and repairs antennas with a 40% margin on the ratio.
 
 Stage margins:

@@ -39,8 +39,8 @@ nprach_part/nprach_part.v, _CORNER.spef,      netlist, sign-off's extraction per
 nprach_part.{func,shift}.sdc                                                                                        49.9 MB each
 tech/setRC.tcl, layer_rc_corners.tcl          the set-up's layer and via RC, and each layer's slow and fast RC
                                               from the kit's corner extraction rules (flow/tech/corner_rc.py)
-tech/setRC_top.tcl,                           the top's set-up and corners, with Metal2 to Metal5 fitted to the
-layer_rc_corners_top.tcl                      routed top (flow/nprach_top/setRC.tcl)
+tech/setRC_top.tcl,                           the top's set-up and corners, with Metal2 to Metal5 from OpenRCX's
+layer_rc_corners_top.tcl                      fits on the routed top (flow/nprach_top/setRC.tcl)
 tech/project.mk, make_tracks.tcl,             the cells kept from the optimizer, the routing tracks and the
 fastroute.tcl                                 global-route layer adjustments
 tech/stage_slack_{nprach_part,nprach_top}     the slack of each stage at the slow corner (make flow-figures)
