@@ -1184,3 +1184,27 @@ SRAMs.
      -
      -
      - mutants.rst
+   * - top-rc-1
+     - top
+     - the mended RTL to the final layout on the top's own layer RC, scaled from the partition's in the wrong
+       sense (commit ddfcd3b); flat across the hierarchy +0.797 ns; layer RC 49.0%, global-route slack 0.674
+       ns with 194 beyond 0.3 ns, global to detailed route loses 0.210 ns; sign-off setup FAIL
+     - -0.032
+     - -0.048
+     - +0.062
+     - 0
+     - clean
+     - not kept
+     - top_route.rst
+   * - top-rc-2
+     - top
+     - the same on the mean of two OpenRCX fits (commit 10cde51), release 1.4's layout: flat timing PASS
+       (+0.197 / +0.033 ns), layer RC 10.1%, global-route slack 0.553 ns with 24 beyond 0.3 ns, global to
+       detailed route loses 0.263 ns (pending)
+     - +0.190
+     - 0
+     - +0.039
+     - 0
+     - clean
+     - not kept
+     - top_route.rst
