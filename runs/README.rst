@@ -1193,7 +1193,7 @@ SRAMs.
      - -0.048
      - +0.062
      - 0
-     - clean
+     - not run
      - not kept
      - top_route.rst
    * - top-rc-2
