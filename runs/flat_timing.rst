@@ -489,3 +489,27 @@ arrives at 5.10 ns behind the clock gate of the hopping table's build buffer, wh
 ``u_noise_est/u_history0/entry2[27]``; so the input's external delay ends later, and the path reads 0.336 ns
 worse than in flat-7. The top's sign-off times the path at the partition's pin against its view and passes. The
 miss stands in signoff/pending (flat_timing_top); no change was tried.
+
+Release 1.4 (trials top-rc-1 and top-rc-2)
+------------------------------------------
+
+The flow's constraints (constraints/nprach_top.flow.sdc) now give scan_in[0] to scan_in[15], which enter the
+partitions, an input budget 0.6 ns longer than sign-off's, so the flow and its ECO repair those inputs with the
+margin that the partition's view hides: release 1.3's ``scan_in[4]`` path read +0.220 ns at sign-off and -0.251
+ns flat. ``make flat-timing`` on each trial's final layout, with sign-off's parasitics of that layout
+(``signoff run ... --only parasitics``) and the partition's of release 1.3's sign-off:
+
+=====  ======  ========  =======  ============  ============  ===========  ==========
+trial  corner  setup WS  hold WS  across, set.  across, hold  inside, set  inside, hold
+=====  ======  ========  =======  ============  ============  ===========  ==========
+rc-1   slow    -0.015    0.219    0.797         0.386         0.201        0.241
+rc-2   slow    0.197     0.216    0.560         0.337         0.201        0.241
+rc-2   fast    2.416     0.033    2.994         0.033         5.813        0.074
+=====  ======  ========  =======  ============  ============  ===========  ==========
+
+(func mode; top-rc-2's shift mode reads +14.496 / +0.216 ns slow and +17.232 / +0.033 ns fast.) Across the
+hierarchy both trials now pass with margin. top-rc-1's one failing endpoint is inside the top, the path from
+ing_valid that its sign-off failed too (runs/top_route.rst). top-rc-2 passes every mode and corner
+(``flat-timing: PASS``, 243 s); its port budgets of ``clk`` count from ``u_hop_gen/hop_table[101][0]`` at the
+slow corner and from ``u_report_merge/u_queue2/slot1[30]`` at the fast one. Its fast-corner hold across the
+hierarchy, +0.033 ns, is the tightest figure: release 1.3 read +0.045 ns there.
