@@ -1208,3 +1208,15 @@ SRAMs.
      - clean
      - not kept
      - top_route.rst
+   * - top-rc-3
+     - top
+     - top-rc-2's set-up with rpt_ready repaired against a 0.4 ns longer budget (branch top-rc-3), to the
+       detailed route only: global to detailed route loses 0.403 ns on the noise estimator's parts[174];
+       global-route slack 0.562 ns with 104 beyond 0.3 ns, layer RC 12.8%
+     -
+     -
+     -
+     - 0
+     - not run
+     - not kept
+     - top_route.rst

@@ -9,45 +9,40 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed top](runs/nprach_top_routed.png)
 
-The routed top of release 1.3 (run signoff-release-4), drawn from its final GDS with the partitions' layouts
+The routed top of release 1.4 (run signoff-release-5), drawn from its final GDS with the partitions' layouts
 merged (the yellow blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um
 spine in a die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (its layout is
 that of run part-route-5 in every release).
 
-**Release 1.3 is commit 9de74d2. Both levels are signed off: each gives `SIGNOFF PASS` in its sign-off run and
-under the release bars (`signoff run ... --release`).** Its `make signoff` (run signoff-release-4) ran in the
-working build/, after `make part-gds` had built the partition there from the same inputs: it built the top to
-GDS, ran the sign-off tool and the project's own checks on both levels, built the hand-off views and applied the
-release bars, in 1 h 25 min (a first make, stopped after the top's sign-off, had shown the misses that the last
-ECO stage now repairs; runs/signoff.rst). The partition catches 27 of 30 mutants and 14 of 20 in control, the top
-26 of 30 and 15 of 20. The tool leaves the kit's extra DRC rules out of a release above 10,000 cells.
+**Release 1.4 is commit e2ae4ac. It is not signed off.** Both levels give `SIGNOFF PASS` in their sign-off
+runs and under the release bars (`signoff run ... --release`), and flat timing passes, but `make signoff` (run
+signoff-release-5) exits 1 on one of the project's own checks at the top: the step from global to detailed
+routing loses 0.263 ns against its margin of 0.20 ns, on the report merge's data registers behind `rpt_ready`.
+Three attempts missed it (0.210, 0.263 and 0.403 ns; runs/top_route.rst), and it stands in signoff/pending with the
+top's layer RC (10.1% against 5%) and the global-route slack of both levels. The other own checks pass: scan shift
+through all 21 chains of the top, four-state reset simulation, IR split, floorplan checks, and flat timing in
+every mode and corner. The make ran in a second checkout of the same commit, whose build/ held the partition and
+the top up to its final stage (trial top-rc-2); there the sign-off tool found no lock to compare, and the lock
+check passed in a run of its own from the main checkout (runs/signoff.rst). The partition catches 27 of 30
+mutants and 14 of 20 in control, the top 26 of 30 and 16 of 20. The tool leaves the kit's extra DRC rules out of
+a release above 10,000 cells.
 
-`make signoff` still exits 1, on two of the project's own checks at the top, which stand in signoff/pending with
-the two flow figures that missed before: flat timing reads -0.251 ns on one endpoint in the functional mode at
-the slow corner, a scan input into partition 1's scan-data pin that sign-off times at the partition's pin and
-passes; and the top's step from global to detailed routing loses 0.528 ns against its margin of 0.20 ns, on the
-noise estimator's adders, which placement spread over 1.8 mm of the spine. The other own checks pass: scan shift
-through all 21 chains of the top, four-state reset simulation, IR split, floorplan checks, and flat hold.
-
-Release 1.3 differs from release 1.2 (commit d58eca7, run signoff-release-3) in the top's RTL, where three
-defects are mended, each with a test in the top's bench that fails on release 1.2's RTL (runs/bench.rst, run
-rtl-mend-1): an occasion whose last beat came just before a write of ENABLE = 0 was counted but never reported;
-a register write performed just before a core reset was acknowledged during the reset and lost; and a write of
-CELL_ID overwrote the hopping table of occasions still in processing (the build now fills a second table, which
-is copied in once no partition is in an occasion). In the flow, the ECO keeps the set-up's slow and fast layer RC
-(its four layer values without a corner had set every corner to the nominal ones), the top's global placement
-holds the beam bus reset out of its repairs, on which it had stopped (run top-place-10), and a last ECO stage in
-two rounds buffers weak gates on the remaining setup paths and a scan input that drove a register directly
-(flow/nprach_top/eco_setup.tcl, diagnosis eco-setup-1). The partition's layout, netlist and database are release
-1.2's, file for file. Releases 1.0 to 1.2 (commits 3264879, 9ceb5ae and d58eca7, runs signoff-release-1 to -3)
-each ran `make signoff` from a clean checkout with an empty build/ and built the same layouts; the partition was
-first built by `make part-gds` at commit 44985b3 and their top through commits 3b8372d to e70d246
-(runs/part_route.rst, runs/top_route.rst). No ECO script or patch became unneeded with the new layout: every
-one runs in the flow.
+Release 1.4 differs from release 1.3 (commit 9de74d2, run signoff-release-4) in the top's RTL, where two defects
+are mended, each with a test in the top's bench that fails on release 1.3's RTL (runs/bench.rst, run
+rtl-mend-2): a start beat that waited for a new hopping table while another occasion was in capture stopped the
+ingress link for good, and a write of GAP as group 255 of a 128-repetition occasion ended could drop 64 symbol
+groups. In the flow, the top has a layer RC of its own (flow/nprach_top/setRC.tcl, in build/platform_top), taken
+from OpenRCX's fits on two routed tops, and the flow repairs the scan inputs into the partitions against a budget
+0.6 ns longer than sign-off's, which closed the flat-timing miss of release 1.3. The partition's layout, netlist
+and database are release 1.2's, file for file. Releases 1.0 to 1.2 (commits 3264879, 9ceb5ae and d58eca7, runs
+signoff-release-1 to -3) each ran `make signoff` from a clean checkout with an empty build/ and built the same
+layouts; the partition was first built by `make part-gds` at commit 44985b3 and their top through commits
+3b8372d to e70d246 (runs/part_route.rst, runs/top_route.rst). No ECO script or patch became unneeded with the new
+layout: every one runs in the flow, and eco_setup.tcl found nothing to buffer on it.
 
 ## Targets and results
 
-All figures are from run signoff-release-4 (commit 9de74d2, release 1.3) unless the row names another run.
+All figures are from run signoff-release-5 (commit e2ae4ac, release 1.4) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
