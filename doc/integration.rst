@@ -15,19 +15,19 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels to build/handoff/. The table lists the files of its run in
-release 1.3's ``make signoff`` (run signoff-release-4, commit 9de74d2, 2026-12-25), with their sizes. The
-partition's files are those of releases 1.0 to 1.2 but for their dates, since its layout is theirs (run
-part-route-5); the top's are new, from its layout with the mended RTL.
+release 1.4's ``make signoff`` (run signoff-release-5, commit e2ae4ac, 2026-12-26), with their sizes. The
+partition's files are those of releases 1.0 to 1.3 but for their dates, since its layout is theirs (run
+part-route-5); the top's are new, from its layout with the mended RTL and its own layer RC.
 
 ============================================  ===================================================================  ===========
 file (build/handoff/)                         contents                                                             size
 ============================================  ===================================================================  ===========
-nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           116.2 MB
+nprach_top/nprach_top.gds                     full layout, the partitions' GDS and the kit's SRAMs merged           113.5 MB
 nprach_top/nprach_top.lef                     abstract of the top: outline, pins with their layers, obstructions   136.9 kB
 nprach_top/nprach_top_{slow,typ,fast}.lib     timing model, one for each corner, each written in a session of      617 kB each
                                               its own from sign-off's parasitics of that corner
 nprach_top/nprach_top.v                       gate-level netlist after routing (partitions as instances)           10.7 MB
-nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               42.6 MB each
+nprach_top/nprach_top_CORNER.spef             sign-off's extraction, slow_1p08V_125C, typ_1p20V_25C,               39.6 MB each
                                               fast_1p32V_m40C
 nprach_top/nprach_top.{func,shift}.sdc        clocks, port budgets and case analysis of each mode                  5 kB, 4 kB
 nprach_part/nprach_part.gds                   the partition's layout, the one that passed its own DRC and LVS      62.5 MB

@@ -1220,3 +1220,27 @@ SRAMs.
      - not run
      - not kept
      - top_route.rst
+   * - ci-trial-31
+     - both
+     - make ci at 82f0f5f (the mended RTL and both new tests) from a clean clone with an empty HOME (13 min 4 s,
+       passed, beside trial top-rc-1's ECO rounds)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
+   * - signoff-release-5
+     - both
+     - release 1.4 (e2ae4ac): make signoff in a second checkout's build/ holding top-rc-2's layout; partition
+       SIGNOFF PASS in its sign-off and release runs (its layout is release 1.2's); top SIGNOFF PASS in both
+       (mutants 26 of 30, 16 of 20); own checks: flat timing passes; the top's global-to-detailed stage loss
+       0.263 ns misses, with the layer RC (10.1%) and global-route slack (0.553 ns), all in signoff/pending
+     - +0.190
+     - 0
+     - +0.039
+     - 0
+     - clean
+     - not kept
+     - signoff.rst

@@ -14,17 +14,17 @@ nprach_part,synth_cells,38997
 nprach_part,timed_endpoints,15569
 nprach_part,wire_length_um,2.33954e+06
 nprach_top,bench_report_latency_cycles,43865
-nprach_top,cell_area_um2,656227
+nprach_top,cell_area_um2,649749
 nprach_top,core_area_um2,9.90858e+06
 nprach_top,die_area_um2,9.90858e+06
 nprach_top,die_aspect_ratio,1.49972
-nprach_top,excepted_endpoints,6280
+nprach_top,excepted_endpoints,6354
 nprach_top,exceptions,20
-nprach_top,hold_slack_ns,0.059069
+nprach_top,hold_slack_ns,0.039253
 nprach_top,max_delays_ns,56.108
 nprach_top,period_ns,9.708
-nprach_top,power_mw,231.668
-nprach_top,setup_slack_ns,0.153664
-nprach_top,synth_cells,23985
-nprach_top,timed_endpoints,31370
-nprach_top,wire_length_um,4.05009e+06
+nprach_top,power_mw,231.847
+nprach_top,setup_slack_ns,0.189539
+nprach_top,synth_cells,23991
+nprach_top,timed_endpoints,31527
+nprach_top,wire_length_um,3.75259e+06

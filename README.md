@@ -46,30 +46,31 @@ All figures are from run signoff-release-5 (commit e2ae4ac, release 1.4) unless 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-4 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.154 ns | signoff-release-4 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.059 ns | signoff-release-4 |
-| flat timing across the hierarchy | no negative slack | setup **-0.251 ns** on 1 endpoint (func, slow: scan_in[4] into partition 1's scan-data pin; pending); hold +0.042 ns at fast; port budgets measured on the top's own registers as at sign-off | signoff-release-4 (make flat-timing) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-4, sign-off bench of each level |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-4 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-4 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.3) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-4 |
-| top utilization | 48% at the top (floorplan) | 48.4% (release 1.2: 47.7%) | top-place-10; floorplan-check-top in signoff-release-4 |
-| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-release-4 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 15 of 20; all pass | signoff-release-4 (`--release`) |
-| mutants, sign-off runs | as above | as above | signoff-release-4 |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.537% | signoff-release-4 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-release-4; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run on release 1.3's |
-| antennas | ratio 200 | both levels pass | signoff-release-4 |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** (worst Metal2 C 21.8%, Metal4 R 21.2% and C 20.7%; pending) | signoff-release-4 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 1.196 ns (114 beyond); pending | signoff-release-4 |
-| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10); top **misses** global to detailed route, 0.528 ns against 0.20 (the others 0.087, 0.037 and -0.662 against 0.10, 0.15 and 0; pending) | signoff-release-4 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-4 (make scan-shift-top) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-5 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.190 ns | signoff-release-5 |
+| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.039 ns | signoff-release-5 |
+| flat timing across the hierarchy | no negative slack | setup +0.197 ns (func, slow), hold +0.033 ns (func, fast), every mode and corner passes; port budgets measured on the top's own registers as at sign-off | signoff-release-5 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-5, sign-off bench of each level |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-5 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-5 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.4) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-5 |
+| top utilization | 48% at the top (floorplan) | 48.5% (release 1.3: 48.4%, release 1.2: 47.7%) | floorplan-check-top in signoff-release-5 |
+| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-release-5 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-release-5 (`--release`) |
+| mutants, sign-off runs | as above | as above | signoff-release-5 |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.538% | signoff-release-5 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-release-5; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run on releases 1.3 and 1.4 |
+| antennas | ratio 200 | both levels pass | signoff-release-5 |
+| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** on its own set-up (Metal2 C 9.6% low, TopMetal1 R 10.1% low; release 1.3 21.8%, release 1.2 15.0%; pending) | signoff-release-5 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.553 ns (24 beyond; release 1.3 1.196 ns and 114, release 1.2 0.922 ns and 13); pending | signoff-release-5 |
+| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10); top **misses** global to detailed route, 0.263 ns against 0.20 (release 1.3: 0.528; the others -0.050, -0.233 and -0.002 against 0.10, 0.15 and 0; pending) | signoff-release-5 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-5 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels, as release 1.3's sign-off runs wrote them (`--record`); against release
-1.2 only the top's moved (setup, hold, cells, area, wire length, endpoints, and power from 233.9 to 231.7 mW).
+recorded sign-off figures of both levels, as release 1.4's sign-off runs wrote them (`--record`); against release
+1.3 only the top's moved (setup, hold, cells, area, wire length from 4.05 to 3.75 m, endpoints, and power from
+231.7 to 231.8 mW).
 Against release 1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
 (45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
 233.9 mW; neither figure has a target (runs/signoff.rst).
@@ -80,24 +81,24 @@ Closed: specification and interface (doc/), the bit-exact reference model and it
 (frozen; the changes after the freeze are in doc/specification.rst or in the commits that mend defects, each with
 its test), the testbenches (twelve runs at the top, and the partition's own bench of twelve runs at its pins), the
 four-state reset simulation, constraints by mode, the technology set-up with the kit's corner RC, both levels
-routed to GDS and signed off under the release bars, the project's scan shift, floorplan, IR split and formal
-checks, which pass on the final layouts, the hand-off views (doc/integration.rst), and releases 1.0 to 1.3.
+routed to GDS and passing the sign-off tool under the release bars, the project's flat timing, scan shift,
+floorplan, IR split and formal checks, which pass on the final layouts, the hand-off views (doc/integration.rst),
+and releases 1.0 to 1.4.
 
-Open, each in signoff/pending with its figure: the top's flat setup on one scan-data endpoint (-0.251 ns; the
-port budgets of `clk` now count from a register behind the clock gate of the hopping table's build buffer, whose
-clock arrives later than release 1.2's reference; runs/flat_timing.rst); the top's stage margin from global to
-detailed routing (0.528 ns against 0.20 ns, on the noise estimator's adders); the slack after global routing
-against extraction at both levels (the global-route estimate joins every pin to its gcell's centre, which loads
-short nets with up to 2.8 times their extracted capacitance; three corrected estimates tried in scratch came no
-closer than 0.49 ns at the partition, runs/flow_figures.rst; at the top the same adders lead); the top's layer RC
-against OpenRCX (21.8%). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
+Open, each in signoff/pending with its figure: the top's stage margin from global to detailed routing (0.263 ns
+against 0.20 ns; three attempts, the worst path moving between the report merge's enable tree and the noise
+estimator's adders from build to build, runs/top_route.rst); the slack after global routing against extraction
+at both levels (the global-route estimate joins every pin to its gcell's centre, which loads short nets with up to
+2.8 times their extracted capacitance; three corrected estimates tried in scratch came no closer than 0.49 ns at
+the partition, runs/flow_figures.rst; the top reads 0.553 ns on its own set-up); the top's layer RC against
+OpenRCX (10.1% on its own set-up, whose least-squares fit moves with each layout and has via terms that OpenROAD
+cannot take). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
 top's hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit
 weighted by the inverse of each net's length is stable, and one set of values on it serves both levels within
 3.3%. Trial rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that
 figure: the layer RC is met at both levels (top 3.3%), but the top fails sign-off setup by 0.456 ns on the
 ``rpt_ready`` enable tree to the report registers, and the partition's clock-tree step loses more than its margin
-(runs/flow_figures.rst). A placement region that keeps the noise estimator together, which the stage miss and the
-global-route slack at the top point to, was not tried.
+(runs/flow_figures.rst). A placement region that keeps the noise estimator together was not tried.
 
 Candidate 1.2 (branch cand-1.2, not merged) adds to that set a fence for the report registers with the report
 pins in the middle of the south edge, a step after the partition's tree that brings its port registers towards
@@ -133,16 +134,16 @@ budgets' reference register before any wire load, and from one long branch of th
 (diagnosis top-diag-9, runs/top_route.rst); the script is fixed in release 1.1.
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
-an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (the
-flat miss above is on such an input); the top's global routes carry overflow that each incremental reroute
+an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (release
+1.3's flat miss was on such an input, and the flow now repairs the partitions' scan inputs with 0.6 ns to spare); the top's global routes carry overflow that each incremental reroute
 allows (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in
 trial top-route-9 only); OpenRCX extracts seven of release 1.2's 1.1 to 1.2 mm channel pin wires with almost none
 of their resistance (up to 499 ohm missing), in the sign-off tool's parasitics too, and the cause was not traced
-(rc-diag-1, rc-diag-2; release 1.3's top was not read for it); the partition's slow and fast views are written
-from its nominal extraction (probe views-corner-1; fixed on branch cand-views only); a write of GAP performed at
-the clk edge right after the take of group 255's last beat enters the gap on the old value and counts it on the
-new one, so a new value of 0 over one above 0 drops 64 symbol groups (read off the RTL; integration notes, "Known
-limits"); csr_front's core_up falls asynchronously with the core reset and feeds the request and acknowledge
+(rc-diag-1, rc-diag-2; the tops of releases 1.3 and 1.4 were not read for it); the partition's slow and fast views are written
+from its nominal extraction (probe views-corner-1; fixed on branch cand-views only); after a write of CELL_ID the new
+hopping table takes over only at a cycle in which no partition is in an occasion, so while occasions of different
+hop sets overlap without a break the occasions go on reading the old table (integration notes, "Known limits";
+the bench does not observe the take-over while occasions overlap); csr_front's core_up falls asynchronously with the core reset and feeds the request and acknowledge
 registers, so a core reset that begins within a register's setup window of a reg_clk edge can leave csr_ack
 metastable for that cycle (done follows csr_ack, so the front end and the master agree once it resolves; found by
 reasoning, not simulated); the sign-off tool's `patience` does not raise the CPU limit of its mutant proofs,
@@ -189,7 +190,8 @@ make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (
 (ci-trial-23), 9 min 28 s at 0aca722 idle (ci-trial-24), 11 min 12 s at d2b722e on a replaced machine
 beside a partition build (ci-trial-25), 8 min 22 s at 65a9ae4 idle (ci-trial-26), and 8 min 38 s at 732bc05
 idle (ci-trial-27), and 29 min 30 s at eadcefc at nice 10 beside release 1.3's partition sign-off and top build
-(ci-trial-28), and 9 min 48 s at 9052a76 idle (ci-trial-29);
+(ci-trial-28), and 9 min 48 s at 9052a76 idle (ci-trial-29), and 13 min 4 s at 82f0f5f beside the top's ECO
+rounds (ci-trial-31);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
@@ -199,7 +201,8 @@ GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks
 43 min in all. Release 1.1's make (signoff-release-2) took 2 h 55 min beside another build, and release 1.2's
 (signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same
 make of release 1.2's inputs on a replaced machine took 2 h 47 min (signoff-repro-1). Release 1.3's second make
-(signoff-release-4), in a build/ that held the partition and the top up to its final stage, took 1 h 25 min. At commit 187d715 on an
+(signoff-release-4), in a build/ that held the partition and the top up to its final stage, took 1 h 25 min, and
+release 1.4's (signoff-release-5), in such a build/ of a second checkout, 1 h 40 min. At commit 187d715 on an
 earlier machine it took 4 h 56 min to both verdicts (signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
