@@ -135,9 +135,9 @@ budgets' reference register before any wire load, and from one long branch of th
 
 Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (release
-1.3's flat miss was on such an input, and the flow now repairs the partitions' scan inputs with 0.6 ns to spare); the top's global routes carry overflow that each incremental reroute
+1.3's flat miss was on such an input, and the flow now repairs the partitions' scan inputs with 0.6 ns to spare); the top's global routes could carry overflow that each incremental reroute
 allows (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in
-trial top-route-9 only); OpenRCX extracts seven of release 1.2's 1.1 to 1.2 mm channel pin wires with almost none
+trial top-route-9 only; release 1.4's global route ended without overflow); OpenRCX extracts seven of release 1.2's 1.1 to 1.2 mm channel pin wires with almost none
 of their resistance (up to 499 ohm missing), in the sign-off tool's parasitics too, and the cause was not traced
 (rc-diag-1, rc-diag-2; the tops of releases 1.3 and 1.4 were not read for it); the partition's slow and fast views are written
 from its nominal extraction (probe views-corner-1; fixed on branch cand-views only); after a write of CELL_ID the new
