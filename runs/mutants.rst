@@ -460,8 +460,8 @@ The occasion ran 16 groups with the altered count while hop set 1's partition ex
 never reported. The other seven survivors are unchanged. Mutants 22 and 29 were judged hung in the first run of
 the check on the new bench and caught in this one, and both count as caught either way.
 
-``--only lock,design,bench`` on the same commit passes, with lock not applicable in a worktree without
-``../shared/lock``::
+``--only lock,design,bench`` on the same commit passes, with lock not applicable in a second checkout that has
+no locked limits beside it::
 
   PASS  design       14 of 14 items passed, 1 s
   PASS  bench        17 of 17 items passed, 64 s
