@@ -22,7 +22,7 @@ Three attempts missed it (0.210, 0.263 and 0.403 ns; runs/top_route.rst), and it
 top's layer RC (10.1% against 5%) and the global-route slack of both levels. The other own checks pass: scan shift
 through all 21 chains of the top, four-state reset simulation, IR split, floorplan checks, and flat timing in
 every mode and corner. The make ran in a second checkout of the same commit, whose build/ held the partition and
-the top up to its final stage (trial top-rc-2); there the sign-off tool found no lock to compare, and the lock
+the top up to its final stage (trial top-rc-2), so no make from an empty build/ was run for release 1.4; there the sign-off tool found no lock to compare, and the lock
 check passed in a run of its own from the main checkout (runs/signoff.rst). The partition catches 27 of 30
 mutants and 14 of 20 in control, the top 26 of 30 and 16 of 20. The tool leaves the kit's extra DRC rules out of
 a release above 10,000 cells.
