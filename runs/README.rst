@@ -1244,3 +1244,14 @@ SRAMs.
      - clean
      - not kept
      - signoff.rst
+   * - ci-trial-32
+     - both
+     - make ci at 5c04af0 (release 1.4's records) from a clean clone with an empty HOME (12 min 49 s, passed,
+       machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
