@@ -198,10 +198,10 @@ Known limits
   64 to 127 of a 128-repetition occasion are taken from the wrong symbol groups. One GAP value serves all four
   hop sets.
 * An occasion that starts while the hopping table is being built reads the table before the write of CELL_ID,
-  which after a core reset is no table. Once STATUS[0] has risen on the new table, an occasion that starts while
-  a hop set is in capture still reads the table before, and the new table takes over only at the first cycle in
-  which no partition is in an occasion. While occasions follow one another without a break, that cycle does not
-  come, so leave a break after a write of CELL_ID.
+  which after a core reset is no table. Once STATUS[0] has risen on the new table, an occasion that starts while a
+  hop set is in capture reads the table in use at its first beat (beat 6K), and the new table takes over only at
+  the first cycle in which no partition is in an occasion. While occasions follow one another without a break,
+  that cycle does not come, so leave a break after a write of CELL_ID.
 * A core reset clears the noise-floor history. Detection is reliable only after eight occasions of a hop set have
   completed since the reset.
 * When ``rpt_ready`` is held low for longer than a symbol group, an ``ing_start`` for a partition that has not

@@ -57,7 +57,7 @@ When requests meet:
 * ``ing_start[K]`` for an enabled hop set once ``STATUS[0]`` has risen on a new hopping table, while a partition
   is still in an occasion of the table before: with no hop set in capture (``STATUS[7:4]`` = 0), the beat waits in
   ingress in the same way, until no partition is in an occasion. With a hop set in capture, the beat goes on and
-  its occasion reads the table before (see "Registers").
+  its occasion reads the table in use at its first beat (beat 6K; see "Registers").
 * ``ing_start[K]`` during an occasion of hop set K, its gap groups included: the occasion starts again at
   repetition 0, and what was captured is discarded.
 * ``ing_start[K]`` for a disabled hop set: ignored.
@@ -136,21 +136,22 @@ address  name            access  reset        fields
 0x10+K   OCCASIONS(K)    RO      0x0          15:0 occasions of hop set K completed by ingress, modulo 65536
 =======  ==============  ======  ===========  ==================================================================
 
-Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is
-low meanwhile. The build fills a second table beside the one in use, which takes it over at the first cycle in
-which no partition is in an occasion: an occasion reads the table in use from its start to its reports, so a write
-of ``CELL_ID`` leaves the occasions in capture or in processing as they are. From the rise of ``STATUS[0]`` until
+Building the hopping table takes about 3,000 ``clk`` cycles after a write of ``CELL_ID``, and ``STATUS[0]`` is low
+meanwhile. The build fills a second table beside the one in use, which takes it over at the first cycle in which
+no partition is in an occasion: an occasion reads the table in use from its start to its reports, so a write of
+``CELL_ID`` leaves the occasions in capture or in processing as they are. From the rise of ``STATUS[0]`` until
 that cycle, a start beat waits in ingress as for a busy partition while no hop set is in capture. A start beat
 that comes while a hop set is in capture goes on, because that occasion needs the beats behind it, and the
-occasion it starts reads the table before. The new table then takes over only once no partition is in an
-occasion, so you should leave a break between occasions after a write of ``CELL_ID``. ``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's
-first beat of an occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when
-ingress holds no other beat at that transfer and no start beat waits (for a busy partition or a new table), and
-falls at the first
+occasion it starts reads the table in use at its first beat (beat 6K). The new table then takes over only once no
+partition is in an occasion, so you should leave a break between occasions after a write of ``CELL_ID``.
+``STATUS`` bit 4 + K rises at the first rising edge of ``clk`` after the transfer of hop set K's first beat of an
+occasion (beat 6K of the symbol group whose ``ing_first`` beat has ``ing_start[K]`` set), when ingress holds no
+other beat at that transfer and no start beat waits (for a busy partition or a new table), and falls at the first
 rising edge of ``clk`` after the transfer of the occasion's last beat, on the same condition. ``FLOOR(K)`` and
-``OCCASIONS(K)`` take an occasion within 128 ``clk`` cycles after the transfer of its last beat. An occasion that starts while a table is being built reads the one
-before it, which after a core reset is no table, so you should write ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the first
-word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
+``OCCASIONS(K)`` take an occasion within 128 ``clk`` cycles after the transfer of its last beat. An occasion that
+starts while a table is being built reads the one before it, which after a core reset is no table, so you should
+write ``CELL_ID`` with every hop set disabled. A partition takes the repetition count, format and threshold at the
+first word of an occasion, so a change of ``HOP_CFG`` takes effect at the next occasion.
 
 Requests that meet
 ------------------
@@ -181,7 +182,7 @@ outcome is left free, the bench accepts either order.
      - the occasion drops the old number of groups if that group's last beat was transferred before the write's edge W while ingress held no other beat, and the new number if it was transferred at W or later
      - ``test=settings``: ``GAP`` = 14, then ``GAP`` = 0 written at W from three cycles after to one before that beat, one cycle apart across the trials
    * - ``CELL_ID`` written while occasions run
-     - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion; from the rise of ``STATUS[0]`` until then a start beat waits in ingress while no hop set is in capture, and one that meets an occasion in capture goes on and its occasion reads the table in use; an occasion that starts during a build reads the table before it
+     - an occasion reads the table in use from its start to its reports; the new table takes over at the first cycle with no partition in an occasion; from the rise of ``STATUS[0]`` until then a start beat waits in ingress while no hop set is in capture, and one that meets an occasion in capture goes on and its occasion reads the table in use at its first beat (beat 6K); an occasion that starts during a build reads the table before it
      - ``test=workload``: ``ENABLE`` = 0 and a new ``CELL_ID`` 50 cycles after the last beat, then, once the new table is ready, a start beat for hop set 0, whose occasion must not start before the last report. ``test=mixed``: a new ``CELL_ID`` six symbol groups into an occasion of hop set 1, then, once the new table is ready, a start beat for the idle hop set 0, which must go on and start its occasion while hop set 1 is in capture, and every report must stay that of the old table
    * - reports of two hop sets ready together
      - order free; the merge serves the partitions round robin, and the reports of one hop set stay in order
