@@ -105,7 +105,7 @@ STAMP_part_cts := flow/nprach_part/post_cts.tcl flow/nprach_part/sram_skew.tcl
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(STAMPS)/part_cts.hash
 	$(PART_FLOW) do-cts
 
-STAMP_part_grt := flow/nprach_part/pre_global_route.tcl
+STAMP_part_grt := flow/nprach_part/pre_global_route.tcl flow/nprach_part/diodes.tcl
 $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(STAMPS)/part_grt.hash
 	$(PART_FLOW) do-5_1_grt
 

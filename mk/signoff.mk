@@ -38,10 +38,33 @@ PYTHON_EXE ?= python3
 drc-kit-macros:
 	$(PYTHON_EXE) scripts/drc_kit_macros.py $(TOP_DRC_DIR)/back.lyrdb $(TOP_DRC_DIR)/checked.gds metal1_pin_Offgrid
 
+# Strict antenna check (scripts/antenna_strict.sh): the kit's antenna deck with a diffusion counted only from the
+# stage at which its metal joins the gate, on the merged GDS, which holds the metal and gates inside the partitions
+# and SRAMs that check_antennas does not see. It takes over half an hour at the top.
+.PHONY: antenna-strict-part antenna-strict-top antenna-strict-cases
+antenna-strict-part: $(PART_GDS)
+	scripts/antenna_strict.sh $(PART_RESULTS)/6_final.gds nprach_part $(BUILD)/antenna_strict/nprach_part
+
+antenna-strict-top: $(TOP_GDS)
+	scripts/antenna_strict.sh $(TOP_RESULTS)/6_final.gds nprach_top $(BUILD)/antenna_strict/nprach_top
+
+# The check on three small layouts (tests/antenna/make_cases.py): it must fail on a gate with no diffusion on its
+# net and on one whose diffusion only a higher metal joins, and pass where the diffusion joins on Metal1
+antenna-strict-cases:
+	rm -rf $(BUILD)/antenna_cases && mkdir -p $(BUILD)/antenna_cases
+	$(PYTHON_EXE) tests/antenna/make_cases.py $(BUILD)/antenna_cases
+	scripts/antenna_strict.sh $(BUILD)/antenna_cases/good.gds antenna_case $(BUILD)/antenna_cases/good
+	for case in bad late; do \
+	  if scripts/antenna_strict.sh $(BUILD)/antenna_cases/$$case.gds antenna_case $(BUILD)/antenna_cases/$$case; then \
+	    echo "antenna-strict-cases: the check passed the $$case layout"; exit 1; fi; \
+	  grep -q '^gates over the limit of 200: 1; over 220: 1' $(BUILD)/antenna_cases/$$case/summary.txt || exit 1; \
+	done
+	@echo "antenna-strict-cases: the check fails on bad and late and passes good"
+
 # Project scripts for what the sign-off tool does not measure
 own-checks-part: $(PART_GDS)
 	failed=""; \
-	for target in floorplan-check scan-shift-part ir-split-part flow-figures; do \
+	for target in floorplan-check scan-shift-part ir-split-part flow-figures antenna-strict-part; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "own-checks-part: failed in:$$failed"; exit 1; }

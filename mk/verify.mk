@@ -72,7 +72,7 @@ floorplan-check-top: $(TOP_PLACED)
 # Everything CI runs, the flow and the simulations side by side
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) lock model-check
+	$(MAKE) lock model-check antenna-strict-cases
 	{ $(MAKE) part-gpl-check floorplan-check early-part && \
 	  $(MAKE) top-place floorplan-check-top early-top PART_VIEW_STAGE=3_place; } > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
 	  $(MAKE) bench-top coverage-top mutants-top fourstate > $(BUILD)/ci_top.log 2>&1 & top=$$!; \

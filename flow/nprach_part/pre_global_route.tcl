@@ -1,5 +1,8 @@
 # Global route setup
 
+# Antenna diodes at the partition's inputs and the SRAMs' inputs, legalized ahead of global routing
+source $::env(FLOW_SCRIPTS)/diodes.tcl
+
 # Open the channels between the SRAMs
 # The port register nets of each channel can only leave it to the east, on Metal3 and Metal5, because
 # the SRAMs block both vertical layers. The platform's 30% reserve leaves too few tracks there.
