@@ -8,6 +8,8 @@
 # check_antennas does not see. scripts/antenna_strict.py then reads the report.
 set -euo pipefail
 gds=$1 top=$2 out=$3
+# klayout reads a relative report path from the layout's folder
+gds=$(realpath -m "$gds") out=$(realpath -m "$out")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -f "$deck_dir/antenna.drc" || { echo "antenna-strict: no deck at $deck_dir" >&2; exit 1; }
 test -f "$gds" || { echo "antenna-strict: no layout $gds" >&2; exit 1; }
