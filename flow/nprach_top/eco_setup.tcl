@@ -18,6 +18,14 @@
 # build that left scan_in[20] driving the first register of scan chain 20, 1,437 um from its pin, which
 # sign-off's electrical check failed (port_buffers).
 #
+# A buffer on such a path that stands off the line from its driver to its next stage by at least
+# ECO_DETOUR_MIN um (the two wires' Manhattan lengths against the direct one) makes the path run its wire out
+# and back. Its next stage then gets an sg13g2_buf_8 of its own beside the driver, on the driver's net; the old
+# buffer keeps its other loads. In the build of run signoff-antenna-2 the rounds ended with the report merge's
+# data registers at -0.113 ns in sign-off (rpt_ready to u_report_merge/rpt_data[54]): the enable went from a
+# buffer at x = 2,277 um back west to one at x = 1,914 um beside its other load and then 1,470 um east to the
+# next stage, 1,104 um more than the direct wire.
+#
 # The new buffers are legalised with every other cell locked, their nets routed, antennas repaired, and the
 # final database, netlist, DEF and parasitics written again. Where nothing is found, the layout is left as it
 # was. A path below the target that has no such gate is logged (FLW 1012) and left to sign-off.
@@ -36,6 +44,7 @@ report_worst_slack -min
 set target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.10}]
 set min_cap [expr {[info exists ::env(ECO_SETUP_CAP)] ? $::env(ECO_SETUP_CAP) : 30.0}]
 set min_delay [expr {[info exists ::env(ECO_SETUP_DELAY)] ? $::env(ECO_SETUP_DELAY) : 0.40}]
+set detour_min [expr {[info exists ::env(ECO_DETOUR_MIN)] ? $::env(ECO_DETOUR_MIN) : 300.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set path_report $::env(REPORTS_DIR)/eco_setup_paths.rpt
@@ -44,9 +53,61 @@ set path_report $::env(REPORTS_DIR)/eco_setup_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max $target \
   -fields {cap fanout} -digits 4 > $path_report
 
+# Find the buffers on a path's data stages (a list of {output pin, cell}) that stand off the line from their
+# driver to their next stage by detour_min um or more; record each next stage's input pin in the dict named
+# by result, with the driver's output pin and the buffer's instance
+proc ::eco_setup_find_detours {block dbu detour_min stages result} {
+  upvar 1 $result detours
+  for {set i 1} {$i + 1 < [llength $stages]} {incr i} {
+    lassign [lindex $stages $i] pin cell
+    if {![string match sg13g2_buf_* $cell]} {
+      continue
+    }
+    set driver_pin [lindex $stages [expr {$i - 1}] 0]
+    set driver [$block findInst [file dirname $driver_pin]]
+    set buffer [$block findInst [file dirname $pin]]
+    set next [$block findInst [file dirname [lindex $stages [expr {$i + 1}] 0]]]
+    if {"NULL" in [list $driver $buffer $next] || [[$next getMaster] isBlock]} {
+      continue
+    }
+    # A driver that is itself bypassed no longer stands where it drives from
+    set bypassed [lmap info [dict values $detours] {lindex $info 1}]
+    if {[$driver getName] in $bypassed} {
+      continue
+    }
+    set points {}
+    foreach inst [list $driver $buffer $next] {
+      set box [$inst getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    lassign $points a b c
+    set via [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) \
+      + abs([lindex $b 0] - [lindex $c 0]) + abs([lindex $b 1] - [lindex $c 1])}]
+    set direct [expr {abs([lindex $a 0] - [lindex $c 0]) + abs([lindex $a 1] - [lindex $c 1])}]
+    if {$via - $direct < $detour_min} {
+      continue
+    }
+    # The next stage's input on the buffer's output net
+    set buffer_net [[$buffer findITerm X] getNet]
+    set load ""
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $buffer_net} {
+        set load $iterm
+      }
+    }
+    if {$load eq ""} {
+      continue
+    }
+    dict set detours "[$next getName]/[[$load getMTerm] getName]" [list $driver_pin [$buffer getName] \
+      [format %.0f [expr {$via - $direct}]]]
+  }
+}
+
 # Read each path's data stages: from the startpoint's output to the arrival time
 set outputs {}
+set detours {}
 set paths 0
+set stages {}
 set stream [open $path_report]
 set start ""
 set in_data 0
@@ -55,10 +116,12 @@ foreach line [split [read $stream] \n] {
   if {[regexp {^Startpoint: (\S+)} $line -> start]} {
     set in_data 0
     set found 0
+    set stages {}
     incr paths
     continue
   }
   if {[string match "*data arrival time*" $line] && $start ne ""} {
+    ::eco_setup_find_detours $block $dbu $detour_min $stages detours
     if {$in_data && !$found} {
       utl::warn FLW 1012 "no gate to buffer on the path from $start"
     } elseif {!$in_data} {
@@ -78,6 +141,9 @@ foreach line [split [read $stream] \n] {
       set in_data 1
       continue
     }
+    if {$in_data} {
+      lappend stages [list $pin $cell]
+    }
     if {$in_data && $cap >= $min_cap && $delay >= $min_delay && ![regexp {^sg13g2_(buf|inv|slgcp|dlygate)} $cell]} {
       dict set outputs $pin [list $cell $cap $delay]
       set found 1
@@ -85,7 +151,8 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
-utl::info FLW 1010 "$paths setup paths below $target ns; [dict size $outputs] gate outputs to buffer"
+utl::info FLW 1010 "$paths setup paths below $target ns; [dict size $outputs] gate outputs to buffer;\
+ [dict size $detours] loads behind a detour"
 
 # Input ports whose net reaches a register directly (the partitions aside)
 set ports {}
@@ -113,8 +180,8 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 1019 "[dict size $ports] input ports drive a register directly: [dict keys $ports]"
 
-if {![dict size $outputs] && ![dict size $ports]} {
-  utl::info FLW 1011 "no gate output or port to buffer; the final layout stands as it was"
+if {![dict size $outputs] && ![dict size $ports] && ![dict size $detours]} {
+  utl::info FLW 1011 "no gate output, port or detour to buffer; the final layout stands as it was"
   exit
 }
 
@@ -171,6 +238,35 @@ dict for {port loads} $ports {
   }
   utl::info FLW 1020 "buffer behind $port beside its [llength $loads] loads at ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]])"
 }
+# Drive each load behind a detour from a buffer of its own beside the driver, on the driver's net
+set moved_nets {}
+set detour_count 0
+dict for {load_name info} $detours {
+  lassign $info driver_pin buffer_name detour
+  set driver_iterm [sta::sta_to_db_pin [get_pins $driver_pin]]
+  set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
+  if {$driver_iterm eq "" || $driver_iterm eq "NULL" || $load_iterm eq "" || $load_iterm eq "NULL"} {
+    utl::error FLW 1021 "no instance pin $driver_pin or $load_name"
+  }
+  lappend moved_nets [$load_iterm getNet]
+  # Names go on from those of an earlier round
+  while {[$block findInst eco_detour_buffer_[incr detour_count]] ne "NULL" \
+      || [$block findNet eco_detour_net_$detour_count] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_detour_buffer_$detour_count]
+  set net [odb::dbNet_create $block eco_detour_net_$detour_count]
+  lassign [[$driver_iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$driver_iterm getNet]
+  $load_iterm disconnect
+  $load_iterm connect $net
+  [$buffer findITerm X] connect $net
+  lappend changed $buffer
+  utl::info FLW 1022 "$load_name driven from a buffer beside $driver_pin in place of $buffer_name\
+ ($detour um of detour)"
+}
+global_connect
+
 utl::info FLW 1017 "[llength $changed] buffers added"
 
 # Legalise the new buffers with every other cell locked
@@ -198,6 +294,12 @@ foreach inst $changed {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
+  }
+}
+foreach net $moved_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
 utl::info FLW 1018 "wires cleared on $cleared nets"

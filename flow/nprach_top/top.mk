@@ -139,12 +139,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.hash
 # sign-off's extraction of that layout, the drivers of nets over the slew or capacitance limit are sized up
 # (flow/nprach_top/eco_drive.tcl), since the rounds time the nets they make without parasitics. Then, in two
 # rounds on sign-off's extraction, a buffer goes beside each weak gate that drives a long wire on a path below
-# +0.10 ns, and beside the loads of each input port that still meets logic (flow/nprach_top/eco_setup.tcl).
+# +0.10 ns, beside the next stage of each buffer on such a path that makes its wire run out and back, and beside
+# the loads of each input port that still meets logic (flow/nprach_top/eco_setup.tcl). Last, each Metal2 input
+# pin of the partitions gets an antenna diode under it on the top's side (flow/nprach_top/eco_diodes.tcl).
 ECO_TOP = $(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_top.tcl \
   ECO_SDC=$(CURDIR)/constraints/nprach_top.flow.sdc ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.06
 
 STAMP_top_final := flow/eco.tcl flow/nprach_top/eco_top.tcl flow/nprach_top/eco_ports.tcl flow/nprach_top/eco_route.tcl \
-  flow/nprach_top/eco_drive.tcl flow/nprach_top/eco_setup.tcl
+  flow/nprach_top/eco_drive.tcl flow/nprach_top/eco_setup.tcl flow/nprach_top/eco_diodes.tcl
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	$(TOP_FLOW) do-finish
 	for round in 1 2; do \
@@ -172,6 +174,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.hash
 	    ECO_SPEF_SLOW=$(BUILD)/so/top_eco_setup_$$round/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(BUILD)/so/top_eco_setup_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
 	done
+	$(TOP_FLOW) run NUM_CORES=$(DRT_CORES) RUN_SCRIPT=$(CURDIR)/flow/nprach_top/eco_diodes.tcl RUN_LOG_NAME_STEM=6_6_eco_diodes
 
 # Merge the partition's layout into the top's
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
