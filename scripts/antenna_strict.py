@@ -7,6 +7,10 @@ Metal1 up to that layer, is 200 times its area or more; at each layer it counts 
 diffusion (a driver or a diode) is already joined to the gate. A flagged gate appears again in each layer above.
 This script takes each gate's worst cumulative ratio, lists every flagged gate, and fails where one is over
 STAND (default 220), where any other rule has an item, or where the report cannot be read in full.
+
+The deck runs hierarchically: a gate that is flagged alike in every copy of a cell (a partition, say) is
+reported once, in that cell's coordinates, and one that differs between copies in the top's. A gate is
+therefore named by its cell and its polygon in that cell.
 """
 import re
 import sys
@@ -37,7 +41,7 @@ def main():
     if items is None:
         sys.exit("antenna-strict: the report has no items section")
 
-    gates = {}  # polygon -> (ratio, layer)
+    gates = {}  # (cell, polygon) -> (ratio, layer)
     other = {}
     for item in items.findall("item"):
         category = (item.findtext("category") or "").strip("'")
@@ -55,9 +59,12 @@ def main():
         if len(ratios) != 1:
             sys.exit(f"antenna-strict: item in {category} has no {tag} value")
         ratio = float(ratios[0].split(": ", 1)[1])
-        polygon = polygons[0][len("polygon: "):]
-        if polygon not in gates or ratio > gates[polygon][0]:
-            gates[polygon] = (ratio, layer)
+        cell = (item.findtext("cell") or "").strip()
+        if not cell:
+            sys.exit(f"antenna-strict: item in {category} names no cell")
+        gate = (cell, polygons[0][len("polygon: "):])
+        if gate not in gates or ratio > gates[gate][0]:
+            gates[gate] = (ratio, layer)
 
     over_stand = sorted((g for g in gates.items() if g[1][0] > stand), key=lambda g: -g[1][0])
     lines = [
@@ -65,10 +72,10 @@ def main():
         f"gates over the limit of {LIMIT:g}: {len(gates)}; over {stand:g}: {len(over_stand)}",
         f"items of other antenna rules: {sum(other.values())} {dict(sorted(other.items()))}",
     ]
-    for polygon, (ratio, layer) in sorted(gates.items(), key=lambda g: -g[1][0]):
+    for (cell, polygon), (ratio, layer) in sorted(gates.items(), key=lambda g: -g[1][0]):
         box = [float(n) for n in re.findall(r"-?[\d.]+", polygon)]
         x, y = min(box[0::2]), min(box[1::2])
-        lines.append(f"  {ratio:9.1f} on {layer:9s} gate at ({x:.2f}, {y:.2f}) um")
+        lines.append(f"  {ratio:9.1f} on {layer:9s} gate at ({x:.2f}, {y:.2f}) um in {cell}")
     with open(summary, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[:40]))
