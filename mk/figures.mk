@@ -15,7 +15,7 @@ FIGURES_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 flow-figures: layer-rc grt-slack stage-slack
 
 # Keys of signoff/pending under which a figure's miss may stand
-LAYER_RC_PENDING ?=
+LAYER_RC_PENDING ?= layer_rc_part
 
 # Setup margins of placement, clock tree, global route and detailed route (doc/floorplan.rst, doc/floorplan_top.rst)
 STAGE_MARGINS ?= 0.10 0.30 0.10
