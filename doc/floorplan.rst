@@ -118,6 +118,35 @@ jog. Each pin is 0.20 um by 0.80 um and centred on the 0.48 um track grid. From 
 ``nf_`` and ``det_``, so ``clk`` lands at x = 1,421.76 um, two pins from the middle of the row. Partition
 signals route on Metal2 to Metal5 only, and TopMetal1 carries the supplies alone.
 
+Antenna diodes
+--------------
+
+The top joins each input's gates in here only at the pin, and sees the partition through an abstract without
+antenna values, so neither the top's antenna repair nor its ``check_antennas`` sees those gates under the top's
+wire. An SRAM's own wire to its input gates lies inside the macro, where ``check_antennas`` does not see it either.
+Ahead of global routing, once the clock tree and its repair are done, flow/nprach_part/diodes.tcl therefore puts an
+``sg13g2_antennanp`` beside each input pin (``pin_diode_*``), beside each gate that an input drives
+(``gate_diode_*``), and beside each SRAM input whose net has a driver other than a tie cell (``sram_diode_*``,
+across the nearest edge of the SRAM's halo), and legalizes them with the rest. A tie-driven SRAM input has its own
+tie cell beside it, which joins it at once. In run signoff-antenna-2 that gave 134 pin diodes, 137 gate diodes and
+514 SRAM diodes, with 908 tie-driven SRAM inputs left without. The flow's own antenna repair after global and
+detailed routing then works on what it sees, as before.
+
+The router joins a diode where it likes, and on some Metal2 inputs it joins the pin diode through Metal3, so
+that the gates behind the pin see the top's Metal2 wire with no diffusion joined. The top therefore puts a
+diode of its own under each Metal2 input pin (doc/floorplan_top.rst, "Pins").
+
+``make antenna-strict-part`` and ``make antenna-strict-top`` check the result on the GDS
+(scripts/antenna_strict.sh). They run the kit's antenna deck from a run-time copy in which a diffusion, a driver's
+or a diode's, counts only at the stages whose metal already joins it to the gate; the kit's deck counts it at every
+stage. On the top's merged GDS the check also reads the metal and gates inside the partitions and SRAMs. It fails
+on any gate whose cumulative ratio is over 220 (the kit's limit is 200; the sign-off tool's notes on this kit allow
+up to 220 on this deck) and on any item of the deck's other antenna rules, and it lists every gate over 200 in
+build/antenna_strict/LEVEL/summary.txt. ``make antenna-strict-cases`` runs it on three small layouts
+(tests/antenna/make_cases.py): it fails where a gate's net has no diffusion and where the diffusion joins only on
+Metal2, and passes where it joins on Metal1. In run signoff-antenna-2 the partition's GDS gave two transistor
+gates of one cell input between 200 and 220 (201.5 on Metal4, an internal net of lane 1) and none above.
+
 Power grid
 ----------
 

@@ -128,6 +128,14 @@ Every north and south input that reaches a gate gets an ``sg13g2_antennanp`` dio
 pin, because no driver diffusion joins these long nets inside the block. Outputs need none, since their
 driver's diffusion is connected from Metal1 upwards.
 
+Each Metal2 input pin of each partition, the clock pins aside, gets an ``sg13g2_antennanp`` under it in the spine
+row next to the partition (``top_pin_diode_*``), in the last step of the finish (flow/nprach_top/eco_diodes.tcl).
+The partition's own diode beside such a pin may be joined only through Metal3 (doc/floorplan.rst, "Antenna
+diodes"), while the top's wire joins the pin on Metal1 and Metal2, so without a diffusion of the top's own the
+gates behind the pin see the top's Metal2 wire unprotected. A Metal4 input pin is joined by the top on Metal4 and
+above only, where the diode inside is joined too. In run top-eco-antenna-1 the step placed 272 diodes, one under
+each of the 68 Metal2 input pins of the four copies, which legalization moved by 6.5 um at most.
+
 At the spine ends the pins are 0.84 um apart on Metal3 and Metal5 in turn, centred on the spine, with ``bus_clk``
 among the beam bits.
 
@@ -212,7 +220,12 @@ global routes themselves, so its margin of 0.2 ns covers the loss to detailed ro
 detailed route keeps no margin of its own: after it, the routing step repairs antennas on the detailed routes
 (flow/nprach_top/antenna_drt.tcl), and the finish runs two ECO rounds on sign-off's parasitics (flow/eco.tcl,
 setup margin 0.15 ns, hold 0.06 ns) and then takes out any ECO port buffer that stands more than 500 um from its
-loads (flow/nprach_top/eco_ports.tcl). ``make flow-figures-top`` measures each loss. On run top-route-7 the
+loads (flow/nprach_top/eco_ports.tcl). On sign-off's extraction of that layout it then sizes up the drivers of
+nets over the slew or capacitance limit (flow/nprach_top/eco_drive.tcl) and, in two rounds, buffers the weak
+gates that drive long wires on paths below +0.10 ns, re-drives from beside its driver the next stage of each
+buffer on such a path that stands 300 um or more off the direct line, and buffers the loads of any input port
+that still meets a register (flow/nprach_top/eco_setup.tcl); last come the partitions' pin diodes above.
+``make flow-figures-top`` measures each loss. On run top-route-7 the
 top lost 0.345 ns from placement to the tree and 0.231 ns from the global routes to the detailed route, more
 than the margins of 0.10 and 0.20 ns, and ended at +0.172 ns at sign-off (runs/flow_figures.rst).
 

@@ -51,6 +51,14 @@ only to Metal4, with Metal5 obstructed over each partition in the top's floorpla
 is not handed off. The top's Liberty times the partitions by their own views, so its slack leaves out paths
 inside a partition; flat timing needs the netlists and SPEF of both levels (``make flat-timing``).
 
+The partition's abstract carries no antenna values, so a top's ``check_antennas`` does not see the gates behind
+its input pins. Each input of the partition has an antenna diode beside its pin and one beside each gate that it
+drives, and each SRAM input with a driver other than a tie cell has one beside its pin (doc/floorplan.rst,
+"Antenna diodes"). The diode beside a Metal2 input pin may be joined inside the partition only through Metal3,
+so a top whose wire reaches such a pin on Metal1 or Metal2 needs a diffusion of its own on the net, joined below
+Metal3; nprach_top puts a diode under each of these 68 pins (doc/floorplan_top.rst, "Pins"). ``make
+antenna-strict-top`` checks the merged GDS with the partitions' and SRAMs' metal and gates in it.
+
 Three limits of these views are known. In release 1.2's top SPEF, seven input pin wires of 1.1 to 1.2 mm in the channel
 between the west and east partitions carry almost none of their wire resistance (``csr_addr[0]``,
 ``csr_wdata[20]``, ``csr_wdata[21]``, ``csr_wdata[24]``, ``csr_wdata[26]``, ``csr_wdata[27]`` and

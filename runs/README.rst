@@ -1255,3 +1255,41 @@ SRAMs.
      -
      -
      - README.md
+   * - signoff-antenna-1
+     - both
+     - make signoff at bbb887e (antenna diodes in the partition) from an empty build/ on a replaced machine;
+       stopped by the machine's shutdown in the top's detailed route, after the partition's GDS and its
+       sign-off up to DRC had passed; no strict antenna result
+     -
+     -
+     -
+     -
+     -
+     - not kept
+     - signoff.rst
+   * - signoff-antenna-2
+     - both
+     - make signoff at bbb887e from an empty build/; partition SIGNOFF PASS in its sign-off and release runs
+       (setup +0.167, hold +0.083) and its strict antenna check passes (worst 201.5), layer RC 7.3% (new row);
+       top SIGNOFF FAIL on setup (-0.113 ns, rpt_ready, 2 endpoints), strict antenna check 18 gates over 220
+       (worst 375.3 on Metal2, behind the partitions' Metal2 inputs); hand-off stopped
+     - -0.113
+     - -0.189
+     - +0.063
+     - 0
+     - clean
+     - 650,260
+     - signoff.rst
+   * - top-eco-antenna-1
+     - nprach_top
+     - the finish's detour rule and the diodes under the partitions' Metal2 input pins (commit fdd3a4d), by hand
+       on signoff-antenna-2's top, then the make's later stages: SIGNOFF PASS in the sign-off and release runs,
+       strict antenna check passes (worst 205.4), flat timing passes; stage margins, layer RC (68.1%) and
+       global-route slack miss (pending); --record
+     - +0.052
+     - 0
+     - +0.061
+     - 0
+     - clean
+     - 651,787
+     - signoff.rst

@@ -9,23 +9,44 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed top](runs/nprach_top_routed.png)
 
-The routed top of release 1.4 (run signoff-release-5), drawn from its final GDS with the partitions' layouts
-merged (the yellow blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um
-spine in a die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (its layout is
-that of run part-route-5 in every release).
+The routed top of main (run top-eco-antenna-1), drawn from its final GDS with the partitions' layouts merged (the
+yellow blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a
+die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run signoff-antenna-2).
+
+**Main is release 1.4 with antenna diodes at both levels. It is not signed off.** The partition puts a diode
+beside each input pin, beside each gate that an input drives, and beside each SRAM input with a driver other
+than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under each Metal2 input pin of the
+partitions, and its finish now re-drives the next stage of a buffer that makes a failing path run out and back
+(doc/floorplan_top.rst). A strict copy of the kit's antenna deck, which counts a diffusion only once its metal
+joins the gate, checks both levels' GDS with the metal and gates inside the partitions and SRAMs (`make
+antenna-strict-part`, `make antenna-strict-top`). On release 1.4's merged GDS such a check found 39 nets over the
+ratio of 200, the worst 1,068 on Metal4. On main's it finds three cell inputs between 200 and 220, a ratio that
+may stand on this deck, and none above.
+
+Main's layouts come from two runs on this machine, which make signoff has not yet built in one piece:
+
+- `make signoff` from an empty build/ (run signoff-antenna-2, commit bbb887e). It built both levels.
+  - The partition gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.167 ns, hold +0.083 ns, 27 of
+    30 mutants and 14 of 20 in control.
+  - The partition's strict antenna check passes.
+  - Its layer RC misses on Metal4 (7.3%, 74 nets), a new row in signoff/pending.
+  - The top failed sign-off setup by 0.113 ns, and its strict antenna check found 18 gates over 220.
+- The top's two new finish steps, run by hand on that build (run top-eco-antenna-1), then the make's later
+  stages on the result. The steps are committed in flow/nprach_top/top.mk.
+  - The top gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.052 ns, hold +0.061 ns, 26 of 30
+    mutants and 16 of 20 in control.
+  - The top's strict antenna check passes.
+  - Flat timing passes (func slow +0.026 ns, fast hold +0.061 ns), as do scan shift, four-state reset
+    simulation, the IR split and the floorplan checks.
+  - The top's stage margins, layer RC and global-route slack miss, as in release 1.4 (signoff/pending).
 
 **Release 1.4 is commit e2ae4ac. It is not signed off.** Both levels give `SIGNOFF PASS` in their sign-off
 runs and under the release bars (`signoff run ... --release`), and flat timing passes, but `make signoff` (run
 signoff-release-5) exits 1 on one of the project's own checks at the top: the step from global to detailed
-routing loses 0.263 ns against its margin of 0.20 ns, on the report merge's data registers behind `rpt_ready`.
-Three attempts missed it (0.210, 0.263 and 0.403 ns; runs/top_route.rst), and it stands in signoff/pending with the
-top's layer RC (10.1% against 5%) and the global-route slack of both levels. The other own checks pass: scan shift
-through all 21 chains of the top, four-state reset simulation, IR split, floorplan checks, and flat timing in
-every mode and corner. The make ran in a second checkout of the same commit, whose build/ held the partition and
-the top up to its final stage (trial top-rc-2), so no make from an empty build/ was run for release 1.4; there the sign-off tool found no lock to compare, and the lock
-check passed in a run of its own from the main checkout (runs/signoff.rst). The partition catches 27 of 30
-mutants and 14 of 20 in control, the top 26 of 30 and 16 of 20. The tool leaves the kit's extra DRC rules out of
-a release above 10,000 cells.
+routing loses 0.263 ns against its margin of 0.20 ns. The make ran in a second checkout whose build/ held the
+partition and the top up to its final stage (trial top-rc-2), so no make from an empty build/ was run for
+release 1.4 (runs/signoff.rst). Its merged GDS breaks the antenna rule on 39 nets behind the partitions' inputs,
+which neither the sign-off tool nor the kit's deck shows (above).
 
 Release 1.4 differs from release 1.3 (commit 9de74d2, run signoff-release-4) in the top's RTL, where two defects
 are mended, each with a test in the top's bench that fails on release 1.3's RTL (runs/bench.rst, run
@@ -42,35 +63,37 @@ layout: every one runs in the flow, and eco_setup.tcl found nothing to buffer on
 
 ## Targets and results
 
-All figures are from run signoff-release-5 (commit e2ae4ac, release 1.4) unless the row names another run.
+All figures are main's: the partition's from run signoff-antenna-2 and the top's from run top-eco-antenna-1 (both
+commit bbb887e's flow, the top with the finish of commit fdd3a4d), unless the row names another run. Release 1.4's
+are in runs/signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-release-5 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.201 ns; top +0.190 ns | signoff-release-5 |
-| hold at sign-off, every corner | no negative slack | partition +0.081 ns; top +0.039 ns | signoff-release-5 |
-| flat timing across the hierarchy | no negative slack | setup +0.197 ns (func, slow), hold +0.033 ns (func, fast), every mode and corner passes; port budgets measured on the top's own registers as at sign-off | signoff-release-5 (make flat-timing) |
-| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | signoff-release-5, sign-off bench of each level |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-release-5 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-release-5 |
-| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.4) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-release-5 |
-| top utilization | 48% at the top (floorplan) | 48.5% (release 1.3: 48.4%, release 1.2: 47.7%) | floorplan-check-top in signoff-release-5 |
-| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-release-5 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-release-5 (`--release`) |
-| mutants, sign-off runs | as above | as above | signoff-release-5 |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.538% | signoff-release-5 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-release-5; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run on releases 1.3 and 1.4 |
-| antennas | ratio 200 | both levels pass | signoff-release-5 |
-| layer RC within 5% of OpenRCX | | partition within 4.4%; top **misses** on its own set-up (Metal2 C 9.6% low, TopMetal1 R 10.1% low; release 1.3 21.8%, release 1.2 15.0%; pending) | signoff-release-5 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.879 ns (106 beyond), top 0.553 ns (24 beyond; release 1.3 1.196 ns and 114, release 1.2 0.922 ns and 13); pending | signoff-release-5 |
-| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.207 ns against 0.10, 0.30 and 0.10); top **misses** global to detailed route, 0.263 ns against 0.20 (release 1.3: 0.528; the others -0.050, -0.233 and -0.002 against 0.10, 0.15 and 0; pending) | signoff-release-5 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-release-5 (make scan-shift-top) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-antenna-2, top-eco-antenna-1 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.167 ns; top +0.052 ns (release 1.4: +0.201 and +0.190 ns) | signoff-antenna-2, top-eco-antenna-1 |
+| hold at sign-off, every corner | no negative slack | partition +0.083 ns; top +0.061 ns | signoff-antenna-2, top-eco-antenna-1 |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow), hold +0.061 ns (func, fast), every mode and corner passes; port budgets measured on the top's own registers as at sign-off | top-eco-antenna-1 (make flat-timing) |
+| report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | sign-off bench of each level |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-eco-antenna-1 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-antenna-2 |
+| plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.4 and main) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-antenna-2 |
+| top utilization | 48% at the top (floorplan) | 48.5% | floorplan-check-top in top-eco-antenna-1 |
+| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-antenna-2, top-eco-antenna-1 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-antenna-2, top-eco-antenna-1 (`--release`) |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.550% | signoff-antenna-2, top-eco-antenna-1 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-antenna-2, top-eco-antenna-1; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run since |
+| antennas | ratio 200 | the sign-off tool's check passes at both levels; the strict deck (`make antenna-strict-part`, `antenna-strict-top`): partition worst 201.5, top three cell inputs from 200.8 to 205.4, none over the 220 that may stand (release 1.4's merged GDS: 39 nets over 200, worst 1,068) | signoff-antenna-2, top-eco-antenna-1 |
+| layer RC within 5% of OpenRCX | | **misses** at both levels: partition 7.3% (Metal4 C, 74 nets; release 1.4: 4.4%); top 68.1% on its own set-up (TopMetal1 R from a fit of 0.0049 +- 0.0015 ohm/um; release 1.4: 10.1%); pending | signoff-antenna-2, top-eco-antenna-1 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.842 ns (122 beyond), top 0.439 ns (46 beyond); pending | signoff-antenna-2 |
+| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.240 ns against 0.10, 0.30 and 0.10); top **misses** placement to tree, 0.284 ns against 0.10, and global to detailed route, 0.338 ns against 0.20 (the others -0.222 and -0.149 ns against 0.15 and 0; pending) | signoff-antenna-2, top-eco-antenna-1 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | top-eco-antenna-1 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels, as release 1.4's sign-off runs wrote them (`--record`); against release
-1.3 only the top's moved (setup, hold, cells, area, wire length from 4.05 to 3.75 m, endpoints, and power from
-231.7 to 231.8 mW).
+recorded sign-off figures of both levels, as main's sign-off runs wrote them (`--record`: the partition's in
+signoff-antenna-2, the top's in top-eco-antenna-1). Against release 1.4 the partition's cell area grew from 635,519
+to 639,340 um2 and its wire length from 2.340 to 2.349 m with the diodes, and the top's cell area from 649,749 to
+651,787 um2; power moved by under 0.3 mW at each level.
 Against release 1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
 (45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
 233.9 mW; neither figure has a target (runs/signoff.rst).
@@ -85,14 +108,16 @@ routed to GDS and passing the sign-off tool under the release bars, the project'
 floorplan, IR split and formal checks, which pass on the final layouts, the hand-off views (doc/integration.rst),
 and releases 1.0 to 1.4.
 
-Open, each in signoff/pending with its figure: the top's stage margin from global to detailed routing (0.263 ns
-against 0.20 ns; three attempts, the worst path moving between the report merge's enable tree and the noise
-estimator's adders from build to build, runs/top_route.rst); the slack after global routing against extraction
-at both levels (the global-route estimate joins every pin to its gcell's centre, which loads short nets with up to
-2.8 times their extracted capacitance; three corrected estimates tried in scratch came no closer than 0.49 ns at
-the partition, runs/flow_figures.rst; the top reads 0.553 ns on its own set-up); the top's layer RC against
-OpenRCX (10.1% on its own set-up, whose least-squares fit moves with each layout and has via terms that OpenROAD
-cannot take). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
+Open, each in signoff/pending with its figure: main's layouts have not come out of one `make signoff` (above);
+the top's stage margins from placement to the tree (0.284 ns against 0.10 ns) and from global to detailed
+routing (0.338 ns against 0.20 ns; in release 1.4 0.263 ns after three attempts, the worst path moving between
+the report merge's enable tree and the noise estimator's adders from build to build, runs/top_route.rst); the
+slack after global routing against extraction at both levels (the global-route estimate joins every pin to its
+gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance; three corrected
+estimates tried in scratch came no closer than 0.49 ns at the partition, runs/flow_figures.rst; main reads
+0.842 ns at the partition and 0.439 ns at the top); the layer RC against OpenRCX at both levels (the
+partition's Metal4, 74 nets, 7.3%; the top 68.1% on its own set-up, whose least-squares fit moves with each
+layout and has via terms that OpenROAD cannot take; release 1.4's top 10.1%). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
 top's hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit
 weighted by the inverse of each net's length is stable, and one set of values on it serves both levels within
 3.3%. Trial rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that
@@ -133,7 +158,12 @@ converges in six iterations. Its two stage misses came from the stage figure's s
 budgets' reference register before any wire load, and from one long branch of the ``rpt_ready`` enable tree
 (diagnosis top-diag-9, runs/top_route.rst); the script is fixed in release 1.1.
 
-Weaknesses found and not yet fixed: the partition's timing views carry scalar setup and hold constraints taken at
+Weaknesses found and not yet fixed: the partition's abstract still carries no antenna values, so the top's own
+antenna repair does not see the gates behind the partition's pins, and only the strict antenna check, a project
+script run on the merged GDS, shows them; the top's diodes under the partitions' Metal2 input pins protect those
+gates only where the router joins them below Metal3, which nothing enforces, and the partitions' clock pins get
+none at the top; the partition's tie-driven SRAM inputs (908) get no diode; the finish's detour rule looks only at
+a buffer with a gate before it on the path, so a buffer right after the startpoint is not looked at; the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (release
 1.3's flat miss was on such an input, and the flow now repairs the partitions' scan inputs with 0.6 ns to spare); the top's global routes could carry overflow that each incremental reroute
 allows (cause: two port pins of each edge in a gcell column that a partition half covers, grt-diag-3; fixed in
@@ -157,8 +187,8 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
-| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
+| `make ci` | the test command: lock, model, the strict antenna check on its three small layouts, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
+| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off beside the strict antenna check of its merged GDS, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in build/handoff/ |
 | `make part-gds`, `make top-gds` | each level to GDS (the partition's includes the timing ECO) |
 | `make bench`, `make coverage` | the testbench and its line and branch coverage at both levels |
@@ -169,6 +199,8 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ir-split` | the static drop of each level against its share of the limit |
 | `make flow-figures`, `make flow-figures-top` | layer RC against OpenRCX, global-route slack against the detailed route of the same netlist, and the slack of every stage, on the partition and on the top |
 | `make formal-floor-history`, `make formal-beam-pipe` | the gated floor history (bounded, 10 cycles) and the beam pipe's staged reset release (induction) against the RTL they replaced |
+| `make antenna-strict-part`, `make antenna-strict-top` | the kit's antenna deck from a run-time copy that counts a diffusion only once its metal joins the gate, on each level's GDS (the top's merged), with every gate over 200 in build/antenna_strict/LEVEL/summary.txt; it fails over 220 |
+| `make antenna-strict-cases` | that check on three small layouts (tests/antenna/make_cases.py): it must fail on two and pass on one |
 | `make routed-pictures` | the partition's routing view and a drawing of the top's merged GDS (scripts/layout_picture.py), reduced into runs/ |
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
@@ -202,7 +234,11 @@ GDS 76 minutes, its sign-off 16, then its release run (17) beside its own checks
 (signoff-release-3) 2 h 54 min beside a CI run and a mutant run; both built release 1.0's databases. The same
 make of release 1.2's inputs on a replaced machine took 2 h 47 min (signoff-repro-1). Release 1.3's second make
 (signoff-release-4), in a build/ that held the partition and the top up to its final stage, took 1 h 25 min, and
-release 1.4's (signoff-release-5), in such a build/ of a second checkout, 1 h 40 min. At commit 187d715 on an
+release 1.4's (signoff-release-5), in such a build/ of a second checkout, 1 h 40 min. Main's flow at commit
+bbb887e from an empty build/ (signoff-antenna-2, on this machine): the partition to GDS 58 minutes, its sign-off
+48, own checks 20 and release run 16 beside the top's build, the top to GDS 84 minutes, then its sign-off (25)
+beside the strict antenna check of the merged GDS (47), and its release run (27) beside its own checks (34); its
+hand-off stage was stopped (runs/signoff.rst). At commit 187d715 on an
 earlier machine it took 4 h 56 min to both verdicts (signoff-trial-1). runs/signoff.rst gives each run's stage times and the final files' hashes.
 
 Build output goes to build/, which you can make a link to a folder of your choice. Each flow stage depends on a
