@@ -19,8 +19,9 @@ than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under ea
 partitions, and its finish now re-drives the next stage of a buffer that makes a failing path run out and back
 (doc/floorplan_top.rst). A strict copy of the kit's antenna deck, which counts a diffusion only once its metal
 joins the gate, checks both levels' GDS with the metal and gates inside the partitions and SRAMs (`make
-antenna-strict-part`, `make antenna-strict-top`). On the merged GDS of commit 7a93700, release 1.4's flow built from a clean
-checkout, such a check found 39 nets over the ratio of 200, the worst 1,068 on Metal4. On main's it finds three cell inputs between 200 and 220, a ratio that
+antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check and the kit's deck do not see the gates behind the
+partitions' inputs; with the partition's diodes but before the top's (run signoff-antenna-2), the strict check
+still found 18 transistor gates over 220 there. On main's GDS it finds three cell inputs between 200 and 220, a ratio that
 may stand on this deck, and none above.
 
 Main's layouts come from two runs on this machine, which make signoff has not yet built in one piece:
@@ -45,9 +46,8 @@ runs and under the release bars (`signoff run ... --release`), and flat timing p
 signoff-release-5) exits 1 on one of the project's own checks at the top: the step from global to detailed
 routing loses 0.263 ns against its margin of 0.20 ns. The make ran in a second checkout whose build/ held the
 partition and the top up to its final stage (trial top-rc-2), so no make from an empty build/ was run for
-release 1.4 (runs/signoff.rst). Its flow, built from a clean checkout at commit 7a93700, gave a merged GDS that
-breaks the antenna rule on 39 nets behind the partitions' inputs, which neither the sign-off tool nor the kit's
-deck shows (above).
+release 1.4 (runs/signoff.rst). Its partitions have no antenna diodes, and its merged GDS was not put to the strict antenna check
+(above).
 
 Release 1.4 differs from release 1.3 (commit 9de74d2, run signoff-release-4) in the top's RTL, where two defects
 are mended, each with a test in the top's bench that fails on release 1.3's RTL (runs/bench.rst, run
@@ -84,7 +84,7 @@ are in runs/signoff.rst.
 | mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-antenna-2, top-eco-antenna-1 (`--release`) |
 | static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.550% | signoff-antenna-2, top-eco-antenna-1 (make ir-split) |
 | DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-antenna-2, top-eco-antenna-1; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run since |
-| antennas | ratio 200 | the sign-off tool's check passes at both levels; the strict deck (`make antenna-strict-part`, `antenna-strict-top`): partition worst 201.5, top three cell inputs from 200.8 to 205.4, none over the 220 that may stand (commit 7a93700's merged GDS: 39 nets over 200, worst 1,068) | signoff-antenna-2, top-eco-antenna-1 |
+| antennas | ratio 200 | the sign-off tool's check passes at both levels; the strict deck (`make antenna-strict-part`, `antenna-strict-top`): partition worst 201.5, top three cell inputs from 200.8 to 205.4, none over the 220 that may stand; before the top's diodes, 18 over 220, worst 375.3 (signoff-antenna-2) | signoff-antenna-2, top-eco-antenna-1 |
 | layer RC within 5% of OpenRCX | | **misses** at both levels: partition 7.3% (Metal4 C, 74 nets; release 1.4: 4.4%); top 68.1% on its own set-up (TopMetal1 R from a fit of 0.0049 +- 0.0015 ohm/um; release 1.4: 10.1%); pending | signoff-antenna-2, top-eco-antenna-1 (make flow-figures, flow-figures-top) |
 | global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.842 ns (122 beyond), top 0.439 ns (46 beyond); pending | signoff-antenna-2 |
 | stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.240 ns against 0.10, 0.30 and 0.10); top **misses** placement to tree, 0.284 ns against 0.10, and global to detailed route, 0.338 ns against 0.20 (the others -0.222 and -0.149 ns against 0.15 and 0; pending) | signoff-antenna-2, top-eco-antenna-1 |
