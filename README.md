@@ -19,8 +19,8 @@ than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under ea
 partitions, and its finish now re-drives the next stage of a buffer that makes a failing path run out and back
 (doc/floorplan_top.rst). A strict copy of the kit's antenna deck, which counts a diffusion only once its metal
 joins the gate, checks both levels' GDS with the metal and gates inside the partitions and SRAMs (`make
-antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check and the kit's deck do not see the gates behind the
-partitions' inputs; with the partition's diodes but before the top's (run signoff-antenna-2), the strict check
+antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check does not see the gates behind the partitions' inputs,
+and the kit's deck counts a diffusion that only a higher metal joins; with the partition's diodes but before the top's (run signoff-antenna-2), the strict check
 still found 18 transistor gates over 220 there. On main's GDS it finds three cell inputs between 200 and 220, a ratio that
 may stand on this deck, and none above.
 
