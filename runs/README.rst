@@ -1293,3 +1293,14 @@ SRAMs.
      - clean
      - 651,787
      - signoff.rst
+   * - ci-trial-33
+     - both
+     - make ci at 01e189d (antenna diodes, the strict check's cases, the finish's new steps) from a clean clone
+       with an empty HOME (13 min 17 s, passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md

@@ -224,7 +224,8 @@ make signoff (ci-trial-20), 10 min 6 s at 564e054 on an otherwise idle machine (
 beside a partition build (ci-trial-25), 8 min 22 s at 65a9ae4 idle (ci-trial-26), and 8 min 38 s at 732bc05
 idle (ci-trial-27), and 29 min 30 s at eadcefc at nice 10 beside release 1.3's partition sign-off and top build
 (ci-trial-28), and 9 min 48 s at 9052a76 idle (ci-trial-29), and 13 min 4 s at 82f0f5f beside the top's ECO
-rounds (ci-trial-31), and 12 min 49 s at 5c04af0 (release 1.4's records) idle (ci-trial-32);
+rounds (ci-trial-31), and 12 min 49 s at 5c04af0 (release 1.4's records) idle (ci-trial-32), and 13 min 17 s at 01e189d (main with
+the antenna diodes) idle (ci-trial-33);
 before the change, 21 min 39 s at ff291dd on an idle machine (ci-trial-7).
 
 Stage times of `make signoff` from a clean checkout with an empty build/ (run signoff-release-1, commit 3264879,
