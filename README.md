@@ -19,10 +19,11 @@ than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under ea
 partitions, and its finish now re-drives the next stage of a buffer that makes a failing path run out and back
 (doc/floorplan_top.rst). A strict copy of the kit's antenna deck, which counts a diffusion only once its metal
 joins the gate, checks both levels' GDS with the metal and gates inside the partitions and SRAMs (`make
-antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check does not see the gates behind the partitions' inputs,
-and the kit's deck counts a diffusion that only a higher metal joins; with the partition's diodes but before the top's (run signoff-antenna-2), the strict check
-still found 18 transistor gates over 220 there. On main's GDS it finds three cell inputs between 200 and 220, a ratio that
-may stand on this deck, and none above.
+antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check does not see the gates
+behind the partitions' inputs, and the kit's deck counts a diffusion that only a higher metal joins. With the
+partition's diodes but before the top's (run signoff-antenna-2), the strict check still found 18 transistor gates
+over 220 there. On main's GDS it finds three cell inputs between 200 and 220, a ratio that may stand on this
+deck, and none above.
 
 Main's layouts come from two runs on this machine, which make signoff has not yet built in one piece:
 
@@ -31,7 +32,8 @@ Main's layouts come from two runs on this machine, which make signoff has not ye
     30 mutants and 14 of 20 in control.
   - The partition's strict antenna check passes.
   - Its layer RC misses on Metal4 (7.3%, 74 nets), a new row in signoff/pending.
-  - The top failed sign-off setup by 0.113 ns, and its strict antenna check found 18 gates over 220.
+  - The top failed sign-off setup by 0.113 ns, and its strict antenna check found 18 transistor gates
+    over 220.
 - The top's two new finish steps, run by hand on that build (run top-eco-antenna-1), then the make's later
   stages on the result. The steps are committed in flow/nprach_top/top.mk.
   - The top gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.052 ns, hold +0.061 ns, 26 of 30
@@ -39,15 +41,16 @@ Main's layouts come from two runs on this machine, which make signoff has not ye
   - The top's strict antenna check passes.
   - Flat timing passes (func slow +0.026 ns, fast hold +0.061 ns), as do scan shift, four-state reset
     simulation, the IR split and the floorplan checks.
-  - The top's stage margins, layer RC and global-route slack miss, as in release 1.4 (signoff/pending).
+  - The top's stage margins (two stages, where release 1.4 missed one), its layer RC and the global-route slack
+    miss (signoff/pending).
 
 **Release 1.4 is commit e2ae4ac. It is not signed off.** Both levels give `SIGNOFF PASS` in their sign-off
 runs and under the release bars (`signoff run ... --release`), and flat timing passes, but `make signoff` (run
 signoff-release-5) exits 1 on one of the project's own checks at the top: the step from global to detailed
 routing loses 0.263 ns against its margin of 0.20 ns. The make ran in a second checkout whose build/ held the
 partition and the top up to its final stage (trial top-rc-2), so no make from an empty build/ was run for
-release 1.4 (runs/signoff.rst). Its partitions have no antenna diodes, and its merged GDS was not put to the strict antenna check
-(above).
+release 1.4 (runs/signoff.rst). Its partitions have no antenna diodes, and its merged GDS was not put to the
+strict antenna check (above).
 
 Release 1.4 differs from release 1.3 (commit 9de74d2, run signoff-release-4) in the top's RTL, where two defects
 are mended, each with a test in the top's bench that fails on release 1.3's RTL (runs/bench.rst, run
