@@ -142,9 +142,10 @@ or a diode's, counts only at the stages whose metal already joins it to the gate
 stage. On the top's merged GDS the check also reads the metal and gates inside the partitions and SRAMs. It fails
 on any gate whose cumulative ratio is over 220 (the kit's limit is 200; the sign-off tool's notes on this kit allow
 up to 220 on this deck) and on any item of the deck's other antenna rules, and it lists every gate over 200 in
-build/antenna_strict/LEVEL/summary.txt. ``make antenna-strict-cases`` runs it on three small layouts
+build/antenna_strict/LEVEL/summary.txt. ``make antenna-strict-cases`` runs it on small layouts
 (tests/antenna/make_cases.py): it fails where a gate's net has no diffusion and where the diffusion joins only on
-Metal2, and passes where it joins on Metal1. In run signoff-antenna-2 the partition's GDS gave two transistor
+Metal2, and passes where it joins on Metal1. The same target runs the top's pin antenna check (doc/floorplan_top.rst,
+"Pins") on a gate behind a Metal2 pin: it fails with no diffusion on the net and passes with one joined on Metal1. In run signoff-antenna-2 the partition's GDS gave two transistor
 gates of one cell input between 200 and 220 (201.5 on Metal4, an internal net of lane 1) and none above.
 
 Power grid

@@ -121,8 +121,9 @@ macro obstructed up to Metal5 as blocking TopMetal1 too, which left TopMetal1 on
 the first global route of the top by about 12,000, all on the north and south pin wires. The top flow therefore
 reads a run-time copy of the abstract whose obstruction stops at Metal4, and its floorplan obstructs Metal5 over
 each partition instead. Global routing also keeps all of TopMetal1 for these wires, without the platform's 30%
-reserve, because up to three of them share a 7.2 um routing tile. The clock ports get no pin diode, because
-a diode on a clock net stops the tree builder, and the antenna repair on the global routes covers them.
+reserve, because up to three of them share a 7.2 um routing tile. The clock ports get no pin diode at
+placement, because a diode on a clock net stops the tree builder; ``bus_clk`` gets its diodes in the finish
+(below).
 
 Every north and south input that reaches a gate gets an ``sg13g2_antennanp`` diode beside the gate nearest to the
 pin, because no driver diffusion joins these long nets inside the block. Outputs need none, since their
@@ -135,6 +136,18 @@ diodes"), while the top's wire joins the pin on Metal1 and Metal2, so without a 
 gates behind the pin see the top's Metal2 wire unprotected. A Metal4 input pin is joined by the top on Metal4 and
 above only, where the diode inside is joined too. In run top-eco-antenna-1 the step placed 272 diodes, one under
 each of the 68 Metal2 input pins of the four copies, which legalization moved by 6.5 um at most.
+
+The top is itself a hardened block, whose abstract carries no antenna values, so the chip's antenna check and
+repair see no gate behind its pins. The same step therefore gives each input of the top whose pin lies below
+TopMetal1 an ``sg13g2_antennanp`` beside its pin (``input_pin_diode_*``) and one beside each gate that it drives
+(``input_gate_diode_*``), except where a diode of the net already stands within 10 um. These are the 286 inputs
+at the west end of the spine, ``bus_clk`` among them, on Metal3 and Metal5, and the 63 north and south inputs on
+Metal2 and Metal4. A north or south pin lies 1.1 mm from the nearest row, across a partition, so no diode stands
+beside it, and the diodes beside its gates guard its wire and the chip's. A gate inside a partition is guarded by
+the partition's own diodes. The inputs on TopMetal1 get none: the chip's wire joins them on the highest signal
+layer, at the same stage as the chip's driver. ``make antenna-pins-top`` runs the strict antenna check on a copy
+of the merged GDS in which each input pin below TopMetal1 carries 300 um of wire on its own layer, out of the die,
+so that a gate behind a pin passes only where a diffusion joins it at or below the pin's layer.
 
 At the spine ends the pins are 0.84 um apart on Metal3 and Metal5 in turn, centred on the spine, with ``bus_clk``
 among the beam bits.

@@ -48,8 +48,19 @@ antenna-strict-part: $(PART_GDS)
 antenna-strict-top: $(TOP_GDS)
 	scripts/antenna_strict.sh $(TOP_RESULTS)/6_final.gds nprach_top $(BUILD)/antenna_strict/nprach_top
 
-# The check on three small layouts (tests/antenna/make_cases.py): it must fail on a gate with no diffusion on its
-# net and on one whose diffusion only a higher metal joins, and pass where the diffusion joins on Metal1
+# Pin antenna check (scripts/antenna_pins.sh): the strict check on a copy of the top's merged GDS in which each
+# input pin below TopMetal1 carries a 300 um stub of wire on its own layer, so that a gate behind a pin passes only
+# where a diffusion joins it at or below the pin's layer, whatever the chip's wire. It takes as long as the
+# strict check.
+ANTENNA_PINS := FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_pins.sh
+.PHONY: antenna-pins-top
+antenna-pins-top: $(TOP_GDS)
+	$(ANTENNA_PINS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds nprach_top $(BUILD)/antenna_pins/nprach_top
+
+# The checks on five small layouts (tests/antenna/make_cases.py): the strict check must fail on a gate with no
+# diffusion on its net and on one whose diffusion only a higher metal joins, and pass where the diffusion joins
+# on Metal1; the pin check must fail on a pin whose gate has no diffusion, which the strict check passes, and
+# pass where one joins on Metal1
 antenna-strict-cases:
 	rm -rf $(BUILD)/antenna_cases && mkdir -p $(BUILD)/antenna_cases
 	$(PYTHON_EXE) tests/antenna/make_cases.py $(BUILD)/antenna_cases
@@ -59,7 +70,16 @@ antenna-strict-cases:
 	    echo "antenna-strict-cases: the check passed the $$case layout"; exit 1; fi; \
 	  grep -q '^gates over the limit of 200: 1; over 220: 1' $(BUILD)/antenna_cases/$$case/summary.txt || exit 1; \
 	done
-	@echo "antenna-strict-cases: the check fails on bad and late and passes good"
+	for case in pin_bad pin_good; do \
+	  scripts/antenna_strict.sh $(BUILD)/antenna_cases/$$case.gds antenna_case $(BUILD)/antenna_cases/$$case || exit 1; \
+	done
+	$(ANTENNA_PINS) $(BUILD)/antenna_cases/pins.txt $(BUILD)/antenna_cases/pin_good.gds antenna_case \
+	  $(BUILD)/antenna_cases/pin_good_stub
+	if $(ANTENNA_PINS) $(BUILD)/antenna_cases/pins.txt $(BUILD)/antenna_cases/pin_bad.gds antenna_case \
+	  $(BUILD)/antenna_cases/pin_bad_stub; then echo "antenna-strict-cases: the pin check passed pin_bad"; exit 1; fi
+	grep -q '^gates over the limit of 200: 1; over 220: 1' $(BUILD)/antenna_cases/pin_bad_stub/strict/summary.txt
+	@echo "antenna-strict-cases: the check fails on bad and late and passes good, and passes both pin cases;" \
+	  "the pin check fails on pin_bad and passes pin_good"
 
 # Project scripts for what the sign-off tool does not measure
 own-checks-part: $(PART_GDS)

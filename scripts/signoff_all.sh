@@ -2,8 +2,8 @@
 # make signoff: both levels from committed files to sign-off and hand-off, with the time of each stage
 #
 # The partition is built first. Its sign-off, own checks and release run then go beside the top's build, since
-# the top needs only the partition's views and GDS. The strict antenna check of the top's merged GDS (over half an
-# hour) goes beside everything after the top's build. The top's sign-off follows; then its release run goes beside
+# the top needs only the partition's views and GDS. The strict antenna check of the top's merged GDS and the pin
+# antenna check (over half an hour each) go beside everything after the top's build. The top's sign-off follows; then its release run goes beside
 # its own checks and the hand-off views, which read the sign-off's parasitics. The sign-off runs renew
 # runs/signoff.csv (--record); the release runs ('signoff run --release') write to build/signoff_release/, and
 # their verdicts count as the stage's exit status.
@@ -39,6 +39,8 @@ if step part-gds; then
   if step top-gds; then
     step antenna-strict-top &
     top_antenna=$!
+    step antenna-pins-top &
+    top_pins=$!
     wait "$part_checks"
     step signoff-top
     step signoff-release-top &
@@ -47,6 +49,7 @@ if step part-gds; then
     step handoff
     wait "$top_release"
     wait "$top_antenna"
+    wait "$top_pins"
   else
     wait "$part_checks"
   fi

@@ -191,7 +191,7 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model, the strict antenna check on its three small layouts, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
+| `make ci` | the test command: lock, model, the antenna checks on their five small layouts, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
 | `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off beside the strict antenna check of its merged GDS, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in build/handoff/ |
 | `make part-gds`, `make top-gds` | each level to GDS (the partition's includes the timing ECO) |
@@ -204,7 +204,8 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow-figures`, `make flow-figures-top` | layer RC against OpenRCX, global-route slack against the detailed route of the same netlist, and the slack of every stage, on the partition and on the top |
 | `make formal-floor-history`, `make formal-beam-pipe` | the gated floor history (bounded, 10 cycles) and the beam pipe's staged reset release (induction) against the RTL they replaced |
 | `make antenna-strict-part`, `make antenna-strict-top` | the kit's antenna deck from a run-time copy that counts a diffusion only once its metal joins the gate, on each level's GDS (the top's merged), with every gate over 200 in build/antenna_strict/LEVEL/summary.txt; it fails over 220 |
-| `make antenna-strict-cases` | that check on three small layouts (tests/antenna/make_cases.py): it must fail on two and pass on one |
+| `make antenna-pins-top` | the pin antenna check: that check on a copy of the top's merged GDS in which each input pin below TopMetal1 carries 300 um of wire on its own layer (scripts/antenna_pins.sh), so that it fails on a gate behind a pin with no diffusion joined at or below the pin's layer; report in build/antenna_pins/nprach_top/strict/summary.txt |
+| `make antenna-strict-cases` | both checks on five small layouts (tests/antenna/make_cases.py): the strict check must fail on two, pass on one and pass both pin layouts as they stand; the pin check must fail on one of these and pass the other |
 | `make routed-pictures` | the partition's routing view and a drawing of the top's merged GDS (scripts/layout_picture.py), reduced into runs/ |
 | `make floorplan-check`, `make floorplan-check-top` | utilization, channels, pin sides and scan replacement of each placed level |
 | `make cases` | regenerates tests/cases from the model |
