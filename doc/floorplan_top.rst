@@ -134,20 +134,24 @@ row next to the partition (``top_pin_diode_*``), in the last step of the finish 
 The partition's own diode beside such a pin may be joined only through Metal3 (doc/floorplan.rst, "Antenna
 diodes"), while the top's wire joins the pin on Metal1 and Metal2, so without a diffusion of the top's own the
 gates behind the pin see the top's Metal2 wire unprotected. A Metal4 input pin is joined by the top on Metal4 and
-above only, where the diode inside is joined too. In run top-eco-antenna-1 the step placed 272 diodes, one under
+above only, where the diode inside is joined too, except on ``scan_en``, whose diode inside the partition joins
+above Metal4; its port buffer reads 205.4 in the strict check of the merged GDS (runs top-eco-antenna-1 and
+top-eco-pins-1), within the 220 that may stand. In run top-eco-antenna-1 the step placed 272 diodes, one under
 each of the 68 Metal2 input pins of the four copies, which legalization moved by 6.5 um at most.
 
 The top is itself a hardened block, whose abstract carries no antenna values, so the chip's antenna check and
-repair see no gate behind its pins. The same step therefore gives each input of the top whose pin lies below
-TopMetal1 an ``sg13g2_antennanp`` beside its pin (``input_pin_diode_*``) and one beside each gate that it drives
-(``input_gate_diode_*``), except where a diode of the net already stands within 10 um. These are the 286 inputs
-at the west end of the spine, ``bus_clk`` among them, on Metal3 and Metal5, and the 63 north and south inputs on
-Metal2 and Metal4. A north or south pin lies 1.1 mm from the nearest row, across a partition, so no diode stands
-beside it, and the diodes beside its gates guard its wire and the chip's. A gate inside a partition is guarded by
-the partition's own diodes. The inputs on TopMetal1 get none: the chip's wire joins them on the highest signal
-layer, at the same stage as the chip's driver. ``make antenna-pins-top`` runs the strict antenna check on a copy
-of the merged GDS in which each input pin below TopMetal1 carries 300 um of wire on its own layer, out of the die,
-so that a gate behind a pin passes only where a diffusion joins it at or below the pin's layer.
+repair see no gate behind its pins. The same step therefore gives each of the 286 inputs at the west end of the
+spine, ``bus_clk`` among them, on Metal3 and Metal5, an ``sg13g2_antennanp`` beside its pin
+(``input_pin_diode_*``) and one beside each gate that it drives (``input_gate_diode_*``), except where a diode of
+the net already stands within 10 um. The 63 north and south inputs on Metal2 and Metal4 are left as placement
+made them: their pins lie 1.1 mm from the nearest row, across a partition, so no diode can stand beside them,
+and the diode that placement put beside the gate nearest each pin (above) guards the pin's wire. A gate inside a
+partition is guarded by the partition's own diodes. The inputs on TopMetal1 get none from this step: the chip's
+wire joins them on the highest signal layer, at the same stage as the chip's driver. ``make antenna-pins-top`` runs the strict
+antenna check on a copy of the merged GDS in which each of the 349 input pins below TopMetal1 carries 300 um of
+wire on its own layer, out of the die, so that a gate behind a pin passes only where a diffusion joins it at or
+below the pin's layer. In run signoff-pins-1 the step placed 286 diodes beside the west pins and 275 beside their
+gates, and the check found no gate over 220, the north and south inputs included (runs/signoff.rst).
 
 At the spine ends the pins are 0.84 um apart on Metal3 and Metal5 in turn, centred on the spine, with ``bus_clk``
 among the beam bits.

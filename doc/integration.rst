@@ -60,12 +60,14 @@ Metal3; nprach_top puts a diode under each of these 68 pins (doc/floorplan_top.r
 antenna-strict-top`` checks the merged GDS with the partitions' and SRAMs' metal and gates in it.
 
 The top's own abstract carries no antenna values either, so the chip's ``check_antennas`` and
-``repair_antennas`` see no gate behind a pin of nprach_top. Each input of the top below TopMetal1 (the west
-inputs, ``bus_clk`` among them, and the north and south inputs on Metal2 and Metal4) has a diode beside its pin
-and one beside each gate that it drives, so its gates are guarded whatever metal the chip's wire reaches the pin
-with (doc/floorplan_top.rst, "Pins"); ``make antenna-pins-top`` checks this with 300 um of wire on each such pin.
-The inputs on TopMetal1 have none, since the chip's wire joins them on the highest signal layer, at the same stage
-as its driver; a chip that joins its driver to such a wire only through TopMetal2 must guard them itself.
+``repair_antennas`` see no gate behind a pin of nprach_top. Each west input of the top (``bus_clk`` among them,
+on Metal3 and Metal5) has a diode beside its pin and one beside each gate that it drives, and each north and
+south input below TopMetal1 (Metal2 and Metal4) has one beside the gate nearest its pin, so that the gates are
+guarded whatever metal the chip's wire reaches the pin with (doc/floorplan_top.rst, "Pins"); ``make
+antenna-pins-top`` checks this with 300 um of wire on each of these pins. The inputs on TopMetal1 are not put to
+that check, and clk and reg_clk have no diode at their pins, since the chip's wire joins them on the highest
+signal layer, at the same stage as its driver; a chip that joins its driver to such a wire only through TopMetal2
+must guard them itself.
 
 Three limits of these views are known. In release 1.2's top SPEF, seven input pin wires of 1.1 to 1.2 mm in the channel
 between the west and east partitions carry almost none of their wire resistance (``csr_addr[0]``,

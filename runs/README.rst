@@ -1304,3 +1304,68 @@ SRAMs.
      -
      -
      - README.md
+   * - antenna-pins-1
+     - nprach_top
+     - the pin antenna check of commit 6067531 (``scripts/antenna_pins.sh``, 8 threads, 38 min 38 s) on run
+       top-eco-antenna-1's top, main's layout before that commit: 349 input pins below TopMetal1 given 300 um
+       stubs; fails, 530 transistor gates over 200 and 524 over 220 (worst 742.4 on Metal3), all behind the
+       west inputs apart from the six that the strict check already lists; the north and south inputs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - top-eco-pins-1
+     - nprach_top
+     - commit 6067531's input diodes by hand on a copy of top-eco-antenna-1's final database (the Metal2 pin
+       step left out, since that database has its diodes): 286 pin and 275 gate diodes, legalized by 43.6 um at
+       most, 286 nets routed again, 0 violations and 0 antenna violations (6 min); the flow's own timing read
+       the same worst setup and hold as before (+0.399 and +0.054 ns); the pin antenna check on its merged GDS
+       passes (6 gates between 200 and 220, the strict check's own six); scratch, not kept
+     -
+     -
+     -
+     -
+     - clean
+     -
+     - signoff.rst
+   * - part-pins-1
+     - nprach_part
+     - probe: the pin antenna check on run signoff-antenna-2's partition GDS (the partition as a block of its
+       own, 2 threads, 18 min 25 s): 134 pins given 300 um stubs; 24 gates over 200, 22 over 220, worst 615.6 on
+       Metal2, behind ten Metal2 inputs (among them smp_data[16] and nf_floor[25]) and the Metal4 input scan_en
+       (341.3 at its port buffer); in nprach_top the Metal2 inputs have the top's diodes under their pins, and
+       the top's strict check reads scan_en's buffer at 205.4
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - ci-trial-34
+     - both
+     - make ci at 6067531 (the pin antenna check's cases among the strict check's) from a clean clone with an
+       empty HOME, niced beside run signoff-pins-1 (47 min 15 s, passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
+   * - signoff-pins-1
+     - both
+     - make signoff at 6067531 from an empty build/ (3 h 32 min): both levels SIGNOFF PASS in their sign-off and
+       release runs (partition setup +0.167, hold +0.083, its layout signoff-antenna-2's; top setup +0.054, hold
+       +0.061); strict and pin antenna checks pass (worst 205.4); flat timing passes; exit 1 on the top's stage
+       margins (pending), layer RC (top 130.7%) and global-route slack also pending; --record
+     - +0.054
+     - 0
+     - +0.061
+     - 0
+     - clean
+     - 654,873
+     - signoff.rst

@@ -14,17 +14,17 @@ nprach_part,synth_cells,38997
 nprach_part,timed_endpoints,15573
 nprach_part,wire_length_um,2.34914e+06
 nprach_top,bench_report_latency_cycles,43865
-nprach_top,cell_area_um2,651787
+nprach_top,cell_area_um2,654873
 nprach_top,core_area_um2,9.90858e+06
 nprach_top,die_area_um2,9.90858e+06
 nprach_top,die_aspect_ratio,1.49972
-nprach_top,excepted_endpoints,6356
+nprach_top,excepted_endpoints,6364
 nprach_top,exceptions,20
-nprach_top,hold_slack_ns,0.061418
+nprach_top,hold_slack_ns,0.061408
 nprach_top,max_delays_ns,56.108
 nprach_top,period_ns,9.708
-nprach_top,power_mw,231.562
-nprach_top,setup_slack_ns,0.051712
+nprach_top,power_mw,231.563
+nprach_top,setup_slack_ns,0.054188
 nprach_top,synth_cells,23991
-nprach_top,timed_endpoints,31528
-nprach_top,wire_length_um,3.74041e+06
+nprach_top,timed_endpoints,31532
+nprach_top,wire_length_um,3.74431e+06

@@ -9,40 +9,38 @@ register port and a 261-bit beam bus that passes through on its own clock.
 
 ![routed top](runs/nprach_top_routed.png)
 
-The routed top of main (run top-eco-antenna-1), drawn from its final GDS with the partitions' layouts merged (the
+The routed top of main (run signoff-pins-1), drawn from its final GDS with the partitions' layouts merged (the
 yellow blocks are the partitions' 20 SRAMs): four mirrored copies of the partition around a 302.40 um spine in a
-die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (run signoff-antenna-2).
+die of 3854.88 x 2570.40 um. The partition's own picture is runs/nprach_part_routed.png (same run).
 
-**Main is release 1.4 with antenna diodes at both levels. It is not signed off.** The partition puts a diode
-beside each input pin, beside each gate that an input drives, and beside each SRAM input with a driver other
-than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under each Metal2 input pin of the
-partitions, and its finish now re-drives the next stage of a buffer that makes a failing path run out and back
-(doc/floorplan_top.rst). A strict copy of the kit's antenna deck, which counts a diffusion only once its metal
-joins the gate, checks both levels' GDS with the metal and gates inside the partitions and SRAMs (`make
-antenna-strict-part`, `make antenna-strict-top`). The sign-off tool's antenna check does not see the gates
-behind the partitions' inputs, and the kit's deck counts a diffusion that only a higher metal joins. With the
-partition's diodes but before the top's (run signoff-antenna-2), the strict check still found 18 transistor gates
-over 220 there. On main's GDS it finds three cell inputs between 200 and 220, a ratio that may stand on this
-deck, and none above.
+**Main is release 1.4 with antenna diodes at both levels and at the top's inputs. Both levels give `SIGNOFF
+PASS` under the release bars from one `make signoff`, but the make exits 1 on one of the project's own checks.**
+The partition puts a diode beside each input pin, beside each gate that an input drives, and beside each SRAM
+input with a driver other than a tie cell (doc/floorplan.rst, "Antenna diodes"). The top puts one under each
+Metal2 input pin of the partitions and, since its own abstract carries no antenna values either, one beside each
+of its input pins below TopMetal1 and beside each gate behind them (doc/floorplan_top.rst, "Pins"; integration
+notes). Its finish also re-drives the next stage of a buffer that makes a failing path run out and back. A strict
+copy of the kit's antenna deck, which counts a diffusion only once its metal joins the gate, checks both levels'
+GDS with the metal and gates inside the partitions and SRAMs (`make antenna-strict-part`, `make
+antenna-strict-top`), and again with 300 um of wire on each of the top's input pins below TopMetal1, on the pin's
+own layer (`make antenna-pins-top`). The sign-off tool's antenna check does not see the gates behind a block's
+pins, and the kit's deck counts a diffusion that only a higher metal joins.
 
-Main's layouts come from two runs on this machine, which make signoff has not yet built in one piece:
+Run signoff-pins-1 is `make signoff` at commit 6067531 from an empty build/ (3 h 32 min, runs/signoff.rst):
 
-- `make signoff` from an empty build/ (run signoff-antenna-2, commit bbb887e). It built both levels.
-  - The partition gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.167 ns, hold +0.083 ns, 27 of
-    30 mutants and 14 of 20 in control.
-  - The partition's strict antenna check passes.
-  - Its layer RC misses on Metal4 (7.3%, 74 nets), a new row in signoff/pending.
-  - The top failed sign-off setup by 0.113 ns, and its strict antenna check found 18 transistor gates
-    over 220.
-- The top's two new finish steps, run by hand on that build (run top-eco-antenna-1), then the make's later
-  stages on the result. The steps are committed in flow/nprach_top/top.mk.
-  - The top gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.052 ns, hold +0.061 ns, 26 of 30
-    mutants and 16 of 20 in control.
-  - The top's strict antenna check passes.
-  - Flat timing passes (func slow +0.026 ns, fast hold +0.061 ns), as do scan shift, four-state reset
-    simulation, the IR split and the floorplan checks.
-  - The top's stage margins (two stages, where release 1.4 missed one), its layer RC and the global-route slack
-    miss (signoff/pending).
+- The partition gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.167 ns, hold +0.083 ns, 27 of 30
+  mutants and 14 of 20 in control. Its layout is run signoff-antenna-2's, file for file. Its own checks pass, its
+  layer RC miss standing in signoff/pending.
+- The top gives `SIGNOFF PASS` in its sign-off and release runs: setup +0.054 ns, hold +0.061 ns, 26 of 30 mutants
+  and 16 of 20 in control.
+- The strict antenna check passes at both levels, and so does the pin antenna check: three cell inputs between
+  200 and 220 at the top, a ratio that may stand on this deck, and none above. On main's layout before the top's
+  input diodes (run antenna-pins-1) the pin check found 524 gates over 220 behind the west inputs, worst 742.4.
+- Flat timing passes (func slow +0.029 ns, fast hold +0.061 ns), as do scan shift, four-state reset simulation,
+  the IR split and the floorplan checks.
+- The make exits 1 on the top's stage margins (placement to tree 0.284 ns against 0.10 ns, global to detailed
+  route 0.338 ns against 0.20 ns). These, the layer RC at both levels and the global-route slack miss and stand
+  in signoff/pending with their figures.
 
 **Release 1.4 is commit e2ae4ac. It is not signed off.** Both levels give `SIGNOFF PASS` in their sign-off
 runs and under the release bars (`signoff run ... --release`), and flat timing passes, but `make signoff` (run
@@ -63,41 +61,43 @@ and database are release 1.2's, file for file. Releases 1.0 to 1.2 (commits 3264
 signoff-release-1 to -3) each ran `make signoff` from a clean checkout with an empty build/ and built the same
 layouts; the partition was first built by `make part-gds` at commit 44985b3 and their top through commits
 3b8372d to e70d246 (runs/part_route.rst, runs/top_route.rst). No ECO script or patch became unneeded with the new
-layout: every one runs in the flow, and eco_setup.tcl found nothing to buffer on it.
+layout: every one runs in the flow, and eco_setup.tcl found nothing to buffer on it. On main's layout
+(signoff-pins-1) eco_ports.tcl found no far port buffer and eco_drive.tcl no driver over the limits, as on
+top-eco-antenna-1's; both stay in the finish, which they leave unchanged, since taking them out would change the
+finish's inputs and call for another `make signoff`.
 
 ## Targets and results
 
-All figures are main's: the partition's from run signoff-antenna-2 and the top's from run top-eco-antenna-1 (both
-commit bbb887e's flow, the top with the finish of commit fdd3a4d), unless the row names another run. Release 1.4's
-are in runs/signoff.rst.
+All figures are main's, from run signoff-pins-1 (`make signoff` at commit 6067531 from an empty build/), unless
+the row names another run. Release 1.4's are in runs/signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-antenna-2, top-eco-antenna-1 |
-| setup at sign-off, slow corner, max RC | no negative slack | partition +0.167 ns; top +0.052 ns (release 1.4: +0.201 and +0.190 ns) | signoff-antenna-2, top-eco-antenna-1 |
-| hold at sign-off, every corner | no negative slack | partition +0.083 ns; top +0.061 ns | signoff-antenna-2, top-eco-antenna-1 |
-| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow), hold +0.061 ns (func, fast), every mode and corner passes; port budgets measured on the top's own registers as at sign-off | top-eco-antenna-1 (make flat-timing) |
+| core clock | 103 MHz (9.708 ns) | both levels built and timed at 9.708 ns | signoff-pins-1 |
+| setup at sign-off, slow corner, max RC | no negative slack | partition +0.167 ns; top +0.054 ns (release 1.4: +0.201 and +0.190 ns) | signoff-pins-1 |
+| hold at sign-off, every corner | no negative slack | partition +0.083 ns; top +0.061 ns | signoff-pins-1 |
+| flat timing across the hierarchy | no negative slack | setup +0.029 ns (func, slow), hold +0.061 ns (func, fast), every mode and corner passes; port budgets measured on the top's own registers as at sign-off | signoff-pins-1 (make flat-timing) |
 | report latency, 128 repetitions | at most 80,000 cycles | 43,865 cycles at the top's ports; 43,854 at the partition's pins | sign-off bench of each level |
-| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | top-eco-antenna-1 |
-| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-antenna-2 |
+| die outline | rectangle 1.5 to 1, long side west to east | 3854.88 x 2570.40 um, 1.4997 to 1 (goal passes) | signoff-pins-1 |
+| partition outline | on the 0.48 by 3.78 um grid | 1907.52 x 1134.00 um (2.163 mm2, the locked goal) | signoff-pins-1 |
 | plain channels | at most 40 um | 39.84 um | top-route-7 (same floorplan in releases 1.0 to 1.4 and main) |
-| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-antenna-2 |
-| top utilization | 48% at the top (floorplan) | 48.5% | floorplan-check-top in top-eco-antenna-1 |
-| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-antenna-2, top-eco-antenna-1 |
-| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-antenna-2, top-eco-antenna-1 (`--release`) |
-| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.550% | signoff-antenna-2, top-eco-antenna-1 (make ir-split) |
-| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-antenna-2, top-eco-antenna-1; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run since |
-| antennas | ratio 200 | the sign-off tool's check passes at both levels; the strict deck (`make antenna-strict-part`, `antenna-strict-top`): partition worst 201.5, top three cell inputs from 200.8 to 205.4, none over the 220 that may stand; before the top's diodes, 18 over 220, worst 375.3 (signoff-antenna-2) | signoff-antenna-2, top-eco-antenna-1 |
-| layer RC within 5% of OpenRCX | | **misses** at both levels: partition 7.3% (Metal4 C, 74 nets; release 1.4: 4.4%); top 68.1% on its own set-up (TopMetal1 R from a fit of 0.0049 +- 0.0015 ohm/um; release 1.4: 10.1%); pending | signoff-antenna-2, top-eco-antenna-1 (make flow-figures, flow-figures-top) |
-| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.842 ns (122 beyond), top 0.439 ns (46 beyond); pending | signoff-antenna-2 |
-| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.240 ns against 0.10, 0.30 and 0.10); top **misses** placement to tree, 0.284 ns against 0.10, and global to detailed route, 0.338 ns against 0.20 (the others -0.222 and -0.149 ns against 0.15 and 0; pending) | signoff-antenna-2, top-eco-antenna-1 |
-| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | top-eco-antenna-1 (make scan-shift-top) |
+| partition size | 16,000 cells planned, limits' ceiling 32,000 | 38,997 cells after synthesis (size check passes at 1.5 times) | signoff-pins-1 |
+| top utilization | 48% at the top (floorplan) | 48.5% | floorplan-check-top in signoff-pins-1 |
+| coverage | 90% of lines and branches | top 99.3% and 98.6%; the partition's own bench 98.9% and 98.5% | signoff-pins-1 |
+| mutants, release bars | 85% of 30 (26), 70% of 20 in control | partition 27 of 30 and 14 of 20; top 26 of 30 and 16 of 20; all pass | signoff-pins-1 (`--release`) |
+| static IR drop 3% per rail (2% partition, 1% top) | | the sign-off tool's ir check passes at both levels; own split: partition 0.218%, top 0.550% | signoff-pins-1 (make ir-split) |
+| DRC and LVS | clean | both levels clean; the partition with the kit's extra rules, the top with the partition as a black box and without the extra rules | signoff-pins-1; the top's DRC with the extra rules passed on release 1.0's top (top-drc-extra-2) and was not run since |
+| antennas | ratio 200 | the sign-off tool's check passes at both levels; the strict deck (`make antenna-strict-part`, `antenna-strict-top`): partition worst 201.5, top three cell inputs from 200.8 to 205.4, none over the 220 that may stand; the pin check with 300 um of wire on each of the top's 349 input pins below TopMetal1 (`make antenna-pins-top`): the same three, none over 220, where main's layout before the top's input diodes gave 524 gates over 220, worst 742.4 (antenna-pins-1) | signoff-pins-1 |
+| layer RC within 5% of OpenRCX | | **misses** at both levels: partition 7.3% (Metal4 C, 74 nets; release 1.4: 4.4%); top 130.7% on its own set-up (TopMetal1 R from a fit of 0.0036 +- 0.0016 ohm/um; before the top's input diodes 68.1%; release 1.4: 10.1%); pending | signoff-pins-1 (make flow-figures, flow-figures-top) |
+| global-route slack within 0.3 ns of extracted, 500 worst endpoints | | **misses**: partition worst 0.842 ns (122 beyond), top 0.439 ns (46 beyond); pending | signoff-pins-1 |
+| stage margins | no stage loses more than its margin | partition meets (losses -0.118, 0.262 and -0.240 ns against 0.10, 0.30 and 0.10); top **misses** placement to tree, 0.284 ns against 0.10, and global to detailed route, 0.338 ns against 0.20 (the others -0.222 and -0.151 ns against 0.15 and 0; pending) | signoff-pins-1 |
+| scan shift through every chain | | all 21 chains of the top (16 through the partitions) pass | signoff-pins-1 (make scan-shift-top) |
 
 Figures come from the runs in runs/, each with a record (runs/README.rst lists them). runs/signoff.csv holds the
-recorded sign-off figures of both levels, as main's sign-off runs wrote them (`--record`: the partition's in
-signoff-antenna-2, the top's in top-eco-antenna-1). Against release 1.4 the partition's cell area grew from 635,519
-to 639,340 um2 and its wire length from 2.340 to 2.349 m with the diodes, and the top's cell area from 649,749 to
-651,787 um2; power moved by under 0.3 mW at each level.
+recorded sign-off figures of both levels, as main's sign-off runs wrote them (`--record`, run signoff-pins-1).
+Against release 1.4 the partition's cell area grew from 635,519 to 639,340 um2 and its wire length from 2.340 to
+2.349 m with the diodes, and the top's cell area from 649,749 to 654,873 um2 (651,787 um2 before the diodes at its
+inputs, top-eco-antenna-1); power moved by under 0.3 mW at each level.
 Against release 1.0 the partition's report latency is now taken at its pins and its power comes from its own bench's workload
 (45.1 mW against 32.6 mW), and the top, which counts each partition copy with that power, moved from 183.6 to
 233.9 mW; neither figure has a target (runs/signoff.rst).
@@ -112,16 +112,16 @@ routed to GDS and passing the sign-off tool under the release bars, the project'
 floorplan, IR split and formal checks, which pass on the final layouts, the hand-off views (doc/integration.rst),
 and releases 1.0 to 1.4.
 
-Open, each in signoff/pending with its figure: main's layouts have not come out of one `make signoff` (above);
-the top's stage margins from placement to the tree (0.284 ns against 0.10 ns) and from global to detailed
+Open, each in signoff/pending with its figure: the top's stage margins from placement to the tree (0.284 ns against 0.10 ns) and from global to detailed
 routing (0.338 ns against 0.20 ns; in release 1.4 0.263 ns after three attempts, the worst path moving between
 the report merge's enable tree and the noise estimator's adders from build to build, runs/top_route.rst); the
 slack after global routing against extraction at both levels (the global-route estimate joins every pin to its
 gcell's centre, which loads short nets with up to 2.8 times their extracted capacitance; three corrected
 estimates tried in scratch came no closer than 0.49 ns at the partition, runs/flow_figures.rst; main reads
 0.842 ns at the partition and 0.439 ns at the top); the layer RC against OpenRCX at both levels (the
-partition's Metal4, 74 nets, 7.3%; the top 68.1% on its own set-up, whose least-squares fit moves with each
-layout and has via terms that OpenROAD cannot take; release 1.4's top 10.1%). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
+partition's Metal4, 74 nets, 7.3%; the top 130.7% on its own set-up, whose least-squares fit moves with each
+layout (TopMetal1 R from a fit of 0.0036 +- 0.0016 ohm/um on 129 nets) and has via terms that OpenROAD cannot
+take; 68.1% before the top's input diodes; release 1.4's top 10.1%). For the last, diagnosis rc-diag-1 found that the figure's unweighted fit follows the
 top's hundred long port wires across the channel and moves by 8% between two layouts of the same top; a fit
 weighted by the inverse of each net's length is stable, and one set of values on it serves both levels within
 3.3%. Trial rc-trial-1 (branch rc-trial, not in main) built both levels from a clean make with that set and that
@@ -162,11 +162,16 @@ converges in six iterations. Its two stage misses came from the stage figure's s
 budgets' reference register before any wire load, and from one long branch of the ``rpt_ready`` enable tree
 (diagnosis top-diag-9, runs/top_route.rst); the script is fixed in release 1.1.
 
-Weaknesses found and not yet fixed: the partition's abstract still carries no antenna values, so the top's own
-antenna repair does not see the gates behind the partition's pins, and only the strict antenna check, a project
-script run on the merged GDS, shows them; the top's diodes under the partitions' Metal2 input pins protect those
-gates only where the router joins them below Metal3, which nothing enforces, and the partitions' clock pins get
-none at the top; the partition's tie-driven SRAM inputs (908) get no diode; the finish's detour rule looks only at
+Weaknesses found and not yet fixed: neither level's abstract carries antenna values, so a parent's antenna
+repair does not see the gates behind the block's pins, and only the project's strict and pin antenna checks on
+the merged GDS show them; the partition's inputs are guarded for nprach_top's route alone, since with 300 um of
+wire on each of its pins the pin antenna check finds 22 transistor gates over 220 (worst 615.6, behind ten Metal2
+inputs and scan_en, whose diode inside joins above Metal4; probe part-pins-1); the top's diodes under the
+partitions' Metal2 input pins protect those gates only where the router joins them below Metal3, which nothing
+enforces, and the partitions' clock pins get none at the top; the top's 54 inputs on TopMetal1 get no stub in the pin
+check, and clk and reg_clk no diode, which holds only while the chip joins its driver to their wire by TopMetal1; the north and south inputs below TopMetal1 keep the diode
+that placement put beside the gate nearest the pin, and a gate that a later step adds to such a net gets none of
+its own (the pin check passes them on main's layout); the partition's tie-driven SRAM inputs (908) get no diode; the finish's detour rule looks only at
 a buffer with a gate before it on the path, so a buffer right after the startpoint is not looked at; the partition's timing views carry scalar setup and hold constraints taken at
 an ideal input slew, so the top's sign-off reads a partition input better in setup than flat timing does (release
 1.3's flat miss was on such an input, and the flow now repairs the partitions' scan inputs with 0.6 ns to spare); the top's global routes could carry overflow that each incremental reroute
@@ -192,7 +197,7 @@ with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model, the antenna checks on their five small layouts, testbench, coverage, four-state simulation, random starts and mutants at both levels, the partition flow through placement with its checks, the top through placement, and the early sign-off runs |
-| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off beside the strict antenna check of its merged GDS, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
+| `make signoff` | scripts/signoff_all.sh: builds the partition, runs its sign-off (`--record`), own checks and release run (`--release`, in build/signoff_release/) beside the top's build, then the top's sign-off beside the strict and pin antenna checks of its merged GDS, its release run beside its own checks, and the hand-off views, with each stage's time in build/signoff_logs/times.txt; it exits 1 while a release run fails |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in build/handoff/ |
 | `make part-gds`, `make top-gds` | each level to GDS (the partition's includes the timing ECO) |
 | `make bench`, `make coverage` | the testbench and its line and branch coverage at both levels |
