@@ -19,30 +19,8 @@ import klayout.db as db
 LAYERS = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "Metal1": (8, 0), "Via1": (19, 0), "Metal2": (10, 0)}
 
 
-def write_pin(path, diode):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("antenna_case")
-
-    def box(layer, x1, y1, x2, y2):
-        index = layout.layer(*LAYERS[layer])
-        top.shapes(index).insert(db.DBox(x1, y1, x2, y2))
-
-    box("Activ", 0.0, 0.0, 2.0, 1.0)
-    box("GatPoly", 0.9, -0.5, 1.1, 2.0)
-    box("GatPoly", 0.7, 1.6, 1.3, 2.2)
-    box("Cont", 0.92, 1.82, 1.08, 1.98)
-    box("Metal1", 0.5, 1.5, 1.5, 2.5)
-    box("Via1", 0.9, 1.905, 1.09, 2.095)
-    box("Metal2", -5.0, 1.9, 1.5, 2.1)
-    if diode:
-        box("Activ", 2.0, 2.0, 3.0, 3.0)
-        box("Cont", 2.42, 2.42, 2.58, 2.58)
-        box("Metal1", 1.5, 2.0, 3.0, 3.0)
-    layout.write(path)
-
-
-def write(path, diode):
+def gate_case():
+    """A layout with one NMOS gate whose poly ends in a contact at (1.0, 1.9), and a function that adds boxes."""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_case")
@@ -56,6 +34,23 @@ def write(path, diode):
     box("GatPoly", 0.9, -0.5, 1.1, 2.0)
     box("GatPoly", 0.7, 1.6, 1.3, 2.2)
     box("Cont", 0.92, 1.82, 1.08, 1.98)
+    return layout, box
+
+
+def write_pin(path, diode):
+    layout, box = gate_case()
+    box("Metal1", 0.5, 1.5, 1.5, 2.5)
+    box("Via1", 0.9, 1.905, 1.09, 2.095)
+    box("Metal2", -5.0, 1.9, 1.5, 2.1)
+    if diode:
+        box("Activ", 2.0, 2.0, 3.0, 3.0)
+        box("Cont", 2.42, 2.42, 2.58, 2.58)
+        box("Metal1", 1.5, 2.0, 3.0, 3.0)
+    layout.write(path)
+
+
+def write(path, diode):
+    layout, box = gate_case()
     # Metal1 and Metal2 plates on the gate's net
     box("Metal1", 0.5, 1.5, 10.5, 11.5)
     box("Via1", 5.0, 6.0, 5.19, 6.19)
