@@ -1369,3 +1369,14 @@ SRAMs.
      - clean
      - 654,873
      - signoff.rst
+   * - ci-trial-35
+     - both
+     - make ci at f4e697f (the records of signoff-pins-1 and the antenna cases' shared gate) from a clean clone
+       with an empty HOME (13 min 47 s, passed, machine otherwise idle)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.md
